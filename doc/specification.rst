@@ -1,0 +1,362 @@
+Falzarego-AM specification
+==========================
+
+Falzarego-AM is the associative-memory track-candidate filter of a pixel-tracker
+trigger ASIC. One block serves one trigger tower. Clusters enter from the west at one
+a clock, each cluster is coarsened to a superstrip and looked up in eight pattern
+banks, and the bank words give the hit mask of 256 roads. Four road-match partitions
+keep, for each of their 64 roads, the layers that were hit and the first hit index on
+each layer. At the end of an event each partition drains up to three fired roads, the
+ghost filter removes duplicates among the twelve candidates, and the survivors leave
+to the east at one a clock.
+
+The block is built in sky130 with the sky130_fd_sc_hd cells and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and is closed at 12.0 ns. The ports,
+registers and every visible outcome are specified in the Falzarego-AM interface
+document. The road-match partition's ports are in the Road-match partition document.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level
+     - ``falzarego_am``
+   * - hardened partition
+     - ``road_match``, instances ``u_road_match_0`` to ``u_road_match_3``
+   * - clocks
+     - ``core_clk`` (12.0 ns), ``HCLK`` (20.0 ns, asynchronous to ``core_clk``)
+   * - resets
+     - ``core_rst_n``, ``HRESETn``, both active low
+   * - modes at the top
+     - ``func`` (main), ``shift`` (scan shift, both clocks at 40 ns), ``bist``
+       (MBIST at 12.0 ns)
+   * - modes of the partition
+     - ``func``, ``shift``
+   * - sizing parameter
+     - ``GHOST_CANDIDATES``: 8, 12 or 16, set to 12
+   * - corners
+     - ``ss_100C_1v60`` (setup), ``tt_025C_1v80``, ``ff_n40C_1v95`` (hold)
+
+``GHOST_CANDIDATES`` is a constant of the header that both levels read, since a
+hardened partition cannot take a parameter override. Each partition drains
+``GHOST_CANDIDATES / 4`` roads an event. At 16, a sixteen-survivor event would push
+the next event's first road to 16 cycles, so 16 may be chosen only with two fewer
+stages in the drain path.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - level
+     - function
+   * - cluster ingest
+     - ``cluster_ingest``
+     - top
+     - input register and ``cl_ready``, superstrip and range check, lookup address,
+       sideband pipeline, layers seen, queue reservation, end-of-event hold, disable
+       and flush
+   * - pattern store
+     - ``pattern_store``
+     - top
+     - AHB-Lite slave and bridge, registers, eight bank collars with their macros,
+       MBIST controller
+   * - bank collar
+     - ``bank_collar``
+     - top
+     - BIST multiplexers on both ports, port-0 input registers, capture registers,
+       BIST compare one cycle after capture
+   * - MBIST controller
+     - ``mbist_controller``
+     - top
+     - March C- over all eight macros in parallel, per-macro result
+   * - road match
+     - ``road_match``
+     - partition
+     - 64 roads of 8 layer slots, majority, selection and drain
+   * - ghost filter
+     - ``ghost_filter``
+     - top
+     - candidate registers, pairwise shared-layer compare, drop flags
+   * - survivor queue
+     - ``survivor_queue``
+     - top
+     - ``2 * GHOST_CANDIDATES`` road words
+   * - road output
+     - ``road_output``
+     - top
+     - output register and handshake
+
+SRAMs sit behind ``sram_512x32``, clock gates behind ``clock_gate`` (an
+``sky130_fd_sc_hd__sdlclkp_1``) and synchronisers behind ``bit_synchronizer`` and
+``reset_synchronizer``.
+
+Pipeline
+--------
+
+Cycle numbers count rising edges of ``core_clk`` from the edge at which a cluster is
+accepted (t0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - t0
+     - cluster in the input register
+     - top
+   * - t1
+     - superstrip and range check done, address ``{layer, superstrip}`` and sideband
+       registered
+     - top
+   * - t2
+     - the eight macros sample the address on port 1; read data follows the falling
+       edge
+     - top
+   * - t3
+     - 32-bit read word captured beside each macro
+     - top
+   * - t4
+     - 64-bit mask, layer, hit index, valid and end-of-event at the partition input
+     - partition
+   * - t5
+     - road state updated (limit 6)
+     - partition
+
+The drain of an end-of-event cluster continues:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - t6
+     - fired roads classified by layer count against the majority
+     - partition
+   * - t7
+     - up to three roads selected, by layer count and then lower road number
+     - partition
+   * - t8
+     - selected roads in the drain registers, road state cleared
+     - partition
+   * - t9
+     - candidates registered at the ghost filter
+     - top
+   * - t10
+     - pairwise shared-layer flags registered
+     - top
+   * - t11
+     - drop flags applied, survivors written to the survivor queue
+     - top
+   * - t12
+     - first survivor in the output register (limit 14)
+     - top
+
+The road update takes one cycle, so a later hit on the same layer sees the slot that
+an earlier one set, even back to back.
+
+Event boundaries and backpressure
+---------------------------------
+
+The partitions clear their state at t8, so after an end-of-event cluster ``cl_ready``
+is low for at least three cycles and the next event's first update comes at t9 at the
+earliest. ``cl_ready`` is a register, because the 5.4 ns budgets of ``cl_data`` and
+``cl_ready`` leave no room for a path from one to the other. Every decision is taken
+on the cluster held in the input register.
+
+An event can fire a road only once its clusters cover the majority of layers. Only
+such an event reserves room in the survivor queue, ``GHOST_CANDIDATES`` entries when
+its end-of-event cluster leaves the input register. The reservation falls to the
+number of drained candidates when they reach the ghost filter, and to the number of
+survivors when they are written. The end-of-event cluster waits in the input register
+while the queue cannot take its reservation, so a low ``road_ready`` stalls the input
+only there and no road is lost.
+
+The end-of-event hold keeps the first road of each event within 14 cycles. The ingest
+counts the output slots already committed (``B``), and a firing event commits
+``GHOST_CANDIDATES`` slots that start no earlier than 11 edges after its end-of-event
+cluster leaves the input register. A following event that fires has at least six
+clusters, so its end-of-event cluster comes at least five edges after its first one,
+and its first road is due 14 edges after that. Holding ``cl_ready`` until ``B`` is at
+most ``majority + 12`` meets that due time. With ``road_ready`` high, ``B`` is at
+most 24 when an end-of-event cluster leaves the input register, because a firing
+event takes at least 12 edges between end-of-event clusters once the hold is counted.
+The hold therefore never needs more than six cycles. Six-cluster events of twelve
+survivors each settle at exactly six idle cycles, which is also the least gap at which
+the output can carry them.
+
+The survivor queue holds ``2 * GHOST_CANDIDATES`` entries (24). With ``road_ready``
+high, at most one earlier event still occupies the queue when a firing event's
+end-of-event cluster arrives, and that event has at most ``GHOST_CANDIDATES`` entries
+left, so the reservation always fits and the input never stalls.
+
+Memories
+--------
+
+Word address ``{layer, superstrip}`` of each bank holds the hit mask of 32 roads: bit
+r of bank b is road 32b + r. Banks 2p and 2p+1 feed partition p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional use
+     - test use
+   * - port 0 (read-write)
+     - AHB-Lite load and readback, only while the filter is disabled and idle
+     - MBIST writes and port-0 reads
+   * - port 1 (read)
+     - lookups, one a clock
+     - MBIST port-1 reads
+
+The macros give read data after the falling edge of their clock and have a typical
+view only. Nothing but the capture register may sit between ``dout1`` and its flop,
+so the BIST compare works on the captured word a cycle later and the scan multiplexer
+is the capture flop's own. The ``dout`` pins allow at most 27.6 fF, about 100 um of
+routed wire, so each capture flop is placed right under its pin: port-1 capture flops
+in the read gap of each stack, port-0 capture flops at the edge that the macro's port
+0 faces. Timing on macro paths rests on the typical view with a 10% derate and is an
+estimate.
+
+An asynchronous core reset must not corrupt a word through a half-cleared address.
+The registers that drive macro inputs therefore have no asynchronous reset, and the
+chip selects and write enables are cleared by a copy of the core reset that is
+asserted synchronously.
+
+MBIST
+-----
+
+March C- (10 operations an address) runs with a solid and a checkerboard background on
+all eight macros in parallel. A read operation reads one word on both ports in the
+same cycle, and writes use port 0. The run takes 2 x 10 x 512 = 10,240 operation
+cycles plus pipeline fill and the flush before it, against the limit of 12,000.
+
+Clocks and resets
+-----------------
+
+``core_clk`` drives the partitions, both clocks of every macro and the top's core
+logic. ``HCLK`` drives only the AHB-Lite slave and its half of the bridge. The only
+crossings are the bridge (request and acknowledge through two-stage synchronisers,
+with the data held stable), the two resets, and each side's view of the other's reset.
+
+Clock gating uses ``sky130_fd_sc_hd__sdlclkp_1`` cells. The largest group is the road
+state, with one gate for each of the 512 layer slots of a partition. The gates' test
+enable is ``scan_en``, so that in capture they follow their functional enables, which
+are then tested. ``test_mode`` holds every asynchronous reset inactive.
+
+The clock tree starts at ``core_clk`` at the south edge and runs up the centre column.
+The partitions' insertion delay is balanced against the top registers that talk to
+them, and the macros' clock pins against their capture registers.
+
+Scan
+----
+
+Full scan uses ``sky130_fd_sc_hd__sdfxtp``-class flops, with chains stitched by
+location after placement and one clock domain to a chain. The partition declares its
+ten chains as ports, and the top's ``scan_in`` and ``scan_out`` buses reach every
+partition's chains and the top's own. No chain may exceed 500 flops, and chains are
+planned at no more than 450 so that repair and closure can add flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - planned flops
+   * - ``road_match`` (each)
+     - 10
+     - about 4,200
+   * - top, ``core_clk``
+     - 9
+     - 3,600 to 4,000
+   * - top, ``HCLK``
+     - 1
+     - about 100
+   * - ``scan_in`` / ``scan_out`` width
+     - 50
+     -
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - die
+     - about 2,680 x 1,930
+     -
+   * - macro stack (4)
+     - 683 x 893
+     - two macros, the lower R0 and the upper MX, read ports facing across a 60 um
+       read gap that holds the 64 port-1 capture flops
+   * - side channel (4)
+     - 50 wide
+     - port-1 address multiplexers, mask drivers and wiring
+   * - partition (4)
+     - about 410 x 820
+     - road match at 54% starting utilisation
+   * - centre column
+     - about 320 wide
+     - AHB-Lite slave (north), ingest and ghost filter (middle), MBIST (south)
+   * - outer strip
+     - 40 wide
+     - port-0 wiring and collars
+   * - gap between stacks
+     - 60 tall
+     - cluster and road wiring, port-0 collars
+
+The die width is 40 + 683 + 50 + 410 + 320 + 410 + 50 + 683 + 40 = 2,686 um and its
+height 40 + 893 + 60 + 893 + 40 = 1,926 um. The stack height is two macros of
+416.5 um and the 60 um gap. Partition p sits beside the stack of banks 2p and 2p+1,
+and partitions 0 and 2, and 1 and 3, are separated by plain 25 um channels. The east
+stacks and partitions are mirrored so that port 1 and the mask edge face each other.
+Macro top edges sit 0.8 um above a multiple of 6.9 um, which routed cleanly on this
+kit, and soft blockages keep standard cells out of the mouths of macro channels.
+
+The partition routes on met1 to met4 with its power pins on met4, and the top routes
+on met1 to met5 and crosses macros and partitions on met5 only. Both outlines are
+fixed at RTL freeze from the synthesised area.
+
+Power
+-----
+
+Both levels use met1 rails and met4 straps, and the top adds met5 straps over the
+whole die. The top joins the partition and macro supplies from met5. The static IR
+drop limit of 3% per rail, with all eight macros in BIST at 6 mW, is shared as 1.0%
+inside a partition and 2.0% at the top, since the drops of the two levels add. The
+top is fed at its met5 pins on the west and east edges.
+
+Risks and their answers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - answer
+   * - half-cycle read path
+     - capture flop next to ``dout1``, BIST compare a cycle later, nothing between
+   * - 64 bits to each partition
+     - a full cycle from the capture register to the partition input, mask pins on
+       the edge that faces the macros
+   * - road update fanout
+     - 512 slots fed from a registered layer, hit and mask, one clock gate a slot,
+       one-cycle update
+   * - ghost compare, 66 pairs of 48 bits
+     - a cycle of its own, candidate registers duplicated where fanout needs it
+   * - latency
+     - 5 cycles against 6 for the update, 12 against 14 for the first road
+   * - clock balance across levels
+     - flat timing from the first routed run
