@@ -191,9 +191,9 @@ in all eight banks. An out-of-range cluster matches no road.
 Ready
 ~~~~~
 
-``cl_ready`` is high only while ``ENABLE`` is set, neither reset is being applied or
-released, MBIST is neither starting nor running, and the end-of-event hold described
-below has ended.
+``cl_ready`` is high only while ``ENABLE`` is set, the core reset is neither applied
+nor being released, MBIST is neither starting nor running, and the end-of-event hold
+described below has ended. ``HRESETn`` has no effect on it.
 
 After an end-of-event cluster is accepted at edge t0, ``cl_ready`` is low at edges t1,
 t2 and t3 at least. It can stay low longer for two reasons:
@@ -220,11 +220,13 @@ Rule used by the ingest
 These rules fix the hold exactly, and the bench bounds the results above rather than
 the exact cycle. The ingest keeps a count ``B`` of the edges ahead at which the output
 register will load roads already accounted. ``B`` falls by one at each edge at which
-``road_ready`` is high or the output register is empty, and never below zero. When the
+``road_ready`` is high or the output register is empty, never below zero, and it
+saturates at 63. When the
 end-of-event cluster of an event that can fire leaves the input register at edge L,
 ``B`` becomes ``max(B, 10) + GHOST_CANDIDATES``. After an end-of-event cluster leaves
 the input register at edge L, ``cl_ready`` rises for the first edge a with
-``a >= L + 3`` and either ``B <= majority + 12`` at edge a or ``a >= L + 6``. Without
+``a >= L + 3`` and either ``B <= majority + 12`` just before edge a or ``a >= L + 6``.
+These constants hold for ``GHOST_CANDIDATES`` of 12. Without
 queue wait, L is t1.
 
 Pipeline

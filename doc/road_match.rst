@@ -104,7 +104,12 @@ registers, ``cand_done`` rises for one cycle and every road's state is cleared. 
 holds the highest-ranked road: more layers first, then the lower road number.
 
 ``lookup_flush`` clears the state one edge after it is registered and produces no
-``cand_done``. The top presents neither a lookup nor a flush at the partition's input
+``cand_done``. A flush presented with a lookup or an end-of-event wins: there is no
+update and no drain. A slot whose ``cand_valid`` bit is low holds zeros. After a reset
+``cand_done`` and ``cand_valid`` are low and every road is empty, and the other
+``cand_`` registers are not reset. ``cfg_majority7`` is read at t6 without a register
+of its own, so it may change only while the block is idle, which the register access
+rules ensure. The top presents neither a lookup nor a flush at the partition's input
 within three edges after an end-of-event lookup, so the state clear of t8 comes before
 the next update.
 
