@@ -74,7 +74,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/falzarego_am/config.mk",
+    "config": "flow/falzarego_am/settings.tcl",
     "sdc": [
       "constraints/falzarego_am_func.sdc"
     ]

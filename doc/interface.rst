@@ -19,14 +19,14 @@ Sizes
      - value
      - meaning
    * - ``GHOST_CANDIDATES``
-     - 12
+     - 8
      - candidates compared by the ghost filter in each event, and the most
        roads that can survive an event
    * - candidates per partition
-     - ``GHOST_CANDIDATES / 4`` (3)
+     - ``GHOST_CANDIDATES / 4`` (2)
      - fired roads that each road-match partition drains in each event
    * - survivor queue
-     - ``2 * GHOST_CANDIDATES`` (24)
+     - ``2 * GHOST_CANDIDATES`` (16)
      - roads held between the ghost filter and the output register
    * - roads
      - 256
@@ -203,7 +203,7 @@ t2 and t3 at least. It can stay low longer for two reasons:
   distinct layers (6 or 7, in range or not) can fire roads, and its end-of-event
   cluster needs ``GHOST_CANDIDATES`` free entries in the survivor queue, counting
   entries held for events still in the filter. It waits in the input register until
-  they are free. Only a low ``road_ready`` can cause this wait.
+  they are free. With ``road_ready`` high the wait lasts at most one cycle.
 * Roads still to leave ahead of the next event would delay the next event's first
   road past 14 cycles after its end-of-event. ``cl_ready`` is then held low for up to
   six cycles (edges t1 to t6), no more.
@@ -226,7 +226,7 @@ end-of-event cluster of an event that can fire leaves the input register at edge
 ``B`` becomes ``max(B, 10) + GHOST_CANDIDATES``. After an end-of-event cluster leaves
 the input register at edge L, ``cl_ready`` rises for the first edge a with
 ``a >= L + 3`` and either ``B <= majority + 12`` just before edge a or ``a >= L + 6``.
-These constants hold for ``GHOST_CANDIDATES`` of 12. Without
+Without
 queue wait, L is t1.
 
 Pipeline

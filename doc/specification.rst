@@ -6,8 +6,8 @@ trigger ASIC. One block serves one trigger tower. Clusters enter from the west a
 a clock, each cluster is coarsened to a superstrip and looked up in eight pattern
 banks, and the bank words give the hit mask of 256 roads. Four road-match partitions
 keep, for each of their 64 roads, the layers that were hit and the first hit index on
-each layer. At the end of an event each partition drains up to three fired roads, the
-ghost filter removes duplicates among the twelve candidates, and the survivors leave
+each layer. At the end of an event each partition drains up to two fired roads, the
+ghost filter removes duplicates among the eight candidates, and the survivors leave
 to the east at one a clock.
 
 The block is built in sky130 with the sky130_fd_sc_hd cells and eight
@@ -37,7 +37,7 @@ Names
    * - modes of the partition
      - ``func``, ``shift``
    * - sizing parameter
-     - ``GHOST_CANDIDATES``: 8, 12 or 16, set to 12
+     - ``GHOST_CANDIDATES``: 8, 12 or 16, set to 8
    * - corners
      - ``ss_100C_1v60`` (setup), ``tt_025C_1v80``, ``ff_n40C_1v95`` (hold)
 
@@ -143,7 +143,7 @@ The drain of an end-of-event cluster continues:
      - fired roads classified by layer count against the majority
      - partition
    * - t7
-     - up to three roads selected, by layer count and then lower road number
+     - up to two roads selected, by layer count and then lower road number
      - partition
    * - t8
      - selected roads in the drain registers, road state cleared
@@ -187,17 +187,19 @@ counts the output slots already committed (``B``), and a firing event commits
 cluster leaves the input register. A following event that fires has at least six
 clusters, so its end-of-event cluster comes at least five edges after its first one,
 and its first road is due 14 edges after that. Holding ``cl_ready`` until ``B`` is at
-most ``majority + 12`` meets that due time. With ``road_ready`` high, ``B`` is at
-most 24 when an end-of-event cluster leaves the input register, because a firing
-event takes at least 12 edges between end-of-event clusters once the hold is counted.
-The hold therefore never needs more than six cycles. Six-cluster events of twelve
-survivors each settle at exactly six idle cycles, which is also the least gap at which
-the output can carry them.
+most ``majority + 12`` meets that due time. With ``road_ready`` high and
+``GHOST_CANDIDATES`` at 8, a firing event takes at least 9 edges between end-of-event
+clusters, so ``B`` is at most ``10 + 8 = 18`` when an end-of-event cluster leaves the
+input register, and the hold ends after the least three cycles. At 12, ``B`` reaches
+24 and the hold six cycles, so six-cluster events of twelve survivors settle at exactly
+six idle cycles, the least gap at which the output can carry them.
 
-The survivor queue holds ``2 * GHOST_CANDIDATES`` entries (24). With ``road_ready``
-high, at most one earlier event still occupies the queue when a firing event's
-end-of-event cluster arrives, and that event has at most ``GHOST_CANDIDATES`` entries
-left, so the reservation always fits and the input never stalls.
+The survivor queue holds ``2 * GHOST_CANDIDATES`` entries (16). With ``road_ready``
+high, a firing event's end-of-event cluster can find the previous firing event's
+reservation of 8 and at most one road of the event before that in the queue, since
+that event's last road reaches the output register 18 edges after its end-of-event
+cluster left the input register. It then waits one cycle for room, which lengthens
+the gap to four cycles and moves its first road to 13 cycles, both within the limits.
 
 Memories
 --------
@@ -354,7 +356,7 @@ Risks and their answers
    * - road update fanout
      - 512 slots fed from a registered layer, hit and mask, one clock gate a slot,
        one-cycle update
-   * - ghost compare, 66 pairs of 48 bits
+   * - ghost compare, 28 pairs of 48 bits (66 at 12 candidates)
      - a cycle of its own, candidate registers duplicated where fanout needs it
    * - latency
      - 5 cycles against 6 for the update, 12 against 14 for the first road

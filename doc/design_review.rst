@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had
+only the requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. A second review of the plan followed, and its
+cases (S1 to S3) were each tested on the design as it stood. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Survivors are written 11 cycles after their end-of-event and an end-of-event
+       can come every 4 cycles, so three events can be in flight. A 24-entry queue
+       with 12 reserved per event then either holds one-cluster events for 7 idle
+       cycles, or, if only the present fill is checked, loses the third of three
+       twelve-survivor events under a low ``road_ready``.
+     - serious
+     - Only an event whose clusters cover the majority of layers reserves room. The
+       reservation falls to the drained count and then to the survivor count, and
+       the end-of-event cluster waits in the input register while room is short.
+       ``cl_ready`` is a register.
+     - TBD
+   * - R2
+     - Event A ends at t0 with 12 survivors, which hold the output from t12 to t23.
+       Event B of six clusters starts at t4, ends at t9 and fires one road, which
+       reaches the output at t24, 15 cycles after its end-of-event.
+     - serious
+     - After an end-of-event cluster ``cl_ready`` stays low for three to six cycles,
+       longer while the committed output slots would delay the next event's first
+       road past 14 cycles.
+     - TBD
+   * - R3
+     - The ``dout1`` pins lie on the macro's top edge, and capture flops in the side
+       channel sit 152 to 540 um away, beyond the 27.6 fF pin limit, with no room to
+       buffer in the half cycle.
+     - serious
+     - Port-1 capture flops in each stack's read gap, port-0 capture flops at the edge
+       that port 0 faces.
+     - TBD
+   * - R4
+     - Seven top chains hold 3,500 flops at most, but the top has about 3,600 at 12
+       candidates.
+     - serious
+     - Chain counts from the first synthesis at no more than 450 flops a chain; the
+       scan bus width is fixed at RTL freeze.
+     - TBD
+   * - R5
+     - A cluster accepted at the edge at which ``bist_start`` is sampled meets MBIST
+       on the macro ports two cycles later, and the filter resumes on test data.
+     - serious
+     - A start clears ``ENABLE``, discards the event in progress, lets issued lookups
+       finish, clears the road state and only then takes the ports. The filter stays
+       disabled until the host reloads and enables.
+     - TBD
+   * - R6
+     - At 8 candidates a third fired road is never compared; at 16, a sixteen-survivor
+       event pushes the next event's first road to 16 cycles.
+     - serious
+     - The count stays a parameter, the drain is ``GHOST_CANDIDATES / 4``, and 16 is
+       allowed only with two fewer drain stages. The count is set to 12.
+     - TBD
+   * - R7
+     - Two roads that both missed layers 6 and 7 have hit fields of 0 there, which
+       compare equal, so four shared hits counted as six.
+     - minor
+     - A layer is shared only where both layer flags are set and the indices match.
+     - TBD
+   * - R8
+     - 390 x 780 um is 304,200 um2, and the firm content alone is 156,000 um2 (51%).
+     - minor
+     - First estimate 410 x 820 um, refitted from the synthesised area at 54%.
+     - TBD
+   * - R9
+     - The top's unit estimates summed to 15,600 cells, not 17,000.
+     - minor
+     - Ghost filter estimated at 11,000 cells; corrected to the measured figures.
+     - TBD
+   * - S1
+     - With ``road_ready`` low, two twelve-survivor events fill the queue and a third
+       event's end-of-event cluster waits for room. MBIST start must let accepted
+       lookups finish, but that one cannot issue, so ``bist_done`` never rises.
+       After a host disable and reload, the waiting lookup would read the new
+       patterns.
+     - serious
+     - A disable or an MBIST start discards a cluster still in the input register
+       with its event. Bank and configuration writes are refused until ``IDLE``.
+     - TBD
+   * - S2
+     - With ``test_mode`` forcing every clock gate open, the slot enables drive only
+       the gates, so no scan capture observes them, and a stuck enable passes every
+       pattern.
+     - serious
+     - The gates' test enable is ``scan_en``, so in capture they follow their
+       enables. ``test_mode`` keeps only the reset override.
+     - TBD
+   * - S3
+     - An asynchronous core reset just before an edge clears the port-0 address bits
+       with different delays while chip select and write enable are still active,
+       and the macro writes a loaded word at a partly cleared address.
+     - serious
+     - No asynchronous reset on registers that drive macro inputs; chip selects and
+       write enables are cleared by a synchronously asserted reset. The bridge's
+       held address and data have no reset.
+     - TBD

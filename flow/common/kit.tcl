@@ -1,0 +1,51 @@
+# platform and kit files
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# corners, slow one first
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+foreach corner $corners {
+  set cell_lib($corner) $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+}
+
+# pattern bank macro
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_lef $sram_dir/lef/$sram_master.lef
+set sram_lib_source $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib
+
+# The macro's Liberty allows 0.04 ns on every input, which no cell can drive and which
+# stops repair_design (RSZ-0090). The flow reads a copy without that limit, and the
+# SDC sets the transition limit instead.
+set sram_lib build/kit/${sram_master}_TT_1p8V_25C.lib
+
+# cell choices
+set dont_use_cells {*probe* *lpflow* *__edfxtp_* *__edfxbp_*}
+set tie_cell sky130_fd_sc_hd__conb_1
+set buffer_cell sky130_fd_sc_hd__buf_4
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set site unithd
+set row_height 2.72
+set site_width 0.46
+
+# scan flop for each plain flop
+array set scan_twin {
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+  sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+  sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+  sky130_fd_sc_hd__dfrbp_1 sky130_fd_sc_hd__sdfrbp_1
+  sky130_fd_sc_hd__dfrbp_2 sky130_fd_sc_hd__sdfrbp_2
+  sky130_fd_sc_hd__dfxbp_1 sky130_fd_sc_hd__sdfxbp_1
+  sky130_fd_sc_hd__dfxbp_2 sky130_fd_sc_hd__sdfxbp_2
+}

@@ -1,0 +1,22 @@
+source flow/common/open.tcl
+set out [stage_dir views]
+
+# The abstract needs no timing. Each Liberty view is written in a session with its one
+# corner, since with several loaded every view gets the slow clock-to-output.
+if {![info exists ::env(VIEW_CORNER)]} {
+  read_db [stage_db place]
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  exit
+}
+set corner $::env(VIEW_CORNER)
+read_libraries [list $corner]
+read_db [stage_db place]
+
+# write_timing_model folds a port's driving cell into every arc, so the views are
+# written with the ports undriven.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_constraints $flow_sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib

@@ -1,0 +1,27 @@
+# pins by edge, each group where its logic sits
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+set middle [expr {$die_height / 2}]
+set column [format "%.2f-%.2f" [expr {($die_width - $centre_column) / 2}] [expr {($die_width + $centre_column) / 2}]]
+set gap [format "%.2f-%.2f" [expr {$middle - $stack_gap / 2}] [expr {$middle + $stack_gap / 2}]]
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+# clusters in on the west edge and roads out on the east edge, in the gap between stacks
+set_io_pin_constraint -pin_names [port_names {cl_*}] -region left:$gap
+set_io_pin_constraint -pin_names [port_names {road_*}] -region right:$gap
+
+# AHB-Lite on the north edge, above the slave in the centre column
+set_io_pin_constraint -pin_names [port_names {H*}] -region top:$column
+
+# scan and MBIST on the south edge, beside the clock and reset
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode bist_*}] -region bottom:$column
+
+place_pins -hor_layers $pin_layer -ver_layers $vertical_pin_layer -min_distance 1 -min_distance_in_tracks

@@ -1,0 +1,45 @@
+# synthesis
+set synth_blackboxes {road_match}
+set abc_delay_ps 10000
+
+# views and constraints
+set macro_lefs [list $sram_lef build/road_match/views/road_match.lef]
+proc macro_libs {corner} {
+  return [list $::sram_lib build/road_match/views/road_match_$corner.lib]
+}
+set flow_sdc constraints/falzarego_am_func.sdc
+set test_ports {scan_en test_mode}
+set scan_enable_port scan_en
+
+# floorplan
+# Widths across the die from the west edge: outer strip, bank stack, side channel,
+# partition, centre column, and the same mirrored on the east side.
+set core_margin 10.0
+set outer_strip 40.0
+set side_channel 50.0
+set centre_column 320.0
+set read_gap 60.0
+set stack_gap 60.0
+set partition_channel 25.0
+set macro_edge_pitch 6.9
+set macro_edge_offset 0.8
+set macro_halo 2.0
+set mouth_depth 30.0
+set min_tap_row 14.0
+set top_routing_layer met5
+set pin_layer met3
+set vertical_pin_layer met2
+set pin_depth 0.8
+set pin_width 0.3
+
+# power
+set core_strap_width 1.6
+set core_strap_pitch 27.14
+set top_strap_width 2.0
+set top_strap_pitch 27.2
+
+# placement
+# Below 0.7 the placer diverges here, since the cells must spread round the large
+# fixed blocks.
+set place_density 0.7
+set scan_enable_tree {{60 sky130_fd_sc_hd__buf_4} {240 sky130_fd_sc_hd__buf_8}}

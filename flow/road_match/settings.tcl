@@ -1,0 +1,32 @@
+# synthesis
+set synth_blackboxes {}
+set abc_delay_ps 10000
+
+# views and constraints
+set macro_lefs {}
+proc macro_libs {corner} {
+  return {}
+}
+set flow_sdc constraints/road_match_func.sdc
+set test_ports {scan_en}
+set scan_enable_port scan_en
+
+# floorplan
+# The outline follows the synthesised area with scan flops, at 54% and 2:1 (height to
+# width), until it is fixed at RTL freeze.
+set core_utilisation 54
+set core_aspect_ratio 2.0
+set core_margin 5.0
+set top_routing_layer met4
+set pin_layer met3
+set pin_depth 0.8
+set pin_width 0.3
+set mask_pin_span 0.75
+
+# power
+set strap_width 1.6
+set strap_pitch 27.14
+
+# placement
+set place_density 0.62
+set scan_enable_tree {{40 sky130_fd_sc_hd__buf_4} {160 sky130_fd_sc_hd__buf_8}}
