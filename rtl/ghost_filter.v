@@ -127,17 +127,11 @@ generate
   end
 endgenerate
 
-// drop flags and survivor mask (t10)
-wire [COUNT-1:0] survivor_next;
-
-generate
-  for (i = 0; i < COUNT; i = i + 1) begin : g_drop
-    assign survivor_next[i] = candidate_valid[i] & ~|dropped_by[i*COUNT +: COUNT];
-  end
-endgenerate
-
+// pair flags (t10)
+// The pair flags are registered and the drop is taken in the next cycle, so the hit
+// compare, the shared-layer count and the rank test fill one cycle of their own.
+reg [COUNT*COUNT-1:0] dropped_by_pair;
 reg survivor_event;
-reg [COUNT-1:0] survivor_flags;
 
 always @(posedge core_clk or negedge core_reset_n) begin
   if (!core_reset_n)
@@ -147,12 +141,21 @@ always @(posedge core_clk or negedge core_reset_n) begin
 end
 
 always @(posedge core_clk) begin
-  survivor_flags <= survivor_next;
+  dropped_by_pair <= dropped_by;
   survivor_drained <= count_candidates(candidate_valid);
 end
 
+// drop flags and survivor mask
+wire [COUNT-1:0] survivor_next;
+
+generate
+  for (i = 0; i < COUNT; i = i + 1) begin : g_drop
+    assign survivor_next[i] = candidate_valid[i] & ~|dropped_by_pair[i*COUNT +: COUNT];
+  end
+endgenerate
+
 assign survivor_done = survivor_event;
-assign survivor_mask = survivor_flags;
+assign survivor_mask = survivor_next;
 assign survivor_words = word_next;
 
 endmodule

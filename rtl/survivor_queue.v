@@ -117,6 +117,9 @@ always @(posedge core_clk or negedge core_reset_n) begin
   end
 end
 
+// read comes late from road_ready, so it only selects between two finished sums
+wire [5:0] count_written = queue_count + (write_start ? {1'b0, total} : 6'd0);
+
 always @(posedge core_clk or negedge core_reset_n) begin
   if (!core_reset_n) begin
     read_pointer <= 5'd0;
@@ -124,7 +127,7 @@ always @(posedge core_clk or negedge core_reset_n) begin
   end else begin
     if (read)
       read_pointer <= (read_pointer == LAST_ENTRY[4:0]) ? 5'd0 : read_pointer + 5'd1;
-    queue_count <= queue_count + (write_start ? {1'b0, total} : 6'd0) - {5'd0, read};
+    queue_count <= read ? count_written - 6'd1 : count_written;
   end
 end
 

@@ -47,3 +47,31 @@ proc port_buffer_net {port_name} {
   }
   utl::error FLW 5 "$port_name drives no buffer"
 }
+
+# Each port's buffer goes to the core edge beside its pin and stays there through
+# global placement, so that the long wire inside is driven by a cell that repair can
+# size, not by the outside driver across the whole distance.
+proc pin_port_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} continue
+    set pin_box [[lindex $bpins 0] getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne $::port_buffer_cell} continue
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - $width))}]
+      set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - $height))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  utl::info FLW 6 "$count port buffers placed at their pins"
+}

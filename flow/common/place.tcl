@@ -15,6 +15,7 @@ remove_buffers
 global_placement -skip_io -density $place_density
 source flow/$level/pins.tcl
 buffer_ports -buffer_cell $port_buffer_cell
+pin_port_buffers
 buffer_by_location [port_buffer_net $scan_enable_port] scan_enable_tree $scan_enable_tree
 global_placement -timing_driven -density $place_density
 
