@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is one run of the flow. Setup is at ``ss_100C_1v60`` and hold at
+``ff_n40C_1v95``, with 5% derates and the specification's uncertainty, ideal clocks and
+placement parasitics until the clock tree is built. Cells are those of the synthesised
+netlist; placed instances exclude taps. Figures on macro paths rest on the SRAM's
+typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - synthesised cells
+     - placed instances
+     - die (um)
+   * - r01
+     - before 16ac4f7
+     - ``road_match``
+     - placement
+     - +2.479
+     - 0
+     - +0.192
+     - not routed
+     - not run
+     - 31,056
+     - 31,750
+     - 476.6 x 943.1
+   * - r01
+     - before 16ac4f7
+     - ``falzarego_am``
+     - placement
+     - -0.079
+     - -0.079
+     - +0.170
+     - not routed
+     - not run
+     - 33,321
+     - 35,823
+     - 2,819.3 x 1,933.9
+   * - r02
+     - 16ac4f7
+     - ``road_match``
+     - placement
+     - +1.636
+     - 0
+     - +0.185
+     - not routed
+     - not run
+     - 14,715
+     - 14,890
+     - 418.1 x 826.2
+   * - r02
+     - 16ac4f7
+     - ``falzarego_am``
+     - placement
+     - -0.016
+     - -0.016
+     - +0.144
+     - not routed
+     - not run
+     - 14,868
+     - 16,284
+     - 2,702.5 x 1,928.5
+   * - r03
+     - 84808c8
+     - ``road_match``
+     - placement
+     - +1.549
+     - 0
+     - +0.184
+     - not routed
+     - not run
+     - 14,715
+     - 14,894
+     - 418.1 x 826.2
+   * - r03
+     - 84808c8
+     - ``falzarego_am``
+     - placement
+     - +0.086
+     - 0
+     - +0.143
+     - not routed
+     - not run
+     - 14,628
+     - 16,175
+     - 2,702.5 x 1,928.5
+
+Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, and
+the checks of the project's own scripts in ``checks.rst``.
