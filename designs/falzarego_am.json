@@ -50,6 +50,7 @@
     "top": "falzarego_am_tb",
     "files": [
       "model/falzarego_am_model.sv",
+      "tb/falzarego_am_stimulus.sv",
       "tb/falzarego_am_tb.sv"
     ],
     "inc": [
@@ -63,7 +64,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=registers",
+      "+test=edges",
+      "+test=backpressure",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=disable"
     ]
   },
   "spec": "doc/interface.rst",

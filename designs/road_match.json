@@ -37,11 +37,13 @@
       "rtl/survivor_queue.v",
       "rtl/road_output.v",
       "rtl/falzarego_am.v",
+      "tb/sram_fault.sv",
+      "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
       "model/falzarego_am_model.sv",
+      "tb/falzarego_am_stimulus.sv",
       "tb/falzarego_am_tb.sv"
     ],
     "inc": [
-      "rtl",
       "tb",
       "model",
       "tests/cases"
@@ -53,7 +55,9 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_road_match_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=edges",
+      "+test=latency"
     ]
   },
   "spec": "doc/road_match.rst",

@@ -226,6 +226,8 @@ end-of-event cluster of an event that can fire leaves the input register at edge
 ``B`` becomes ``max(B, 10) + GHOST_CANDIDATES``. After an end-of-event cluster leaves
 the input register at edge L, ``cl_ready`` rises for the first edge a with
 ``a >= L + 3`` and either ``B <= majority + 12`` just before edge a or ``a >= L + 6``.
+With ``road_ready`` high and 8 candidates, ``B`` never exceeds 18, so the hold ends at
+L + 3, and with the one-cycle queue wait at most four idle cycles separate events.
 Without
 queue wait, L is t1.
 
@@ -365,8 +367,9 @@ whose number is not fixed, with OKAY or with the two-cycle ERROR response.
 
 Unused fields read 0 and ignore writes. Every other address gets ERROR.
 
-``IDLE`` is set when no accepted cluster is pending, the partitions hold no road
-state, and no event is between the end-of-event cluster and the survivor queue. Roads
+``IDLE`` is set when no accepted cluster is pending, no event is in progress (from
+its first accepted cluster, in range or not, to its end-of-event cluster), and no event
+is between the end-of-event cluster and the survivor queue. Roads
 in the survivor queue and the output register do not clear ``IDLE``.
 
 Access rules and outcomes
@@ -378,14 +381,16 @@ Access rules and outcomes
    * - case
      - outcome
    * - any transfer to the slave while ``core_rst_n`` is low or its release is not yet
-       seen by the slave
-     - ERROR, no effect
+       seen by the slave (at most three ``HCLK`` cycles after the release), and a
+       transfer in progress when ``core_rst_n`` falls
+     - ERROR; no effect, except that a write the core had already taken may complete
    * - write to ``MATCH``, ``LAYERn`` or a bank word, or read of a bank word, while
        ``ENABLE`` is set, ``IDLE`` is clear, or MBIST is starting or running
      - ERROR, no effect
    * - write to ``STATUS`` or ``INFO``
      - ERROR, no effect
-   * - write to ``CTRL`` with ``ENABLE`` set while MBIST is starting or running
+   * - write to ``CTRL`` with ``ENABLE`` set while MBIST is starting or running,
+       whatever ``BIST_START`` holds
      - ERROR, no effect
    * - write to ``CTRL`` with ``BIST_START`` set while MBIST is running
      - OKAY, the start is ignored, ``ENABLE`` is written 0

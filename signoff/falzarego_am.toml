@@ -9,6 +9,7 @@ gds = "build/falzarego_am/final/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sram_fault.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "road_match"
