@@ -97,7 +97,7 @@ clean:
 	rm -rf build/road_match build/falzarego_am build/kit
 
 # checks at every landing
-SIGNOFF := signoff run -j 8
+SIGNOFF := signoff run -j 14
 LIBS_CHECK := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 
 .PHONY: ci ci-function ci-early check-structure
@@ -105,7 +105,7 @@ ci: ci-function ci-early check-floorplan-road_match check-structure
 
 ci-function:
 	$(SIGNOFF) signoff/falzarego_am.toml --only lock,design,bench,mutants --out build/ci/falzarego_am
-	$(SIGNOFF) signoff/road_match.toml --only lock,design,bench --out build/ci/road_match
+	$(SIGNOFF) signoff/road_match.toml --only lock,design,bench,mutants --out build/ci/road_match
 
 ci-early: build/road_match/place/road_match.odb build/falzarego_am/synth/netlist.v $(ROAD_MATCH_VIEWS)
 	$(SIGNOFF) signoff/road_match.toml --early build/road_match/place/road_match.odb --out build/ci/road_match.early

@@ -74,7 +74,8 @@
       "+test=reset_ahb",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=disable"
+      "+test=disable",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,7 +57,8 @@
     "plusargs": [
       "+test=workload",
       "+test=edges",
-      "+test=latency"
+      "+test=latency",
+      "+test=slots"
     ]
   },
   "spec": "doc/road_match.rst",

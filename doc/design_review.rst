@@ -28,7 +28,7 @@ covers it. Bench runs are named by their ``+test`` argument.
        reservation falls to the drained count and then to the survivor count, and
        the end-of-event cluster waits in the input register while room is short.
        ``cl_ready`` is a register.
-     - TBD
+     - bench runs ``workload`` and ``latency`` (no stall, gap at most 6), ``backpressure`` (three full-survivor events held under a low ``road_ready``, no road lost or repeated)
    * - R2
      - Event A ends at t0 with 12 survivors, which hold the output from t12 to t23.
        Event B of six clusters starts at t4, ends at t9 and fires one road, which
@@ -37,7 +37,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - After an end-of-event cluster ``cl_ready`` stays low for three to six cycles,
        longer while the committed output slots would delay the next event's first
        road past 14 cycles.
-     - TBD
+     - bench run ``latency`` (a full-survivor event followed by a six-cluster event that fires, and a run of six-cluster full-survivor events); ``workload`` figures
    * - R3
      - The ``dout1`` pins lie on the macro's top edge, and capture flops in the side
        channel sit 152 to 540 um away, beyond the 27.6 fF pin limit, with no room to
@@ -45,14 +45,14 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Port-1 capture flops in each stack's read gap, port-0 capture flops at the edge
        that port 0 faces.
-     - TBD
+     - the floorplan check bounds each ``dout`` pin's distance to its capture flop; the capacitance check at the top comes with the first routed run
    * - R4
      - Seven top chains hold 3,500 flops at most, but the top has about 3,600 at 12
        candidates.
      - serious
      - Chain counts from the first synthesis at no more than 450 flops a chain; the
        scan bus width is fixed at RTL freeze.
-     - TBD
+     - chain counts from the first synthesis (partition 4,079 flops in 10 chains, top 2,616 core flops in 6 and 97 HCLK flops in 1); chain-length script and shift simulation come with stitching
    * - R5
      - A cluster accepted at the edge at which ``bist_start`` is sampled meets MBIST
        on the macro ports two cycles later, and the filter resumes on test data.
@@ -60,30 +60,31 @@ covers it. Bench runs are named by their ``+test`` argument.
      - A start clears ``ENABLE``, discards the event in progress, lets issued lookups
        finish, clears the road state and only then takes the ports. The filter stays
        disabled until the host reloads and enables.
-     - TBD
+     - bench run ``bist`` (start by ``CTRL.BIST_START`` in mid-event, reload, re-enable, no road from the interrupted event)
    * - R6
      - At 8 candidates a third fired road is never compared; at 16, a sixteen-survivor
        event pushes the next event's first road to 16 cycles.
      - serious
      - The count stays a parameter, the drain is ``GHOST_CANDIDATES / 4``, and 16 is
-       allowed only with two fewer drain stages. The count is set to 12.
-     - TBD
+       allowed only with two fewer drain stages. The first synthesis gave about
+       97,000 cells at 12 and 73,700 at 8, so the count is set to 8.
+     - count set to 8 from the first synthesis (run r02); every bench run at that count, ``latency`` among them
    * - R7
      - Two roads that both missed layers 6 and 7 have hit fields of 0 there, which
        compare equal, so four shared hits counted as six.
      - minor
      - A layer is shared only where both layer flags are set and the indices match.
-     - TBD
+     - bench run ``edges`` (roads with equal cleared hit fields on layers neither hit)
    * - R8
      - 390 x 780 um is 304,200 um2, and the firm content alone is 156,000 um2 (51%).
      - minor
      - First estimate 410 x 820 um, refitted from the synthesised area at 54%.
-     - TBD
+     - outline refitted to 418.1 x 826.2 um (run r02)
    * - R9
      - The top's unit estimates summed to 15,600 cells, not 17,000.
      - minor
-     - Ghost filter estimated at 11,000 cells; corrected to the measured figures.
-     - TBD
+     - Corrected to the figures of the first synthesis.
+     - measured at the first synthesis (run r02): top 14,868 cells, partition 14,715
    * - S1
      - With ``road_ready`` low, two twelve-survivor events fill the queue and a third
        event's end-of-event cluster waits for room. MBIST start must let accepted
@@ -93,7 +94,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - A disable or an MBIST start discards a cluster still in the input register
        with its event. Bank and configuration writes are refused until ``IDLE``.
-     - TBD
+     - bench runs ``bist`` (start from the pin while the queue is full and an end-of-event cluster waits) and ``disable`` (waiting end-of-event cluster discarded)
    * - S2
      - With ``test_mode`` forcing every clock gate open, the slot enables drive only
        the gates, so no scan capture observes them, and a stuck enable passes every
@@ -101,7 +102,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The gates' test enable is ``scan_en``, so in capture they follow their
        enables. ``test_mode`` keeps only the reset override.
-     - TBD
+     - ``scripts/check_test_structure.tcl``: every clock gate's test enable comes from ``scan_en`` alone
    * - S3
      - An asynchronous core reset just before an edge clears the port-0 address bits
        with different delays while chip select and write enable are still active,
@@ -110,4 +111,4 @@ covers it. Bench runs are named by their ``+test`` argument.
      - No asynchronous reset on registers that drive macro inputs; chip selects and
        write enables are cleared by a synchronously asserted reset. The bridge's
        held address and data have no reset.
-     - TBD
+     - ``scripts/check_test_structure.tcl``: no port-0 driver has an asynchronous reset; bench run ``reset_sweep`` (each reset swept across a bank write, word old or new, neighbours unchanged)

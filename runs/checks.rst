@@ -26,3 +26,14 @@ with ``met5`` as the top routing layer and 65% as the planned utilisation failed
 65%". Pointed at the floorplan database, where no cell is placed yet, it failed with
 "31056 instances are not placed" and pins off their edges. A missing database stops it
 with an error. These runs were made before r02, on the netlist of r01.
+
+The scan plan part of the floorplan check (chain ports as the header sets them, at
+most 450 flops a planned chain) was run on the r03 partition with a scratch copy of
+the header that plans 9 chains::
+
+    FAIL 10 scan_in ports, not 9
+    FAIL 4079 scan flops in 9 chains exceed 450 a chain
+    floorplan check of road_match failed: 2        (exit 1)
+
+On the real header it passes: 4,079 scan flops in 10 chains in the partition, and
+2,761 in 7 chains (6 core, 1 HCLK) at the top, with 47 ``scan_in`` ports.

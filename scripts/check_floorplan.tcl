@@ -211,6 +211,31 @@ if {$level eq "falzarego_am"} {
   }
 }
 
+# scan plan: chain ports as the header sets them, at most 450 flops a planned chain
+set header [open rtl/falzarego_am_params.vh]
+set header_text [read $header]
+close $header
+foreach name {ROAD_SCAN_CHAINS TOP_CORE_SCAN_CHAINS TOP_HCLK_SCAN_CHAINS} {
+  expect {[regexp "$name = (\\d+);" $header_text -> chains($name)]} "$name is not in the header"
+}
+set max_chain_flops 450
+if {$level eq "road_match"} {
+  set planned_chains $chains(ROAD_SCAN_CHAINS)
+} else {
+  set planned_chains [expr {$chains(TOP_CORE_SCAN_CHAINS) + $chains(TOP_HCLK_SCAN_CHAINS)}]
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+set chip_chains [expr {$level eq "road_match" ? $planned_chains : 4 * $chains(ROAD_SCAN_CHAINS) + $planned_chains}]
+expect {$scan_ports == $chip_chains} "$scan_ports scan_in ports, not $chip_chains"
+expect {$flops > 0 && $flops <= $planned_chains * $max_chain_flops} "$flops scan flops in $planned_chains chains exceed $max_chain_flops a chain"
+puts "scan: $flops scan flops, $planned_chains chains of this level, $scan_ports scan_in ports"
+
 if {$failures} {
   puts "floorplan check of $level failed: $failures"
   exit 1

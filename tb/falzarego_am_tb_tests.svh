@@ -1204,6 +1204,155 @@
     drain();
   endtask
 
+  // every road slot and the drain choice
+  // Road i of bank b takes code (i + 5b) mod 32, one superstrip (0 to 3) a layer, and
+  // any two codes differ on at least three layers, so an event that follows one code
+  // fires one road in each bank and no other. The same codes on superstrips 8 to 11
+  // reach the even banks alone, and on 12 to 15 the odd banks alone, so that the upper
+  // half of a partition can fire without the lower. Events that follow a few codes on
+  // six to eight layers fire sparse sets of mixed layer counts. Superstrips 4 to 7 hold
+  // dense random words, whose events fire many roads at once.
+  bit [1:0] slot_code [32][LAYERS];
+
+  function automatic void make_slot_codes();
+    int made;
+    made = 0;
+    while (made < 32) begin
+      bit [1:0] code [LAYERS];
+      bit far;
+      foreach (code[l]) code[l] = 2'(rng.range(0, 3));
+      far = 1;
+      for (int other = 0; other < made; other++) begin
+        int differ;
+        differ = 0;
+        for (int l = 0; l < LAYERS; l++) differ += int'(code[l] != slot_code[other][l]);
+        if (differ < 3) far = 0;
+      end
+      if (far) begin
+        slot_code[made] = code;
+        made++;
+      end
+    end
+  endfunction
+
+  function automatic cluster_t strip_cluster(int layer, int strip, bit [5:0] hit);
+    cluster_t c;
+    c = '0;
+    c.layer = 3'(layer);
+    c.centroid = 12'(strip);
+    c.hit = hit;
+    return c;
+  endfunction
+
+  task automatic slot_sweep(bit [5:0] flip);
+    for (int road = 0; road < 32; road++) begin
+      cluster_t list[$];
+      for (int l = 0; l < LAYERS; l++) begin
+        bit [5:0] first;
+        first = 6'(5 * road + 11 * l) ^ flip;
+        list.push_back(strip_cluster(l, slot_code[road][l], first));
+        list.push_back(strip_cluster(l, slot_code[road][l], first ^ 6'h2a));
+      end
+      list[list.size() - 1].eoe = 1;
+      send(list);
+      throttle();
+    end
+  endtask
+
+  task automatic sparse_events(int count);
+    for (int e = 0; e < count; e++) begin
+      cluster_t list[$];
+      int codes;
+      codes = rng.range(2, 5);
+      for (int k = 0; k < codes; k++) begin
+        int code;
+        int dropped_a;
+        int dropped_b;
+        int base;
+        code = rng.range(0, 31);
+        base = rng.chance(30) ? 0 : (rng.chance(50) ? 8 : 12);
+        dropped_a = rng.chance(60) ? rng.range(0, LAYERS - 1) : -1;
+        dropped_b = rng.chance(40) ? rng.range(0, LAYERS - 1) : -1;
+        for (int l = 0; l < LAYERS; l++)
+          if (l != dropped_a && l != dropped_b)
+            list.push_back(strip_cluster(l, base + slot_code[code][l], 6'(rng.range(0, 63))));
+      end
+      list[list.size() - 1].eoe = 1;
+      send(list);
+      throttle();
+    end
+  endtask
+
+  task automatic dense_events(int count);
+    for (int e = 0; e < count; e++) begin
+      cluster_t list[$];
+      for (int l = 0; l < LAYERS; l++) begin
+        if (rng.chance(15)) continue;
+        list.push_back(strip_cluster(l, rng.range(4, 7), 6'(rng.range(0, 63))));
+        if (rng.chance(30)) list.push_back(strip_cluster(l, rng.range(4, 7), 6'(rng.range(0, 63))));
+      end
+      if (list.size() == 0) list.push_back(strip_cluster(0, 4, 6'd0));
+      list[list.size() - 1].eoe = 1;
+      send(list);
+      throttle();
+    end
+  endtask
+
+  task automatic test_slots();
+    int banks[$];
+    int words[$];
+    bit [31:0] values[$];
+    int roads_before;
+    power_up();
+    ready_mode = READY_HIGH;
+    core_cycles(READY_STREAK);
+    for (int l = 0; l < LAYERS; l++) write_layer(l, 12'd0, 4'd0);
+    write_match(0, 4'd9);
+    make_slot_codes();
+    for (int b = 0; b < BANKS; b++)
+      for (int l = 0; l < LAYERS; l++)
+        for (int strip = 0; strip < 16; strip++) begin
+          bit [31:0] value;
+          bit reached;
+          value = '0;
+          reached = strip < 4 || (strip >= 12 ? b % 2 == 1 : (strip >= 8 ? b % 2 == 0 : 0));
+          if (strip < 4 || strip >= 8) begin
+            if (reached)
+              for (int i = 0; i < 32; i++) value[i] = slot_code[(i + 5 * b) % 32][l] == 2'(strip % 4);
+          end else begin
+            value = rng.next() | rng.next();
+            if (rng.chance(50)) value = value & rng.next();
+          end
+          banks.push_back(b);
+          words.push_back(64 * l + strip);
+          values.push_back(value);
+        end
+    write_words(banks, words, values);
+    set_enable(1);
+    core_cycles(4);
+    flow_checks = 1;
+
+    // first hit wins in every slot, with both values of every hit bit
+    roads_before = roads_seen;
+    slot_sweep(6'h00);
+    slot_sweep(6'h3f);
+    drain();
+    require(roads_seen - roads_before == 2 * 32 * BANKS, "all 512 sweep roads");
+
+    // the drain choice among sparse and dense sets of fired roads
+    sparse_events(40);
+    dense_events(16);
+    drain();
+    reconfigure_match(1, 4'd9);
+    sparse_events(24);
+    dense_events(12);
+    drain();
+    reconfigure_match(0, 4'd5);
+    dense_events(16);
+    drain();
+    flow_checks = 0;
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1217,6 +1366,7 @@
       "reset_both": test_reset_both();
       "reset_sweep": test_reset_sweep();
       "disable": test_disable();
+      "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
