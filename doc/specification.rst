@@ -273,18 +273,18 @@ planned at no more than 450 so that repair and closure can add flops.
 
    * - level
      - chains
-     - planned flops
+     - flops at the first synthesis
    * - ``road_match`` (each)
      - 10
-     - about 4,200
+     - 4,079
    * - top, ``core_clk``
-     - 9
-     - 3,600 to 4,000
+     - 6
+     - 2,616
    * - top, ``HCLK``
      - 1
-     - about 100
+     - 97
    * - ``scan_in`` / ``scan_out`` width
-     - 50
+     - 47
      -
 
 Floorplan
@@ -297,7 +297,7 @@ Floorplan
      - size (um)
      - contents
    * - die
-     - about 2,680 x 1,930
+     - 2,702.5 x 1,928.5
      -
    * - macro stack (4)
      - 683 x 893
@@ -307,7 +307,7 @@ Floorplan
      - 50 wide
      - port-1 address multiplexers, mask drivers and wiring
    * - partition (4)
-     - about 410 x 820
+     - 418.1 x 826.2
      - road match at 54% starting utilisation
    * - centre column
      - about 320 wide
@@ -319,8 +319,12 @@ Floorplan
      - 60 tall
      - cluster and road wiring, port-0 collars
 
-The die width is 40 + 683 + 50 + 410 + 320 + 410 + 50 + 683 + 40 = 2,686 um and its
-height 40 + 893 + 60 + 893 + 40 = 1,926 um. The stack height is two macros of
+The partition outline comes from the synthesised area with scan flops (about
+179,000 um2 at 8 candidates) at 54% utilisation and a 2:1 aspect, which gives
+418.1 x 826.2 um including a 5 um core margin. The die width is then about
+40 + 683 + 50 + 418 + 320 + 418 + 50 + 683 + 40 = 2,702 um, and its height
+40 + 893 + 60 + 893 + 40 = 1,926 um, with a 10 um core margin on each side. The flow
+derives these from the macro and partition sizes (run r03: 2,702.5 x 1,928.5 um). The stack height is two macros of
 416.5 um and the 60 um gap. Partition p sits beside the stack of banks 2p and 2p+1,
 and partitions 0 and 2, and 1 and 3, are separated by plain 25 um channels. The east
 stacks and partitions are mirrored so that port 1 and the mask edge face each other.

@@ -1207,11 +1207,11 @@
   // every road slot and the drain choice
   // Road i of bank b takes code (i + 5b) mod 32, one superstrip (0 to 3) a layer, and
   // any two codes differ on at least three layers, so an event that follows one code
-  // fires one road in each bank and no other. The same codes on superstrips 8 to 11
-  // reach the even banks alone, and on 12 to 15 the odd banks alone, so that the upper
-  // half of a partition can fire without the lower. Events that follow a few codes on
-  // six to eight layers fire sparse sets of mixed layer counts. Superstrips 4 to 7 hold
-  // dense random words, whose events fire many roads at once.
+  // fires one road in each bank and no other. On superstrips 8 to 11 code i reaches
+  // road i of the even banks alone, and on 12 to 15 road i of the odd banks alone, so
+  // an event can fire chosen positions of every partition. Events that follow a few
+  // codes on six to eight layers fire sparse sets of mixed layer counts. Superstrips 4
+  // to 7 hold dense random words, whose events fire many roads at once.
   bit [1:0] slot_code [32][LAYERS];
 
   function automatic void make_slot_codes();
@@ -1283,6 +1283,40 @@
     end
   endtask
 
+  // one position of every partition at a layer count, drawn with its own hit indices
+  function automatic void add_position(ref cluster_t list[$], input int position, input int missing);
+    for (int l = 0; l < LAYERS; l++)
+      if (l >= missing)
+        list.push_back(strip_cluster(l, (position < 32 ? 8 : 12) + slot_code[position % 32][l], 6'(rng.range(0, 63))));
+  endfunction
+
+  // Each position fires with the one before it and then with the two before it, at one
+  // layer count, and once more with a random earlier position, so every position of
+  // the drain choice is seen first, second and third, within its group and across groups.
+  task automatic selection_sweep(int missing);
+    for (int position = 1; position < 64; position++) begin
+      cluster_t list[$];
+      add_position(list, position - 1, missing);
+      add_position(list, position, missing);
+      list[list.size() - 1].eoe = 1;
+      send(list);
+      list.delete();
+      if (position >= 2) begin
+        add_position(list, position - 2, missing);
+        add_position(list, position - 1, missing);
+        add_position(list, position, missing);
+        list[list.size() - 1].eoe = 1;
+        send(list);
+        list.delete();
+      end
+      add_position(list, rng.range(0, position - 1), rng.range(0, 2));
+      add_position(list, position, missing);
+      list[list.size() - 1].eoe = 1;
+      send(list);
+      throttle();
+    end
+  endtask
+
   task automatic dense_events(int count);
     for (int e = 0; e < count; e++) begin
       cluster_t list[$];
@@ -1318,7 +1352,8 @@
           reached = strip < 4 || (strip >= 12 ? b % 2 == 1 : (strip >= 8 ? b % 2 == 0 : 0));
           if (strip < 4 || strip >= 8) begin
             if (reached)
-              for (int i = 0; i < 32; i++) value[i] = slot_code[(i + 5 * b) % 32][l] == 2'(strip % 4);
+              for (int i = 0; i < 32; i++)
+                value[i] = slot_code[strip < 4 ? (i + 5 * b) % 32 : i][l] == 2'(strip % 4);
           end else begin
             value = rng.next() | rng.next();
             if (rng.chance(50)) value = value & rng.next();
@@ -1339,7 +1374,9 @@
     drain();
     require(roads_seen - roads_before == 2 * 32 * BANKS, "all 512 sweep roads");
 
-    // the drain choice among sparse and dense sets of fired roads
+    // the drain choice, position by position, then among sparse and dense sets
+    for (int missing = 0; missing < 3; missing++) selection_sweep(missing);
+    drain();
     sparse_events(40);
     dense_events(16);
     drain();
