@@ -21,19 +21,28 @@ stitching, routing, GDS and the full `signoff run` come next. The RTL is not fro
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock | 12.0 ns | placed at 12.0 ns, ideal clocks | r03, 84808c8 |
-| setup slack at placement, `road_match` | no worse than -0.6 ns | see runs table | r03 |
+| setup slack at placement, `road_match` | no worse than -0.6 ns | +1.549 ns | r03, 84808c8 |
 | setup slack at placement, top | no worse than -0.6 ns | +0.086 ns | r03, 84808c8 |
 | synthesised cells, block | about 77,000 | 73,488 (4 x 14,715 + 14,628) | r03, 84808c8 |
-| stall cycles within an event | 0 | bench result pending | |
-| idle cycles between events | at most 6 | bench result pending | |
-| end-of-event to first road | at most 14 cycles | bench result pending | |
-| MBIST cycles | at most 12,000 | bench result pending | |
-| scan chain length | at most 500 flops | not stitched yet (planned at most 450) | |
+| `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 | r02 record |
+| stall cycles within an event | 0 | 0 | signoff bench, fd84f05 |
+| idle cycles between events | at most 6 | 4 | signoff bench, fd84f05 |
+| end-of-event to first road | at most 14 cycles | 13 | signoff bench, fd84f05 |
+| MBIST cycles | at most 12,000 | 10,257 | signoff bench, fd84f05 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; `road_match` 28 of 30 and 20 of 20 | signoff mutants, fd84f05 |
+| bench run time | 40 s for all runs | 86 s (over) | signoff bench, fd84f05 |
+| scan chain length | at most 500 flops | not stitched (planned 408 a partition chain, at most 450 at the top) | r03 |
 | static IR drop | 1.0% partition, 2.0% top | not analysed | |
 | flat timing across levels | closed | not run | |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
-estimates. `signoff/pending` lists every item that is known to fail.
+estimates. The bench runs take about twice the 40 s meant for them, mostly in the two
+full MBIST passes and the slot sweep. The surviving mutants are two in the partition's
+drain choice (a missing-layer count bit of one slot, a saturating-count term) and one
+at the top in a bank collar's synchronous reset of the port-0 chip select. Coverage,
+gate-level simulation, scan stitching, clock trees, routing, GDS, the full `signoff
+run`, flat timing and IR drop have not been run yet. `signoff/pending` will list
+every item that fails once the full run exists.
 
 ## Layout of the repository
 
