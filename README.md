@@ -81,4 +81,5 @@ Each stage writes `build/LEVEL/STAGE/LEVEL.odb` with its reports.
 
 This runs the testbench and mutants through `signoff`, places the partition, runs
 `signoff run --early` on both levels, and runs the project's floorplan and test
-structure checks. `.ci/run` calls it.
+structure checks. `.ci/run` calls it; from a clean clone with an empty HOME it took
+13 min 51 s on 15 cores at commit f468e12 and passed.
