@@ -95,5 +95,8 @@ typical-only view and are estimates.
      - 16,175
      - 2,702.5 x 1,928.5
 
+Layout pictures after placement, both from run r03: ``falzarego_am_place.png`` and
+``road_match_place.png``.
+
 Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, and
 the checks of the project's own scripts in ``checks.rst``.

@@ -24,14 +24,14 @@ stitching, routing, GDS and the full `signoff run` come next. The RTL is not fro
 | setup slack at placement, `road_match` | no worse than -0.6 ns | +1.549 ns | r03, 84808c8 |
 | setup slack at placement, top | no worse than -0.6 ns | +0.086 ns | r03, 84808c8 |
 | synthesised cells, block | about 77,000 | 73,488 (4 x 14,715 + 14,628) | r03, 84808c8 |
-| `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 | r02 record |
+| `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, fd84f05 |
 | idle cycles between events | at most 6 | 4 | signoff bench, fd84f05 |
 | end-of-event to first road | at most 14 cycles | 13 | signoff bench, fd84f05 |
 | MBIST cycles | at most 12,000 | 10,257 | signoff bench, fd84f05 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; `road_match` 28 of 30 and 20 of 20 | signoff mutants, fd84f05 |
 | bench run time | 40 s for all runs | 86 s (over) | signoff bench, fd84f05 |
-| scan chain length | at most 500 flops | not stitched (planned 408 a partition chain, at most 450 at the top) | r03 |
+| scan chain length | at most 500 flops | not stitched (planned 408 a partition chain, at most 450 at the top) | r03, 84808c8 |
 | static IR drop | 1.0% partition, 2.0% top | not analysed | |
 | flat timing across levels | closed | not run | |
 
