@@ -11,6 +11,7 @@ OPENROAD := openroad -exit -no_init
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := build/kit/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := build/kit/$(SRAM).lef
 
 RTL_road_match := rtl/clock_gate.v $(wildcard rtl/road_match*.v)
 RTL_falzarego_am := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/falzarego_am.json"))["files"]))')
@@ -19,7 +20,7 @@ COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/reports.tcl
 
 # what each level reads beyond its own files
 NEEDS_road_match :=
-NEEDS_falzarego_am := $(SRAM_LIB) build/road_match/views/road_match.lef \
+NEEDS_falzarego_am := $(SRAM_LIB) $(SRAM_LEF) build/road_match/views/road_match.lef \
   $(foreach corner,$(CORNERS),build/road_match/views/road_match_$(corner).lib)
 
 .PHONY: all place views check-floorplan clean
@@ -46,6 +47,26 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 	mkdir -p $(@D)
 	sed -e '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
 
+# The macro's LEF and the partition's abstract state no antenna gate area, so the
+# router's check passes nets into them that break the rule in the GDS. Each input pin
+# gets the area of a small gate.
+ANTENNA_PINS := sed -e '/DIRECTION INPUT ;/a\    ANTENNAGATEAREA 0.06 ;'
+
+$(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+	mkdir -p $(@D)
+	$(ANTENNA_PINS) $< > $@
+
+# GDS streaming
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+FILL_CONFIG := $(FLOW_HOME)/platforms/sky130hd/fill.json
+KIT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+LEF_road_match := $(KIT_LEFS)
+LEF_falzarego_am := $(KIT_LEFS) $(SRAM_LEF) build/road_match/views/road_match.lef
+GDS_road_match := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+GDS_falzarego_am := $(GDS_road_match) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
+  build/road_match/final/final.gds
+
 define level_rules
 build/$(1)/synth/netlist.v: $$(RTL_$(1)) flow/common/synth.tcl flow/common/kit.tcl \
   flow/$(1)/settings.tcl $$(filter $$(SRAM_LIB),$$(NEEDS_$(1)))
@@ -64,17 +85,52 @@ build/$(1)/pdn/$(1).odb: build/$(1)/floorplan/$(1).odb flow/$(1)/pdn.tcl
 build/$(1)/place/$(1).odb: build/$(1)/pdn/$(1).odb flow/common/place.tcl flow/common/fanout.tcl \
   flow/common/image.tcl flow/$(1)/pins.tcl
 	$$(call run_stage,$(1),place,flow/common/place.tcl)
-	LEVEL=$(1) STAGE=place openroad -no_init -gui flow/common/image.tcl > $$(@D)/image.log 2>&1
+	DB=$$@ IMAGE=$$(@D)/$(1).png openroad -no_init -gui flow/common/image.tcl > $$(@D)/image.log 2>&1
+
+build/$(1)/stitch/$(1).odb: build/$(1)/place/$(1).odb flow/common/stitch.tcl \
+  flow/$(1)/settings.tcl $$(COMMON)
+	$$(call run_stage,$(1),stitch,flow/common/stitch.tcl)
+
+build/$(1)/cts/$(1).odb: build/$(1)/stitch/$(1).odb flow/common/cts.tcl \
+  flow/$(1)/settings.tcl $$(COMMON)
+	$$(call run_stage,$(1),cts,flow/common/cts.tcl)
+
+build/$(1)/grt/$(1).odb: build/$(1)/cts/$(1).odb flow/common/grt.tcl \
+  flow/$(1)/settings.tcl $$(COMMON)
+	$$(call run_stage,$(1),grt,flow/common/grt.tcl)
+
+build/$(1)/route/$(1).odb: build/$(1)/grt/$(1).odb flow/common/route.tcl
+	$$(call run_stage,$(1),route,flow/common/route.tcl)
+
+build/$(1)/final/final.odb: build/$(1)/route/$(1).odb flow/common/final.tcl
+	$$(call run_stage,$(1),final,flow/common/final.tcl)
+	DB=$$@ IMAGE=$$(@D)/$(1).png openroad -no_init -gui flow/common/image.tcl > $$(@D)/image.log 2>&1
+
+# GDS from the final DEF, each cell's view merged in by name
+build/$(1)/final/final.gds: build/$(1)/final/final.odb $$(GDS_$(1))
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(KLAYOUT_TECH) \
+	  --output $$(@D)/klayout.lyt --reference-dir $$(@D) --lef-files $$(LEF_$(1))
+	klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/final.def \
+	  -rd in_files="$$(GDS_$(1))" -rd config_file=$$(FILL_CONFIG) -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt \
+	  -rm $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee $$(@D)/gds.log > /dev/null
+	grep -q '^\[INFO\] All LEF cells have matching GDS' $$(@D)/gds.log
 
 synth-$(1): build/$(1)/synth/netlist.v
 floorplan-$(1): build/$(1)/floorplan/$(1).odb
 pdn-$(1): build/$(1)/pdn/$(1).odb
 place-$(1): build/$(1)/place/$(1).odb
+stitch-$(1): build/$(1)/stitch/$(1).odb
+cts-$(1): build/$(1)/cts/$(1).odb
+grt-$(1): build/$(1)/grt/$(1).odb
+route-$(1): build/$(1)/route/$(1).odb
+final-$(1): build/$(1)/final/final.odb
+gds-$(1): build/$(1)/final/final.gds
 
 check-floorplan-$(1): build/$(1)/place/$(1).odb
 	LEVEL=$(1) $$(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) stitch-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) check-floorplan-$(1)
 endef
 
 $(foreach level,road_match falzarego_am,$(eval $(call level_rules,$(level))))
@@ -85,13 +141,28 @@ ROAD_MATCH_VIEWS := build/road_match/views/road_match.lef \
 
 views-road_match: $(ROAD_MATCH_VIEWS)
 
-build/road_match/views/road_match.lef: build/road_match/place/road_match.odb flow/common/views.tcl
-	$(call run_stage,road_match,abstract,flow/common/views.tcl)
+# The early checks at the top link the partition's views from its placement.
+EARLY_VIEWS := build/road_match/early_views/road_match.lef \
+  $(foreach corner,$(CORNERS),build/road_match/early_views/road_match_$(corner).lib)
 
-build/road_match/views/road_match_%.lib: build/road_match/place/road_match.odb flow/common/views.tcl \
+VIEW_SOURCE_views := build/road_match/final/final.odb
+VIEW_SOURCE_early_views := build/road_match/place/road_match.odb
+
+.SECONDEXPANSION:
+build/road_match/%/road_match.lef: $$(VIEW_SOURCE_$$*) flow/common/views.tcl
+	mkdir -p $(@D)
+	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/abstract.log > /dev/null
+	$(ANTENNA_PINS) -i $@
+
+build/road_match/views/road_match_%.lib: build/road_match/final/final.odb flow/common/views.tcl \
   constraints/road_match_func.sdc
 	mkdir -p $(@D)
-	LEVEL=road_match VIEW_CORNER=$* $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/$*.log > /dev/null
+	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/$*.log > /dev/null
+
+build/road_match/early_views/road_match_%.lib: build/road_match/place/road_match.odb flow/common/views.tcl \
+  constraints/road_match_func.sdc
+	mkdir -p $(@D)
+	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/$*.log > /dev/null
 
 clean:
 	rm -rf build/road_match build/falzarego_am build/kit
@@ -104,16 +175,57 @@ LIBS_CHECK := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 ci: ci-function ci-early check-floorplan-road_match check-structure
 
 ci-function:
-	$(SIGNOFF) signoff/falzarego_am.toml --only lock,design,bench,mutants --out build/ci/falzarego_am
-	$(SIGNOFF) signoff/road_match.toml --only lock,design,bench,mutants --out build/ci/road_match
+	$(SIGNOFF) signoff/falzarego_am.toml --only lock,design,bench,mutants,coverage --out build/ci/falzarego_am
+	$(SIGNOFF) signoff/road_match.toml --only lock,design,bench,mutants,coverage --out build/ci/road_match
 
-ci-early: build/road_match/place/road_match.odb build/falzarego_am/synth/netlist.v $(ROAD_MATCH_VIEWS)
+ci-early: build/road_match/place/road_match.odb build/falzarego_am/synth/netlist.v $(EARLY_VIEWS)
 	$(SIGNOFF) signoff/road_match.toml --early build/road_match/place/road_match.odb --out build/ci/road_match.early
-	$(SIGNOFF) signoff/falzarego_am.toml --early build/falzarego_am/synth/netlist.v --out build/ci/falzarego_am.early
+	$(SIGNOFF) signoff/falzarego_am.toml -D views=early_views --early build/falzarego_am/synth/netlist.v \
+	  --out build/ci/falzarego_am.early
 
-check-structure: build/road_match/synth/netlist.v build/falzarego_am/synth/netlist.v $(ROAD_MATCH_VIEWS)
+check-structure: build/road_match/synth/netlist.v build/falzarego_am/synth/netlist.v $(EARLY_VIEWS)
 	NETLIST=build/road_match/synth/netlist.v TOP=road_match LIBS="$(LIBS_CHECK)" \
 	  sta -no_init -exit scripts/check_test_structure.tcl
 	NETLIST=build/falzarego_am/synth/netlist.v TOP=falzarego_am \
-	  LIBS="$(LIBS_CHECK) build/road_match/views/road_match_ss_100C_1v60.lib" \
+	  LIBS="$(LIBS_CHECK) build/road_match/early_views/road_match_ss_100C_1v60.lib" \
 	  sta -no_init -exit scripts/check_test_structure.tcl
+
+# Full sign-off of both levels from a clean checkout, with the project's own checks
+# beside it. A level's verdict is kept in its status file, so that the checks that read
+# its final netlist and parasitics still run, and the target fails at the end.
+SIGNOFF_RUN := signoff run -j 14
+FINAL_road_match := build/signoff/road_match/layout/final.v
+FINAL_falzarego_am := build/signoff/falzarego_am/layout/final.v
+SCAN_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)
+PARTITIONS_road_match :=
+PARTITIONS_falzarego_am := $(FINAL_road_match)
+
+.PHONY: signoff signoff-road_match signoff-falzarego_am check-scan
+signoff: check-scan
+	grep -H . build/signoff/road_match.status build/signoff/falzarego_am.status
+	test "$$(cat build/signoff/road_match.status build/signoff/falzarego_am.status)" = "$$(printf '0\n0')"
+
+build/signoff/road_match.status: build/road_match/final/final.gds
+	mkdir -p $(@D)
+	$(SIGNOFF_RUN) signoff/road_match.toml --out build/signoff/road_match; echo $$? > $@
+
+build/signoff/falzarego_am.status: build/falzarego_am/final/final.gds build/signoff/road_match.status
+	$(SIGNOFF_RUN) signoff/falzarego_am.toml --out build/signoff/falzarego_am; echo $$? > $@
+
+signoff-road_match: build/signoff/road_match.status
+signoff-falzarego_am: build/signoff/falzarego_am.status
+
+# scan chains traced through both levels, then shifted through in simulation
+check-scan: build/scan/road_match/shift.log build/scan/falzarego_am/shift.log
+
+build/scan/road_match/chains.txt: build/signoff/road_match.status
+build/scan/falzarego_am/chains.txt: build/signoff/falzarego_am.status
+build/scan/%/chains.txt: scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	TOP=$* NETLIST=$(FINAL_$*) PARTITION_NETLISTS="$(PARTITIONS_$*)" LIBS="$(SCAN_LIBS)" \
+	  CHAINS_FILE=$@ sta -no_init -exit scripts/scan_chains.tcl | tee $(@D)/chains.log
+
+build/scan/%/shift.log: build/scan/%/chains.txt scripts/scan/shift.sh scripts/scan/scan_shift_tb.sv \
+  scripts/scan/sram_stub.v
+	TOP=$* NETLIST=$(FINAL_$*) PARTITION_NETLISTS="$(PARTITIONS_$*)" CHAINS_FILE=$< WORK=$(@D) \
+	  scripts/scan/shift.sh

@@ -57,10 +57,22 @@ set_output_delay {*}$bus_arrival -min 0.0 $ahb_outputs
 # The chains keep their timing with scan_en low, since the flops' scan inputs are
 # still checked. The tester's budget is the shift mode's, and this one leaves the top's
 # wiring to the partitions most of the cycle.
-set_input_delay {*}$core_arrival -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_arrival -min 0.5 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_arrival -max 4.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_arrival -min 0.0 [get_ports {scan_out[*]}]
+# The last chain holds the AHB-Lite slave's flops and is timed on HCLK.
+set bus_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $bus_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_arrival -max 4.0 [get_ports $core_scan_in]
+set_input_delay {*}$core_arrival -min 0.5 [get_ports $core_scan_in]
+set_output_delay {*}$core_arrival -max 4.0 [get_ports $core_scan_out]
+set_output_delay {*}$core_arrival -min 0.0 [get_ports $core_scan_out]
+set_input_delay {*}$bus_arrival -max 4.0 [get_ports "scan_in\[$bus_chain\]"]
+set_input_delay {*}$bus_arrival -min 0.5 [get_ports "scan_in\[$bus_chain\]"]
+set_output_delay {*}$bus_arrival -max 4.0 [get_ports "scan_out\[$bus_chain\]"]
+set_output_delay {*}$bus_arrival -min 0.0 [get_ports "scan_out\[$bus_chain\]"]
 
 # asynchronous resets
 # Each reset is asserted asynchronously and released through a synchroniser in its own

@@ -2,20 +2,55 @@ include = "signoff/falzarego_am.limits.toml"
 design = "designs/falzarego_am.json"
 patience = 4
 
+# the partition's views: from its final layout, or from its placement for the early checks
+[vars]
+views = "views"
+
 [files]
 synth = "build/falzarego_am/synth/netlist.v"
 odb = "build/falzarego_am/final/final.odb"
 gds = "build/falzarego_am/final/final.gds"
 
+# The run-time copy of the LEF gives each input pin an antenna gate area.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram_fault.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "road_match"
-lef = "build/road_match/views/road_match.lef"
+lef = "build/road_match/$views/road_match.lef"
 gds = "build/road_match/final/final.gds"
-lib = { slow = "build/road_match/views/road_match_ss_100C_1v60.lib", typical = "build/road_match/views/road_match_tt_025C_1v80.lib", fast = "build/road_match/views/road_match_ff_n40C_1v95.lib" }
+lib = { slow = "build/road_match/$views/road_match_ss_100C_1v60.lib", typical = "build/road_match/$views/road_match_tt_025C_1v80.lib", fast = "build/road_match/$views/road_match_ff_n40C_1v95.lib" }
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow stitches the top's chains by location after placement, and the RTL ties their scan outputs low"
+
+# clock-domain crossings: the request/acknowledge bridge between HCLK and core_clk,
+# and the two asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pattern_store.bridge_request_reg", "u_pattern_store.bridge_acknowledge_reg"]
+reason = "the bridge's request (HCLK to core_clk) and acknowledge (core_clk to HCLK), each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pattern_store.bridge_write_reg", "u_pattern_store.bridge_address[*]_reg", "u_pattern_store.bridge_wdata[*]_reg"]
+reason = "the AHB side holds the command from before the request rises until the acknowledge returns, and the core takes it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pattern_store.bridge_rdata[*]_reg", "u_pattern_store.bridge_error_reg"]
+reason = "the core holds the response from before the acknowledge rises until the next request, and the AHB side takes it on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "HRESETn"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchroniser in every domain that it clears"
 
 [[mode]]
 name = "func"
@@ -69,3 +104,8 @@ load_ff = 20
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/din0*", "*u_macro/wmask0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0", "*u_macro/clk0", "*u_macro/clk1"]
 reason = "the kit's SRAM view sets a 0.04 ns input transition limit that no standard cell meets"
+
+# IR drop is judged with all eight macros in MBIST at once
+[power]
+mode = "bist"
+workload = "+test=bist"

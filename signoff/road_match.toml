@@ -7,6 +7,13 @@ synth = "build/road_match/synth/netlist.v"
 odb = "build/road_match/final/final.odb"
 gds = "build/road_match/final/final.gds"
 
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow stitches the chains by location after placement, and the RTL ties the scan outputs low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/road_match_func.sdc"]

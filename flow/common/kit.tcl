@@ -15,7 +15,7 @@ foreach corner $corners {
 # pattern bank macro
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-set sram_lef $sram_dir/lef/$sram_master.lef
+set sram_lef build/kit/$sram_master.lef
 set sram_lib_source $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib
 
 # The macro's Liberty allows 0.04 ns on every input, which no cell can drive and which
@@ -49,3 +49,15 @@ array set scan_twin {
   sky130_fd_sc_hd__dfxbp_1 sky130_fd_sc_hd__sdfxbp_1
   sky130_fd_sc_hd__dfxbp_2 sky130_fd_sc_hd__sdfxbp_2
 }
+
+# clock tree cells
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set gate_only_cell sky130_fd_sc_hd__sdlclkp_4
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set sram_clock_pins {clk0 clk1}
+set sram_capture_pin {dout1[0]}
+
+# trees by location for signal nets with many sinks: {bin_um cell} for each level
+set signal_tree_fanout 100
+set signal_tree {{40 sky130_fd_sc_hd__buf_4} {160 sky130_fd_sc_hd__buf_8}}

@@ -3,9 +3,15 @@ set synth_blackboxes {road_match}
 set abc_delay_ps 10000
 
 # views and constraints
-set macro_lefs [list $sram_lef build/road_match/views/road_match.lef]
+# The partition's views come from its final layout, or from another folder named in
+# PARTITION_VIEWS (its placement's views, for a trial before it is routed).
+set partition_views build/road_match/views
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
+}
+set macro_lefs [list $sram_lef $partition_views/road_match.lef]
 proc macro_libs {corner} {
-  return [list $::sram_lib build/road_match/views/road_match_$corner.lib]
+  return [list $::sram_lib $::partition_views/road_match_$corner.lib]
 }
 set flow_sdc constraints/falzarego_am_func.sdc
 set test_ports {scan_en test_mode}
@@ -43,3 +49,17 @@ set top_strap_pitch 27.2
 # fixed blocks.
 set place_density 0.7
 set scan_enable_tree {{60 sky130_fd_sc_hd__buf_4} {240 sky130_fd_sc_hd__buf_8}}
+
+# scan chains: {clock chains first_port}, each chain walked in rows of scan_row_um
+# The partitions' chains take scan ports 0 to 39.
+set scan_chains {{core_clk 6 40} {HCLK 1 46}}
+set scan_row_um 20.0
+
+# clock tree and repair
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set clock_gate_sinks 16
+set hold_margin 0.05
+
+# routing
+set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0.1}

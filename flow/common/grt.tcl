@@ -1,0 +1,31 @@
+source flow/common/open.tcl
+source flow/common/reports.tcl
+set out [stage_dir grt]
+
+set ::clock_tree_built 1
+open_stage cts
+set_dont_use [get_lib_cells $dont_use_cells]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# global route
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt
+
+# Repair on global-route parasitics, then a fresh global route. The incremental one
+# left 32 edges over capacity in the partition, where the full one had none.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
+write_reports_routed $out global_route
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $out/antenna_global.rpt
+
+write_db [stage_db grt]

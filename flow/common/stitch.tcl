@@ -1,0 +1,187 @@
+source flow/common/open.tcl
+source flow/common/reports.tcl
+set out [stage_dir stitch]
+
+open_stage place
+set_dont_use [get_lib_cells $dont_use_cells]
+set block [ord::get_db_block]
+
+# scan flops of one clock, with the places of their cells
+proc domain_flops {clock_name} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock_name] -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $flops
+}
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+# A synchroniser's first stage may feed only its second stage, so the second stage
+# follows it in the chain, and no chain ends on a first stage.
+proc second_stage {inst} {
+  set nets [list [output_net $inst]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [$other findITerm SCD] ne "NULL"} {
+        return $other
+      }
+      if {[string match *__buf_* [[$other getMaster] getName]]} {
+        lappend nets [[$other findITerm X] getNet]
+      }
+    }
+  }
+  utl::error FLW 20 "[$inst getName] drives no second stage"
+}
+
+# Each clock's flops are cut into slabs of equal count by height, one slab a chain,
+# and each slab is walked in rows of row_um, alternately west to east and back.
+proc order_chains {flops chains row_um} {
+  set flops [lsort -integer -index 2 $flops]
+  set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+  set row [ord::microns_to_dbu $row_um]
+  set ordered {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set slab [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set rows [dict create]
+    foreach flop $slab {
+      dict lappend rows [expr {[lindex $flop 2] / $row}] $flop
+    }
+    set walk {}
+    set east 1
+    foreach key [lsort -integer [dict keys $rows]] {
+      set order [expr {$east ? "-increasing" : "-decreasing"}]
+      lappend walk {*}[lsort -integer $order -index 1 [dict get $rows $key]]
+      set east [expr {!$east}]
+    }
+    lappend ordered [lmap flop $walk {lindex $flop 0}]
+  }
+  return $ordered
+}
+
+# the net inside an input port, behind the port's buffer where it has one
+proc scan_input_net {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $bterm connect $net
+    return $net
+  }
+  foreach load [$net getITerms] {
+    if {[[$load getInst] getMaster] eq [[ord::get_db] findMaster $::port_buffer_cell]} {
+      return [[[$load getInst] findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+# The chain's last flop drives the output port, through the port's buffer where it has
+# one, in place of the tie cell that the RTL left there.
+proc drive_scan_output {port_name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set driver {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] eq $::port_buffer_cell} {
+    set input [$inst findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    set old $port_net
+    $driver disconnect
+    $bterm disconnect
+    $bterm connect $net
+  }
+  if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    set tie [[lindex [$old getITerms] 0] getInst]
+    odb::dbNet_destroy $old
+    if {[[$tie getMaster] getName] eq $::tie_cell} {
+      set used 0
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+}
+
+# stitch each clock's chains
+set report [open $out/chains.rpt w]
+foreach domain $scan_chains {
+  lassign $domain clock_name chains first_port
+  set flops [domain_flops $clock_name]
+  set firsts {}
+  set seconds {}
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    if {[string match *first_stage_reg* [$inst getName]]} {
+      dict set firsts [$inst getName] [second_stage $inst]
+      lappend seconds [[second_stage $inst] getName]
+    }
+  }
+  set chain_flops {}
+  foreach flop $flops {
+    if {[[lindex $flop 0] getName] ni $seconds} {
+      lappend chain_flops $flop
+    }
+  }
+
+  set chain_index $first_port
+  foreach chain [order_chains $chain_flops $chains $scan_row_um] {
+    set linked {}
+    foreach inst $chain {
+      lappend linked $inst
+      if {[dict exists $firsts [$inst getName]]} {
+        lappend linked [dict get $firsts [$inst getName]]
+      }
+    }
+    set previous [scan_input_net "scan_in\[$chain_index\]"]
+    foreach inst $linked {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [output_net $inst]
+    }
+    drive_scan_output "scan_out\[$chain_index\]" $previous
+    puts $report "chain $chain_index $clock_name [llength $linked] flops [[lindex $linked 0] getName] .. [[lindex $linked end] getName]"
+    incr chain_index
+  }
+}
+close $report
+puts [exec cat $out/chains.rpt]
+
+# the new scan nets are repaired and the cells legalised again
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose -report_file_name $out/check_placement.rpt
+
+write_db [stage_db stitch]
+write_reports $out
