@@ -38,11 +38,13 @@ Runs
        answers to IDLE and BUSY, bank address walk with readback
    * - ``edges``
      - the directed cases of ``tests/cases/edge_cases.txt``: first hit wins, majority
-       6 and 7, range edges, drain order, ``GHOST_LAYERS`` values, equal cleared hit
-       fields on layers neither road hit
+       6 and 7, range edges, drain order, the count of roads ahead within a group of
+       eight drain positions, ``GHOST_LAYERS`` values, equal cleared hit fields on
+       layers neither road hit
    * - ``backpressure``
      - random and periodic ``road_ready``; three full events held under a low
-       ``road_ready``
+       ``road_ready``; the ingest count held at 63 by events that can fire but keep
+       no road, with each end-of-event hold checked to the edge
    * - ``latency``
      - runs of one- and two-cluster events, full-event runs, a full event followed
        by a six-cluster event that fires
@@ -63,12 +65,66 @@ Runs
        every hit bit, then events that fire many roads of mixed layer counts test the
        drain choice at both majorities
 
-The project's own checks are ``scripts/check_floorplan.tcl`` (utilisation, pin sides,
-routing layers, keep-outs, macro orientation, channel widths, capture flops within
-100 um of their ``dout`` pins) and ``scripts/check_test_structure.tcl`` (every clock
-gate's test enable from ``scan_en`` alone, no asynchronous reset on a register that
-drives a macro's port 0). Each was seen to fail on a bad input, as the runs folder
-records.
+Coverage and mutants
+--------------------
 
-Not yet run: gate-level simulation, coverage, the scan shift simulation, the
-four-state reset simulation and flat timing. They come with the first routed pass.
+Sign-off's coverage check reaches 100% of lines and branches at both levels (top 517
+lines and 199 branches, ``road_match`` 94 and 10), and CI runs it at every landing.
+Of sign-off's drawn mutants, every one at ``road_match`` is killed (30 of 30, control
+20 of 20), and at the top 30 of 30 with 19 of 20 control mutants.
+
+The surviving control mutant holds ``reset_copy_n`` of bank collar 1 high in the
+condition that clears ``macro_csb0``. It can change ``csb0`` only at an edge E where
+the synchronous reset copy is low, and only while the port-0 select is high there.
+The register file is held at IDLE while the core reset is low, so the host select is
+0 at E. MBIST's own reset copy is identical, so its select can be high at E only if
+the reset arrived one cycle earlier, and it is cleared at E. The mutant therefore
+adds at most one port-0 access with ``web0`` held high by the unmutated reset, which
+is a read and changes no word. Its data can reach only the collar's host word, and
+both readers of that word (a bank read over AHB-Lite and the MBIST compare) read it
+only after a fresh port-0 read of their own. No port of the block can see the
+mutant, so it is listed as equivalent rather than given a test.
+
+Own checks
+----------
+
+The project's own scripts cover what sign-off does not judge. Each was seen to fail
+on a bad input that it was given on purpose, and each fails when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+   * - ``scripts/check_floorplan.tcl``
+     - utilisation, pin sides, routing layers, keep-outs, macro orientation, channel
+       widths, capture flops within 100 um of their ``dout`` pins, the scan plan
+   * - ``scripts/check_test_structure.tcl``
+     - every clock gate's test enable from ``scan_en`` alone, no asynchronous reset on
+       a register that drives a macro's port 0
+   * - ``scripts/scan_chains.tcl``
+     - traces every chain of the final netlists from ``scan_in`` to ``scan_out``
+       through both levels: at most 500 flops, one clock, every scan flop on a chain,
+       every partition instance reached, no chain ending on a synchroniser's first
+       stage
+   * - ``scripts/scan/shift.sh``
+     - shifts patterns through every traced chain of the final netlists (Icarus, the
+       kit's functional cell models) and compares each ``scan_out`` bit by bit, with
+       both resets asserted so that ``test_mode`` alone must hold them inactive
+   * - ``scripts/reset_sim/run.sh``
+     - four-state simulation (Icarus) of each final netlist: ``cl_ready``,
+       ``road_valid``, ``HREADYOUT``, ``HRESP``, ``bist_done``, ``bist_pass`` and the
+       partitions' ``cand_done`` and ``cand_valid`` are never unknown after both
+       resets of the minimum length, nor during them where the interface fixes
+       their value; a run with the reset never asserted must fail
+   * - ``scripts/flat_timing.tcl``
+     - setup and hold across both levels from the final netlists and extracted
+       parasitics, every mode, slow and fast corner
+   * - ``scripts/block_targets.tcl``, ``scripts/ir_share.py``,
+       ``scripts/mbist_result.py``
+     - partition utilisation and channel widths on the final layouts, the IR drop
+       shares of the two levels, and the MBIST result of each macro with the cycle
+       count
+
+The reset simulation uses unit delays, tries one release phase against the clocks,
+and asserts both resets together only. The bench's reset runs cover each reset alone.

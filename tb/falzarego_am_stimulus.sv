@@ -227,6 +227,12 @@ package falzarego_am_stimulus;
       return info.survivors;
     endfunction
 
+    // out of range on the first few layers, so the event can fire and matches no road
+    function void unmatched(ref cluster_t list[$], input int layers);
+      for (int l = 0; l < layers; l++) list.push_back(out_of_range(l, take_hit()));
+      close_event(list);
+    endfunction
+
     function void short_event(ref cluster_t list[$], input int clusters);
       cluster_t made[$];
       repeat (clusters) made.push_back(noise());

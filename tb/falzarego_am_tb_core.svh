@@ -74,8 +74,11 @@
   bit        hold_rise_seen = 0;
   bit        hold_offering = 0;
   bit        hold_exact = 0;
+  int        last_hold = -1;
   longint    leave_low = -1;
   longint    leave_high = -1;
+  // set by a run that keeps the survivor queue clear, so every end-of-event cluster leaves at t1
+  bit        leave_known = 0;
 
   // ingest count of accounted output loads, as a lower and an upper bound
   int        b_low = 0;
@@ -275,8 +278,9 @@
       if (!s_cl_valid) hold_offering = 0;
       if (!hold_rise_seen && s_cl_ready) begin
         hold_rise_seen = 1;
-        if (hold_exact && flow_checks) exact_rise_check(since, 1);
-      end else if (!hold_rise_seen && hold_exact && flow_checks) exact_rise_check(since, 0);
+        last_hold = since;
+        if (hold_exact && (flow_checks || leave_known)) exact_rise_check(since, 1);
+      end else if (!hold_rise_seen && hold_exact && (flow_checks || leave_known)) exact_rise_check(since, 0);
       if (!hold_rise_seen && flow_checks && since >= EVENT_GAP_LIMIT + 1)
         fail($sformatf("cl_ready still low at edge t%0d after an end-of-event cluster with road_ready high", since));
       if (accepted) begin
@@ -334,11 +338,11 @@
     hold_rise_seen = 0;
     hold_offering = 1;
     // with road_ready high the end-of-event cluster leaves the input register at t1 or t2
-    hold_exact = flow_checks && ready_streak >= READY_STREAK;
+    hold_exact = (flow_checks && ready_streak >= READY_STREAK) || leave_known;
     if (info.can_fire) begin
       if (hold_exact) begin
         leave_low = core_edge + 1;
-        leave_high = core_edge + 2;
+        leave_high = leave_known ? core_edge + 1 : core_edge + 2;
       end else begin
         leave_low = -1;
         leave_high = -1;
@@ -355,23 +359,27 @@
 
   function automatic void ingest_count();
     int fall;
+    bit high_leaves;
     fall = s_road_ready || !s_road_valid;
+    high_leaves = core_edge == leave_high;
     b_low_before = b_low;
     b_high_before = b_high;
     b_low = saturate(b_low - fall);
     if (core_edge == leave_low) b_low = saturate((b_low > 10 ? b_low : 10) + GHOST_CANDIDATES);
-    if (core_edge == leave_high) b_high = saturate((b_high > 10 ? b_high : 10) + GHOST_CANDIDATES);
-    else b_high = saturate(b_high - fall);
+    if (!high_leaves || leave_known) b_high = saturate(b_high - fall);
+    if (high_leaves) b_high = saturate((b_high > 10 ? b_high : 10) + GHOST_CANDIDATES);
   endfunction
 
   // cl_ready rises for the first edge a >= L + 3 with B <= majority + 12 just before a, or a >= L + 6
   function automatic void exact_rise_check(int since, bit rose);
     int threshold;
+    int late;
     bit may_rise;
     bit must_rise;
     threshold = model.majority() + 12;
+    late = leave_known ? 0 : 1;
     may_rise = since >= 4 && (b_low_before <= threshold || since >= 7);
-    must_rise = (since >= 5 && b_high_before <= threshold) || since >= 8;
+    must_rise = (since >= 4 + late && b_high_before <= threshold) || since >= 7 + late;
     if (rose) exact_holds++;
     if (rose && !may_rise)
       fail($sformatf("cl_ready rose at t%0d while the ingest count is still above %0d (at least %0d)",

@@ -107,6 +107,17 @@
     send(list);
   endtask
 
+  task automatic send_unmatched();
+    cluster_t list[$];
+    road_t survivors[$];
+    event_info_t info;
+    candidate_t candidates[$];
+    builder.unmatched(list, model.majority());
+    model.evaluate(list, survivors, info, candidates);
+    if (!info.can_fire || info.survivors != 0) fail("bench: an out-of-range event that can fire and keeps no road");
+    send(list);
+  endtask
+
   task automatic send_short(int clusters, int gap = 0);
     cluster_t list[$];
     builder.short_event(list, clusters);

@@ -714,6 +714,50 @@
     end
     send_mixed(12);
     drain();
+
+    // ingest count held at 63
+    backlog_saturation();
+  endtask
+
+  // One road waits at the output under a low road_ready, so the count does not fall,
+  // and events that can fire but keep no road raise it by GHOST_CANDIDATES each from
+  // 10 up past 63. The queue stays clear, so every hold is checked to the exact edge.
+  task automatic backlog_saturation();
+    int holds_before;
+    int waited;
+    ready_mode = READY_HIGH;
+    core_cycles(64);
+    if (b_low != b_high) fail("bench: the ingest count is not known after 64 edges with road_ready high");
+    holds_before = exact_holds;
+    leave_known = 1;
+    ready_mode = READY_LOW;
+    send_six_layer();
+    waited = 0;
+    while (!road_valid) begin
+      @(posedge core_clk);
+      if (++waited > 40) fail("the road of a six-layer event did not reach the output");
+    end
+    repeat (9) send_unmatched();
+    wait_clusters_taken();
+    core_cycles(10);
+    require(b_low == 63 && b_high == 63, "an ingest count held at 63");
+
+    // the count falls from 63 once road_ready is high, and a one-cluster event sent at
+    // a count of 25 sees its hold end as the count passes the threshold
+    ready_mode = READY_HIGH;
+    waited = 0;
+    while (b_low > 25) begin
+      @(posedge core_clk);
+      if (++waited > 80) fail("bench: the ingest count did not fall with road_ready high");
+    end
+    send_short(1);
+    wait_clusters_taken();
+    core_cycles(10);
+    require(last_hold > 4 && last_hold < 7, "a hold that ends as the count falls past the threshold");
+    repeat (6) send_unmatched();
+    drain();
+    leave_known = 0;
+    require(exact_holds - holds_before == 17, "exact holds around an ingest count of 63");
   endtask
 
   // event boundaries with road_ready high
