@@ -112,8 +112,8 @@ build/$(1)/final/final.gds: build/$(1)/final/final.odb $$(GDS_$(1))
 	  --output $$(@D)/klayout.lyt --reference-dir $$(@D) --lef-files $$(LEF_$(1))
 	klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/final.def \
 	  -rd in_files="$$(GDS_$(1))" -rd config_file=$$(FILL_CONFIG) -rd seal_file= \
-	  -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt \
-	  -rm $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee $$(@D)/gds.log > /dev/null
+	  -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt -rd layer_map= \
+	  -r $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee $$(@D)/gds.log > /dev/null
 	grep -q '^\[INFO\] All LEF cells have matching GDS' $$(@D)/gds.log
 
 synth-$(1): build/$(1)/synth/netlist.v
@@ -135,7 +135,9 @@ endef
 
 $(foreach level,road_match falzarego_am,$(eval $(call level_rules,$(level))))
 
-# partition views for the top, each corner in a session of its own
+# Partition views for the top, each corner in a session of its own. They come from the
+# partition after global routing, so that the top neither waits for the partition's
+# detailed routing nor is rebuilt after it. Flat timing judges both levels extracted.
 ROAD_MATCH_VIEWS := build/road_match/views/road_match.lef \
   $(foreach corner,$(CORNERS),build/road_match/views/road_match_$(corner).lib)
 
@@ -145,7 +147,7 @@ views-road_match: $(ROAD_MATCH_VIEWS)
 EARLY_VIEWS := build/road_match/early_views/road_match.lef \
   $(foreach corner,$(CORNERS),build/road_match/early_views/road_match_$(corner).lib)
 
-VIEW_SOURCE_views := build/road_match/final/final.odb
+VIEW_SOURCE_views := build/road_match/grt/road_match.odb
 VIEW_SOURCE_early_views := build/road_match/place/road_match.odb
 
 .SECONDEXPANSION:
@@ -154,7 +156,7 @@ build/road_match/%/road_match.lef: $$(VIEW_SOURCE_$$*) flow/common/views.tcl
 	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/abstract.log > /dev/null
 	$(ANTENNA_PINS) -i $@
 
-build/road_match/views/road_match_%.lib: build/road_match/final/final.odb flow/common/views.tcl \
+build/road_match/views/road_match_%.lib: build/road_match/grt/road_match.odb flow/common/views.tcl \
   constraints/road_match_func.sdc
 	mkdir -p $(@D)
 	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/$*.log > /dev/null
@@ -193,15 +195,16 @@ check-structure: build/road_match/synth/netlist.v build/falzarego_am/synth/netli
 # Full sign-off of both levels from a clean checkout, with the project's own checks
 # beside it. A level's verdict is kept in its status file, so that the checks that read
 # its final netlist and parasitics still run, and the target fails at the end.
-SIGNOFF_RUN := signoff run -j 14
+SIGNOFF_JOBS ?= 14
+SIGNOFF_RUN := signoff run -j $(SIGNOFF_JOBS)
 FINAL_road_match := build/signoff/road_match/layout/final.v
 FINAL_falzarego_am := build/signoff/falzarego_am/layout/final.v
 SCAN_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)
 PARTITIONS_road_match :=
 PARTITIONS_falzarego_am := $(FINAL_road_match)
 
-.PHONY: signoff signoff-road_match signoff-falzarego_am check-scan
-signoff: check-scan
+.PHONY: signoff signoff-road_match signoff-falzarego_am check-scan check-reset
+signoff: check-scan check-reset
 	grep -H . build/signoff/road_match.status build/signoff/falzarego_am.status
 	test "$$(cat build/signoff/road_match.status build/signoff/falzarego_am.status)" = "$$(printf '0\n0')"
 
@@ -229,3 +232,7 @@ build/scan/%/shift.log: build/scan/%/chains.txt scripts/scan/shift.sh scripts/sc
   scripts/scan/sram_stub.v
 	TOP=$* NETLIST=$(FINAL_$*) PARTITION_NETLISTS="$(PARTITIONS_$*)" CHAINS_FILE=$< WORK=$(@D) \
 	  scripts/scan/shift.sh
+
+# four-state reset simulation of the final netlists
+check-reset: build/signoff/road_match.status build/signoff/falzarego_am.status
+	PARTITION_NETLIST=$(FINAL_road_match) TOP_NETLIST=$(FINAL_falzarego_am) scripts/reset_sim/run.sh

@@ -250,20 +250,39 @@ logic. ``HCLK`` drives only the AHB-Lite slave and its half of the bridge. The o
 crossings are the bridge (request and acknowledge through two-stage synchronisers,
 with the data held stable), the two resets, and each side's view of the other's reset.
 
-Clock gating uses ``sky130_fd_sc_hd__sdlclkp_1`` cells. The largest group is the road
+Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` cells. The largest group is the road
 state, with one gate for each of the 512 layer slots of a partition. The gates' test
 enable is ``scan_en``, so that in capture they follow their functional enables, which
 are then tested. ``test_mode`` holds every asynchronous reset inactive.
 
 The clock tree starts at ``core_clk`` at the south edge and runs up the centre column.
-The partitions' insertion delay is balanced against the top registers that talk to
-them, and the macros' clock pins against their capture registers.
+Its sinks are the ungated flops, the clock gates and the partitions' clock pins. A
+gated flop hangs on its gate alone, with no buffer between, so every gated flop is
+one gate delay behind a leaf of the tree, like every ungated one behind a leaf
+buffer. The layout flow makes three changes to reach that shape:
+
+* A gate with more than 16 flops is cloned, one copy for each group of up to 16
+  flops that lie together. The partition's drain gate (127 flops) becomes eight
+  gates.
+* Every gate that drives its flops directly is an ``sdlclkp_4``, because a slot's
+  seven flops can lie a few hundred microns apart.
+* The macros' clock pins leave the tree while it is built and then join the leaf
+  that clocks the gate of their port-1 capture flops. The macro must see every
+  edge, so it never takes the gated clock itself.
+
+The partitions' insertion delay reaches the top's tree builder through the
+partition's Liberty view, whose clock pin carries the partition's own tree as its
+clock-tree path, so the partition pins are clocked that much earlier than the top's
+registers that talk to them.
 
 Scan
 ----
 
 Full scan uses ``sky130_fd_sc_hd__sdfxtp``-class flops, with chains stitched by
-location after placement and one clock domain to a chain. The partition declares its
+location after placement and one clock domain to a chain. Each clock's flops are cut
+into slabs of equal count by height, one slab to a chain, and a chain walks its slab
+in rows 20 um tall, alternately west to east and back. A synchroniser's second stage
+follows its first in the chain, so the first stage drives nothing else. The partition declares its
 ten chains as ports, and the top's ``scan_in`` and ``scan_out`` buses reach every
 partition's chains and the top's own. No chain may exceed 500 flops, and chains are
 planned at no more than 450 so that repair and closure can add flops.

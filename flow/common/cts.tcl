@@ -2,12 +2,31 @@ source flow/common/open.tcl
 source flow/common/reports.tcl
 set out [stage_dir cts]
 
-# clock net of the flop that captures a macro's first read bit
+# the partition's clock tree delay at a corner, as its Liberty view states it
+proc partition_insertion {corner} {
+  set view [open [lindex [macro_libs $corner] end]]
+  set text [read $view]
+  close $view
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> delay]} {
+    utl::error FLW 23 "the partition's view at $corner gives no clock tree path"
+  }
+  return $delay
+}
+
+# Clock net of the flop that captures a macro's first read bit. Where that flop is
+# behind a clock gate, the macro takes the gate's own clock, since it must see every
+# edge.
 proc capture_clock_net {inst} {
   set net [[$inst findITerm $::sram_capture_pin] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-      return [[[$iterm getInst] findITerm CLK] getNet]
+      set clock [[[$iterm getInst] findITerm CLK] getNet]
+      foreach driver [$clock getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "GCLK"} {
+          return [[[$driver getInst] findITerm CLK] getNet]
+        }
+      }
+      return $clock
     }
   }
   utl::error FLW 21 "[$inst getName] has no capture flop on $::sram_capture_pin"
@@ -85,6 +104,12 @@ foreach inst [$block getInsts] {
     lappend tree_nets [$source getName]
   }
 }
+foreach port [get_ports -quiet $clock_ports] {
+  set net [[[$block findBTerm [get_full_name $port]] getNet] getName]
+  if {$net ni $tree_nets} {
+    lappend tree_nets $net
+  }
+}
 puts "clock gates: $gates, now $gate_only_cell"
 puts "clock tree nets: $tree_nets"
 
@@ -99,6 +124,16 @@ foreach inst [$block getInsts] {
     lappend macro_clocks $iterm
     $iterm disconnect
   }
+}
+
+# The partitions' clock pins leave the tree too. The tree builder clocked them later
+# than the top's registers, although their own trees take another 2.5 ns.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set iterm [$inst findITerm $partition_clock_pin]
+  lappend partition_clocks $iterm
+  $iterm disconnect
 }
 
 # clock tree
@@ -119,6 +154,52 @@ foreach iterm $macro_clocks {
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
+
+# Each partition's clock pin joins the net of the tree, within reach of the pin, whose
+# latest arrival (the slow corner's) plus the partition's own insertion delay comes
+# nearest the mean arrival at the top's registers.
+if {[llength $partition_clocks]} {
+  set latencies [dict get [::clock_arrival::latencies] core_clk]
+  set sum 0.0
+  dict for {pin corners} $latencies {
+    set sum [expr {$sum + [dict get $corners $slow_corner]}]
+  }
+  set top_mean [expr {1e9 * $sum / [dict size $latencies]}]
+  set inside [partition_insertion $slow_corner]
+  set taps {}
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [get_property $driver arrival_max_rise]
+        lappend taps [list $net [$iterm getInst] $arrival]
+      }
+    }
+  }
+  foreach iterm $partition_clocks {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best {}
+    foreach tap $taps {
+      lassign $tap net driver arrival
+      set box [$driver getBBox]
+      set distance [ord::dbu_to_microns [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]]
+      if {$distance > $partition_tap_reach} continue
+      set error [expr {abs($arrival + $inside - $top_mean)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $net $error $arrival $distance]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 22 "no clock net within $partition_tap_reach um of [[$iterm getInst] getName]"
+    }
+    lassign $best net error arrival distance
+    $iterm connect $net
+    puts [format "%s on %s: tap %.2f ns + inside %.2f ns against the top's mean %.2f ns, %.0f um away" \
+      [[$iterm getInst] getName] [$net getName] $arrival $inside $top_mean $distance]
+  }
+  estimate_parasitics -placement
+}
 repair_clock_nets
 detailed_placement
 

@@ -61,3 +61,4 @@ set sram_capture_pin {dout1[0]}
 # trees by location for signal nets with many sinks: {bin_um cell} for each level
 set signal_tree_fanout 100
 set signal_tree {{40 sky130_fd_sc_hd__buf_4} {160 sky130_fd_sc_hd__buf_8}}
+set clock_ports {core_clk HCLK}

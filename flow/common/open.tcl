@@ -2,6 +2,9 @@ source flow/common/kit.tcl
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 set build_dir build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 
 # Runs must repeat exactly, so the thread count is pinned.
 set_thread_count 6

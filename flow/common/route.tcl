@@ -7,7 +7,9 @@ open_stage grt
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # detailed route
-detailed_route -output_drc $out/drc.rpt -verbose 1
+# The partition's routing does not converge yet, so its iterations are capped to give
+# a first layout for sign-off.
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 check_antennas -report_file $out/antenna.rpt
 
 # fill

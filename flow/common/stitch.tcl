@@ -132,6 +132,16 @@ proc drive_scan_output {port_name net} {
   }
 }
 
+# The synchronisers' first-stage nets are held from repair, and are released only
+# while the chains are stitched.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets $net
+    $net setDoNotTouch 0
+  }
+}
+
 # stitch each clock's chains
 set report [open $out/chains.rpt w]
 foreach domain $scan_chains {
@@ -176,6 +186,10 @@ foreach domain $scan_chains {
 }
 close $report
 puts [exec cat $out/chains.rpt]
+
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 
 # the new scan nets are repaired and the cells legalised again
 estimate_parasitics -placement

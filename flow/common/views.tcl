@@ -20,12 +20,5 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 source $platform_dir/setRC.tcl
-
-# Views for the early checks come from the placed partition, before it has wires.
-if {[string match */final.odb $::env(VIEW_DB)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib

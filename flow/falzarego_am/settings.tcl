@@ -63,3 +63,7 @@ set hold_margin 0.05
 
 # routing
 set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0.1}
+set detail_route_iterations 64
+set partition_master road_match
+set partition_clock_pin core_clk
+set partition_tap_reach 400.0

@@ -46,3 +46,6 @@ set hold_margin 0.05
 # and 0.2 still on 30, since the hit broadcast and the drain multiplexers need most of
 # the tracks.
 set routing_adjustments {met1 0.25 met2 0.15 met3 0.1 met4 0.1}
+set detail_route_iterations 4
+set partition_master {}
+set partition_clock_pin {}
