@@ -48,6 +48,8 @@ wire host_write;
 wire [8:0] host_address;
 wire [31:0] host_wdata;
 wire [255:0] host_words;
+wire [7:0] read_select;
+wire [63:0] side_words;
 
 // mbist
 wire bist_request;
@@ -119,13 +121,26 @@ register_file u_register_file (
   .host_write(host_write),
   .host_address(host_address),
   .host_wdata(host_wdata),
-  .host_words(host_words),
+  .read_select(read_select),
+  .side_words(side_words),
   .cfg_enable(cfg_enable),
   .cfg_majority7(cfg_majority7),
   .cfg_ghost_layers(cfg_ghost_layers),
   .cfg_offset(cfg_offset),
   .cfg_shift(cfg_shift)
 );
+
+// Read words are gathered on each side of the die, banks 0, 1, 4 and 5 in the west
+// and 2, 3, 6 and 7 in the east, so that one word a side crosses to the register file
+// instead of four. The channels between the partitions could not hold all 256 wires.
+assign side_words[31:0] = (host_words[31:0] & {32{read_select[0]}})
+  | (host_words[63:32] & {32{read_select[1]}})
+  | (host_words[159:128] & {32{read_select[4]}})
+  | (host_words[191:160] & {32{read_select[5]}});
+assign side_words[63:32] = (host_words[95:64] & {32{read_select[2]}})
+  | (host_words[127:96] & {32{read_select[3]}})
+  | (host_words[223:192] & {32{read_select[6]}})
+  | (host_words[255:224] & {32{read_select[7]}});
 
 mbist_controller u_mbist_controller (
   .core_clk(core_clk),

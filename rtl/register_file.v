@@ -18,7 +18,8 @@ module register_file (
   output host_write,
   output [8:0] host_address,
   output [31:0] host_wdata,
-  input [255:0] host_words,
+  output [7:0] read_select,
+  input [63:0] side_words,
   output reg cfg_enable,
   output reg cfg_majority7,
   output reg [3:0] cfg_ghost_layers,
@@ -95,6 +96,9 @@ assign host_write = command_write;
 assign host_address = command_address[8:0];
 assign host_wdata = command_wdata;
 
+// bank read select
+assign read_select = 8'd1 << bank;
+
 // register read
 reg [31:0] register_value;
 
@@ -155,7 +159,7 @@ always @(posedge core_clk) begin
     bridge_rdata <= register_value;
   end
   if (state == STATE_READ && read_wait == 2'd2) begin
-    bridge_rdata <= host_words[32*bank +: 32];
+    bridge_rdata <= bank[1] ? side_words[63:32] : side_words[31:0];
   end
 end
 
