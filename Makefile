@@ -193,8 +193,9 @@ check-structure: build/road_match/synth/netlist.v build/falzarego_am/synth/netli
 	  sta -no_init -exit scripts/check_test_structure.tcl
 
 # Full sign-off of both levels from a clean checkout, with the project's own checks
-# beside it. A level's verdict is kept in its status file, so that the checks that read
-# its final netlist and parasitics still run, and the target fails at the end.
+# beside it; make -k signoff runs them all. A level's verdict is kept in its status
+# file, so that the checks that read its final netlist and parasitics still run, and
+# the target fails at the end.
 SIGNOFF_JOBS ?= 14
 SIGNOFF_RUN := signoff run -j $(SIGNOFF_JOBS)
 FINAL_road_match := build/signoff/road_match/layout/final.v
@@ -203,17 +204,17 @@ SCAN_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__t
 PARTITIONS_road_match :=
 PARTITIONS_falzarego_am := $(FINAL_road_match)
 
-.PHONY: signoff signoff-road_match signoff-falzarego_am check-scan check-reset
-signoff: check-scan check-reset
+.PHONY: signoff signoff-road_match signoff-falzarego_am check-scan check-reset check-targets
+signoff: check-scan check-reset check-targets
 	grep -H . build/signoff/road_match.status build/signoff/falzarego_am.status
 	test "$$(cat build/signoff/road_match.status build/signoff/falzarego_am.status)" = "$$(printf '0\n0')"
 
 build/signoff/road_match.status: build/road_match/final/final.gds
 	mkdir -p $(@D)
-	$(SIGNOFF_RUN) signoff/road_match.toml --out build/signoff/road_match; echo $$? > $@
+	$(SIGNOFF_RUN) signoff/road_match.toml --record --out build/signoff/road_match; echo $$? > $@
 
 build/signoff/falzarego_am.status: build/falzarego_am/final/final.gds build/signoff/road_match.status
-	$(SIGNOFF_RUN) signoff/falzarego_am.toml --out build/signoff/falzarego_am; echo $$? > $@
+	$(SIGNOFF_RUN) signoff/falzarego_am.toml --record --out build/signoff/falzarego_am; echo $$? > $@
 
 signoff-road_match: build/signoff/road_match.status
 signoff-falzarego_am: build/signoff/falzarego_am.status
@@ -236,3 +237,21 @@ build/scan/%/shift.log: build/scan/%/chains.txt scripts/scan/shift.sh scripts/sc
 # four-state reset simulation of the final netlists
 check-reset: build/signoff/road_match.status build/signoff/falzarego_am.status
 	PARTITION_NETLIST=$(FINAL_road_match) TOP_NETLIST=$(FINAL_falzarego_am) scripts/reset_sim/run.sh
+
+# flat timing over both levels, floorplan targets on the final layouts, the IR drop
+# shares and the MBIST result of each macro
+check-targets: flat-timing block-targets ir-share mbist-result
+.PHONY: flat-timing block-targets ir-share mbist-result
+
+flat-timing: build/signoff/road_match.status build/signoff/falzarego_am.status $(SRAM_LIB)
+	sta -no_init -exit scripts/flat_timing.tcl
+
+block-targets: build/road_match/final/final.odb build/falzarego_am/final/final.odb
+	LEVEL=road_match $(OPENROAD) scripts/block_targets.tcl
+	LEVEL=falzarego_am $(OPENROAD) scripts/block_targets.tcl
+
+ir-share: build/signoff/road_match.status build/signoff/falzarego_am.status
+	python3 scripts/ir_share.py build/signoff/falzarego_am build/signoff/road_match
+
+mbist-result: build/signoff/falzarego_am.status
+	python3 scripts/mbist_result.py build/signoff/falzarego_am/bench/run.test=bist.log

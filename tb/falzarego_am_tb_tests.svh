@@ -201,6 +201,9 @@
     drain();
     check_status(1);
     if (!bist_done || !bist_pass) fail("bist_done and bist_pass not both high after a passing MBIST");
+    reg_read(STATUS_ADDR, value, EXPECT_OKAY);
+    for (int b = 0; b < BANKS; b++)
+      $display("MBIST bank %0d %s", b, value[8 + b] ? "pass" : "fail");
     banks.delete();
     words.delete();
     for (int i = 0; i < 16; i++) begin

@@ -106,6 +106,11 @@ dict for {bank inst} $banks {
 # partitions
 # Partitions 0 and 2 keep R0, so their mask edge faces west to their banks. 1 and 3 are
 # mirrored to face east. North and south partitions are 25 um apart about the middle.
+# Both rows of partitions sit on the row grid, so the north row is placed from the south
+# one, on the highest row that leaves the channel at most its width. Snapped separately
+# they left 25.17 um.
+set south_y [expr {$core_margin + round(($middle - $partition_channel / 2 - $partition_height - $core_margin) / $row_height) * $row_height}]
+set north_y [expr {$core_margin + floor(($south_y + $partition_height + $partition_channel - $core_margin) / $row_height) * $row_height}]
 dict for {partition inst} $partitions {
   if {$partition % 2 == 0} {
     set x [expr {$outer_strip + $macro_width + $side_channel}]
@@ -115,9 +120,9 @@ dict for {partition inst} $partitions {
     set orientation MY
   }
   if {$partition < 2} {
-    set y [expr {$middle + $partition_channel / 2}]
+    set y $north_y
   } else {
-    set y [expr {$middle - $partition_channel / 2 - $partition_height}]
+    set y $south_y
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }

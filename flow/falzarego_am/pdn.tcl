@@ -3,6 +3,7 @@ source flow/common/reports.tcl
 set out [stage_dir pdn]
 
 open_stage floorplan
+set block [ord::get_db_block]
 connect_supplies
 
 # core grid: met1 rails, met4 straps between the macros and met5 straps over the whole
@@ -26,6 +27,27 @@ define_pdn_grid -name partitions -macro -cells road_match -voltage_domains Core 
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_connect -grid partitions -layers {met4 met5}
 pdngen
+
+# Only the straps that reach the west and east edges are supply pins, since the top is
+# fed there. pdngen also made pins of strap pieces between macros near the south edge.
+set die [$block getDieArea]
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept 0
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]} {
+          incr kept
+        } else {
+          odb::dbBox_destroy $box
+        }
+      }
+      if {!$kept} {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
+}
 
 check_supplies
 write_db [stage_db pdn]
