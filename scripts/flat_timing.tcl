@@ -176,12 +176,13 @@ if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated_drivers] ||
 set unannotated {}
 set section ""
 foreach line [split $log \n] {
-  set line [string trim $line]
   if {[string match "Found *" $line]} {
     set section $line
     continue
   }
-  if {$line eq ""} continue
+  # a partly annotated driver is followed by its loads, indented further
+  if {[string trim $line] eq "" || [regexp {^\s\s} $line]} continue
+  set line [string trim $line]
   if {[set pin [get_pins -quiet $line]] ne ""} {
     set net [get_nets -quiet -of_objects $pin]
   } elseif {[get_ports -quiet $line] ne ""} {
