@@ -8,10 +8,16 @@ set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # global route
+# Where the settings allow it, the route goes on with edges over capacity, which are
+# then left to the detailed router and counted in the congestion reports.
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt
+set congestion_args {}
+if {$global_route_overflow} {
+  set congestion_args -allow_congestion
+}
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt {*}$congestion_args
 
 # Repair on global-route parasitics, then a fresh global route. The incremental one
 # left 32 edges over capacity in the partition, where the full one had none.
@@ -20,7 +26,7 @@ repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair.rpt {*}$congestion_args
 estimate_parasitics -global_routing
 write_reports_routed $out global_route
 

@@ -67,3 +67,6 @@ set detail_route_iterations 64
 set partition_master road_match
 set partition_clock_pin core_clk
 set partition_tap_reach 400.0
+# The east and west channels between the partitions overflow at global route, and this
+# first pass routes on to have a layout for sign-off.
+set global_route_overflow 1

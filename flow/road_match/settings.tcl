@@ -49,3 +49,4 @@ set routing_adjustments {met1 0.25 met2 0.15 met3 0.1 met4 0.1}
 set detail_route_iterations 4
 set partition_master {}
 set partition_clock_pin {}
+set global_route_overflow 0
