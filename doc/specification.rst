@@ -345,14 +345,27 @@ The partition outline comes from the synthesised area with scan flops (about
 40 + 893 + 60 + 893 + 40 = 1,926 um, with a 10 um core margin on each side. The flow
 derives these from the macro and partition sizes (run r03: 2,702.5 x 1,928.5 um). The stack height is two macros of
 416.5 um and the 60 um gap. Partition p sits beside the stack of banks 2p and 2p+1,
-and partitions 0 and 2, and 1 and 3, are separated by plain 25 um channels. The east
+and partitions 0 and 2, and 1 and 3, are separated by plain channels of 22.46 um,
+the widest that the 2.72 um row grid allows within the limit of 25 um. The east
 stacks and partitions are mirrored so that port 1 and the mask edge face each other.
 Macro top edges sit 0.8 um above a multiple of 6.9 um, which routed cleanly on this
 kit, and soft blockages keep standard cells out of the mouths of macro channels.
 
 The partition routes on met1 to met4 with its power pins on met4, and the top routes
 on met1 to met5 and crosses macros and partitions on met5 only. Both outlines are
-fixed at RTL freeze from the synthesised area.
+fixed at RTL freeze: the partition at 418.1 x 826.2 um and the top at 2,702.5 x
+1,928.5 um.
+
+About 240 nets cross from the centre column to each side's stacks, through the
+channel between the partitions, round their ends, or over them on met5. The banks'
+port-0 read words are therefore gathered on each side, banks 0, 1, 4 and 5 in the
+west and 2, 3, 6 and 7 in the east, and one word a side crosses to the register file
+instead of four.
+
+The top is built against the partition's abstract and Liberty views from its
+global-routed database, so that it neither waits for the partition's detailed routing
+nor is rebuilt after it. Each view is written in a session with one corner. Flat
+timing judges both levels with their extracted parasitics.
 
 Power
 -----

@@ -94,9 +94,38 @@ typical-only view and are estimates.
      - 14,628
      - 16,175
      - 2,702.5 x 1,928.5
+   * - r04
+     - 5a07920
+     - ``road_match``
+     - detailed route, capped at five passes; ``signoff run``
+     - -0.633
+     - -1.236
+     - +0.051
+     - 0 at global route
+     - 14,933
+     - 14,715
+     - 16,167
+     - 418.1 x 826.2
+   * - r05
+     - 4e1e337
+     - ``falzarego_am``
+     - clock tree
+     - -0.066
+     - -0.077
+     - +0.052
+     - global route not finished
+     - not run
+     - 14,890
+     - 17,331
+     - 2,702.5 x 1,928.5
 
-Layout pictures after placement, both from run r03: ``falzarego_am_place.png`` and
-``road_match_place.png``.
+Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
+placement (run r03), and ``road_match_route.png`` after detailed routing (run r04).
+From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
+reached it, and otherwise the flow's own at the stage named. The DRC column counts the
+router's markers.
 
-Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, and
-the checks of the project's own scripts in ``checks.rst``.
+Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r04 in
+``r04_partition_route.rst``, r05 in ``r05_top_clock_tree.rst``, and the checks of the
+project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
+``signoff run --record`` wrote.

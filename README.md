@@ -8,41 +8,54 @@ and sends the surviving roads on a 64-bit stream. An AHB-Lite slave loads the ba
 holds the configuration, and an MBIST controller tests all eight macros. It is built in
 sky130 (sky130_fd_sc_hd) at 83.3 MHz with full scan.
 
-![placed top level, run r03](runs/falzarego_am_place.png)
+![routed road_match partition, run r04](runs/road_match_route.png)
 
-The top level after placement (run r03): eight macros in four stacks, the four
-`road_match` partitions beside them, and the top's logic in the centre column.
+The `road_match` partition after detailed routing (run r04, 418.1 x 826.2 um). Its
+routing has not converged yet. The top level after placement is in
+`runs/falzarego_am_place.png` (run r03).
 
 ## Status
 
-The design is not signed off. Both levels are placed at 12.0 ns. Clock trees, scan
-stitching, routing, GDS and the full `signoff run` come next. The RTL is not frozen.
+The design is not signed off. The partition has been taken to GDS and through the
+whole `signoff run`, which fails on its unconverged routing and on the items listed in
+`signoff/pending`. The top is placed, stitched and has its clock tree, and its global
+route is the next step. The RTL is frozen at commit 361cb98 with the outlines below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 12.0 ns | placed at 12.0 ns, ideal clocks | r03, 84808c8 |
-| setup slack at placement, `road_match` | no worse than -0.6 ns | +1.549 ns | r03, 84808c8 |
-| setup slack at placement, top | no worse than -0.6 ns | +0.086 ns | r03, 84808c8 |
+| clock | 12.0 ns | setup -0.633 ns on 5 endpoints after routing (`road_match`) | r04, 5a07920 |
+| hold | 0 ns at ff | +0.051 ns (`road_match`) | r04, 5a07920 |
+| top setup and hold after the clock tree | 0 ns | -0.066 ns and +0.052 ns, placement parasitics | r05, 4e1e337 |
+| partition routing | no violation | 14,933 router markers, 251 shorts | r04, 5a07920 |
+| clock-pin slew at tt | 150 ps | 454 ps behind the slot gates (`road_match`) | r04, 5a07920 |
 | synthesised cells, block | about 77,000 | 73,488 (4 x 14,715 + 14,628) | r03, 84808c8 |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 | r02, 16ac4f7 |
-| stall cycles within an event | 0 | 0 | signoff bench, fd84f05 |
-| idle cycles between events | at most 6 | 4 | signoff bench, fd84f05 |
-| end-of-event to first road | at most 14 cycles | 13 | signoff bench, fd84f05 |
-| MBIST cycles | at most 12,000 | 10,257 | signoff bench, fd84f05 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; `road_match` 28 of 30 and 20 of 20 | signoff mutants, fd84f05 |
-| bench run time | 40 s for all runs | 86 s (over) | signoff bench, fd84f05 |
-| scan chain length | at most 500 flops | not stitched (planned 408 a partition chain, at most 450 at the top) | r03, 84808c8 |
-| static IR drop | 1.0% partition, 2.0% top | not analysed | |
-| flat timing across levels | closed | not run | |
+| stall cycles within an event | 0 | 0 | signoff bench, 4e1e337 |
+| idle cycles between events | at most 6 | 4 | signoff bench, 4e1e337 |
+| end-of-event to first road | at most 14 cycles | 13 | signoff bench, 4e1e337 |
+| MBIST cycles, result per macro | at most 12,000, each macro | 10,257, 8 of 8 pass | signoff bench, 4e1e337 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, aaa0e19 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, aaa0e19 |
+| bench run time | 40 s for all runs | about 88 s (over) | signoff bench, 4e1e337 |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions, 443 to 445 at the top, 97 on HCLK | r05, 4e1e337 |
+| channels between partitions | at most 25 um | 22.46 um | r05, 4e1e337 |
+| static IR drop | 1.0% partition, 2.0% top | 0.008% partition (its own workload); top not analysed | r04, 5a07920 |
+| flat timing across levels | closed | not run, the top is not routed | |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
-estimates. The bench runs take about twice the 40 s meant for them, mostly in the two
-full MBIST passes and the slot sweep. The surviving mutants are two in the partition's
-drain choice (a missing-layer count bit of one slot, a saturating-count term) and one
-at the top in a bank collar's synchronous reset of the port-0 chip select. Coverage,
-gate-level simulation, scan stitching, clock trees, routing, GDS, the full `signoff
-run`, flat timing and IR drop have not been run yet. `signoff/pending` will list
-every item that fails once the full run exists.
+estimates. The surviving control mutant is argued equivalent in the verification
+document. Run records are in `runs/`, and every failing check with its figure is in
+`signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 361cb98. From here it changes only for a reason from a
+report, a review or a failing test, and each change names it. The outlines are:
+
+| level | outline (um) | from |
+|---|---|---|
+| `road_match` | 418.1 x 826.2 | synthesised area with scan flops (179,000 um2) at 54% and 2:1 |
+| `falzarego_am` | 2,702.5 x 1,928.5 | the floorplan: strips, stacks, channels, partitions and centre column |
 
 ## Layout of the repository
 
@@ -65,21 +78,31 @@ every item that fails once the full run exists.
 The project needs the `signoff` command, which is the project's sign-off, and Yosys,
 OpenROAD (with OpenSTA), Verilator, Icarus Verilog and KLayout as installed with it,
 with the sky130A kit in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
-`$FLOW_HOME` (technology and cell LEF only).
+`$FLOW_HOME`: its technology and cell LEF, the cells' GDS, the RC and extraction
+settings, the KLayout technology file, and the DEF-to-GDS script in its `util`
+folder.
 
 ## Building
 
     make place            # synthesis, floorplan, power grid and placement of both levels
-    make views-road_match # partition abstract and Liberty per corner
+    make gds-road_match   # the partition through scan stitching, clock tree, routing and GDS
+    make route-falzarego_am
     make check-floorplan  # floorplan and scan plan held to the specification
+    make -k signoff       # both levels to GDS, signoff run at each, and the own checks
 
-Each stage writes `build/LEVEL/STAGE/LEVEL.odb` with its reports.
+Each stage writes `build/LEVEL/STAGE/LEVEL.odb` with its reports, and the final stage
+`build/LEVEL/final/final.odb`, `final.def`, `final.v` and `final.gds`. The partition's
+abstract and Liberty views (one corner a session) are written to
+`build/road_match/views/` from its global-routed database. `make signoff` runs
+`signoff run --record` on both levels, then the scan chain trace and shift simulation,
+the four-state reset simulation, flat timing, the floorplan targets, the IR drop
+shares and the MBIST result check. It takes hours and is not part of CI.
 
 ## Test
 
     make ci
 
-This runs the testbench and mutants through `signoff`, places the partition, runs
-`signoff run --early` on both levels, and runs the project's floorplan and test
-structure checks. `.ci/run` calls it; from a clean clone with an empty HOME it took
-13 min 51 s on 15 cores at commit f468e12 and passed.
+This runs the testbench, mutants and coverage through `signoff`, places the
+partition, runs `signoff run --early` on both levels, and runs the project's
+floorplan and test structure checks. `.ci/run` calls it; from a clean clone with an
+empty HOME it took 13 min 53 s on 15 cores at commit 8629f6c and passed.
