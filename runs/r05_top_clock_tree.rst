@@ -21,8 +21,9 @@ insertion delay comes nearest the mean arrival at the top's registers::
     u_road_match_2 on clknet_2_2_0_core_clk_regs: tap 4.10 ns + inside 2.15 ns against the top's mean 5.23 ns
     u_road_match_3 on clknet_1_1_0_core_clk_regs: tap 3.46 ns + inside 2.15 ns against the top's mean 5.23 ns
 
-Partitions 1 and 2 land 0.2 and 1.0 ns from the mean, since no net in reach arrives
-closer, which flat timing has to judge. The macros' clock pins join the ungated leaf
+Partition 2 lands 1.0 ns after the mean, partitions 0 and 3 0.4 ns after it and
+partition 1 0.2 ns before it, since no net in reach arrives closer. Flat timing has to
+judge that. The macros' clock pins join the ungated leaf
 of their capture gate, and ``HCLK`` gets a tree of its own, which the first version
 of the flow had left unbuffered.
 
