@@ -13,20 +13,7 @@ if {[$block getName] ne $level} {
   puts "Error: $odb holds [$block getName], not $level"
   exit 1
 }
-set failures 0
-proc expect {condition message} {
-  global failures
-  if {![uplevel 1 [list expr $condition]]} {
-    puts "FAIL $message"
-    incr failures
-  }
-}
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-proc box_um {box} {
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
+source scripts/check_procs.tcl
 proc report {name value target} {
   puts [format "%-36s %18s   %s" $name $value $target]
 }

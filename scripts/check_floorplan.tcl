@@ -6,20 +6,7 @@ set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/$level/place/$lev
 read_db $odb
 
 set block [ord::get_db_block]
-set failures 0
-proc expect {condition message} {
-  global failures
-  if {![uplevel 1 [list expr $condition]]} {
-    puts "FAIL $message"
-    incr failures
-  }
-}
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-proc box_um {box} {
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
+source scripts/check_procs.tcl
 lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
 lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
 
