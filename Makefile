@@ -136,8 +136,9 @@ endef
 $(foreach level,road_match falzarego_am,$(eval $(call level_rules,$(level))))
 
 # Partition views for the top, each corner in a session of its own. They come from the
-# partition after global routing, so that the top neither waits for the partition's
-# detailed routing nor is rebuilt after it. Flat timing judges both levels extracted.
+# partition after global routing, with wires estimated from placement, so that the top
+# neither waits for the partition's detailed routing nor is rebuilt after it. Flat
+# timing judges both levels extracted.
 ROAD_MATCH_VIEWS := build/road_match/views/road_match.lef \
   $(foreach corner,$(CORNERS),build/road_match/views/road_match_$(corner).lib)
 
@@ -230,7 +231,7 @@ build/scan/%/chains.txt: scripts/scan_chains.tcl
 	  CHAINS_FILE=$@ sta -no_init -exit scripts/scan_chains.tcl | tee $(@D)/chains.log
 
 build/scan/%/shift.log: build/scan/%/chains.txt scripts/scan/shift.sh scripts/scan/scan_shift_tb.sv \
-  scripts/scan/sram_stub.v
+  scripts/reset_sim/sram_four_state.v
 	TOP=$* NETLIST=$(FINAL_$*) PARTITION_NETLISTS="$(PARTITIONS_$*)" CHAINS_FILE=$< WORK=$(@D) \
 	  scripts/scan/shift.sh
 

@@ -363,8 +363,8 @@ west and 2, 3, 6 and 7 in the east, and one word a side crosses to the register 
 instead of four.
 
 The top is built against the partition's abstract and Liberty views from its
-global-routed database, so that it neither waits for the partition's detailed routing
-nor is rebuilt after it. Each view is written in a session with one corner. Flat
+global-routed database, with wires estimated from placement, so that it neither waits
+for the partition's detailed routing nor is rebuilt after it. Each view is written in a session with one corner. Flat
 timing judges both levels with their extracted parasitics.
 
 Power

@@ -120,7 +120,8 @@ typical-only view and are estimates.
      - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
-placement (run r03), and ``road_match_route.png`` after detailed routing (run r04).
+placement (run r03), ``road_match_route.png`` after detailed routing (run r04), and
+``falzarego_am_cts.png`` after the top's clock tree (run r05).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
 }
 
 # The partitions' clock pins leave the tree too. The tree builder clocked them later
-# than the top's registers, although their own trees take another 2.5 ns.
+# than the top's registers, although their own trees take another 2.15 ns.
 set partition_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} continue
@@ -179,6 +179,9 @@ if {[llength $partition_clocks]} {
   }
   foreach iterm $partition_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      utl::error FLW 24 "[[$iterm getInst] getName] has no clock pin shape"
+    }
     set best {}
     foreach tap $taps {
       lassign $tap net driver arrival

@@ -20,5 +20,7 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 source $platform_dir/setRC.tcl
+
+# Wires are estimated from placement, also on the global-routed database.
 estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib

@@ -19,7 +19,7 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sources="$cells/primitives.v $cells/sky130_fd_sc_hd.v ${PARTITION_NETLISTS:-} $NETLIST"
 case $TOP in
   road_match) defines="" ;;
-  falzarego_am) defines="-DTOP_LEVEL"; sources="$sources scripts/scan/sram_stub.v" ;;
+  falzarego_am) defines="-DTOP_LEVEL"; sources="$sources scripts/reset_sim/sram_four_state.v" ;;
   *) stop "no scan bench for $TOP" ;;
 esac
 for file in $sources $CHAINS_FILE scripts/scan/scan_shift_tb.sv; do
