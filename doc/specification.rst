@@ -364,14 +364,22 @@ instead of four.
 
 The top is built against the partition's abstract and Liberty views from its
 global-routed database, with wires estimated from placement, so that it neither waits
-for the partition's detailed routing nor is rebuilt after it. Each view is written in a session with one corner. Flat
-timing judges both levels with their extracted parasitics.
+for the partition's detailed routing nor is rebuilt after it. Each view is written in a
+session with one corner. Flat timing judges both levels with their extracted
+parasitics.
+
+The abstract blocks met1 to met3 over the whole partition but has no met4 obstruction.
+Global routing also takes met5 away above a block's met4 obstruction, and with one the
+top found no route across a partition (run r07). The top keeps met4 off the
+partitions itself, by a capacity adjustment of 1.0 in global routing and by
+obstructions in detailed routing.
 
 Power
 -----
 
 Both levels use met1 rails and met4 straps, and the top adds met5 straps over the
-whole die. The top joins the partition and macro supplies from met5. The static IR
+whole die, 2.0 um wide with VDD and VSS alternating every 27.2 um. That pitch leaves
+about six of every eight met5 tracks to the nets that cross the partitions and banks. The top joins the partition and macro supplies from met5. The static IR
 drop limit of 3% per rail, with all eight macros in BIST at 6 mW, is shared as 1.0%
 inside a partition and 2.0% at the top, since the drops of the two levels add. The
 top is fed at its met5 pins on the west and east edges.

@@ -137,8 +137,10 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
+# The tree takes no non-default rule: at the top, global routing dropped the rule net by
+# net under congestion, and restarted its iterations each time.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -apply_ndr none -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

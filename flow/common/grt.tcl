@@ -13,11 +13,26 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# met4 stays off the partitions, whose abstract has no met4 obstruction (views.tcl).
+proc partition_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::partition_master} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+foreach box [partition_boxes] {
+  set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  set_global_routing_region_adjustment $region -layer met4 -adjustment 1.0
+}
 set congestion_args {}
 if {$global_route_overflow} {
   set congestion_args -allow_congestion
 }
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt {*}$congestion_args
+global_route -congestion_iterations $global_route_iterations -congestion_report_file $out/congestion.rpt {*}$congestion_args
 
 # Repair on global-route parasitics, then a fresh global route. The incremental one
 # left 32 edges over capacity in the partition, where the full one had none.
@@ -26,7 +41,8 @@ repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair.rpt {*}$congestion_args
+global_route -congestion_iterations $global_route_iterations \
+  -congestion_report_file $out/congestion_repair.rpt {*}$congestion_args
 estimate_parasitics -global_routing
 write_reports_routed $out global_route
 

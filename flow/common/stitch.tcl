@@ -81,7 +81,7 @@ proc scan_input_net {port_name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $port_name]
     $bterm connect $net
-    return $net
+    return [buffer_scan_input $bterm $net]
   }
   foreach load [$net getITerms] {
     if {[[$load getInst] getMaster] eq [[ord::get_db] findMaster $::port_buffer_cell]} {
@@ -89,6 +89,23 @@ proc scan_input_net {port_name} {
     }
   }
   return $net
+}
+
+# A scan input that the RTL left unread gets its port buffer here, beside its pin.
+proc buffer_scan_input {bterm net} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $::port_buffer_cell]
+  set buffer [odb::dbInst_create $block $master "[$bterm getName]_buffer"]
+  set inside [odb::dbNet_create $block "[$bterm getName]_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inside
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inside
 }
 
 # The chain's last flop drives the output port, through the port's buffer where it has
@@ -190,6 +207,7 @@ puts [exec cat $out/chains.rpt]
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
+connect_supplies
 
 # the new scan nets are repaired and the cells legalised again
 estimate_parasitics -placement

@@ -41,8 +41,10 @@ set pin_width 0.3
 # power
 set core_strap_width 1.6
 set core_strap_pitch 27.14
+# Nets that cross a partition or a bank have only met5. At 54.4 um a pair of straps
+# leaves about six of every eight met5 tracks free, against two of four at 27.2 um.
 set top_strap_width 2.0
-set top_strap_pitch 27.2
+set top_strap_pitch 54.4
 
 # placement
 # Below 0.7 the placer diverges here, since the cells must spread round the large
@@ -62,11 +64,12 @@ set clock_gate_sinks 16
 set hold_margin 0.05
 
 # routing
-set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0.1}
-set detail_route_iterations 64
+set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0}
+set detail_route_iterations 8
 set partition_master road_match
 set partition_clock_pin core_clk
 set partition_tap_reach 400.0
 # The east and west channels between the partitions overflow at global route, and this
 # first pass routes on to have a layout for sign-off.
 set global_route_overflow 1
+set global_route_iterations 20

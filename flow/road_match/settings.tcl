@@ -50,3 +50,4 @@ set detail_route_iterations 4
 set partition_master {}
 set partition_clock_pin {}
 set global_route_overflow 0
+set global_route_iterations 50
