@@ -118,6 +118,18 @@ typical-only view and are estimates.
      - 14,890
      - 17,331
      - 2,702.5 x 1,928.5
+   * - r06
+     - 59d2901
+     - ``road_match``
+     - detailed route, capped at five passes; ``signoff run``
+     - -0.687
+     - -2.034
+     - +0.054
+     - 0 at global route
+     - 14,928
+     - 14,715
+     - 16,148
+     - 418.1 x 826.2
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
 placement (run r03), ``road_match_route.png`` after detailed routing (run r04), and

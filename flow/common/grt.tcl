@@ -47,7 +47,9 @@ estimate_parasitics -global_routing
 write_reports_routed $out global_route
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin 30
+if {$antenna_repair_iterations > 0} {
+  repair_antennas -iterations $antenna_repair_iterations -ratio_margin 30
+}
 check_antennas -report_file $out/antenna_global.rpt
 
 write_db [stage_db grt]

@@ -73,3 +73,6 @@ set partition_tap_reach 400.0
 # first pass routes on to have a layout for sign-off.
 set global_route_overflow 1
 set global_route_iterations 20
+# The first round of antenna repair put 5,646 diodes on the long met5 crossings and
+# had not ended 20 minutes later, so this pass leaves the top's antennas to the report.
+set antenna_repair_iterations 0

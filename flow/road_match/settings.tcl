@@ -51,3 +51,4 @@ set partition_master {}
 set partition_clock_pin {}
 set global_route_overflow 0
 set global_route_iterations 50
+set antenna_repair_iterations 5

@@ -8,9 +8,9 @@ and sends the surviving roads on a 64-bit stream. An AHB-Lite slave loads the ba
 holds the configuration, and an MBIST controller tests all eight macros. It is built in
 sky130 (sky130_fd_sc_hd) at 83.3 MHz with full scan.
 
-![routed road_match partition, run r04](runs/road_match_route.png)
+![routed road_match partition, run r06](runs/road_match_route.png)
 
-The `road_match` partition after detailed routing (run r04, 418.1 x 826.2 um). Its
+The `road_match` partition after detailed routing (run r06, 418.1 x 826.2 um). Its
 routing has not converged yet. The top level after its clock tree is in
 `runs/falzarego_am_cts.png` (run r05).
 
@@ -23,11 +23,11 @@ route is the next step. The RTL is frozen at commit 361cb98 with the outlines be
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 12.0 ns | setup -0.633 ns on 5 endpoints after routing (`road_match`) | r04, 5a07920 |
-| hold | 0 ns at ff | +0.051 ns (`road_match`) | r04, 5a07920 |
+| clock | 12.0 ns | setup -0.687 ns on 8 endpoints after routing (`road_match`) | r06, 59d2901 |
+| hold | 0 ns at ff | +0.054 ns (`road_match`) | r06, 59d2901 |
 | top setup and hold after the clock tree | 0 ns | -0.066 ns and +0.052 ns, placement parasitics | r05, 4e1e337 |
-| partition routing | no violation | 14,933 router markers, 251 shorts | r04, 5a07920 |
-| clock-pin slew at tt | 150 ps | 454 ps behind the slot gates (`road_match`) | r04, 5a07920 |
+| partition routing | no violation | 14,928 router markers, 276 shorts | r06, 59d2901 |
+| clock-pin slew at tt | 150 ps | 413 ps behind the slot gates (`road_match`) | r06, 59d2901 |
 | synthesised cells, block | about 77,000 | 73,750 (4 x 14,715 + 14,890) | r04 and r05, 5a07920 and 4e1e337 |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 4e1e337 |
