@@ -130,15 +130,29 @@ typical-only view and are estimates.
      - 14,715
      - 16,148
      - 418.1 x 826.2
+   * - r07
+     - 77c6319
+     - ``falzarego_am``
+     - detailed route, capped at eight passes; ``signoff run``
+     - -3.324
+     - -141.1
+     - -0.185
+     - 2,026 edges at global route
+     - 4,716
+     - 14,878
+     - 17,666
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
-placement (run r03), ``road_match_route.png`` after detailed routing (run r04), and
-``falzarego_am_cts.png`` after the top's clock tree (run r05).
+placement (run r03), ``road_match_route.png`` after detailed routing (run r06),
+``falzarego_am_cts.png`` after the top's clock tree (run r05), and
+``falzarego_am_route.png`` after the top's detailed routing (run r07).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.
 
 Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r04 in
-``r04_partition_route.rst``, r05 in ``r05_top_clock_tree.rst``, and the checks of the
+``r04_partition_route.rst``, r05 in ``r05_top_clock_tree.rst``, r06 in
+``r06_partition_route.rst``, r07 in ``r07_top_route.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

@@ -1,16 +1,33 @@
 name,figure,value
+falzarego_am,bench_bist_cycles,10257
+falzarego_am,bench_eoe_to_road_cycles,13
+falzarego_am,bench_event_gap_cycles,4
+falzarego_am,bench_stall_cycles,0
+falzarego_am,cell_area_um2,184877
+falzarego_am,core_area_um2,5.11432e+06
+falzarego_am,die_area_um2,5.21172e+06
+falzarego_am,excepted_endpoints,538
+falzarego_am,exceptions,21
+falzarego_am,hold_slack_ns,-0.184722
+falzarego_am,max_delays_ns,12
+falzarego_am,period_ns,12
+falzarego_am,power_mw,150.301
+falzarego_am,setup_slack_ns,-3.32397
+falzarego_am,synth_cells,14878
+falzarego_am,timed_endpoints,20017
+falzarego_am,wire_length_um,2.76554e+06
 road_match,bench_eoe_to_road_cycles,13
 road_match,bench_event_gap_cycles,4
 road_match,bench_stall_cycles,0
-road_match,cell_area_um2,196365
+road_match,cell_area_um2,196312
 road_match,core_area_um2,331835
 road_match,die_area_um2,345420
 road_match,excepted_endpoints,0
 road_match,exceptions,2
-road_match,hold_slack_ns,0.051027
+road_match,hold_slack_ns,0.054327
 road_match,period_ns,12
-road_match,power_mw,8.90241
-road_match,setup_slack_ns,-0.633403
+road_match,power_mw,8.89806
+road_match,setup_slack_ns,-0.686854
 road_match,synth_cells,14715
 road_match,timed_endpoints,17648
-road_match,wire_length_um,1.26234e+06
+road_match,wire_length_um,1.26418e+06

@@ -11,24 +11,27 @@ sky130 (sky130_fd_sc_hd) at 83.3 MHz with full scan.
 ![routed road_match partition, run r06](runs/road_match_route.png)
 
 The `road_match` partition after detailed routing (run r06, 418.1 x 826.2 um). Its
-routing has not converged yet. The top level after its clock tree is in
-`runs/falzarego_am_cts.png` (run r05).
+routing has not converged yet. The routed top is in `runs/falzarego_am_route.png`
+(run r07), where met5 crosses the partitions.
 
 ## Status
 
-The design is not signed off. The partition has been taken to GDS and through the
-whole `signoff run`, which fails on its unconverged routing and on the items listed in
-`signoff/pending`. The top is placed, stitched and has its clock tree, and its global
-route is the next step. The RTL is frozen at commit 361cb98 with the outlines below.
+The design is not signed off. Both levels have been taken to GDS and through the
+whole `signoff run` from one `make signoff`: the partition ends SIGNOFF OPEN (run r06)
+and the top SIGNOFF FAIL (run r07), on unconverged detailed routing, antennas, timing,
+clock slew and the items listed in `signoff/pending`. The project's own checks pass on
+both final netlists except flat timing. The RTL is frozen at commit 361cb98 with the
+outlines below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock | 12.0 ns | setup -0.687 ns on 8 endpoints after routing (`road_match`) | r06, 59d2901 |
 | hold | 0 ns at ff | +0.054 ns (`road_match`) | r06, 59d2901 |
-| top setup and hold after the clock tree | 0 ns | -0.066 ns and +0.052 ns, placement parasitics | r05, 4e1e337 |
+| top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing | r07, 77c6319 |
 | partition routing | no violation | 14,928 router markers, 276 shorts | r06, 59d2901 |
+| top routing | no violation | 4,716 router markers, 44 shorts | r07, 77c6319 |
 | clock-pin slew at tt | 150 ps | 413 ps behind the slot gates (`road_match`) | r06, 59d2901 |
-| synthesised cells, block | about 77,000 | 73,750 (4 x 14,715 + 14,890) | r04 and r05, 5a07920 and 4e1e337 |
+| synthesised cells, block | about 77,000 | 73,738 (4 x 14,715 + 14,878) | r06 and r07, 59d2901 and 77c6319 |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 4e1e337 |
 | idle cycles between events | at most 6 | 4 | signoff bench, 4e1e337 |
@@ -37,10 +40,10 @@ route is the next step. The RTL is frozen at commit 361cb98 with the outlines be
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, aaa0e19 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, aaa0e19 |
 | bench run time | 40 s for all runs | about 88 s (over) | signoff bench, 4e1e337 |
-| scan chain length | at most 500 flops | 407 to 408 in the partitions, 443 to 445 at the top, 97 on HCLK | r05, 4e1e337 |
-| channels between partitions | at most 25 um | 22.46 um | r05, 4e1e337 |
-| static IR drop | 1.0% partition, 2.0% top | 0.008% partition (its own workload); top not analysed | r04, 5a07920 |
-| flat timing across levels | closed | not run, the top is not routed | |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions, 443 to 445 at the top, 97 on HCLK, all shifted on the final netlists | r06 and r07, 59d2901 and 77c6319 |
+| channels between partitions | at most 25 um | 22.46 um | r07, 77c6319 |
+| static IR drop | 1.0% partition, 2.0% top | 0.008% partition, 0.084% top with the macros in BIST | r06 and r07, 59d2901 and 77c6319 |
+| flat timing across levels | closed | setup -3.326 ns and hold -0.040 ns at ss (func, bist); ff passes | r07, 77c6319 |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
 estimates. The surviving control mutant is argued equivalent in the verification
