@@ -14,16 +14,9 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # met4 stays off the partitions, whose abstract has no met4 obstruction (views.tcl).
-proc partition_boxes {} {
-  set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::partition_master} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  return $boxes
-}
-foreach box [partition_boxes] {
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set box [$inst getBBox]
   set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
   set_global_routing_region_adjustment $region -layer met4 -adjustment 1.0

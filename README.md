@@ -39,7 +39,7 @@ outlines below.
 | MBIST cycles, result per macro | at most 12,000, each macro | 10,257, 8 of 8 pass | signoff bench, 4e1e337 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, aaa0e19 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, aaa0e19 |
-| bench run time | 40 s for all runs | about 88 s (over) | signoff bench, 4e1e337 |
+| bench run time | 40 s for all runs | 91 s (over) | signoff bench in r07, 77c6319 |
 | scan chain length | at most 500 flops | 407 to 408 in the partitions, 443 to 445 at the top, 97 on HCLK, all shifted on the final netlists | r06 and r07, 59d2901 and 77c6319 |
 | channels between partitions | at most 25 um | 22.46 um | r07, 77c6319 |
 | static IR drop | 1.0% partition, 2.0% top | 0.008% partition, 0.084% top with the macros in BIST | r06 and r07, 59d2901 and 77c6319 |
