@@ -33,11 +33,17 @@ views: views-road_match
 check-floorplan: check-floorplan-road_match check-floorplan-falzarego_am
 .PHONY: views-road_match
 
-# Timed run of one stage, logged beside its database.
+# Timed run of one stage, logged beside its database. OpenROAD reads a sourced script
+# only when it reaches it, so the stage runs from a copy of the flow and constraints
+# taken at its start, and an edit during a long run cannot change or end it.
 define run_stage
 	mkdir -p $(dir $@)
-	LEVEL=$(1) /usr/bin/time -f '$(2) %e s' -o $(dir $@)time.txt \
-	  $(OPENROAD) $(3) 2>&1 | tee $(dir $@)$(2).log > /dev/null
+	rm -rf $(dir $@)scripts
+	mkdir -p $(dir $@)scripts
+	cp -r flow constraints $(dir $@)scripts/
+	ln -s $(CURDIR)/build $(dir $@)scripts/build
+	cd $(dir $@)scripts && LEVEL=$(1) /usr/bin/time -f '$(2) %e s' -o ../time.txt \
+	  $(OPENROAD) $(3) 2>&1 | tee ../$(2).log > /dev/null
 	cat $(dir $@)time.txt
 endef
 

@@ -324,6 +324,8 @@ The slave decodes ``HADDR[15:0]``. It takes only word transfers (``HSIZE`` 2,
 ``HADDR[1:0]`` zero). ``IDLE`` and ``BUSY`` transfers, and transfers with ``HSEL`` low,
 get a zero-wait OKAY. Every other transfer to the slave is answered after wait states,
 whose number is not fixed, with OKAY or with the two-cycle ERROR response.
+A ``SEQ`` transfer is taken like a ``NONSEQ`` one, so bursts are served as single
+transfers, and ``HBURST`` and ``HPROT`` are not read.
 
 .. list-table::
    :header-rows: 1

@@ -92,3 +92,7 @@ max = 14
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5212000

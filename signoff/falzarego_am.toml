@@ -23,6 +23,17 @@ lef = "build/road_match/$views/road_match.lef"
 gds = "build/road_match/final/final.gds"
 lib = { slow = "build/road_match/$views/road_match_ss_100C_1v60.lib", typical = "build/road_match/$views/road_match_tt_025C_1v80.lib", fast = "build/road_match/$views/road_match_ff_n40C_1v95.lib" }
 
+# inputs that the block takes but does not use
+[[allow]]
+what = "unread_input"
+names = ["HBURST", "HPROT", "HTRANS[0]"]
+reason = "the slave answers single transfers and treats SEQ as NONSEQ, so the burst type, the protection attributes and the low bit of HTRANS never change a response"
+
+[[allow]]
+what = "unread_input"
+names = ["cl_data[21]", "cl_data[22]"]
+reason = "bits 22:21 of a cluster word are reserved and ignored"
+
 # scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -22,3 +22,7 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "met4"
+
+[[goal]]
+figure = "die_area_um2"
+max = 345500

@@ -88,10 +88,14 @@ proc scan_input_net {port_name} {
       return [[[$load getInst] findITerm X] getNet]
     }
   }
+  if {[llength [$net getITerms]] == 0} {
+    return [buffer_scan_input $bterm $net]
+  }
   return $net
 }
 
-# A scan input that the RTL left unread gets its port buffer here, beside its pin.
+# A scan input that the RTL left unread has a net with no load, which buffer_ports
+# passes by, so it gets its port buffer here, beside its pin.
 proc buffer_scan_input {bterm net} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
