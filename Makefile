@@ -89,7 +89,7 @@ build/$(1)/pdn/$(1).odb: build/$(1)/floorplan/$(1).odb flow/$(1)/pdn.tcl
 	$$(call run_stage,$(1),pdn,flow/$(1)/pdn.tcl)
 
 build/$(1)/place/$(1).odb: build/$(1)/pdn/$(1).odb flow/common/place.tcl flow/common/fanout.tcl \
-  flow/common/image.tcl flow/$(1)/pins.tcl
+  flow/common/image.tcl flow/$(1)/pins.tcl $$(wildcard flow/$(1)/array.tcl)
 	$$(call run_stage,$(1),place,flow/common/place.tcl)
 	DB=$$@ IMAGE=$$(@D)/$(1).png openroad -no_init -gui flow/common/image.tcl > $$(@D)/image.log 2>&1
 
@@ -141,10 +141,8 @@ endef
 
 $(foreach level,road_match falzarego_am,$(eval $(call level_rules,$(level))))
 
-# Partition views for the top, each corner in a session of its own. They come from the
-# partition after global routing, with wires estimated from placement, so that the top
-# neither waits for the partition's detailed routing nor is rebuilt after it. Flat
-# timing judges both levels extracted.
+# Partition views for the top, each corner in a session of its own, from the routed and
+# extracted partition. Flat timing judges both levels extracted.
 ROAD_MATCH_VIEWS := build/road_match/views/road_match.lef \
   $(foreach corner,$(CORNERS),build/road_match/views/road_match_$(corner).lib)
 
@@ -154,7 +152,7 @@ views-road_match: $(ROAD_MATCH_VIEWS)
 EARLY_VIEWS := build/road_match/early_views/road_match.lef \
   $(foreach corner,$(CORNERS),build/road_match/early_views/road_match_$(corner).lib)
 
-VIEW_SOURCE_views := build/road_match/grt/road_match.odb
+VIEW_SOURCE_views := build/road_match/final/final.odb
 VIEW_SOURCE_early_views := build/road_match/place/road_match.odb
 
 .SECONDEXPANSION:
@@ -163,15 +161,17 @@ build/road_match/%/road_match.lef: $$(VIEW_SOURCE_$$*) flow/common/views.tcl
 	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/abstract.log > /dev/null
 	$(ANTENNA_PINS) -i $@
 
-build/road_match/views/road_match_%.lib: build/road_match/grt/road_match.odb flow/common/views.tcl \
+build/road_match/views/road_match_%.lib: build/road_match/final/final.odb flow/common/views.tcl \
   constraints/road_match_func.sdc
 	mkdir -p $(@D)
-	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/$*.log > /dev/null
+	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) VIEW_CORNER=$* VIEW_PARASITICS=extracted \
+	  $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/$*.log > /dev/null
 
 build/road_match/early_views/road_match_%.lib: build/road_match/place/road_match.odb flow/common/views.tcl \
   constraints/road_match_func.sdc
 	mkdir -p $(@D)
-	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/$*.log > /dev/null
+	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) VIEW_CORNER=$* VIEW_PARASITICS=estimated \
+	  $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/$*.log > /dev/null
 
 clean:
 	rm -rf build/road_match build/falzarego_am build/kit

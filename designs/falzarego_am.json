@@ -7,6 +7,7 @@
     "rtl/sram_512x32.v",
     "rtl/road_match_slot.v",
     "rtl/road_match_select.v",
+    "rtl/road_match_group.v",
     "rtl/road_match.v",
     "rtl/bank_collar.v",
     "rtl/mbist_controller.v",

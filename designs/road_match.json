@@ -4,6 +4,7 @@
     "rtl/clock_gate.v",
     "rtl/road_match_slot.v",
     "rtl/road_match_select.v",
+    "rtl/road_match_group.v",
     "rtl/road_match.v"
   ],
   "inc": [

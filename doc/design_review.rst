@@ -8,6 +8,13 @@ cases (S1 to S3) were each tested on the design as it stood. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
+The partition's drain was later split into road groups, whose first multiplexer level
+joins only the eight roads of a group, and the road array was given a placed structure
+(run r06 found each slot's flops spread over 185 um). That change was reviewed in the
+same way before its RTL was written, and its cases are D1 and D2. The reviewer also
+proved by SAT that the grouped drain equals the single-level one for every value of
+``pick``, and found no cycle added to the pipeline.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -112,3 +119,19 @@ covers it. Bench runs are named by their ``+test`` argument.
        write enables are cleared by a synchronously asserted reset. The bridge's
        held address and data have no reset.
      - ``scripts/check_test_structure.tcl``: no port-0 driver has an asynchronous reset; bench run ``reset_sweep`` (each reset swept across a bank write, word old or new, neighbours unchanged)
+   * - D1
+     - Road bands of 12.7 um and layer columns of 51 um are not whole rows or sites, so
+       a slot cell placed at a band's or column's literal edge is off the row or site
+       grid, and fixed cells are not moved by legalisation.
+     - minor
+     - The array script gives each band whole rows (four or five), snaps every cell to
+       a site of its row and steps past the taps.
+     - ``check_placement`` in the placement stage (run r08)
+   * - D2
+     - A ``keep_hierarchy`` attribute in the RTL also stops the flatten after mapping,
+       so the netlist keeps eight group instances, and logic that only group 0's
+       unused pick flag drives cannot be removed.
+     - minor
+     - Synthesis sets the attribute on the group module and clears it before
+       flattening, and the RTL stays plain.
+     - the partition's synthesised netlist is flat (run r08); equivalence at sign-off

@@ -47,6 +47,13 @@ hardened partition cannot take a parameter override. Each partition drains
 the next event's first road to 16 cycles, so 16 may be chosen only with two fewer
 stages in the drain path.
 
+The count is 8, so each partition drains at most two fired roads an event, where the
+requirements' function drains up to three at the planned 12. A third fired road of a
+partition is not compared and does not leave. The requirements accept 8 to 16 and ask
+for the count that brings the block nearest to 77,000 cells. The first synthesis
+gave about 97,200 cells at 12 (18,397 in each partition and 23,640 at the top) and
+about 73,700 at 8 (14,715 and 14,868), so 8 was chosen (run r02).
+
 Units
 -----
 
@@ -377,12 +384,155 @@ obstructions in detailed routing.
 Power
 -----
 
-Both levels use met1 rails and met4 straps, and the top adds met5 straps over the
-whole die, 2.0 um wide with VDD and VSS alternating every 27.2 um. That pitch leaves
-about six of every eight met5 tracks to the nets that cross the partitions and banks. The top joins the partition and macro supplies from met5. The static IR
-drop limit of 3% per rail, with all eight macros in BIST at 6 mW, is shared as 1.0%
-inside a partition and 2.0% at the top, since the drops of the two levels add. The
-top is fed at its met5 pins on the west and east edges.
+Both levels use met1 rails and met4 straps 1.6 um wide at a 27.14 um pitch. The top
+adds met5 straps over the whole die, 2.0 um wide, with one VDD and one VSS strap every
+54.4 um, which gives 35 straps a rail. The met5 pitch was 27.2 um until run r07, and at
+54.4 um about six of every eight met5 tracks are left to the nets that cross the
+partitions and banks. The met5 straps join the partitions' met4 straps and the banks'
+``vccd1`` and ``vssd1`` rings where they cross them. The top is fed at its met5 pins on
+the west and east edges.
+
+The static IR drop must not exceed 3% per rail at 1.8 V with all eight macros in BIST
+at once, at 6 mW each. The limit is shared as 1.0% inside a partition and 2.0% at the
+top, since the drops of the two levels add. Every measured figure in this section
+comes from the sign-off IR analysis of run r07, with the partition's layout from run
+r06, and the hand figures use r07's currents.
+
+Analysis set-up
+~~~~~~~~~~~~~~~
+
+The analysis draws 150.3 mW from the BIST workload, or 83.5 mA a rail. Every macro and
+partition draws its current at its own supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power in run r07
+     - drawn at
+   * - bank macro (8)
+     - 10.64 mW each, 85.1 mW
+     - its ring, half on each met4 side, at mid-height
+   * - partition (4)
+     - 8.90 mW each (its own analysis), 35.6 mW
+     - its 15 met4 strap pins a rail, at mid-height
+   * - top standard cells
+     - 29.6 mW
+     - their met1 rails
+   * - total
+     - 150.3 mW
+     -
+
+The macros draw 4.64 mW more than the 6 mW of the requirement, so the analysis
+overstates their share. A load is drawn at single points rather than along its pins,
+so a macro's ring carries all of the macro's current from mid-height to the nearest
+met5 straps.
+
+The analysis holds every pin shape of a rail at the supply voltage. The top has 105
+shapes a rail: a 1.6 um stub at each edge for each of the 35 straps, and a third shape
+that spans the whole strap. The third comes from the grid generator's strap pin, and
+the trimming of the pins to the edges keeps it because it touches both edges. Every
+met5 strap is therefore ideal along its whole length, and no current flows along the
+straps in the analysis. The partition's analysis holds its 15 met4 straps a rail ideal over their
+length, which is close to the real case, because the top's met5 straps cross them
+every 54.4 um.
+
+Hand estimate
+~~~~~~~~~~~~~
+
+Each met5 strap of the top is fed at both ends, and the load is nearly symmetric about
+the die's centre line, so no current crosses that line and each half acts as a strap
+fed from one end. The drop at the centre line, 1,351 um from either edge, is
+
+.. math::
+
+   \Delta V = \frac{\rho}{w N} \sum_k I_k x_k
+
+where the sum runs over the loads of one half, :math:`x_k` is a load's distance from
+the nearer edge, :math:`\rho` is 0.0285 ohm/sq (met5), :math:`w` is 2.0 um and
+:math:`N` is 35. The load is assumed to be shared evenly among the 35 straps, since the
+macros and partitions span nearly the die's height and the met4 straps tie the met5
+straps together. The met4 straps run north to south and carry no current across the
+die. The met1 rails of the rows that run through would carry some, and leaving them out
+may overstate the drop by up to about 15%.
+
+.. list-table:: West half of the die (the east half mirrors it)
+   :header-rows: 1
+
+   * - load
+     - current (mA)
+     - distance from the edge (um)
+     - I x (mA mm)
+   * - banks 0, 1, 4 and 5, outer ring sides
+     - 11.83
+     - 46
+     - 0.54
+   * - banks 0, 1, 4 and 5, inner ring sides
+     - 11.83
+     - 717
+     - 8.48
+   * - partitions 0 and 2
+     - 9.89
+     - 995
+     - 9.84
+   * - top standard cells
+     - 8.21
+     - 865 (mean)
+     - 7.10
+   * - total
+     - 41.75
+     -
+     - 25.96
+
+This gives 0.0285 / (2.0 x 35) x 25.96 = 10.6 mV, or 0.59% of 1.8 V, on each rail.
+With the macros at 6 mW the same model gives 9.0 mV (0.50%). At a macro the ring's own
+drop adds to this. Bank 2's mid-height lies 21.1 um and 33.4 um from the nearest VDD
+straps, and 2.96 mA on one met4 side of the ring (1.74 um, 0.027 ohm/um) drops 1.0 mV
+before the met4 to met5 vias. At the banks' inner sides the strap drop is 8.5 mV, so
+strap and ring together stay below the 10.6 mV at the centre line.
+
+Inside a partition an even load is 4.94 mA over 408.1 x 816.2 um, or 14.8 nA/um2. A
+VDD met1 rail (0.26 ohm/um) serves 5.44 um of rows and spans 27.14 um between VDD
+straps, which gives 2 uV, and 8 uV on the 27.2 um strip at the west edge that is fed
+from one side. The met1 to met4 via stacks (about 2.5 ohm) and the met4 between met5
+crossings add about 5 uV each, so an even load drops less than 0.02 mV. The load is not
+even, because the clock tree draws 6.07 mW of the partition's 8.90 mW in buffers of up
+to 45 uA. Such a buffer between two straps sees about 1.5 ohm of rail and 1.3 ohm of
+via stacks, or 0.13 mV. At the west edge a leaf buffer and its flops send 22 uA along
+24 um of one rail to the first VDD strap, which gives about 0.14 mV.
+
+Results
+~~~~~~~
+
+.. list-table:: Static IR drop per rail
+   :header-rows: 1
+
+   * - level
+     - expected (hand)
+     - measured (run r07)
+     - share
+     - cause of the gap
+   * - partition
+     - 0.14 mV, 0.008% (below 0.02 mV for an even load)
+     - 0.143 mV on VDD, 0.136 mV on VSS, 0.008%
+     - 1.0%
+     - none (clock buffers set both figures)
+   * - top
+     - 10.6 mV, 0.59%
+     - 1.51 mV on VDD, 1.52 mV on VSS, 0.084%
+     - 2.0%
+     - every met5 strap is a source over its whole length, so only the drop from a
+       macro's mid-height to the nearest strap is measured
+   * - both levels
+     - 0.60%
+     - 0.092%
+     - 3%
+     - as for the top
+
+The measured top figure is about a seventh of the hand figure and does not show that
+the top meets its share. The hand figure meets it, and the two levels together stay
+within 3%. Until the top's supply pins are cut back to the edge stubs, the top's
+measured drop leaves out the met5 straps, and the hand figure stands for the top.
 
 Risks and their answers
 -----------------------

@@ -131,22 +131,53 @@ road_match_select u_select (
   .filled(filled)
 );
 
-// drain
+// drain, first level in each group of eight roads
+localparam integer GROUPS = ROADS / 8;
+
+wire [K*GROUPS-1:0] group_picked;
+wire [3*K*GROUPS-1:0] group_road;
+wire [8*K*GROUPS-1:0] group_flags;
+wire [48*K*GROUPS-1:0] group_hits;
+
+genvar g;
+genvar k;
+
+generate
+  for (g = 0; g < GROUPS; g = g + 1) begin : g_group
+    wire [8*K-1:0] group_pick;
+
+    for (k = 0; k < K; k = k + 1) begin : g_candidate
+      assign group_pick[8*k +: 8] = pick[k*ROADS+8*g +: 8];
+    end
+
+    road_match_group u_group (
+      .pick(group_pick),
+      .road_flags(road_flags[g*8*LAYERS +: 8*LAYERS]),
+      .road_hits(road_hits[g*8*LAYERS*6 +: 8*LAYERS*6]),
+      .picked(group_picked[g*K +: K]),
+      .picked_road(group_road[g*3*K +: 3*K]),
+      .picked_flags(group_flags[g*8*K +: 8*K]),
+      .picked_hits(group_hits[g*48*K +: 48*K])
+    );
+  end
+endgenerate
+
+// drain, second level across the groups
 reg [6*K-1:0] drain_road;
 reg [8*K-1:0] drain_mask;
 reg [48*K-1:0] drain_hits;
 integer slot;
-integer road;
+integer group;
 
 always @* begin
   drain_road = {6*K{1'b0}};
   drain_mask = {8*K{1'b0}};
   drain_hits = {48*K{1'b0}};
   for (slot = 0; slot < K; slot = slot + 1) begin
-    for (road = 0; road < ROADS; road = road + 1) begin
-      drain_road[6*slot +: 6] = drain_road[6*slot +: 6] | ({6{pick[slot*ROADS+road]}} & road[5:0]);
-      drain_mask[8*slot +: 8] = drain_mask[8*slot +: 8] | ({8{pick[slot*ROADS+road]}} & road_flags[road*LAYERS +: LAYERS]);
-      drain_hits[48*slot +: 48] = drain_hits[48*slot +: 48] | ({48{pick[slot*ROADS+road]}} & road_hits[road*48 +: 48]);
+    for (group = 0; group < GROUPS; group = group + 1) begin
+      drain_road[6*slot +: 6] = drain_road[6*slot +: 6] | {{3{group_picked[group*K+slot]}} & group[2:0], group_road[(group*K+slot)*3 +: 3]};
+      drain_mask[8*slot +: 8] = drain_mask[8*slot +: 8] | group_flags[(group*K+slot)*8 +: 8];
+      drain_hits[48*slot +: 48] = drain_hits[48*slot +: 48] | group_hits[(group*K+slot)*48 +: 48];
     end
   end
 end

@@ -52,7 +52,13 @@ foreach inst [$block getInsts] {
     lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   if {[llength $loads] <= $clock_gate_sinks} continue
-  set loads [lsort -integer -index 2 $loads]
+
+  # groups run along the longer side of the flops' spread
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$across > $along ? 1 : 2}] $loads]
   set groups [expr {int(ceil([llength $loads] / double($clock_gate_sinks)))}]
   set per_group [expr {int(ceil([llength $loads] / double($groups)))}]
   for {set group 0} {$group < $groups} {incr group} {

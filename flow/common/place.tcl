@@ -9,12 +9,17 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # ABC's buffers go, and repair_design buffers again from placed wires.
 remove_buffers
 
+# cells that the level places by structure
+foreach script $structure_scripts {
+  source $script
+}
+
 # Global placement runs first without the free pins, which then go where their cells
 # are. The ports' buffers and the scan enable tree are placed from that first pass,
 # ahead of timing-driven placement, whose own repair would chain the enable's loads.
 # That placement is also routability-driven, because the drain multiplexers gather
 # every road's hits into one region that global routing overflowed.
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density {*}$place_bin_args
 source flow/$level/pins.tcl
 buffer_ports -buffer_cell $port_buffer_cell
 pin_port_buffers
@@ -39,7 +44,7 @@ foreach net [[ord::get_db_block] getNets] {
     buffer_by_location [$net getName] fanout_tree $signal_tree
   }
 }
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_bin_args
 
 # Cells that the floorplan fixed in place (capture flops under macro pins) stay put
 # through global placement and are then legalised with the rest, since repair may

@@ -22,6 +22,12 @@ foreach file $::env(RTL_FILES) {
 }
 hierarchy -check -top $level
 
+# Modules mapped on their own keep their logic to themselves, so that the drain's first
+# multiplexer level joins only the roads of one group, which lie side by side.
+foreach module $synth_kept_modules {
+  setattr -mod -set keep_hierarchy 1 $module
+}
+
 # generic synthesis, flat within the level
 synth -top $level -flatten
 opt_clean -purge
@@ -48,6 +54,11 @@ close $constraints
 abc -liberty $cell_lib($slow_corner) {*}$dont_use_args \
   -constr $out_dir/abc.constr -D $abc_delay_ps
 setundef -zero
+opt_clean -purge
+
+# the kept modules are joined now
+setattr -mod -unset keep_hierarchy
+flatten
 opt_clean -purge
 
 # ties and pass-through buffers

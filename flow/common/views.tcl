@@ -35,6 +35,14 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 source $platform_dir/setRC.tcl
 
-# Wires are estimated from placement, also on the global-routed database.
-estimate_parasitics -placement
+# The views for the top are extracted from the routed partition. The early views, from
+# its placement, estimate the wires.
+if {$::env(VIEW_PARASITICS) eq "extracted"} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/${level}_$corner.spef
+  read_spef $out/${level}_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib

@@ -28,15 +28,18 @@ define_pdn_grid -name partitions -macro -cells road_match -voltage_domains Core 
 add_pdn_connect -grid partitions -layers {met4 met5}
 pdngen
 
-# Only the straps that reach the west and east edges are supply pins, since the top is
-# fed there. pdngen also made pins of strap pieces between macros near the south edge.
+# Only the ends of the straps at the west and east edges are supply pins, since the top
+# is fed there. pdngen also gave each pin a box over its whole strap, which the IR
+# analysis took as an ideal supply along the strap, and pins of strap pieces between
+# macros near the south edge.
 set die [$block getDieArea]
 foreach net {VDD VSS} {
   foreach bterm [[$block findNet $net] getBTerms] {
     foreach bpin [$bterm getBPins] {
       set kept 0
       foreach box [$bpin getBoxes] {
-        if {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]} {
+        set at_edge [expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]}]
+        if {$at_edge && [$box getDX] < [$die dx] / 2} {
           incr kept
         } else {
           odb::dbBox_destroy $box

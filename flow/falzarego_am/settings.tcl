@@ -1,4 +1,5 @@
 # synthesis
+set synth_kept_modules {}
 set synth_blackboxes {road_match}
 set abc_delay_ps 10000
 
@@ -47,6 +48,8 @@ set top_strap_width 2.0
 set top_strap_pitch 54.4
 
 # placement
+set structure_scripts {}
+set place_bin_args {}
 # Below 0.7 the placer diverges here, since the cells must spread round the large
 # fixed blocks.
 set place_density 0.7
@@ -76,3 +79,4 @@ set global_route_iterations 20
 # The first round of antenna repair put 5,646 diodes on the long met5 crossings and
 # had not ended 20 minutes later, so this pass leaves the top's antennas to the report.
 set antenna_repair_iterations 0
+set antenna_route_rounds 3

@@ -14,8 +14,9 @@ insert_scan_flops $scan_enable_port
 check_constraints
 
 # outline
-initialize_floorplan -site $site -utilization $core_utilisation \
-  -aspect_ratio $core_aspect_ratio -core_space $core_margin
+lassign $die_size die_width die_height
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/make_tracks.tcl
 
 set block [ord::get_db_block]

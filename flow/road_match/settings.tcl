@@ -1,4 +1,5 @@
 # synthesis
+set synth_kept_modules {road_match_group}
 set synth_blackboxes {}
 set abc_delay_ps 10000
 
@@ -12,8 +13,10 @@ set test_ports {scan_en}
 set scan_enable_port scan_en
 
 # floorplan
-# The outline follows the synthesised area with scan flops, at 54% and 2:1 (height to
-# width), until it is fixed at RTL freeze.
+# The outline was fitted to the synthesised area with scan flops at 54% and 2:1 (height
+# to width), and is fixed since RTL freeze at 361cb98. The drain by road groups came
+# later and took 5% off the synthesised area.
+set die_size {418.09 826.185}
 set core_utilisation 54
 set core_aspect_ratio 2.0
 set core_margin 5.0
@@ -28,6 +31,11 @@ set strap_width 1.6
 set strap_pitch 27.14
 
 # placement
+set structure_scripts {flow/road_match/array.tcl}
+# With the road array fixed, bins of the default 3.2 x 6.4 um resolve the gaps between
+# slot cells one by one, and the placer stalled at 12% overflow and diverged. Bins of
+# 6.4 x 12.7 um take a whole road band each.
+set place_bin_args {-bin_grid_count 64}
 set place_density 0.62
 set scan_enable_tree {{40 sky130_fd_sc_hd__buf_4} {160 sky130_fd_sc_hd__buf_8}}
 
@@ -42,13 +50,14 @@ set clock_cluster_diameter 60
 set hold_margin 0.05
 
 # routing
-# At 0.6 and 0.45 on met1 and met2 global routing overflowed on 12,773 edges, and at 0.3
-# and 0.2 still on 30, since the hit broadcast and the drain multiplexers need most of
-# the tracks.
-set routing_adjustments {met1 0.25 met2 0.15 met3 0.1 met4 0.1}
-set detail_route_iterations 4
+# With the road array placed by groups, global routing fits at 0.45 and 0.35 on met1 and
+# met2 (at 0.6 and 0.45 it overflowed), which leaves the detailed router the room that
+# 0.25 and 0.15 did not.
+set routing_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.1}
+set detail_route_iterations 20
 set partition_master {}
 set partition_clock_pin {}
 set global_route_overflow 0
 set global_route_iterations 50
 set antenna_repair_iterations 5
+set antenna_route_rounds 3

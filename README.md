@@ -32,7 +32,7 @@ outlines below.
 | top routing | no violation | 4,716 router markers, 44 shorts | r07, 77c6319 |
 | clock-pin slew at tt | 150 ps | 413 ps behind the slot gates (`road_match`) | r06, 59d2901 |
 | synthesised cells, block | about 77,000 | 73,738 (4 x 14,715 + 14,878) | r06 and r07, 59d2901 and 77c6319 |
-| `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 | r02, 16ac4f7 |
+| `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 4e1e337 |
 | idle cycles between events | at most 6 | 4 | signoff bench, 4e1e337 |
 | end-of-event to first road | at most 14 cycles | 13 | signoff bench, 4e1e337 |
