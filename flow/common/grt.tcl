@@ -13,13 +13,43 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# met4 stays off the partitions, whose abstract has no met4 obstruction (views.tcl).
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $partition_master} continue
-  set box [$inst getBBox]
-  set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  set_global_routing_region_adjustment $region -layer met4 -adjustment 1.0
+# The global router takes met5 away above a block's met4 obstruction (met5 resources
+# fell from 102,353 to 53,513 with the partitions' met4 obstruction, the same layout
+# otherwise), which left no way across the partitions. For this stage only, the
+# partitions take a copy of their abstract without the met4 obstruction, with their
+# timing views under the copy's name, and a region adjustment keeps met4 off them.
+# They take the whole abstract back before the database is written, so that detailed
+# routing and everything after it read the whole abstract.
+proc routing_copy_of_view {corner} {
+  global partition_master out
+  set file [open [lindex [macro_libs $corner] end]]
+  set text [read $file]
+  close $file
+  regsub "cell \\(\"$partition_master\"\\)" $text "cell (\"${partition_master}_global_route\")" text
+  regsub "library \\($partition_master" $text "library (${partition_master}_global_route" text
+  set path $out/${partition_master}_global_route_$corner.lib
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+  return $path
+}
+
+set partitions {}
+if {$partition_master ne ""} {
+  read_lef $partition_global_route_lef
+  foreach corner [list $slow_corner $fast_corner] {
+    read_liberty -corner $corner [routing_copy_of_view $corner]
+  }
+  set routing_master [[ord::get_db] findMaster ${partition_master}_global_route]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    lappend partitions $inst
+    $inst swapMaster $routing_master
+    set box [$inst getBBox]
+    set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    set_global_routing_region_adjustment $region -layer met4 -adjustment 1.0
+  }
 }
 set congestion_args {}
 if {$global_route_overflow} {
@@ -54,5 +84,9 @@ if {$antenna_repair_iterations > 0} {
   repair_antennas -iterations $antenna_repair_iterations -ratio_margin 30
 }
 check_antennas -report_file $out/antenna_global.rpt
+
+foreach inst $partitions {
+  $inst swapMaster [[ord::get_db] findMaster $partition_master]
+}
 
 write_db [stage_db grt]

@@ -6,15 +6,6 @@ set ::clock_tree_built 1
 open_stage grt
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# met4 stays off the partitions, as in global routing
-set met4 [[ord::get_db_tech] findLayer met4]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq $partition_master} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create [ord::get_db_block] $met4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
-
 # detailed route
 # The partition's routing does not converge yet, so its iterations are capped to give
 # a first layout for sign-off.
