@@ -139,6 +139,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} continue
   set iterm [$inst findITerm $partition_clock_pin]
   lappend partition_clocks $iterm
+  set partition_clock_root [[$iterm getNet] getName]
   $iterm disconnect
 }
 
@@ -163,9 +164,9 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
-# Each partition's clock pin joins the net of the tree, within reach of the pin, whose
-# latest arrival (the slow corner's) plus the partition's own insertion delay comes
-# nearest the mean arrival at the top's registers.
+# Each partition's clock pin joins the net of its own clock's tree, within reach of the
+# pin, whose latest arrival (the slow corner's) plus the partition's own insertion
+# delay comes nearest the mean arrival at the top's registers.
 if {[llength $partition_clocks]} {
   set latencies [dict get [::clock_arrival::latencies] core_clk]
   set sum 0.0
@@ -176,7 +177,7 @@ if {[llength $partition_clocks]} {
   set inside [partition_insertion $slow_corner]
   set taps {}
   foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} continue
+    if {![string match clknet_*_$partition_clock_root [$net getName]]} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
