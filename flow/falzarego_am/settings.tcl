@@ -69,7 +69,7 @@ set hold_margin 0.05
 
 # routing
 set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0}
-set detail_route_iterations 8
+set detail_route_iterations 10
 set partition_master road_match
 set partition_clock_pin core_clk
 set partition_tap_reach 400.0
@@ -77,7 +77,8 @@ set partition_tap_reach 400.0
 # first pass routes on to have a layout for sign-off.
 set global_route_overflow 1
 set global_route_iterations 20
-# The first round of antenna repair put 5,646 diodes on the long met5 crossings and
-# had not ended 20 minutes later, so this pass leaves the top's antennas to the report.
+# The first round of antenna repair after global routing put 5,646 diodes on the long
+# met5 crossings and had not ended 20 minutes later, so the top repairs its antennas
+# once, after detailed routing, on the nets that still break the rule.
 set antenna_repair_iterations 0
-set antenna_route_rounds 3
+set antenna_route_rounds 1
