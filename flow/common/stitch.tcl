@@ -100,8 +100,11 @@ proc buffer_scan_input {bterm net} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set master [[ord::get_db] findMaster $::port_buffer_cell]
-  set buffer [odb::dbInst_create $block $master "[$bterm getName]_buffer"]
-  set inside [odb::dbNet_create $block "[$bterm getName]_buffered"]
+  # Names without brackets, since a bracket inside a name broke the parasitics' pin
+  # references (scan_in\[2\]_buffer:A).
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set inside [odb::dbNet_create $block "${name}_buffered"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $inside
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
