@@ -142,9 +142,22 @@ typical-only view and are estimates.
      - 14,878
      - 17,666
      - 2,702.5 x 1,928.5
+   * - r08
+     - 3cd3a4e
+     - ``road_match``
+     - detailed route to convergence, antenna round; ``signoff run``
+     - -0.767
+     - -1.26
+     - +0.046
+     - none at global route
+     - 0
+     - 13,172
+     - 14,324
+     - 418.1 x 826.2
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
-placement (run r03), ``road_match_route.png`` after detailed routing (run r06),
+placement (run r03), ``road_match_route.png`` after detailed routing (run r08) with
+its congestion map at global route in ``road_match_congestion.png``,
 ``falzarego_am_cts.png`` after the top's clock tree (run r05), and
 ``falzarego_am_route.png`` after the top's detailed routing (run r07).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
@@ -153,6 +166,7 @@ router's markers.
 
 Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r04 in
 ``r04_partition_route.rst``, r05 in ``r05_top_clock_tree.rst``, r06 in
-``r06_partition_route.rst``, r07 in ``r07_top_route.rst``, and the checks of the
+``r06_partition_route.rst``, r07 in ``r07_top_route.rst``, r08 in
+``r08_partition_route.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

@@ -26,6 +26,7 @@ road_match,excepted_endpoints,0
 road_match,exceptions,2
 road_match,hold_slack_ns,0.045944
 road_match,period_ns,12
+road_match,power_mw,9.04499
 road_match,setup_slack_ns,-0.766703
 road_match,synth_cells,13172
 road_match,timed_endpoints,17648

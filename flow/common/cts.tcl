@@ -35,6 +35,23 @@ proc capture_clock_net {inst} {
 open_stage stitch
 set_dont_use [get_lib_cells $dont_use_cells]
 
+# Flops, each {iterm x y}, are halved across the longer side of their spread until no
+# group has more than size. Groups of a fixed count along one side ran 200 um long
+# behind the drain's gate clones and gave them 392 ps of clock slew at tt (run r08).
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$across > $along ? 1 : 2}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [split_loads [lrange $loads 0 [expr {$half - 1}]] $size] \
+    [split_loads [lrange $loads $half end] $size]]
+}
+
 # A clock gate with many flops is cloned, one copy for each group of flops that lie
 # together, so that every gated flop hangs on a gate of its own group like a road slot.
 # Behind a single gate the drain registers got a tree of their own, 1.3 ns later than
@@ -53,16 +70,9 @@ foreach inst [$block getInsts] {
   }
   if {[llength $loads] <= $clock_gate_sinks} continue
 
-  # groups run along the longer side of the flops' spread
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set loads [lsort -integer -index [expr {$across > $along ? 1 : 2}] $loads]
-  set groups [expr {int(ceil([llength $loads] / double($clock_gate_sinks)))}]
-  set per_group [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+  set load_groups [split_loads $loads $clock_gate_sinks]
+  for {set group 0} {$group < [llength $load_groups]} {incr group} {
+    set members [lindex $load_groups $group]
     set x 0
     set y 0
     foreach member $members {
@@ -177,7 +187,7 @@ if {[llength $partition_clocks]} {
   set inside [partition_insertion $slow_corner]
   set taps {}
   foreach net [$block getNets] {
-    if {![string match clknet_*_$partition_clock_root [$net getName]]} continue
+    if {![string match clknet_*_$partition_clock_root* [$net getName]]} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

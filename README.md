@@ -8,10 +8,11 @@ and sends the surviving roads on a 64-bit stream. An AHB-Lite slave loads the ba
 holds the configuration, and an MBIST controller tests all eight macros. It is built in
 sky130 (sky130_fd_sc_hd) at 83.3 MHz with full scan.
 
-![routed road_match partition, run r06](runs/road_match_route.png)
+![routed road_match partition, run r08](runs/road_match_route.png)
 
-The `road_match` partition after detailed routing (run r06, 418.1 x 826.2 um). Its
-routing has not converged yet. The routed top is in `runs/falzarego_am_route.png`
+The `road_match` partition after detailed routing (run r08, 418.1 x 826.2 um), with
+its road array placed in layer columns and road bands. Its routing, DRC, LVS and
+antenna checks pass. The routed top is in `runs/falzarego_am_route.png`
 (run r07), where met5 crosses the partitions.
 
 ## Status
@@ -25,13 +26,13 @@ outlines below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 12.0 ns | setup -0.687 ns on 8 endpoints after routing (`road_match`) | r06, 59d2901 |
-| hold | 0 ns at ff | +0.054 ns (`road_match`) | r06, 59d2901 |
+| clock | 12.0 ns | setup -0.767 ns on 3 endpoints after routing (`road_match`) | r08, 3cd3a4e |
+| hold | 0 ns at ff | +0.046 ns (`road_match`) | r08, 3cd3a4e |
 | top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing | r07, 77c6319 |
-| partition routing | no violation | 14,928 router markers, 276 shorts | r06, 59d2901 |
+| partition routing | no violation | routing, DRC, LVS and antennas pass, in 20 router passes | r08, 3cd3a4e |
 | top routing | no violation | 4,716 router markers, 44 shorts | r07, 77c6319 |
-| clock-pin slew at tt | 150 ps | 413 ps behind the slot gates (`road_match`) | r06, 59d2901 |
-| synthesised cells, block | about 77,000 | 73,738 (4 x 14,715 + 14,878) | r06 and r07, 59d2901 and 77c6319 |
+| clock-pin slew at tt | 150 ps | 392 ps on the 126 drain registers; every slot register under 150 ps (`road_match`) | r08, 3cd3a4e |
+| synthesised cells, block | about 77,000 | 67,566 (4 x 13,172 + 14,878), the partition 1,543 fewer since its drain is split into road groups | r08 and r07, 3cd3a4e and 77c6319 |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 4e1e337 |
 | idle cycles between events | at most 6 | 4 | signoff bench, 4e1e337 |
@@ -53,7 +54,10 @@ document. Run records are in `runs/`, and every failing check with its figure is
 ## RTL freeze
 
 The RTL is frozen at commit 361cb98. From here it changes only for a reason from a
-report, a review or a failing test, and each change names it. The outlines are:
+report, a review or a failing test, and each change names it. One change has been
+made since: at 3cd3a4e the partition's drain was split into road groups, because run
+r06 found each slot's flops spread over 185 um by the flat drain tree (design review
+D1 and D2, run r08). Its function and ports are unchanged. The outlines are:
 
 | level | outline (um) | from |
 |---|---|---|
@@ -96,7 +100,10 @@ folder.
 Each stage writes `build/LEVEL/STAGE/LEVEL.odb` with its reports, and the final stage
 `build/LEVEL/final/final.odb`, `final.def`, `final.v` and `final.gds`. The partition's
 abstract and Liberty views (one corner a session) are written to
-`build/road_match/views/` from its global-routed database. `make signoff` runs
+`build/road_match/views/` from its routed database, with parasitics extracted by
+OpenRCX. The top's global routing alone reads a copy of the abstract without its met4
+obstruction (`road_match_global_route.lef`), since the router drops met5 above a
+block's met4 obstruction. `make signoff` runs
 `signoff run --record` on both levels, then the scan chain trace and shift simulation,
 the four-state reset simulation, flat timing, the floorplan targets, the IR drop
 shares and the MBIST result check. It takes hours and is not part of CI.
