@@ -531,8 +531,10 @@ Results
 
 The measured top figure is about a seventh of the hand figure and does not show that
 the top meets its share. The hand figure meets it, and the two levels together stay
-within 3%. Until the top's supply pins are cut back to the edge stubs, the top's
-measured drop leaves out the met5 straps, and the hand figure stands for the top.
+within 3%. The top's power grid script now keeps only the 1.6 um pin shapes at the
+straps' ends (70 a rail), but no top run has reached the IR analysis since, so the
+hand figure stands for the top until one does. Run r08 measured 0.010% in the
+partition (0.18 mV on VDD at a leaf clock buffer), in line with the hand figure.
 
 Risks and their answers
 -----------------------

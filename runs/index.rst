@@ -154,6 +154,18 @@ typical-only view and are estimates.
      - 13,172
      - 14,324
      - 418.1 x 826.2
+   * - r09
+     - e58d20a
+     - ``falzarego_am``
+     - global route, stopped in the last repair
+     - +0.058 after the tree
+     - 0
+     - +0.051 after the tree
+     - 939 congested entries
+     - not routed
+     - 14,878
+     - 35,605 cells after the tree
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
 placement (run r03), ``road_match_route.png`` after detailed routing (run r08) with
@@ -167,6 +179,6 @@ router's markers.
 Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r04 in
 ``r04_partition_route.rst``, r05 in ``r05_top_clock_tree.rst``, r06 in
 ``r06_partition_route.rst``, r07 in ``r07_top_route.rst``, r08 in
-``r08_partition_route.rst``, and the checks of the
+``r08_partition_route.rst``, r09 in ``r09_top_global_route.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

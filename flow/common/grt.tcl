@@ -70,13 +70,15 @@ global_route -congestion_iterations $global_route_iterations \
 # The fresh route takes other detours, which left slews of up to 3.3 ns in the
 # partition, so a last repair runs on its wires and reroutes only what it changed.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
-estimate_parasitics -global_routing
+if {$final_route_repair} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
+  estimate_parasitics -global_routing
+}
 write_reports_routed $out global_route
 
 # antennas

@@ -77,6 +77,9 @@ set partition_tap_reach 400.0
 # first pass routes on to have a layout for sign-off.
 set global_route_overflow 1
 set global_route_iterations 20
+# The last repair on the final global route did not end at the top: its repair_design
+# ran 25 minutes without a line of progress (run r09), as in r07.
+set final_route_repair 0
 # The first round of antenna repair after global routing put 5,646 diodes on the long
 # met5 crossings and had not ended 20 minutes later, so the top repairs its antennas
 # once, after detailed routing, on the nets that still break the rule.

@@ -59,5 +59,6 @@ set partition_master {}
 set partition_clock_pin {}
 set global_route_overflow 0
 set global_route_iterations 50
+set final_route_repair 1
 set antenna_repair_iterations 5
 set antenna_route_rounds 3

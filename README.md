@@ -17,12 +17,15 @@ antenna checks pass. The routed top is in `runs/falzarego_am_route.png`
 
 ## Status
 
-The design is not signed off. Both levels have been taken to GDS and through the
-whole `signoff run` from one `make signoff`: the partition ends SIGNOFF OPEN (run r06)
-and the top SIGNOFF FAIL (run r07), on unconverged detailed routing, antennas, timing,
-clock slew and the items listed in `signoff/pending`. The project's own checks pass on
-both final netlists except flat timing. The RTL is frozen at commit 361cb98 with the
-outlines below.
+The design is not signed off. The partition ends SIGNOFF OPEN (run r08): routing,
+DRC, LVS and antennas pass, and setup (-0.767 ns on 3 endpoints), the drain
+registers' clock slew and port skew, and slew and capacitance on some routed nets are
+open. The top's last sign-off run is r07's, SIGNOFF FAIL on unconverged routing,
+antennas, timing and clock slew. Its run on the new partition views (r09) was stopped
+in global routing, where the last repair did not end. Every miss is listed in
+`signoff/pending`. The project's own checks passed on r06's and r07's final netlists
+except flat timing, and have not run on r08's. The RTL is frozen at commit 361cb98
+with one change since (below), and the outlines are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -43,7 +46,7 @@ outlines below.
 | bench run time | 40 s for all runs | 91 s (over) | signoff bench in r07, 77c6319 |
 | scan chain length | at most 500 flops | 407 to 408 in the partitions, 443 to 445 at the top, 97 on HCLK, all shifted on the final netlists | r06 and r07, 59d2901 and 77c6319 |
 | channels between partitions | at most 25 um | 22.46 um | r07, 77c6319 |
-| static IR drop | 1.0% partition, 2.0% top | 0.008% partition, 0.084% top with the macros in BIST | r06 and r07, 59d2901 and 77c6319 |
+| static IR drop | 1.0% partition, 2.0% top | 0.010% partition (r08); the top's 0.084% (r07) held every met5 strap ideal, and about 0.59% is expected by hand, see the specification's power section | r08 and r07, 3cd3a4e and 77c6319 |
 | flat timing across levels | closed | setup -3.326 ns and hold -0.040 ns at ss (func, bist); ff passes | r07, 77c6319 |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
