@@ -122,6 +122,11 @@ build/$(1)/final/final.gds: build/$(1)/final/final.odb $$(GDS_$(1))
 	  -r $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee $$(@D)/gds.log > /dev/null
 	grep -q '^\[INFO\] All LEF cells have matching GDS' $$(@D)/gds.log
 
+# congestion map at global route
+build/$(1)/grt/congestion.png: build/$(1)/grt/$(1).odb flow/common/image.tcl
+	CONGESTION=1 LEVEL=$(1) DB=$$< IMAGE=$$@ openroad -no_init -gui flow/common/image.tcl > $$(@D)/congestion_image.log 2>&1
+	test -s $$@
+
 synth-$(1): build/$(1)/synth/netlist.v
 floorplan-$(1): build/$(1)/floorplan/$(1).odb
 pdn-$(1): build/$(1)/pdn/$(1).odb
@@ -129,6 +134,7 @@ place-$(1): build/$(1)/place/$(1).odb
 stitch-$(1): build/$(1)/stitch/$(1).odb
 cts-$(1): build/$(1)/cts/$(1).odb
 grt-$(1): build/$(1)/grt/$(1).odb
+congestion-$(1): build/$(1)/grt/congestion.png
 route-$(1): build/$(1)/route/$(1).odb
 final-$(1): build/$(1)/final/final.odb
 gds-$(1): build/$(1)/final/final.gds
@@ -136,7 +142,7 @@ gds-$(1): build/$(1)/final/final.gds
 check-floorplan-$(1): build/$(1)/place/$(1).odb
 	LEVEL=$(1) $$(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) stitch-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) check-floorplan-$(1)
+.PHONY: congestion-$(1) synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) stitch-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) check-floorplan-$(1)
 endef
 
 $(foreach level,road_match falzarego_am,$(eval $(call level_rules,$(level))))

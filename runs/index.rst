@@ -169,7 +169,8 @@ typical-only view and are estimates.
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
 placement (run r03), ``road_match_route.png`` after detailed routing (run r08) with
-its congestion map at global route in ``road_match_congestion.png``,
+its congestion map at global route in ``road_match_congestion.png`` (``make
+congestion-road_match``, scaled down),
 ``falzarego_am_cts.png`` after the top's clock tree (run r05), and
 ``falzarego_am_route.png`` after the top's detailed routing (run r07).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run

@@ -97,6 +97,7 @@ folder.
     make place            # synthesis, floorplan, power grid and placement of both levels
     make gds-road_match   # the partition through scan stitching, clock tree, routing and GDS
     make route-falzarego_am
+    make congestion-road_match  # congestion map of the global route
     make check-floorplan  # floorplan and scan plan held to the specification
     make -k signoff       # both levels to GDS, signoff run at each, and the own checks
 
