@@ -114,7 +114,11 @@ these pins from 381 ps to 338 ps at tt (127 pins still over 150 ps), so the gate
 alone do not close it. The slew and capacitance misses are
 on nets that detailed routing lengthened, and no repair runs after it yet.
 
-Not done in this run: an ECO stage on the routed database, and buffers on the scan
+The project's scan check traced 10 chains of 407 to 408 flops (4,079 in all) through
+the final netlist and shifted a pattern through each with no error (``make
+build/scan/road_match/shift.log``).
+
+Not done in this run: the project's other checks on this netlist, an ECO stage on the routed database, and buffers on the scan
 outputs. The scan input buffers were first named ``scan_in[N]_buffer``, which the
 parasitics of the sign-off run could not be matched to. They were renamed on the
 routed database to the names that stitching now gives (``scan_in_N_buffer``), and

@@ -24,7 +24,8 @@ open. The top's last sign-off run is r07's, SIGNOFF FAIL on unconverged routing,
 antennas, timing and clock slew. Its run on the new partition views (r09) was stopped
 in global routing, where the last repair did not end. Every miss is listed in
 `signoff/pending`. The project's own checks passed on r06's and r07's final netlists
-except flat timing, and have not run on r08's. The RTL is frozen at commit 361cb98
+except flat timing. On r08's partition only the scan trace and shift have run, and
+they pass. The RTL is frozen at commit 361cb98
 with one change since (below), and the outlines are unchanged.
 
 | target | limit | measured | run, commit |
