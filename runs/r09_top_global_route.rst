@@ -3,7 +3,8 @@ r09: top on the routed partition's views, stopped in the last repair
 
 Run r09 took ``falzarego_am`` from synthesis towards GDS with the flow of e58d20a, on
 the views that run r08 wrote from the routed and extracted partition. It was stopped
-in global routing, so the top's last sign-off figures are still run r07's.
+in global routing, and global routing was then run again without the last repair.
+The top's last sign-off figures are still run r07's.
 
 What changed since r07
 ----------------------
@@ -42,6 +43,12 @@ on the final route then started (19,330 nets to check) and printed nothing more 
 25 minutes, as the third round did in r07. The run was stopped there. That repair is
 now switched off at the top (``final_route_repair``), and the top's repair after its
 final global route remains open.
+
+The global-route stage was then run again without that repair (828 s). At global
+route it gave setup -0.680 ns (TNS -7.52 ns, r07: -1.741 ns) and hold -0.088 ns, with
+187 slew and capacitance misses on detoured nets and 941 congested entries. Global
+antenna checking found 1,272 nets over the rule, which the one repair round after
+detailed routing is meant to take.
 
 Not done: detailed routing, antenna repair, GDS and the sign-off run of the top with
 these changes. The IR drop with the cut supply pins and the LVS touches of the
