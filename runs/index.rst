@@ -157,14 +157,14 @@ typical-only view and are estimates.
    * - r09
      - e58d20a
      - ``falzarego_am``
-     - global route, stopped in the last repair
-     - +0.058 after the tree
-     - 0
-     - +0.051 after the tree
-     - 939 congested entries
+     - global route (the first attempt stopped in the last repair)
+     - -0.680
+     - -7.52
+     - -0.088
+     - 941 congested entries
      - not routed
      - 14,878
-     - 35,605 cells after the tree
+     - 36,009 cells at global route
      - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
