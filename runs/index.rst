@@ -157,7 +157,7 @@ typical-only view and are estimates.
    * - r09
      - e58d20a
      - ``falzarego_am``
-     - global route (the first attempt stopped in the last repair)
+     - detailed route stopped after eight passes (1,808 violations); figures at global route
      - -0.680
      - -7.52
      - -0.088
@@ -180,6 +180,6 @@ router's markers.
 Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r04 in
 ``r04_partition_route.rst``, r05 in ``r05_top_clock_tree.rst``, r06 in
 ``r06_partition_route.rst``, r07 in ``r07_top_route.rst``, r08 in
-``r08_partition_route.rst``, r09 in ``r09_top_global_route.rst``, and the checks of the
+``r08_partition_route.rst``, r09 in ``r09_top_route.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

@@ -1,10 +1,11 @@
-r09: top on the routed partition's views, stopped in the last repair
+r09: top on the routed partition's views, stopped in detailed routing
 =====================================================================
 
-Run r09 took ``falzarego_am`` from synthesis towards GDS with the flow of e58d20a, on
-the views that run r08 wrote from the routed and extracted partition. It was stopped
-in global routing, and global routing was then run again without the last repair.
-The top's last sign-off figures are still run r07's.
+Run r09 took ``falzarego_am`` from synthesis towards GDS with the flow of e58d20a (5c300a8 from the second global route on), on
+the views that run r08 wrote from the routed and extracted partition. Its first global
+route stopped in the last repair, and the second, without it, went on to detailed
+routing, which was stopped after eight passes. The top's last sign-off figures are
+still run r07's.
 
 What changed since r07
 ----------------------
@@ -50,6 +51,14 @@ route it gave setup -0.680 ns (TNS -7.52 ns, r07: -1.741 ns) and hold -0.088 ns,
 antenna checking found 1,272 nets over the rule, which the one repair round after
 detailed routing is meant to take.
 
-Not done: detailed routing, antenna repair, GDS and the sign-off run of the top with
-these changes. The IR drop with the cut supply pins and the LVS touches of the
+Detailed routing then ran eight of its ten passes on 6 threads in about 55 minutes,
+and was stopped there, before its antenna round, so that the session could end
+between runs::
+
+    pass       1       2       3      4      5      6      7      8
+    r07   38,917                                                4,742 (last of eight)
+    r09   40,527  20,649  18,514  8,710  4,285  3,059  2,154  1,808
+
+Not done: the last two routing passes, antenna repair, GDS and the sign-off run of the
+top with these changes. The IR drop with the cut supply pins and the LVS touches of the
 partitions' met4 with the whole abstract are therefore not measured yet.

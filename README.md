@@ -21,8 +21,9 @@ The design is not signed off. The partition ends SIGNOFF OPEN (run r08): routing
 DRC, LVS and antennas pass, and setup (-0.767 ns on 3 endpoints), the drain
 registers' clock slew and port skew, and slew and capacitance on some routed nets are
 open. The top's last sign-off run is r07's, SIGNOFF FAIL on unconverged routing,
-antennas, timing and clock slew. Its run on the new partition views (r09) was stopped
-in global routing, where the last repair did not end. Every miss is listed in
+antennas, timing and clock slew. Its run on the new partition views (r09) reached
+setup -0.680 ns at global route and 1,808 router violations after eight passes, where
+it was stopped, since the repair after the final global route did not end at the top. Every miss is listed in
 `signoff/pending`. The project's own checks passed on r06's and r07's final netlists
 except flat timing. On r08's partition only the scan trace and shift have run, and
 they pass. The RTL is frozen at commit 361cb98
