@@ -32,7 +32,9 @@ The array script (``flow/road_match/array.tcl``) places each slot's flops and ga
 before global placement, layers in columns from west to east and roads in bands in
 the order of the mask pins. With those cells fixed, the placer's default bins of
 3.2 x 6.4 um stalled at 12% overflow and diverged (GPL-0305), so the partition uses
-bins of 6.4 x 12.7 um. Trials from the same placement at global route:
+bins of 6.4 x 12.7 um. Global route in trials and in the run (the first row is a
+trial placement of the same flow with routability-driven placement, the third a trial
+placement without it, and the second this run's own):
 
 .. list-table::
    :header-rows: 1

@@ -23,11 +23,11 @@ registers' clock slew and port skew, and slew and capacitance on some routed net
 open. The top's last sign-off run is r07's, SIGNOFF FAIL on unconverged routing,
 antennas, timing and clock slew. Its run on the new partition views (r09) reached
 setup -0.680 ns at global route and 1,808 router violations after eight passes, where
-it was stopped, since the repair after the final global route did not end at the top. Every miss is listed in
-`signoff/pending`. The project's own checks passed on r06's and r07's final netlists
-except flat timing. On r08's partition only the scan trace and shift have run, and
-they pass. The RTL is frozen at commit 361cb98
-with one change since (below), and the outlines are unchanged.
+it was stopped. The repair after the final global route did not end at the top and is
+off there. Every miss is listed in `signoff/pending`. The project's own checks passed
+on r06's and r07's final netlists except flat timing. On r08's partition only the scan
+trace and shift have run, and they pass. The RTL is frozen at commit 361cb98 with one
+change since (below), and the outlines are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -46,7 +46,7 @@ with one change since (below), and the outlines are unchanged.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, aaa0e19 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, aaa0e19 |
 | bench run time | 40 s for all runs | 91 s (over) | signoff bench in r07, 77c6319 |
-| scan chain length | at most 500 flops | 407 to 408 in the partitions, 443 to 445 at the top, 97 on HCLK, all shifted on the final netlists | r06 and r07, 59d2901 and 77c6319 |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions (r06, and again on r08's), 443 to 445 at the top, 97 on HCLK, all shifted on the final netlists | r06, r07 and r08, 59d2901, 77c6319 and 3cd3a4e |
 | channels between partitions | at most 25 um | 22.46 um | r07, 77c6319 |
 | static IR drop | 1.0% partition, 2.0% top | 0.010% partition (r08); the top's 0.084% (r07) held every met5 strap ideal, and about 0.59% is expected by hand, see the specification's power section | r08 and r07, 3cd3a4e and 77c6319 |
 | flat timing across levels | closed | setup -3.326 ns and hold -0.040 ns at ss (func, bist); ff passes | r07, 77c6319 |
