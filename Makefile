@@ -108,7 +108,11 @@ build/$(1)/grt/$(1).odb: build/$(1)/cts/$(1).odb flow/common/grt.tcl \
 build/$(1)/route/$(1).odb: build/$(1)/grt/$(1).odb flow/common/route.tcl
 	$$(call run_stage,$(1),route,flow/common/route.tcl)
 
-build/$(1)/final/final.odb: build/$(1)/route/$(1).odb flow/common/final.tcl
+build/$(1)/eco/$(1).odb: build/$(1)/route/$(1).odb flow/common/eco.tcl flow/common/extract.tcl \
+  flow/$(1)/settings.tcl
+	$$(call run_stage,$(1),eco,flow/common/eco.tcl)
+
+build/$(1)/final/final.odb: build/$(1)/eco/$(1).odb flow/common/final.tcl
 	$$(call run_stage,$(1),final,flow/common/final.tcl)
 	DB=$$@ IMAGE=$$(@D)/$(1).png openroad -no_init -gui flow/common/image.tcl > $$(@D)/image.log 2>&1
 
@@ -136,13 +140,14 @@ cts-$(1): build/$(1)/cts/$(1).odb
 grt-$(1): build/$(1)/grt/$(1).odb
 congestion-$(1): build/$(1)/grt/congestion.png
 route-$(1): build/$(1)/route/$(1).odb
+eco-$(1): build/$(1)/eco/$(1).odb
 final-$(1): build/$(1)/final/final.odb
 gds-$(1): build/$(1)/final/final.gds
 
 check-floorplan-$(1): build/$(1)/place/$(1).odb
 	LEVEL=$(1) $$(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: congestion-$(1) synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) stitch-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) check-floorplan-$(1)
+.PHONY: congestion-$(1) synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) stitch-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) check-floorplan-$(1)
 endef
 
 $(foreach level,road_match falzarego_am,$(eval $(call level_rules,$(level))))
@@ -268,3 +273,4 @@ ir-share: build/signoff/road_match.status build/signoff/falzarego_am.status
 
 mbist-result: build/signoff/falzarego_am.status
 	python3 scripts/mbist_result.py build/signoff/falzarego_am/bench/run.test=bist.log
+include mk/handoff.mk

@@ -36,20 +36,21 @@ open_stage stitch
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # Flops, each {iterm x y}, are halved across the longer side of their spread until no
-# group has more than size. Groups of a fixed count along one side ran 200 um long
-# behind the drain's gate clones and gave them 392 ps of clock slew at tt (run r08).
-proc split_loads {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
+# group has more than size flops or spans more than span um (width plus height). The
+# drain registers lie along their layer columns, and groups of 16 by count alone still
+# ran about 200 um long and gave the gate clones 338 to 392 ps of clock slew at tt.
+proc split_loads {loads size span} {
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $size && [ord::dbu_to_microns [expr {$across + $along}]] <= $span)} {
+    return [list $loads]
+  }
   set loads [lsort -integer -index [expr {$across > $along ? 1 : 2}] $loads]
   set half [expr {[llength $loads] / 2}]
-  return [concat [split_loads [lrange $loads 0 [expr {$half - 1}]] $size] \
-    [split_loads [lrange $loads $half end] $size]]
+  return [concat [split_loads [lrange $loads 0 [expr {$half - 1}]] $size $span] \
+    [split_loads [lrange $loads $half end] $size $span]]
 }
 
 # A clock gate with many flops is cloned, one copy for each group of flops that lie
@@ -68,9 +69,9 @@ foreach inst [$block getInsts] {
     set box [[$iterm getInst] getBBox]
     lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {[llength $loads] <= $clock_gate_sinks} continue
+  set load_groups [split_loads $loads $clock_gate_sinks $clock_gate_span]
+  if {[llength $load_groups] == 1} continue
 
-  set load_groups [split_loads $loads $clock_gate_sinks]
   for {set group 0} {$group < [llength $load_groups]} {incr group} {
     set members [lindex $load_groups $group]
     set x 0

@@ -12,6 +12,15 @@ foreach corner $corners {
   set cell_lib($corner) $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 }
 
+# extraction rules of the PDK for each corner, maximum RC at the slow one, and the
+# PDK's resistance of each contact and via cut in ohms
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+array set extraction_rules [list \
+  ss_100C_1v60 $rcx_dir/rules.openrcx.sky130A.max.calibre \
+  tt_025C_1v80 $rcx_dir/rules.openrcx.sky130A.nom.calibre \
+  ff_n40C_1v95 $rcx_dir/rules.openrcx.sky130A.min.calibre]
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # pattern bank macro
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros

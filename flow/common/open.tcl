@@ -89,6 +89,19 @@ proc track_y {layer_name y} {
   return [ord::dbu_to_microns $best]
 }
 
+# Parasitics of the routed wires at one corner. The extractor rewrites the wires that
+# it orders, and the detailed router then stops on them (DRT-1010), so a session that
+# routes again extracts in a session of its own (extract.tcl).
+proc extract_spef {corner spef} {
+  global extraction_rules cut_resistance
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules($corner)
+  write_spef $spef
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1|VDD)$} -power
   add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1|VSS)$} -ground

@@ -48,25 +48,72 @@ proc second_stage {inst} {
   utl::error FLW 20 "[$inst getName] drives no second stage"
 }
 
-# Each clock's flops are cut into slabs of equal count by height, one slab a chain,
-# and each slab is walked in rows of row_um, alternately west to east and back.
-proc order_chains {flops chains row_um} {
-  set flops [lsort -integer -index 2 $flops]
-  set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+# flops walked in rows of row_um, alternately west to east and back
+proc walk_rows {flops row_um} {
   set row [ord::microns_to_dbu $row_um]
-  set ordered {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set slab [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set rows [dict create]
-    foreach flop $slab {
-      dict lappend rows [expr {[lindex $flop 2] / $row}] $flop
+  set rows [dict create]
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 2] / $row}] $flop
+  }
+  set walk {}
+  set east 1
+  foreach key [lsort -integer [dict keys $rows]] {
+    set order [expr {$east ? "-increasing" : "-decreasing"}]
+    lappend walk {*}[lsort -integer $order -index 1 [dict get $rows $key]]
+    set east [expr {!$east}]
+  }
+  return $walk
+}
+
+# Each clock's flops are cut into slabs of equal count by height, one slab a chain.
+# Where the level sets scan_by_side, the flops west and east of the centre column each
+# take a chain of their own first, topped up with the centre flops nearest them and
+# walked after them, so that such a chain crosses a partition column only on its way
+# out and back. Chains by height alone crossed the columns in every row that held
+# flops on both sides.
+proc order_chains {flops chains row_um} {
+  global scan_by_side centre_column
+  set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+  set groups {}
+  if {$scan_by_side && $chains > 2} {
+    set die_width [[[ord::get_db_block] getDieArea] dx]
+    set west_edge [expr {($die_width - [ord::microns_to_dbu $centre_column]) / 2}]
+    set east_edge [expr {$die_width - $west_edge}]
+    set west {}
+    set east {}
+    set centre {}
+    foreach flop $flops {
+      set x [lindex $flop 1]
+      if {$x < $west_edge} {
+        lappend west $flop
+      } elseif {$x > $east_edge} {
+        lappend east $flop
+      } else {
+        lappend centre $flop
+      }
     }
+    if {[llength $west] > $per_chain || [llength $east] > $per_chain} {
+      utl::error FLW 25 "[llength $west] flops west and [llength $east] east, more than a chain of $per_chain"
+    }
+    set centre [lsort -integer -index 1 $centre]
+    set west_fill [expr {$per_chain - [llength $west]}]
+    set east_fill [expr {$per_chain - [llength $east]}]
+    lappend groups [list $west [lrange $centre 0 [expr {$west_fill - 1}]]]
+    lappend groups [list $east [lrange $centre end-[expr {$east_fill - 1}] end]]
+    set flops [lrange $centre $west_fill end-$east_fill]
+    set chains [expr {$chains - 2}]
+    set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+  }
+  set flops [lsort -integer -index 2 $flops]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend groups [list [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+  }
+
+  set ordered {}
+  foreach group $groups {
     set walk {}
-    set east 1
-    foreach key [lsort -integer [dict keys $rows]] {
-      set order [expr {$east ? "-increasing" : "-decreasing"}]
-      lappend walk {*}[lsort -integer $order -index 1 [dict get $rows $key]]
-      set east [expr {!$east}]
+    foreach part $group {
+      lappend walk {*}[walk_rows $part $row_um]
     }
     lappend ordered [lmap flop $walk {lindex $flop 0}]
   }
@@ -95,8 +142,9 @@ proc scan_input_net {port_name} {
 }
 
 # A scan input that the RTL left unread has a net with no load, which buffer_ports
-# passes by, so it gets its port buffer here, beside its pin.
-proc buffer_scan_input {bterm net} {
+# passes by, and a scan output that the RTL tied has a tie for its driver, so both get
+# their port buffer here, beside their pin.
+proc port_buffer {bterm input output} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set master [[ord::get_db] findMaster $::port_buffer_cell]
@@ -104,19 +152,24 @@ proc buffer_scan_input {bterm net} {
   # references (scan_in\[2\]_buffer:A).
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-  set inside [odb::dbNet_create $block "${name}_buffered"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $inside
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [$master getWidth]))}]
   set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$master getHeight]))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+proc buffer_scan_input {bterm net} {
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set inside [odb::dbNet_create [ord::get_db_block] "${name}_buffered"]
+  port_buffer $bterm $net $inside
   return $inside
 }
 
-# The chain's last flop drives the output port, through the port's buffer where it has
-# one, in place of the tie cell that the RTL left there.
+# The chain's last flop drives the output port through the port's buffer, in place of
+# the tie cell that the RTL left there. A port without a buffer gets one.
 proc drive_scan_output {port_name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -133,27 +186,26 @@ proc drive_scan_output {port_name net} {
     set old [$input getNet]
     $input disconnect
     $input connect $net
-  } else {
-    set old $port_net
-    $driver disconnect
-    $bterm disconnect
-    $bterm connect $net
-  }
-  if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-    set tie [[lindex [$old getITerms] 0] getInst]
+    if {[llength [$old getITerms]] != 1 || [llength [$old getBTerms]] != 0} {
+      return
+    }
+    set inst [[lindex [$old getITerms] 0] getInst]
     odb::dbNet_destroy $old
-    if {[[$tie getMaster] getName] eq $::tie_cell} {
-      set used 0
-      foreach iterm [$tie getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set used 1
-        }
-      }
-      if {!$used} {
-        odb::dbInst_destroy $tie
-      }
+  } else {
+    $driver disconnect
+    port_buffer $bterm $net $port_net
+  }
+
+  # the tie, once nothing else takes its output
+  if {[[$inst getMaster] getName] ne $::tie_cell} {
+    return
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return
     }
   }
+  odb::dbInst_destroy $inst
 }
 
 # The synchronisers' first-stage nets are held from repair, and are released only

@@ -37,9 +37,7 @@ source $platform_dir/setRC.tcl
 # The views for the top are extracted from the routed partition. The early views, from
 # its placement, estimate the wires.
 if {$::env(VIEW_PARASITICS) eq "extracted"} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/${level}_$corner.spef
+  extract_spef $corner $out/${level}_$corner.spef
   read_spef $out/${level}_$corner.spef
 } else {
   estimate_parasitics -placement

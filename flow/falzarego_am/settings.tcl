@@ -60,19 +60,26 @@ set scan_enable_tree {{60 sky130_fd_sc_hd__buf_4} {240 sky130_fd_sc_hd__buf_8}}
 # The partitions' chains take scan ports 0 to 39.
 set scan_chains {{core_clk 6 40} {HCLK 1 46}}
 set scan_row_um 20.0
+set scan_by_side 1
 
 # clock tree and repair
 set clock_cluster_size 20
 set clock_cluster_diameter 60
-set clock_gate_sinks 16
+# A clock gate drives at most 8 flops within 80 um (width plus height), through clones
+# where it has more, which keeps the gate's slew at tt near that of a road slot's gate.
+set clock_gate_sinks 8
+set clock_gate_span 80.0
 set hold_margin 0.05
 
 # routing
 set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0}
-set detail_route_iterations 10
+set detail_route_iterations 40
 set partition_master road_match
 set partition_clock_pin core_clk
-set partition_tap_reach 400.0
+# The partition pins sit at the middle of their east edges, 370 to 460 um from the
+# root net of the core tree. Within 400 um, partitions 2 and 3 found only later nets
+# and were clocked 1.20 and 0.78 ns late (run r09).
+set partition_tap_reach 500.0
 # The east and west channels between the partitions overflow at global route, and this
 # first pass routes on to have a layout for sign-off.
 set global_route_overflow 1
@@ -84,4 +91,9 @@ set final_route_repair 0
 # met5 crossings and had not ended 20 minutes later, so the top repairs its antennas
 # once, after detailed routing, on the nets that still break the rule.
 set antenna_repair_iterations 0
+# ECO after detailed routing: repair on extracted wires and routing of what changed,
+# round after round until nothing misses. The margin covers the detours of the nets
+# that are routed again (the first round on run r08's route left -0.076 ns).
+set eco_setup_margin 0.1
+set eco_rounds 1
 set antenna_route_rounds 1

@@ -42,10 +42,14 @@ set scan_enable_tree {{40 sky130_fd_sc_hd__buf_4} {160 sky130_fd_sc_hd__buf_8}}
 # scan chains: {clock chains first_port}, each chain walked in rows of scan_row_um
 set scan_chains {{core_clk 10 0}}
 set scan_row_um 20.0
+set scan_by_side 0
 
 # clock tree and repair
 set clock_cluster_size 20
-set clock_gate_sinks 16
+# A clock gate drives at most 8 flops within 80 um (width plus height), through clones
+# where it has more, which keeps the gate's slew at tt near that of a road slot's gate.
+set clock_gate_sinks 8
+set clock_gate_span 80.0
 set clock_cluster_diameter 60
 set hold_margin 0.05
 
@@ -61,4 +65,9 @@ set global_route_overflow 0
 set global_route_iterations 50
 set final_route_repair 1
 set antenna_repair_iterations 5
+# ECO after detailed routing: repair on extracted wires and routing of what changed,
+# round after round until nothing misses. The margin covers the detours of the nets
+# that are routed again (the first round on run r08's route left -0.076 ns).
+set eco_setup_margin 0.1
+set eco_rounds 2
 set antenna_route_rounds 3

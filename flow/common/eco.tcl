@@ -1,0 +1,153 @@
+source flow/common/open.tcl
+source flow/common/reports.tcl
+set out [stage_dir eco]
+
+set ::clock_tree_built 1
+open_stage route
+set_dont_use [get_lib_cells $dont_use_cells]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Parasitics of the routed wires at the slow and fast corners, each extracted from a
+# copy of the database in a session of its own (extract_spef)
+proc extract_routed {name} {
+  global out slow_corner fast_corner
+  write_db $out/$name.odb
+  set script {}
+  foreach corner [list $slow_corner $fast_corner] {
+    file delete $out/${name}_$corner.spef
+    append script "EXTRACT_DB=$out/$name.odb EXTRACT_CORNER=$corner EXTRACT_SPEF=$out/${name}_$corner.spef\
+      openroad -exit -no_init flow/common/extract.tcl > $out/${name}_$corner.log 2>&1 &\n"
+    append script "jobs=\"\$jobs \$!\"\n"
+  }
+  append script {for job in $jobs; do wait $job || exit 1; done}
+  exec sh -c $script
+  file delete $out/$name.odb
+  foreach corner [list $slow_corner $fast_corner] {
+    if {![file exists $out/${name}_$corner.spef]} {
+      utl::error FLW 31 "no parasitics at $corner, see $out/${name}_$corner.log"
+    }
+  }
+}
+
+proc read_routed {name} {
+  global out slow_corner fast_corner
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $out/${name}_$corner.spef
+  }
+}
+
+# master, place and nets of every instance
+proc layout_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $state
+}
+
+proc violations {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # Fillers go first, since removing them after the incremental global route has
+  # started leaves the parasitics inconsistent (EST-0104).
+  remove_fillers
+  extract_routed round_$round
+  # Nets that repair changes take placement estimates until the next extraction. The
+  # global-route estimates failed on nets that the previous round had routed again
+  # (RSZ-0074), since their guides no longer reached every pin.
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_routed round_$round
+  lassign [scene_slack $slow_corner max] setup_wns
+  lassign [scene_slack $fast_corner min] hold_wns
+  lassign [violations] slews capacitances
+  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
+    $round $setup_wns $hold_wns $slews $capacitances]
+  if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0 && $capacitances == 0} {
+    filler_placement $fill_cells
+    global_connect
+    break
+  }
+
+  # repair on the extracted wires
+  set before [layout_state]
+  repair_design
+  repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Only new and resized cells move. Their neighbours are locked while the rows are
+  # legalised, so that the routed wires around them stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [dict get $before $name] master location
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every net with a pin that was added, moved, swapped or taken away loses its
+  # wires and is routed again.
+  set after [layout_state]
+  set changed {}
+  dict for {name old} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $old} {
+      foreach {pin net} [lindex $old 3] {
+        dict set changed $net 1
+      }
+    }
+  }
+  dict for {name new} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $new} {
+      foreach {pin net} [lindex $new 3] {
+        dict set changed $net 1
+      }
+    }
+  }
+  set rerouted 0
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "eco round $round: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets routed again"
+  global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt
+
+  detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  set antenna_round 0
+  while {[check_antennas] && $antenna_round < $antenna_route_rounds} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $out/drc_${round}_antenna_$antenna_round.rpt \
+      -droute_end_iter $detail_route_iterations -verbose 1
+    incr antenna_round
+  }
+  filler_placement $fill_cells
+  global_connect
+}
+check_antennas -report_file $out/antenna.rpt
+check_placement -verbose -report_file_name $out/check_placement.rpt
+
+write_db [stage_db eco]
+extract_routed final
+read_routed final
+write_reports_routed $out eco

@@ -1,0 +1,2 @@
+read_db $::env(HANDOFF_DB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
