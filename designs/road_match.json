@@ -32,6 +32,7 @@
       "rtl/mbist_controller.v",
       "rtl/register_file.v",
       "rtl/ahb_slave.v",
+      "rtl/side_read.v",
       "rtl/pattern_store.v",
       "rtl/cluster_ingest.v",
       "rtl/ghost_filter.v",

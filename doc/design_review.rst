@@ -15,6 +15,14 @@ same way before its RTL was written, and its cases are D1 and D2. The reviewer a
 proved by SAT that the grouped drain equals the single-level one for every value of
 ``pick``, and found no cycle added to the pipeline.
 
+The top's crossing plan then narrowed two groups at the channels between the
+partitions (run r09 left them over capacity): the bank read word is registered on
+each side of the die, and each collar keeps one MBIST flag a port beside that port's
+capture flops. That change was reviewed in the same way before its RTL was written,
+with a directed simulation of both, and its cases are D3 and D4. The reviewer found
+the per-macro result and ``bist_pass`` unchanged for faults on one port, on both, and
+on different ports of two banks, and a bank read still within 9 wait states.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -135,3 +143,22 @@ proved by SAT that the grouped drain equals the single-level one for every value
      - Synthesis sets the attribute on the group module and clears it before
        flattening, and the RTL stays plain.
      - the partition's synthesised netlist is flat (run r08); equivalence at sign-off
+   * - D3
+     - The bank read word is registered on its side (``side_read``) to narrow the
+       crossing at the channels between partitions. If the register file moves only
+       its acknowledge to the fourth read cycle and still loads ``bridge_rdata`` in
+       the third, it returns the side register's previous word (the last word read
+       from that side, or unknown after power-up).
+     - serious
+     - The acknowledge and the load of ``bridge_rdata`` both wait for the fourth
+       read cycle.
+     - bench runs ``registers``, ``bist``, ``disable``, ``reset_core``, ``reset_both`` and ``reset_sweep`` fail with the load left in the third cycle and pass with both in the fourth
+   * - D4
+     - With 64 side registers and a second MBIST flag in each collar, the top's
+       ``core_clk`` chains grow from 444 to 456 flops, above the 450 planned for
+       repair and closure, and the floorplan check compares all top flops, both
+       clocks together, with the chain count.
+     - minor
+     - No change to the scan ports, which are fixed at RTL freeze. The 500-flop limit
+       holds, and each chain's length is checked after stitching.
+     - ``scripts/scan_chains.tcl`` after stitching (check-scan)

@@ -20,7 +20,8 @@ module bank_collar (
   input bist_compare,
   input [1:0] bist_expected,
   input bist_clear,
-  output reg bist_fail,
+  output reg port0_fail,
+  output reg port1_fail,
   output reg macro_csb0,
   output reg macro_web0,
   output [3:0] macro_wmask0,
@@ -110,16 +111,27 @@ always @(posedge port1_clock) begin
 end
 
 // bist compare
+// Each port's word is compared beside its own capture flops, with one flag a port, so
+// that only the flags leave the stack.
 wire [31:0] expected_word = {16{bist_expected}};
-wire mismatch = (host_word != expected_word) | (lookup_word != expected_word);
 
 always @(posedge core_clk or negedge core_reset_n) begin
   if (!core_reset_n) begin
-    bist_fail <= 1'b0;
+    port0_fail <= 1'b0;
   end else if (bist_clear) begin
-    bist_fail <= 1'b0;
-  end else if (bist_compare & mismatch) begin
-    bist_fail <= 1'b1;
+    port0_fail <= 1'b0;
+  end else if (bist_compare && host_word != expected_word) begin
+    port0_fail <= 1'b1;
+  end
+end
+
+always @(posedge core_clk or negedge core_reset_n) begin
+  if (!core_reset_n) begin
+    port1_fail <= 1'b0;
+  end else if (bist_clear) begin
+    port1_fail <= 1'b0;
+  end else if (bist_compare && lookup_word != expected_word) begin
+    port1_fail <= 1'b1;
   end
 end
 

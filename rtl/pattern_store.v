@@ -55,6 +55,8 @@ wire [63:0] side_words;
 wire bist_request;
 wire [7:0] macro_pass;
 wire [7:0] macro_fail;
+wire [7:0] port0_fail;
+wire [7:0] port1_fail;
 wire bist_mode;
 wire bist_operation;
 wire bist_write;
@@ -130,17 +132,26 @@ register_file u_register_file (
   .cfg_shift(cfg_shift)
 );
 
-// Read words are gathered on each side of the die, banks 0, 1, 4 and 5 in the west
-// and 2, 3, 6 and 7 in the east, so that one word a side crosses to the register file
-// instead of four. The channels between the partitions could not hold all 256 wires.
-assign side_words[31:0] = (host_words[31:0] & {32{read_select[0]}})
-  | (host_words[63:32] & {32{read_select[1]}})
-  | (host_words[159:128] & {32{read_select[4]}})
-  | (host_words[191:160] & {32{read_select[5]}});
-assign side_words[63:32] = (host_words[95:64] & {32{read_select[2]}})
-  | (host_words[127:96] & {32{read_select[3]}})
-  | (host_words[223:192] & {32{read_select[6]}})
-  | (host_words[255:224] & {32{read_select[7]}});
+// Read words are gathered and registered on each side of the die, banks 0, 1, 4 and
+// 5 in the west and 2, 3, 6 and 7 in the east, so that one word a side crosses to the
+// register file instead of four. Each side's register is a module of its own, which
+// synthesis keeps apart from the other side's.
+side_read u_side_read_west (
+  .core_clk(core_clk),
+  .select({read_select[5], read_select[4], read_select[1], read_select[0]}),
+  .words({host_words[191:160], host_words[159:128], host_words[63:32], host_words[31:0]}),
+  .word(side_words[31:0])
+);
+
+side_read u_side_read_east (
+  .core_clk(core_clk),
+  .select({read_select[7], read_select[6], read_select[3], read_select[2]}),
+  .words({host_words[255:224], host_words[223:192], host_words[127:96], host_words[95:64]}),
+  .word(side_words[63:32])
+);
+
+// A macro fails when either port's compare fails.
+assign macro_fail = port0_fail | port1_fail;
 
 mbist_controller u_mbist_controller (
   .core_clk(core_clk),
@@ -188,7 +199,8 @@ bank_collar u_collar_0 (
   .bist_compare(bist_compare),
   .bist_expected(bist_expected),
   .bist_clear(bist_clear),
-  .bist_fail(macro_fail[0]),
+  .port0_fail(port0_fail[0]),
+  .port1_fail(port1_fail[0]),
   .macro_csb0(csb0[0]),
   .macro_web0(web0[0]),
   .macro_wmask0(wmask0[3:0]),
@@ -236,7 +248,8 @@ bank_collar u_collar_1 (
   .bist_compare(bist_compare),
   .bist_expected(bist_expected),
   .bist_clear(bist_clear),
-  .bist_fail(macro_fail[1]),
+  .port0_fail(port0_fail[1]),
+  .port1_fail(port1_fail[1]),
   .macro_csb0(csb0[1]),
   .macro_web0(web0[1]),
   .macro_wmask0(wmask0[7:4]),
@@ -284,7 +297,8 @@ bank_collar u_collar_2 (
   .bist_compare(bist_compare),
   .bist_expected(bist_expected),
   .bist_clear(bist_clear),
-  .bist_fail(macro_fail[2]),
+  .port0_fail(port0_fail[2]),
+  .port1_fail(port1_fail[2]),
   .macro_csb0(csb0[2]),
   .macro_web0(web0[2]),
   .macro_wmask0(wmask0[11:8]),
@@ -332,7 +346,8 @@ bank_collar u_collar_3 (
   .bist_compare(bist_compare),
   .bist_expected(bist_expected),
   .bist_clear(bist_clear),
-  .bist_fail(macro_fail[3]),
+  .port0_fail(port0_fail[3]),
+  .port1_fail(port1_fail[3]),
   .macro_csb0(csb0[3]),
   .macro_web0(web0[3]),
   .macro_wmask0(wmask0[15:12]),
@@ -380,7 +395,8 @@ bank_collar u_collar_4 (
   .bist_compare(bist_compare),
   .bist_expected(bist_expected),
   .bist_clear(bist_clear),
-  .bist_fail(macro_fail[4]),
+  .port0_fail(port0_fail[4]),
+  .port1_fail(port1_fail[4]),
   .macro_csb0(csb0[4]),
   .macro_web0(web0[4]),
   .macro_wmask0(wmask0[19:16]),
@@ -428,7 +444,8 @@ bank_collar u_collar_5 (
   .bist_compare(bist_compare),
   .bist_expected(bist_expected),
   .bist_clear(bist_clear),
-  .bist_fail(macro_fail[5]),
+  .port0_fail(port0_fail[5]),
+  .port1_fail(port1_fail[5]),
   .macro_csb0(csb0[5]),
   .macro_web0(web0[5]),
   .macro_wmask0(wmask0[23:20]),
@@ -476,7 +493,8 @@ bank_collar u_collar_6 (
   .bist_compare(bist_compare),
   .bist_expected(bist_expected),
   .bist_clear(bist_clear),
-  .bist_fail(macro_fail[6]),
+  .port0_fail(port0_fail[6]),
+  .port1_fail(port1_fail[6]),
   .macro_csb0(csb0[6]),
   .macro_web0(web0[6]),
   .macro_wmask0(wmask0[27:24]),
@@ -524,7 +542,8 @@ bank_collar u_collar_7 (
   .bist_compare(bist_compare),
   .bist_expected(bist_expected),
   .bist_clear(bist_clear),
-  .bist_fail(macro_fail[7]),
+  .port0_fail(port0_fail[7]),
+  .port1_fail(port1_fail[7]),
   .macro_csb0(csb0[7]),
   .macro_web0(web0[7]),
   .macro_wmask0(wmask0[31:28]),

@@ -137,7 +137,8 @@ always @(posedge core_clk or negedge core_reset_n) begin
       end
       STATE_READ: begin
         read_wait <= read_wait + 2'd1;
-        if (read_wait == 2'd2) begin
+        // macro, capture flop and side register take a cycle each
+        if (read_wait == 2'd3) begin
           state <= STATE_DONE;
           bridge_acknowledge <= 1'b1;
         end
@@ -158,7 +159,7 @@ always @(posedge core_clk) begin
     bridge_error <= refused;
     bridge_rdata <= register_value;
   end
-  if (state == STATE_READ && read_wait == 2'd2) begin
+  if (state == STATE_READ && read_wait == 2'd3) begin
     bridge_rdata <= bank[1] ? side_words[63:32] : side_words[31:0];
   end
 end

@@ -1,5 +1,5 @@
 # synthesis
-set synth_kept_modules {}
+set synth_kept_modules {side_read}
 set synth_blackboxes {road_match}
 set abc_delay_ps 10000
 
