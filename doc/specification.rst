@@ -337,13 +337,14 @@ Floorplan
      - road match at 54% starting utilisation
    * - centre column
      - about 320 wide
-     - AHB-Lite slave (north), ingest and ghost filter (middle), MBIST (south)
+     - AHB-Lite slave (north), ingest and ghost filter (middle), MBIST controller
+       (south)
    * - outer strip
      - 40 wide
      - port-0 wiring and collars
    * - gap between stacks
      - 60 tall
-     - cluster and road wiring, port-0 collars
+     - cluster and road wiring, port-0 collars, the side's read register
 
 The partition outline comes from the synthesised area with scan flops (about
 179,000 um2 at 8 candidates) at 54% utilisation and a 2:1 aspect, which gives
@@ -365,21 +366,25 @@ fixed at RTL freeze: the partition at 418.1 x 826.2 um and the top at 2,702.5 x
 
 About 240 nets cross from the centre column to each side's stacks, through the
 channel between the partitions, round their ends, or over them on met5. The banks'
-port-0 read words are therefore gathered on each side, banks 0, 1, 4 and 5 in the
-west and 2, 3, 6 and 7 in the east, and one word a side crosses to the register file
-instead of four.
+port-0 read words are therefore gathered and registered on each side (``side_read``,
+kept as a module of its own in synthesis), banks 0, 1, 4 and 5 in the west and 2, 3,
+6 and 7 in the east, and one registered word a side crosses to the register file
+instead of four. A bank read takes one ``core_clk`` cycle more for it. Each collar
+compares each port's captured word beside that port's capture flops and keeps one
+MBIST flag a port, so only the flags leave the stack.
 
-The top is built against the partition's abstract and Liberty views from its
-global-routed database, with wires estimated from placement, so that it neither waits
-for the partition's detailed routing nor is rebuilt after it. Each view is written in a
-session with one corner. Flat timing judges both levels with their extracted
-parasitics.
+The top is built against the partition's abstract and Liberty views written from its
+final routed database, with parasitics extracted by the PDK's rules for each corner.
+Each Liberty view is written in a session with one corner, since with several loaded
+the fast view takes the slow corner's clock-to-output. Flat timing judges both levels
+with their extracted parasitics.
 
-The abstract blocks met1 to met3 over the whole partition but has no met4 obstruction.
-Global routing also takes met5 away above a block's met4 obstruction, and with one the
-top found no route across a partition (run r07). The top keeps met4 off the
-partitions itself, by a capacity adjustment of 1.0 in global routing and by
-obstructions in detailed routing.
+The abstract obstructs met1 to met4 over the whole partition. The global router takes
+met5 away above a block's met4 obstruction (met5 resources fell from 102,353 to
+53,513 on run r07's database), so the top's global-route stage alone reads a copy of
+the abstract without the met4 obstruction, keeps met4 off the partitions by a
+capacity adjustment of 1.0, and restores the whole abstract before its database is
+written. Detailed routing, sign-off and the hand-off read the whole abstract.
 
 Power
 -----

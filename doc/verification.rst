@@ -81,8 +81,9 @@ The register file is held at IDLE while the core reset is low, so the host selec
 the reset arrived one cycle earlier, and it is cleared at E. The mutant therefore
 adds at most one port-0 access with ``web0`` held high by the unmutated reset, which
 is a read and changes no word. Its data can reach only the collar's host word, and
-both readers of that word (a bank read over AHB-Lite and the MBIST compare) read it
-only after a fresh port-0 read of their own. No port of the block can see the
+each reader of that word (the side's read register, whose value reaches
+``bridge_rdata`` only at the end of a bank read over AHB-Lite, and the port-0 MBIST
+compare) uses it only after a fresh port-0 read of its own. No port of the block can see the
 mutant, so it is listed as equivalent rather than given a test.
 
 Own checks
