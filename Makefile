@@ -170,7 +170,7 @@ VIEW_SOURCE_early_views := build/road_match/place/road_match.odb
 build/road_match/%/road_match.lef: $$(VIEW_SOURCE_$$*) flow/common/views.tcl
 	mkdir -p $(@D)
 	LEVEL=road_match VIEW_DB=$< VIEW_DIR=$(@D) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(@D)/abstract.log > /dev/null
-	$(ANTENNA_PINS) -i $@ $(@D)/road_match_global_route.lef
+	$(ANTENNA_PINS) -i $@
 
 build/road_match/views/road_match_%.lib: build/road_match/final/final.odb flow/common/views.tcl \
   constraints/road_match_func.sdc

@@ -7,19 +7,6 @@ file mkdir $out
 if {![info exists ::env(VIEW_CORNER)]} {
   read_db $::env(VIEW_DB)
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
-
-  # A copy under another name, without the met4 obstruction, for the top's global
-  # routing only (grt.tcl).
-  set file [open $out/$level.lef]
-  set text [read $file]
-  close $file
-  if {![regsub {\n *LAYER met4 ;\n *RECT [^;]*;(\n *LAYER|\n *END\nEND )} $text {\1} text]} {
-    utl::error FLW 4 "no met4 obstruction in the abstract"
-  }
-  regsub -all "(MACRO|END|FOREIGN) $level\\M" $text "\\1 ${level}_global_route" text
-  set file [open $out/${level}_global_route.lef w]
-  puts -nonewline $file $text
-  close $file
   exit
 }
 set corner $::env(VIEW_CORNER)

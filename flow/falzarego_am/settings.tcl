@@ -11,7 +11,6 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
   set partition_views $::env(PARTITION_VIEWS)
 }
 set macro_lefs [list $sram_lef $partition_views/road_match.lef]
-set partition_global_route_lef $partition_views/road_match_global_route.lef
 proc macro_libs {corner} {
   return [list $::sram_lib $::partition_views/road_match_$corner.lib]
 }
