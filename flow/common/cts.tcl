@@ -175,9 +175,12 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
-# Each partition's clock pin joins the net of its own clock's tree, within reach of the
-# pin, whose latest arrival (the slow corner's) plus the partition's own insertion
-# delay comes nearest the mean arrival at the top's registers.
+# Each partition's clock pin is driven by a buffer of its own, placed beside a driver of
+# its own clock's tree within reach of the pin. The driver is the one whose latest
+# arrival (the slow corner's), plus the buffer and its wire to the pin and the
+# partition's own insertion delay, comes nearest the mean arrival at the top's
+# registers. Tapped straight onto the nearest nets, two partitions were clocked 0.7 to
+# 1.2 ns late (run r09), since no net near their pins was early enough.
 if {[llength $partition_clocks]} {
   set latencies [dict get [::clock_arrival::latencies] core_clk]
   set sum 0.0
@@ -208,20 +211,35 @@ if {[llength $partition_clocks]} {
       set box [$driver getBBox]
       set distance [ord::dbu_to_microns [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]]
       if {$distance > $partition_tap_reach} continue
-      set error [expr {abs($arrival + $inside - $top_mean)}]
+      set error [expr {abs($arrival + $partition_tap_delay + $inside - $top_mean)}]
       if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $net $error $arrival $distance]
+        set best [list $net $error $arrival $distance $driver]
       }
     }
     if {$best eq ""} {
       utl::error FLW 22 "no clock net within $partition_tap_reach um of [[$iterm getInst] getName]"
     }
-    lassign $best net error arrival distance
-    $iterm connect $net
-    puts [format "%s on %s: tap %.2f ns + inside %.2f ns against the top's mean %.2f ns, %.0f um away" \
-      [[$iterm getInst] getName] [$net getName] $arrival $inside $top_mean $distance]
+    lassign $best net error arrival distance driver
+    set partition [$iterm getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] "[$partition getName]_clock_buffer"]
+    set buffered [odb::dbNet_create $block "[$partition getName]_clock"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $iterm connect $buffered
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s from %s: tap %.2f ns, %.0f um from the pin" [$partition getName] [$net getName] $arrival $distance]
   }
+  connect_supplies
+  detailed_placement
   estimate_parasitics -placement
+  foreach iterm $partition_clocks {
+    set name [[$iterm getInst] getName]
+    set arrival [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
+    puts [format "%s clocked at %.2f ns + inside %.2f ns against the top's mean %.2f ns" \
+      $name $arrival $inside $top_mean]
+  }
 }
 repair_clock_nets
 detailed_placement

@@ -75,10 +75,12 @@ set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0}
 set detail_route_iterations 40
 set partition_master road_match
 set partition_clock_pin core_clk
-# The partition pins sit at the middle of their east edges, 370 to 460 um from the
-# root net of the core tree. Within 400 um, partitions 2 and 3 found only later nets
-# and were clocked 1.20 and 0.78 ns late (run r09).
-set partition_tap_reach 500.0
+# The partition pins sit at the middle of their east edges, about 600 um from the
+# roots of the core trees. A tap buffer and its wire to the pin took 0.60 ns at the
+# slow corner on placement parasitics, and all four partitions were then clocked
+# 0.12 ns after the top's mean. The stage prints each partition's clock arrival.
+set partition_tap_reach 700.0
+set partition_tap_delay 0.60
 # The east and west channels between the partitions overflow at global route, and this
 # first pass routes on to have a layout for sign-off.
 set global_route_overflow 1
