@@ -120,3 +120,256 @@ Road r records a lookup on layer l when ``lookup_valid`` is high and mask bit r 
 set, and only if its flag for layer l is still clear: the flag is set and the hit
 index stored. Each of the 512 layer slots has its own clock gate, enabled by that
 condition or by the state clear, with its test enable driven by ``scan_en``.
+
+Port budgets
+------------
+
+The partition is signed off on its own, against a budget at each of its pins, and
+the top times the same paths through the partition's Liberty view. Every budget of
+either level counts from the mean arrival of ``core_clk`` at that level's registers.
+The SDC takes its reference from the sign-off installation's ``at_mean_arrival``,
+which names the register clock pin nearest the mean at every corner. In run r08 that
+pin was ``g_road[62].g_slot[4].u_slot.hit[0]_reg/CLK``, and the mean arrival was
+2.735 ns at ``ss_100C_1v60``, 1.488 ns at ``tt_025C_1v80`` and 0.956 ns at
+``ff_n40C_1v95``. A maximum delay of 6.0 ns therefore leaves 6.0 ns of the 12.0 ns
+cycle to the top and the other 6.0 ns, less the uncertainty, to the partition.
+
+.. list-table:: Settings common to every port
+   :header-rows: 1
+
+   * - setting
+     - ``func``
+     - ``shift``
+   * - ``core_clk`` period
+     - 12.0 ns
+     - 40.0 ns
+   * - uncertainty
+     - 0.36 ns setup, 0.05 ns hold
+     - 0.36 ns setup, 0.05 ns hold
+   * - ``scan_en``
+     - held at 0 by case analysis
+     - held at 1 by case analysis
+   * - driver of every input
+     - ``sky130_fd_sc_hd__buf_2``, pin X
+     - ``sky130_fd_sc_hd__buf_2``, pin X
+   * - load on every output
+     - 0.020 pF
+     - 0.020 pF
+   * - maximum transition
+     - 1.5 ns
+     - 1.5 ns
+   * - derate, cells and nets
+     - 0.95 early, 1.05 late
+     - 0.95 early, 1.05 late
+
+Derivation
+~~~~~~~~~~
+
+Partition p is placed between the stack of banks 2p and 2p+1 and the centre column.
+Its west edge faces the stack across the 50 um side channel, and its east edge faces
+the centre column, which is about 320 um wide. The
+east partitions are mirrored, so the same pins face the same neighbours on both
+sides. In run r07's floorplan the partitions' origins lie at x = 773.1 um (west) and
+1,511.3 um (east, mirrored), and at y = 124.4 um (partitions 2 and 3) and 973.1 um
+(partitions 0 and 1).
+
+The mask pins are placed by the floorplan script on the west edge, bits 31:0 upwards
+and bits 63:32 downwards from the middle of the edge, over 75% of its height. Every
+other pin is placed on the east edge by the pin placer after placement, so its
+position follows the cells and changed between runs. Positions below are in the
+partition's own frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - partner register at the top
+     - route and budget
+   * - ``lookup_mask[63:0]``
+     - the port-1 capture flops (``lookup_words``) in the 60 um read gap of the stack,
+       under the macros' ``dout1`` pins, which span x = 143 um to 530 um of each
+       macro
+     - From 200 um to 600 um across the stack and the side channel, then up to about
+       330 um along the partition's west edge (pins at x = 0.4 um, y = 107.8 um to
+       717.7 um, fixed). Only an input buffer and the input register stand behind the
+       pin, so the partition needs little of the cycle and the top gets 6.0 ns for the
+       long wire.
+   * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer[2:0]``,
+       ``lookup_hit[5:0]``
+     - the ingest's lookup registers in the middle of the centre column
+     - Each of the 12 nets fans out from the centre column to the east edge of all
+       four partitions (r08 pins: y = 101.0 um to 442.3 um). They are registered at
+       the pin, so the split is the same as for the mask.
+   * - ``cand_done``, ``cand_valid[1:0]``, ``cand_road[11:0]``, ``cand_mask[15:0]``,
+       ``cand_hits[95:0]``
+     - the ghost filter's candidate registers and the ingest's reservation count, both
+       in the middle of the centre column
+     - Every output comes from a drain register through an output buffer, and the
+       top's candidate registers take the other 6.0 ns across the centre column (r08 pins: y =
+       124.1 um to 457.3 um on the east edge).
+   * - ``cfg_majority7``
+     - ``MATCH.MAJORITY7`` in the register file, in the north of the centre column
+     - The bit fans out inside to the 64 layer-count compares, so the partition keeps
+       8.0 ns and the top has 4.0 ns. The bit changes only while the filter is
+       disabled, but it is timed as an ordinary register path (r08 pin: y = 15.3 um).
+   * - ``rst_n``
+     - the second stage of the core reset synchroniser in the centre column
+     - Released synchronously by the top, so recovery and removal are timed as data.
+       The partition keeps 7.0 ns for its reset tree, and the top has 5.0 ns (r08
+       pin: y = 122.7 um).
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - the block's scan pins on the south edge
+     - The first and last flop of each chain sit beside the pins, and the top's wiring
+       from the south edge takes most of the cycle: 7.0 ns in ``func``. In ``shift``
+       the block's pins have 10.0 ns outside the block and the top's wiring up to
+       2.0 ns more, which gives 12.0 ns (r08 pins: inputs at y = 1.7 um to
+       16.7 um, outputs at y = 370.3 um to 435.5 um).
+   * - ``scan_en``
+     - the block's ``scan_en`` pin, through its buffer tree
+     - Constant in each mode, not timed (r08 pin: y = 9.9 um).
+   * - ``core_clk``
+     - a tap of the top's core tree
+     - The clock, in the middle of the east edge (y = 413.1 um).
+
+Measured slack
+~~~~~~~~~~~~~~
+
+The partition's figures are those of run r08's sign-off (SIGNOFF OPEN), with
+extracted parasitics. The top's figures are those of run r07's sign-off (SIGNOFF
+FAIL), which was built against the partition's views from run r06's global-routed
+database and against an earlier top RTL (before the side read register). They are
+therefore not figures for the current partition: r06's east-edge pins lay elsewhere
+(``cand_hits`` spread over y = 8.5 um to 824.5 um, against 232.9 um to 457.3 um in
+r08), and r06's views set the partition's share of each path. No top run against
+r08's views has reached sign-off (run r09 was stopped in detailed routing).
+
+A partition figure is the slack against the budget above. A top figure is the slack
+of the whole path from the top's register to the partition's register (or back),
+with the partition's share taken from its Liberty view. Each figure is the worst over
+the three corners, and for the top over the four instances. The reports give the
+worst path at each endpoint only, so a port none of whose paths is the worst at its
+endpoint has no figure, and the table says so.
+
+.. list-table:: ``func`` mode (12.0 ns)
+   :header-rows: 1
+
+   * - ports
+     - delay, max / min (ns)
+     - driver or load
+     - partition, r08, setup / hold (ns)
+     - top, r07, setup / hold (ns)
+   * - ``lookup_mask[63:0]``
+     - input 6.0 / 0.5
+     - ``buf_2``
+     - +4.381 (ss) / +0.470 (ff)
+     - +3.864 (ss, instance 0) / +0.232 (ff, instance 3)
+   * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
+       ``lookup_hit``
+     - input 6.0 / 0.5
+     - ``buf_2``
+     - +4.245 (ss) / +0.480 (ff)
+     - +6.472 (ss, instance 1) / +0.110 (ff, instance 3)
+   * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
+     - output 6.0 / 0.0
+     - 0.020 pF
+     - +2.624 (ss) / +0.227 (ff)
+     - +0.213 (ss, instance 2, ``cand_valid[0]`` to the ingest's ``reserved[5]``) /
+       -0.185 (ss, instance 0, ``cand_mask[10]`` to ``survivor_words[74]``)
+   * - ``cfg_majority7``
+     - input 4.0 / 0.5
+     - ``buf_2``
+     - +1.273 (ss) / not reported
+     - +3.000 (ss, instance 1) / +0.745 (ff, instance 3)
+   * - ``rst_n``
+     - input 5.0 / 0.5
+     - ``buf_2``
+     - recovery +5.006 (ss) / removal +0.188 (ss)
+     - +6.709 (ss, instance 1) / +0.547 (ff, instance 3)
+   * - ``scan_in[9:0]``
+     - input 7.0 / 0.5
+     - ``buf_2``
+     - +2.614 (ss) / +0.593 (ff)
+     - +4.240 (ss, instance 1) / +0.520 (ff, instance 3)
+   * - ``scan_out[9:0]``
+     - output 7.0 / 0.0
+     - 0.020 pF
+     - +2.984 (ss) / +0.222 (ff)
+     - +2.842 (ss, instance 2) / +0.297 (ff, instance 1)
+   * - ``scan_en``
+     - none, held at 0
+     - ``buf_2``
+     - not timed
+     - not timed
+   * - ``core_clk``
+     - clock, 12.0 ns
+     - ``buf_2``
+     - not applicable
+     - not applicable
+
+.. list-table:: ``shift`` mode (40.0 ns)
+   :header-rows: 1
+
+   * - ports
+     - delay, max / min (ns)
+     - driver or load
+     - partition, r08, setup / hold (ns)
+     - top, r07, setup / hold (ns)
+   * - ``lookup_mask[63:0]``
+     - input 6.0 / 0.5
+     - ``buf_2``
+     - +32.381 (ss) / +0.470 (ff)
+     - +31.864 (ss, instance 0) / +0.232 (ff, instance 3)
+   * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
+       ``lookup_hit``
+     - input 6.0 / 0.5
+     - ``buf_2``
+     - +32.245 (ss) / +0.480 (ff)
+     - +34.472 (ss, instance 1) / +0.110 (ff, instance 3)
+   * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
+     - output 6.0 / 0.0
+     - 0.020 pF
+     - +30.624 (ss) / +0.227 (ff)
+     - +28.213 (ss, instance 2) / -0.185 (ss, instance 0)
+   * - ``cfg_majority7``
+     - input 4.0 / 0.5
+     - ``buf_2``
+     - +29.273 (ss) / not reported
+     - +31.000 (ss, instance 1) / +0.745 (ff, instance 3)
+   * - ``rst_n``
+     - input 5.0 / 0.5
+     - ``buf_2``
+     - recovery +33.006 (ss) / removal +0.188 (ss)
+     - not timed, since ``test_mode`` holds the reset synchroniser
+   * - ``scan_in[9:0]``
+     - input 12.0 / 0.5
+     - ``buf_2``
+     - +25.614 (ss) / +0.593 (ff)
+     - +26.240 (ss, instance 1) / +0.520 (ff, instance 3)
+   * - ``scan_out[9:0]``
+     - output 12.0 / 0.0
+     - 0.020 pF
+     - +25.984 (ss) / +0.222 (ff)
+     - +24.842 (ss, instance 2) / +0.297 (ff, instance 1)
+   * - ``scan_en``
+     - none, held at 1
+     - ``buf_2``
+     - not timed
+     - not timed
+   * - ``core_clk``
+     - clock, 40.0 ns
+     - ``buf_2``
+     - not applicable
+     - not applicable
+
+The only miss at a partition pin is the top's hold of -0.185 ns (run r07) from
+``cand_mask`` and ``cand_hits`` to ``survivor_words``, on 18 endpoints at
+``ss_100C_1v60`` and 16 at ``tt_025C_1v80``, which passes at ``ff_n40C_1v95``
+(+0.016 ns). Hold does not depend on the period, so it appears in both modes. Run
+r07 clocked partitions 2 and 3 0.94 ns after the top's mean, and run r09's clock tree
+1.20 ns and 0.78 ns after it, since no earlier net of the tree lay within 400 um of
+their clock pins. The partition's port registers are not all at its mean either: run
+r08 measured a port skew of 0.498 ns at ``ss_100C_1v60`` on 64 of its 307 port
+registers (``cand_valid[0]_reg`` at 3.233 ns against the mean of 2.735 ns), over the
+limit of 0.3 ns. Flat timing of both levels on r06's and r07's final netlists gave
+-0.388 ns of setup and -0.040 ns of hold at ``ss_100C_1v60`` on paths that cross a
+partition's edge (run r07).

@@ -1,0 +1,536 @@
+Falzarego-AM chip integration
+=============================
+
+Falzarego-AM (module ``falzarego_am``) is a hard block of 2,702.5 x 1,928.5 um in
+sky130, built with the sky130_fd_sc_hd cells and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its core runs on ``core_clk`` at
+12.0 ns (83.3 MHz), and its AHB-Lite slave on ``HCLK`` at 20.0 ns. It contains four
+instances of the hardened partition ``road_match``. Its function, ports and registers
+are given in the Falzarego-AM interface document, and its design in the Falzarego-AM
+specification.
+
+Status
+------
+
+The block is not signed off. The partition's last sign-off run, r08, ended SIGNOFF
+OPEN, and the top's last, r07, ended SIGNOFF FAIL. Run r07 was built against the
+partition's views from run r06 and against the top's RTL as it stood then. Run r09
+took the top onto r08's partition views but was stopped in detailed routing, so it
+has no sign-off figures. Since r07 the top's RTL has gained a registered read word on
+each side of the die and an MBIST flag for each macro port (Falzarego-AM
+specification, Floorplan), and the flow has gained an ECO stage after detailed routing
+and a clock buffer of its own for each partition's clock pin. New runs of both levels
+are in progress, so every figure below can change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - last run
+     - commit
+     - result
+   * - ``road_match``
+     - r08, to GDS and through sign-off
+     - 3cd3a4e
+     - SIGNOFF OPEN, with routing, DRC, LVS and antennas passing
+   * - ``falzarego_am``
+     - r07, to GDS and through sign-off, on r06's partition views
+     - 77c6319
+     - SIGNOFF FAIL
+   * - ``falzarego_am``
+     - r09, on r08's partition views, stopped after eight detailed-routing passes
+       (1,808 violations)
+     - e58d20a
+     - no sign-off run
+
+Views written now would carry every open item listed at the end of this document.
+
+Instantiation
+-------------
+
+The block takes no parameters. ``GHOST_CANDIDATES`` is fixed at 8 and the scan width
+``SCAN_CHAINS`` at 47 in its netlist.
+
+.. code-block:: verilog
+
+   falzarego_am u_falzarego_am (
+     .core_clk   (core_clk),
+     .core_rst_n (core_rst_n),
+     .cl_valid   (cl_valid),
+     .cl_ready   (cl_ready),
+     .cl_data    (cl_data),      // [23:0]
+     .road_valid (road_valid),
+     .road_ready (road_ready),
+     .road_data  (road_data),    // [63:0]
+     .HCLK       (HCLK),
+     .HRESETn    (HRESETn),
+     .HSEL       (HSEL),
+     .HADDR      (HADDR),        // [15:0]
+     .HTRANS     (HTRANS),
+     .HWRITE     (HWRITE),
+     .HSIZE      (HSIZE),
+     .HBURST     (HBURST),
+     .HPROT      (HPROT),
+     .HWDATA     (HWDATA),
+     .HREADY     (HREADY),
+     .HRDATA     (HRDATA),
+     .HREADYOUT  (HREADYOUT),
+     .HRESP      (HRESP),
+     .bist_start (bist_start),
+     .bist_done  (bist_done),
+     .bist_pass  (bist_pass),
+     .scan_en    (scan_en),
+     .test_mode  (test_mode),
+     .scan_in    (scan_in),      // [46:0]
+     .scan_out   (scan_out)      // [46:0]
+   );
+
+``make handoff`` writes the views below into ``build/handoff/falzarego_am/`` and
+``build/handoff/road_match/``. By default they come from the final databases of both
+levels (``build/falzarego_am/final`` and ``build/road_match/final``) and from the
+partition views that the top was built against (``build/road_match/views``). The
+variables ``HANDOFF_TOP``, ``HANDOFF_PARTITION`` and ``HANDOFF_PARTITION_VIEWS`` name
+other folders, so that views can be written from saved databases. ``make
+check-handoff`` checks every view against the final DEF files and the netlists, and
+``make check-handoff-bad`` checks that broken copies of the views fail.
+
+.. list-table:: Views of ``falzarego_am``
+   :header-rows: 1
+
+   * - view
+     - file
+     - source
+   * - abstract
+     - ``falzarego_am.lef``
+     - written from the top's final database with every occupied layer obstructed,
+       each input pin then given the antenna gate area of a small gate
+   * - layout
+     - ``falzarego_am.gds``
+     - the top's final GDS, which holds the layout of every master that it places,
+       the SRAM macros and ``road_match`` included
+   * - netlist
+     - ``falzarego_am.v`` and ``road_match.v``
+     - the final netlists of both levels, since the top's netlist instantiates
+       ``road_match``
+   * - timing model
+     - ``falzarego_am_<corner>.lib``
+     - written from the top's final database with its extracted parasitics and the
+       ``func`` constraints, with the ports undriven
+   * - parasitics
+     - ``falzarego_am_<corner>.spef``
+     - extracted by OpenRCX with the PDK's rules for each corner
+   * - constraints
+     - ``falzarego_am_func.sdc``, ``falzarego_am_shift.sdc``,
+       ``falzarego_am_bist.sdc``
+     - the block's SDC of each mode, written out with its port delays resolved on the
+       extracted wires
+
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The same set
+is written for ``road_match`` (modes ``func`` and ``shift``) for flat analysis. Its
+abstract and Liberty views are copies of those the top was built against, and its
+other views come from its own final database. The SRAM macro's views are not part of
+the hand-off. They come from the kit, and its only timing view is the typical one
+(``TT_1p8V_25C``).
+
+Pins
+----
+
+.. list-table:: Pin edges in run r07's layout
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - position (um)
+   * - west
+     - ``cl_valid``, ``cl_ready``, ``cl_data``
+     - met3
+     - y = 976.8 to 993.8, at the height of the gap between the bank stacks
+   * - east
+     - ``road_valid``, ``road_ready``, ``road_data``
+     - met3
+     - y = 934.7 to 993.8, at the height of the gap between the bank stacks
+   * - north
+     - ``HCLK``, ``HRESETn`` and the AHB-Lite signals
+     - met2
+     - x = 1,191.6 to 1,510.9, over the centre column
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``, ``bist_start``, ``bist_done``, ``bist_pass``
+     - met2
+     - x = 1,191.6 to 1,510.9, over the centre column
+   * - west and east
+     - ``VDD``, ``VSS``
+     - met5
+     - the ends of the met5 straps, every 54.4 um for each rail
+
+The position of every test pin is listed in the MBIST and scan pin lists document
+(Block pins). Signal pin positions follow the layout and are not final until the
+block is signed off.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.8 V (1.60 V at the slow corner
+and 1.95 V at the fast one). The macros' ``vccd1`` and ``vssd1`` and the partitions'
+supplies are joined to it inside the block, and no other supply pin exists.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - use
+   * - met1
+     - rails along the rows
+     - standard cells
+   * - met4
+     - straps 1.6 um wide at a pitch of 27.14 um, north to south
+     - the top's cells and each partition's own grid (15 strap pins a rail)
+   * - met5
+     - straps 2.0 um wide, one ``VDD`` and one ``VSS`` every 54.4 um, west to east
+       over the whole die, 35 a rail
+     - joins the met4 straps, the partitions' met4 straps and the banks' rings where
+       it crosses them, and carries the supply pins
+
+The supply pins are the 1.6 um ends of the met5 straps at the west and east edges, 70
+shapes a rail since run r09. Run r07's layout still had 105 shapes a rail, the
+third over each whole strap. The chip must connect both rails at every strap end on
+both edges, because each strap is fed from both ends in the block's analysis. The
+abstract obstructs every layer that the block uses, met1 to met5 included, so chip
+wiring and straps cannot cross the block.
+
+The static IR drop may not exceed 3% per rail at 1.8 V with all eight macros in
+MBIST at once, at 6 mW each. The partitions take 1.0% and the top 2.0%, since the
+drops of the two levels add. The figures are measured from the block's own supply
+pins, which the analysis holds at the supply voltage, so the chip's drop up to those
+pins comes on top of them.
+
+.. list-table:: Static IR drop per rail
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - ``road_match``
+     - 1.0%
+     - 0.010% (0.18 mV on ``VDD`` at a leaf clock buffer, 0.13 mV on ``VSS``)
+     - r08
+   * - ``road_match``
+     - 1.0%
+     - 0.008% (0.143 mV on ``VDD``, 0.136 mV on ``VSS``)
+     - r07, with r06's partition layout
+   * - ``falzarego_am``
+     - 2.0%
+     - 0.084% (1.51 mV on ``VDD``, 1.52 mV on ``VSS``)
+     - r07
+   * - ``falzarego_am``, by hand
+     - 2.0%
+     - 0.59% (10.6 mV), or 0.50% (9.0 mV) with the macros at 6 mW
+     - r07's currents
+   * - both levels, by hand
+     - 3%
+     - 0.60%
+     - r07's currents
+
+Run r07's top figure does not show that the top meets its share. Its analysis took
+each whole-strap pin shape as an ideal supply, so it measured only the drop from a
+macro's mid-height to the nearest strap. The hand estimate stands for the top until a
+run with the cut pins reaches the IR analysis (Falzarego-AM specification, Power).
+The analysis ran in MBIST with 150.3 mW in all (run r07, 83.5 mA a rail), of which
+the macros drew 10.64 mW each against the 6 mW of the requirement. That is the only
+power figure measured on the whole block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``bist``
+     - ``shift``
+     - drives
+   * - ``core_clk``
+     - 12.0 ns
+     - 12.0 ns
+     - 40.0 ns
+     - the core, both clocks of every macro and the partitions
+   * - ``HCLK``
+     - 20.0 ns
+     - 20.0 ns
+     - 40.0 ns
+     - the AHB-Lite slave and its half of the bridge
+
+The two clocks are asynchronous in every mode, and in shift they come from separate
+tester channels. The block is timed with 0.36 ns of setup and 0.05 ns of hold
+uncertainty on both. Every port budget counts from the mean arrival of its clock at
+the block's registers, not from the clock pin. In run r07 that mean was 6.040 ns,
+3.215 ns and 2.023 ns for ``core_clk`` at ``ss_100C_1v60``, ``tt_025C_1v80`` and
+``ff_n40C_1v95``, and 1.301 ns, 0.729 ns and 0.485 ns for ``HCLK``. The timing model
+includes this delay.
+
+``core_rst_n`` and ``HRESETn`` are active low. Each is asserted asynchronously and
+released through a two-stage synchroniser in every domain that it clears. Each must be
+held low for at least 100 ns, which covers three cycles of both clocks (Falzarego-AM
+interface, Resets). The reset pins have no clock, and their paths are bounded at
+12.0 ns with no hold check, so the chip can drive them from any domain.
+
+After ``core_rst_n`` rises, ``bist_start`` must be sampled low once before a start is
+taken, so a pin held high through the reset starts nothing. After ``HRESETn`` rises,
+the master may start its first transfer at the third rising edge of ``HCLK``. With
+``test_mode`` high both resets are held inactive.
+
+Test modes
+----------
+
+The test pins select one of four modes (MBIST and scan pin lists, Test modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_start``
+     - ``scan_in``
+     - resets
+     - clocks (ns)
+   * - functional
+     - 0
+     - 0
+     - low
+     - 0
+     - released
+     - ``core_clk`` 12.0, ``HCLK`` 20.0
+   * - MBIST
+     - 0
+     - 0
+     - low, then high to start
+     - 0
+     - ``core_rst_n`` high for the whole run
+     - ``core_clk`` 12.0, ``HCLK`` 20.0
+   * - scan shift
+     - 1
+     - 1
+     - any
+     - pattern
+     - no effect
+     - both 40.0
+   * - scan capture
+     - 1
+     - 0
+     - any
+     - any
+     - no effect
+     - no constraints of their own
+
+For scan, ``test_mode`` is held high, which holds every asynchronous reset
+inactive. ``scan_en`` high then opens every clock gate and selects every flop's scan
+input. With ``scan_en`` low and ``test_mode`` still high, the clock gates follow their
+functional enables, so the enables are tested in capture. The block has 47 chains,
+``scan_in[k]`` to ``scan_out[k]``, none of which inverts. Chains 0 to 45 are clocked by
+``core_clk`` (chains 0 to 39 run through the partitions), and chain 46 by ``HCLK``. The
+longest holds 445 flops, so a full load takes 445 shift cycles (MBIST and scan pin
+lists, Scan chains, from the final files of runs r07 and r08).
+
+MBIST runs with ``test_mode`` and ``scan_en`` low and the clocks at their functional
+periods. It starts at an edge at which ``bist_start`` is sampled high after being
+sampled low, or by a write of 1 to ``CTRL.BIST_START``. A start clears
+``CTRL.ENABLE`` and runs the disable sequence first (Falzarego-AM interface,
+Disable). ``bist_done`` is low from the
+start to the last compare, then high until the next start or a core reset.
+``bist_pass`` is valid while ``bist_done`` is high, and ``STATUS.BIST_MACRO_PASS``
+gives the result of each bank. The run must end within 12,000 ``core_clk`` edges,
+and the sign-off bench measured 10,257 with eight of eight banks passing. The banks
+hold test data afterwards, so the host must reload them before it sets ``ENABLE``
+again (Falzarego-AM interface, MBIST).
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean arrival of the
+port's clock at the block's registers, and leaves the rest of the period to the
+block. The cluster input's 5.4 ns is stated in the Falzarego-AM specification (Event
+boundaries and backpressure), and the others are those of the block's constraints and
+locked limits. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output
+loaded with 0.020 pF. No timed path runs from an input straight to an output. Each
+measured figure is the worst over the three corners in run r07's sign-off, and the
+scan figures include the paths to and from the partitions' chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - delay, max / min (ns)
+     - slack, setup / hold (ns), r07
+   * - ``cl_valid``, ``cl_data``
+     - west
+     - ``core_clk``
+     - input 5.4 / 0.5
+     - +1.545 (ss) / +0.449 (tt)
+   * - ``cl_ready``
+     - west
+     - ``core_clk``
+     - output 5.4 / 0.0
+     - +2.592 (ss) / +0.798 (ff)
+   * - ``road_ready``
+     - east
+     - ``core_clk``
+     - input 6.0 / 0.5
+     - -2.268 (ss, to ``road_data[38]_reg``) / not reported
+   * - ``road_valid``, ``road_data``
+     - east
+     - ``core_clk``
+     - output 6.0 / 0.0
+     - +2.077 (ss) / +0.366 (ff)
+   * - AHB-Lite inputs
+     - north
+     - ``HCLK``
+     - input 8.0 / 0.5 of 20.0
+     - +8.888 (ss) / +0.649 (tt)
+   * - ``HRDATA``, ``HREADYOUT``, ``HRESP``
+     - north
+     - ``HCLK``
+     - output 8.0 / 0.0 of 20.0
+     - +8.825 (ss) / +0.284 (ff)
+   * - ``bist_start``
+     - south
+     - ``core_clk``
+     - input 6.0 / 0.5
+     - +0.652 (ss) / +0.803 (ff)
+   * - ``bist_done``, ``bist_pass``
+     - south
+     - ``core_clk``
+     - output 6.0 / 0.0
+     - +2.970 (ss) / +0.588 (ff)
+   * - ``scan_in[45:0]``, ``scan_out[45:0]`` in ``func`` and ``bist``
+     - south
+     - ``core_clk``
+     - 4.0 / 0.5 in, 4.0 / 0.0 out
+     - in +4.240 (ss) / +0.520 (ff), out +2.842 (ss) / +0.240 (ff)
+   * - ``scan_in[46]``, ``scan_out[46]`` in ``func`` and ``bist``
+     - south
+     - ``HCLK``
+     - 4.0 / 0.5 in, 4.0 / 0.0 out
+     - included in the row above
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - south
+     - own chain's clock at 40.0
+     - 10.0 / 0.5 in, 10.0 / 0.0 out
+     - in +26.240 (ss) / +0.520 (ff), out +24.842 (ss) / +0.240 (ff)
+
+In ``shift`` the functional ports keep their functional budgets against the 40.0 ns
+clocks. ``road_ready`` misses its budget at ``ss_100C_1v60`` in run r07 (it passes at
+``tt_025C_1v80`` with +1.449 ns), and that endpoint is among the 121 that fail setup
+at the top. A hold figure is missing where no port path is the worst at its endpoint
+in the reports. The budgets at the partitions' pins, derived from the floorplan, are
+given in the Road-match partition document (Port budgets).
+
+Estimates
+---------
+
+The SRAM macro has only a typical timing view, which the block uses at every corner
+with a derate of 10% either way. Every path that starts or ends at a macro pin is
+therefore an estimate. These are the port-1 read word, which leaves the macro after
+the falling edge and is captured at the next rising edge, the port-0 read, and the
+address, data and control paths into the macros, so the top's setup and hold on those paths (run r07) and the flat timing of
+both levels on them are estimates. The macro's view also sets a 0.04 ns limit on its
+input transition that no standard cell meets, so the constraints' 1.5 ns limit is
+applied at its pins instead. The block's power and IR drop are estimates as well,
+since a macro's power is only what its view and the 6 mW of the requirement state.
+No path between a port of the block and a macro pin exists, so the port budgets above
+do not rest on the macro's view.
+
+Open items
+----------
+
+Every check that still fails is listed below, as the sign-off's list of open items
+gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+     - meaning for the chip
+   * - bench run time
+     - 91 s against the 40 s meant for all bench runs
+     - r07
+     - None for the silicon. Only the project's regression is slow.
+   * - partition setup
+     - -0.767 ns on 3 endpoints inside the drain select (TNS -1.26 ns), hold
+       +0.046 ns
+     - r08
+     - The partition does not yet close 12.0 ns at ``ss_100C_1v60``. The paths are
+       internal and every partition pin has positive slack.
+   * - partition clocks
+     - clock-pin slew 392 ps at ``tt_025C_1v80`` (limit 150 ps) on the 126 drain
+       registers, port skew 0.498 ns on 64 of 307 port registers
+     - r08
+     - The drain registers' clock is slow, and some port registers are clocked up to
+       0.5 ns away from the mean arrival that the partition's budgets count from.
+   * - partition electrical
+     - slew up to 1.77 ns on 90 pins and capacitance up to 77 fF (limit 63 fF) on 12
+       at ``ss_100C_1v60``, 9 ``scan_out`` ports driven by a chain's last flop with no
+       port buffer
+     - r08
+     - Timing on those nets lies outside the cells' characterised range at the slow
+       corner, so it is less certain. The unbuffered scan outputs load a flop with
+       the top's wire.
+   * - flat timing
+     - setup -3.326 ns (TNS -168.8 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
+       -0.388 ns on paths that cross a partition's edge, hold -0.040 ns at
+       ``ss_100C_1v60`` in every mode
+     - r07
+     - As laid out in run r07, the block does not run at 83.3 MHz at the slow corner,
+       and its hold miss does not depend on the frequency.
+   * - top routing
+     - 4,716 router markers, mostly shorts in the east side channel and the centre
+       column
+     - r07
+     - The top layout cannot be manufactured.
+   * - top DRC
+     - 3,391 on m1.2 and 2,179 on m4.2, among others
+     - r07
+     - As for routing.
+   * - top LVS
+     - 44 shorts, with top wires touching the SRAMs' inner met2 (892) and the
+       partitions' inner met4 (1,784)
+     - r07
+     - The layout does not match its netlist. The partition's abstract now
+       obstructs met4 again, but no top run has measured it.
+   * - top antennas
+     - 1,247 nets
+     - r07
+     - The layout breaks the antenna rules. A repair round after detailed routing is
+       now in the flow but has not run at the top.
+   * - top setup and hold
+     - setup -3.324 ns on 121 endpoints (register file to ``bridge_rdata``), hold
+       -0.185 ns on 18 (``cand_mask`` to ``survivor_words``), and the repair after the
+       final global route did not end
+     - r07, r09
+     - Bank reads over AHB-Lite fail setup at the slow corner, the candidate transfer
+       from the partitions fails hold at the slow and typical corners, and
+       ``road_ready`` misses its budget.
+   * - top clocks
+     - clock-pin slew 605 ps at ``tt_025C_1v80`` on 545 of 2,761 pins, port skew
+       1.327 ns at ``ss_100C_1v60`` on the ``lookup_words`` registers, and partitions 2
+       and 3 clocked 1.20 ns and 0.78 ns after the top's mean
+     - r07, r09
+     - Registers clocked away from the mean arrival shift the real budgets at the
+       block's and the partitions' pins by the difference.
+   * - top electrical
+     - slew up to 5.83 ns on 478 pins and capacitance up to 1,051 fF on 82 at
+       ``ss_100C_1v60``, on nets that detour round the full channels
+     - r07
+     - As for the partition's electrical item, on more nets.
+   * - levels
+     - the partition's own sign-off is OPEN, so the top's check of its levels is open
+     - r08
+     - The block cannot pass sign-off until the partition does.
