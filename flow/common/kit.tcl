@@ -32,6 +32,9 @@ set sram_lib_source $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib
 # SDC sets the transition limit instead.
 set sram_lib build/kit/${sram_master}_TT_1p8V_25C.lib
 
+# threads of every flow session, unless the level's settings give more
+set flow_threads 6
+
 # cell choices
 set dont_use_cells {*probe* *lpflow* *__edfxtp_* *__edfxbp_*}
 set tie_cell sky130_fd_sc_hd__conb_1

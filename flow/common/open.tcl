@@ -6,8 +6,8 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
 
-# Runs must repeat exactly, so the thread count is pinned.
-set_thread_count 6
+# Runs must repeat exactly, so each level pins its thread count.
+set_thread_count $flow_threads
 
 proc read_technology {} {
   global tech_lef cell_lef macro_lefs

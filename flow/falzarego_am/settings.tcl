@@ -1,3 +1,7 @@
+# The top's detailed routing takes about 4.5 minutes a pass on 6 threads, so its
+# stages run on 12.
+set flow_threads 12
+
 # synthesis
 set synth_kept_modules {side_read}
 set synth_blackboxes {road_match}
