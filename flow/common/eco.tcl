@@ -52,6 +52,31 @@ proc layout_state {} {
   return $state
 }
 
+# Signal nets that the detailed router leaves in violation lose their wires and are
+# routed again once, from their guides. A resized cell's net kept a met1 short with
+# the rail through the last nine passes of a round (run r10).
+proc unroute_violations {report} {
+  set names [dict create]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $file
+  foreach name [dict keys $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $names]
+}
+
 proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -133,13 +158,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco round $round: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets routed again"
   global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt
 
-  detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  set drc $out/drc_$round.rpt
+  detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
   set antenna_round 0
   while {[check_antennas] && $antenna_round < $antenna_route_rounds} {
     repair_antennas -ratio_margin 10
-    detailed_route -output_drc $out/drc_${round}_antenna_$antenna_round.rpt \
-      -droute_end_iter $detail_route_iterations -verbose 1
+    set drc $out/drc_${round}_antenna_$antenna_round.rpt
+    detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
     incr antenna_round
+  }
+  set unrouted [unroute_violations $drc]
+  if {$unrouted} {
+    puts "eco round $round: $unrouted nets in violation routed again"
+    detailed_route -output_drc $out/drc_${round}_again.rpt -droute_end_iter $detail_route_iterations -verbose 1
   }
   filler_placement $fill_cells
   global_connect
