@@ -166,9 +166,57 @@ typical-only view and are estimates.
      - 14,878
      - 36,009 cells at global route
      - 2,702.5 x 1,928.5
+   * - r10
+     - 6394621, ECO of 000c803
+     - ``road_match``
+     - sign-off (SIGNOFF FAIL on one met1 short; slack and clocks pass)
+     - +0.179
+     - 0
+     - +0.083
+     - none
+     - 1
+     - 13,172
+     - 14,403
+     - 418.1 x 826.2
+   * - r11
+     - 185bd5d, global route of e1819f3, on r08's partition views
+     - ``falzarego_am``
+     - stopped in the antenna round after 40 router passes (21 violations); figures at global route
+     - -1.980
+     - -35.38
+     - 0.000
+     - 4 congested entries
+     - 21
+     - 14,870
+     - 35,702 cells at global route
+     - 2,702.5 x 1,928.5
+   * - r12
+     - 140a24b, on r10's partition views
+     - ``falzarego_am``
+     - detailed routing, still running at landing; figures at global route
+     - -2.664
+     - -44.06
+     - -0.022
+     - 7 congested entries
+     - 289 at pass 12
+     - 14,870
+     - 35,706 cells at global route
+     - 2,702.5 x 1,928.5
+   * - r13
+     - 140a24b, ECO from r10's route
+     - ``road_match``
+     - ECO stopped in its second round (four shorts at one rail after the first)
+     - +0.165
+     - 0
+     - +0.086
+     - none
+     - 4
+     - 13,172
+     - not written
+     - 418.1 x 826.2
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
-placement (run r03), ``road_match_route.png`` after detailed routing (run r08) with
+placement (run r03), ``road_match_route.png`` after detailed routing and ECO (run r10) with
 its congestion map at global route in ``road_match_congestion.png`` (``make
 congestion-road_match``, scaled down),
 ``falzarego_am_cts.png`` after the top's clock tree (run r05), and
@@ -180,6 +228,7 @@ router's markers.
 Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r04 in
 ``r04_partition_route.rst``, r05 in ``r05_top_clock_tree.rst``, r06 in
 ``r06_partition_route.rst``, r07 in ``r07_top_route.rst``, r08 in
-``r08_partition_route.rst``, r09 in ``r09_top_route.rst``, and the checks of the
+``r08_partition_route.rst``, r09 in ``r09_top_route.rst``, r10 and r13 in
+``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

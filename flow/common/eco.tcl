@@ -52,44 +52,29 @@ proc layout_state {} {
   return $state
 }
 
-# Where the detailed router leaves violations, every signal net with a pin within
-# 10 um of a marker loses its wires and is routed again once, from its guides. A
-# resized cell's net kept a met1 short with the rail through the last nine passes of a
-# round, and again when only that net was routed anew (run r10).
+# Signal nets that the detailed router leaves in violation lose their wires and are
+# routed again once, from their guides. A resized cell's net kept a met1 short with
+# the rail through the last nine passes of a round (run r10).
 proc unroute_violations {report} {
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 10.0]
-  set markers {}
+  set names [dict create]
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend markers [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
-    }
-  }
-  close $file
-  if {![llength $markers]} {
-    return 0
-  }
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set near 0
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      foreach marker $markers {
-        lassign $marker x1 y1 x2 y2
-        if {[$box xMax] > $x1 - $reach && [$box xMin] < $x2 + $reach
-            && [$box yMax] > $y1 - $reach && [$box yMin] < $y2 + $reach} {
-          set near 1
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          dict set names $name 1
         }
       }
     }
-    if {$near} {
+  }
+  close $file
+  foreach name [dict keys $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr count
     }
   }
-  return $count
+  return [dict size $names]
 }
 
 proc violations {} {
@@ -121,7 +106,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # repair on the extracted wires
   set before [layout_state]
-  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  repair_design
   repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
@@ -184,7 +169,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set unrouted [unroute_violations $drc]
   if {$unrouted} {
-    puts "eco round $round: $unrouted nets beside violations routed again"
+    puts "eco round $round: $unrouted nets in violation routed again"
     detailed_route -output_drc $out/drc_${round}_again.rpt -droute_end_iter $detail_route_iterations -verbose 1
   }
   filler_placement $fill_cells

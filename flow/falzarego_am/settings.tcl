@@ -98,10 +98,7 @@ set final_route_repair 0
 set antenna_repair_iterations 0
 # ECO after detailed routing: repair on extracted wires and routing of what changed,
 # round after round until nothing misses. The margin covers the detours of the nets
-# that are routed again (the first round on run r08's route left -0.076 ns). Slew and
-# capacitance are repaired with 10% in hand, since repair to the limit left 8 pins at
-# 1.501 ns against 1.5 (run r10).
+# that are routed again (the first round on run r08's route left -0.076 ns).
 set eco_setup_margin 0.1
-set eco_electrical_margin 10
 set eco_rounds 1
 set antenna_route_rounds 1

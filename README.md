@@ -82,7 +82,8 @@ D1 and D2, run r08). Its function and ports are unchanged. The outlines are:
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration per level and the locked limits |
 | `designs/` | design descriptions read by `signoff` |
-| `doc/` | specification, interface, partition, design review |
+| `doc/` | specification, interface, partition with its port budgets, design review, verification, integration notes, MBIST and scan pin lists |
+| `mk/` | make rules of the hand-off views |
 | `runs/` | runs table, run records and layout pictures |
 
 ## Tools
@@ -98,18 +99,21 @@ folder.
 
     make place            # synthesis, floorplan, power grid and placement of both levels
     make gds-road_match   # the partition through scan stitching, clock tree, routing and GDS
-    make route-falzarego_am
+    make gds-falzarego_am # the top to GDS, on the partition's final views
     make congestion-road_match  # congestion map of the global route
     make check-floorplan  # floorplan and scan plan held to the specification
     make -k signoff       # both levels to GDS, signoff run at each, and the own checks
 
 Each stage writes `build/LEVEL/STAGE/LEVEL.odb` with its reports, and the final stage
-`build/LEVEL/final/final.odb`, `final.def`, `final.v` and `final.gds`. The partition's
-abstract and Liberty views (one corner a session) are written to
-`build/road_match/views/` from its routed database, with parasitics extracted by
-OpenRCX. The top's global routing alone reads a copy of the abstract without its met4
-obstruction (`road_match_global_route.lef`), since the router drops met5 above a
-block's met4 obstruction. `make signoff` runs
+`build/LEVEL/final/final.odb`, `final.def`, `final.v` and `final.gds`. After detailed
+routing, the `eco` stage extracts the wires with the PDK's rules, repairs slew,
+capacitance, setup and hold on them and routes again what it changed, for a set number
+of rounds. The partition's abstract and Liberty views (one corner a session) are
+written to `build/road_match/views/` from its final database. The top's global routing
+alone reads copies of the partition's and the SRAM's abstracts without their met4
+obstruction, since the router drops met5 above a block's met4 obstruction.
+`make handoff` writes the views for chip integration to `build/handoff/`, and
+`make check-handoff` checks them. `make signoff` runs
 `signoff run --record` on both levels, then the scan chain trace and shift simulation,
 the four-state reset simulation, flat timing, the floorplan targets, the IR drop
 shares and the MBIST result check. It takes hours and is not part of CI.
