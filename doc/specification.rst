@@ -268,19 +268,46 @@ gated flop hangs on its gate alone, with no buffer between, so every gated flop 
 one gate delay behind a leaf of the tree, like every ungated one behind a leaf
 buffer. The layout flow makes three changes to reach that shape:
 
-* A gate with more than 16 flops is cloned, one copy for each group of up to 16
-  flops that lie together. The partition's drain gate (127 flops) becomes eight
-  gates.
+* A gate is cloned until each copy drives at most 8 flops within 80 um (width plus
+  height). The partition's gates, the drain gate with its 127 flops among them, get 38
+  clones in all (run r10), and the worst clock slew at tt fell from 392 to 118 ps.
 * Every gate that drives its flops directly is an ``sdlclkp_4``, because a slot's
   seven flops can lie a few hundred microns apart.
 * The macros' clock pins leave the tree while it is built and then join the leaf
   that clocks the gate of their port-1 capture flops. The macro must see every
   edge, so it never takes the gated clock itself.
 
-The partitions' insertion delay reaches the top's tree builder through the
-partition's Liberty view, whose clock pin carries the partition's own tree as its
-clock-tree path, so the partition pins are clocked that much earlier than the top's
-registers that talk to them.
+The partitions' clock pins also leave the tree while it is built. Each then gets a
+``clkbuf_16`` of its own, beside the driver of the core tree whose arrival at the
+slow corner, plus 0.60 ns for the buffer and its wire to the pin and the partition's
+own insertion delay (its Liberty view's clock-tree path), comes nearest the mean
+arrival at the top's registers. The pins sit at the middle of the partitions' east
+edges, about 615 um from the tree's first branches.
+
+.. list-table:: Partition clock arrival at the slow corner, placement parasitics
+   :header-rows: 1
+
+   * - run
+     - tap
+     - pin arrival
+     - partition's own delay
+     - top's mean arrival
+     - partitions late
+   * - r09 (taps straight onto tree nets within 400 um)
+     - 2.56 to 3.76 ns
+     - same
+     - 2.55 ns
+     - 5.11 ns
+     - 0, 0, 1.20 and 0.78 ns
+   * - r12 (buffered taps)
+     - 2.78 to 2.79 ns
+     - 3.39 ns
+     - 2.29 ns
+     - 5.42 ns
+     - 0.26 ns, all four
+
+The figures after routing come from sign-off, and flat timing judges the balance
+across both levels.
 
 Scan
 ----
@@ -384,7 +411,84 @@ met5 away above a block's met4 obstruction (met5 resources fell from 102,353 to
 53,513 on run r07's database), so the top's global-route stage alone reads a copy of
 the abstract without the met4 obstruction, keeps met4 off the partitions by a
 capacity adjustment of 1.0, and restores the whole abstract before its database is
-written. Detailed routing, sign-off and the hand-off read the whole abstract.
+written. Detailed routing, sign-off and the hand-off read the whole abstract. The
+banks are treated the same way, since their met4 obstruction took another 83,216 met5
+resources away and the east gap's overflow was then routed across banks 3 and 6
+(892 touches of their inner met2 in run r07's LVS).
+
+Crossing plan
+~~~~~~~~~~~~~
+
+Nets between the centre column and a bank stack or a die edge cross a partition
+column in the channel between the partitions (22.46 um, about 78 tracks on met1, met3
+and met5 after the router's adjustments), over a partition on met5 (183 tracks), or
+round the partitions' north and south ends (465 and 449 tracks). The table counts the
+nets of run r09's global route at a cut line through the middle of each column, with
+the tracks that each group took in the channel. A detour is a net whose ends lie on
+one side, carried across only by a misplaced cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - width in the RTL
+     - nets west, east (detours)
+     - channel tracks west, east
+     - route after the changes
+   * - lookup address (port 1)
+     - 10
+     - 12, 11 (0, 0)
+     - 0, 2
+     - north end and met5, once a side
+   * - port-0 write data, address and control
+     - 46
+     - 48, 45 (3, 1)
+     - 1, 0
+     - north end, one bus to all eight collars
+   * - port-0 read-back
+     - 36
+     - 103, 95 (47, 43)
+     - 59, 51
+     - one registered word a side (``side_read``) from the gap between the stacks
+   * - MBIST compare and status
+     - 8
+     - 27, 29 (3, 2)
+     - 13, 10
+     - one flag a port, beside that port's capture flops
+   * - cluster input and road output
+     - 26 west, 66 east
+     - 26, 76 (0, 4)
+     - 3, 14
+     - met5 and the ends, at mid height
+   * - partition candidates, ghost filter
+     - 0
+     - 57, 10 (57, 10)
+     - 1, 0
+     - detours through cells placed in the side channels
+   * - scan chains
+     - 2 a side
+     - 29, 14 (15, 7)
+     - 3, 1
+     - one chain a side, out from the south edge and back
+   * - clocks, resets, test enables
+     - 
+     - 14, 13
+     - 0, 1
+     - 
+   * - total
+     - 
+     - 316, 293 (129, 71)
+     - 80, 79 of about 78
+     - 
+
+The channel was the only route over its capacity, and the read-back and the MBIST
+compare filled most of it. The read word of each side is now registered beside its
+stacks and the compare keeps one flag a port beside its capture flops (design review
+D3 and D4), and the scan chains start with the flops west and east of the centre
+column. With these changes and the banks' global-route abstract, the top's global
+route left 4 and 7 congested entries (runs r11 and r12) where r09 left 941. The
+detours of the candidate and ghost filter nets through the side channels are not yet
+removed, since nothing keeps cells of the centre column out of the side channels.
 
 Power
 -----

@@ -91,4 +91,6 @@ in its second round and the flow keeps this run's ECO stage. Why the router cros
 that rail segment on met1 there is not known: the rail is whole in the database
 (VDD from x = 5.06 to 413.08 um at y = 133.04 to 133.52).
 
-Not done in this run: the project's scan, reset and target checks on this netlist.
+The project's scan check traced 10 chains of 407 to 408 flops through the final
+netlist and shifted a pattern through each with no error. Not done on this netlist:
+the reset, flat timing and target checks, which need the top's final netlist.

@@ -8,47 +8,49 @@ and sends the surviving roads on a 64-bit stream. An AHB-Lite slave loads the ba
 holds the configuration, and an MBIST controller tests all eight macros. It is built in
 sky130 (sky130_fd_sc_hd) at 83.3 MHz with full scan.
 
-![routed road_match partition, run r08](runs/road_match_route.png)
+![routed road_match partition, run r10](runs/road_match_route.png)
 
-The `road_match` partition after detailed routing (run r08, 418.1 x 826.2 um), with
-its road array placed in layer columns and road bands. Its routing, DRC, LVS and
-antenna checks pass. The routed top is in `runs/falzarego_am_route.png`
-(run r07), where met5 crosses the partitions.
+The `road_match` partition after detailed routing and ECO (run r10, 418.1 x 826.2 um),
+with its road array placed in layer columns and road bands. The last routed top is in
+`runs/falzarego_am_route.png` (run r07), where met5 crosses the partitions.
 
 ## Status
 
-The design is not signed off. The partition ends SIGNOFF OPEN (run r08): routing,
-DRC, LVS and antennas pass, and setup (-0.767 ns on 3 endpoints), the drain
-registers' clock slew and port skew, and slew and capacitance on some routed nets are
-open. The top's last sign-off run is r07's, SIGNOFF FAIL on unconverged routing,
-antennas, timing and clock slew. Its run on the new partition views (r09) reached
-setup -0.680 ns at global route and 1,808 router violations after eight passes, where
-it was stopped. The repair after the final global route did not end at the top and is
-off there. Every miss is listed in `signoff/pending`. The project's own checks passed
-on r06's and r07's final netlists except flat timing. On r08's partition only the scan
-trace and shift have run, and they pass. The RTL is frozen at commit 361cb98 with one
-change since (below), and the outlines are unchanged.
+The design is not signed off. The partition's last sign-off run (r10) ends SIGNOFF
+FAIL on one met1 short between a signal net and the VDD rail, made by the ECO stage's
+detailed route; setup, hold, clock slew, port skew, DRC and antennas pass, and 8 pins
+miss the slew limit by 1 ps and one the capacitance limit by 0.8 fF. The top's last
+sign-off run is still r07's (SIGNOFF FAIL). With the registered side read word, the
+per-port MBIST flags and the banks' global-route abstracts, the top's global route
+went from 941 congested entries (r09) to 4 (r11) and 7 (r12), and its detailed route
+reached 21 violations after 40 passes (r11); run r12, on r10's partition views, was
+still routing at the time of this status. Every miss is listed in `signoff/pending`.
+The project's own checks last passed on r06's and r07's final netlists except flat
+timing. On r10's partition only the scan trace and shift have run, and they pass.
+The RTL is frozen at commit 361cb98 with two changes since (below), and the outlines
+are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 12.0 ns | setup -0.767 ns on 3 endpoints after routing (`road_match`) | r08, 3cd3a4e |
-| hold | 0 ns at ff | +0.046 ns (`road_match`) | r08, 3cd3a4e |
-| top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing | r07, 77c6319 |
-| partition routing | no violation | routing, DRC, LVS and antennas pass, in 20 router passes | r08, 3cd3a4e |
-| top routing | no violation | 4,716 router markers, 44 shorts | r07, 77c6319 |
-| clock-pin slew at tt | 150 ps | 392 ps on the 126 drain registers; every slot register under 150 ps (`road_match`) | r08, 3cd3a4e |
-| synthesised cells, block | about 77,000 | 67,566 (4 x 13,172 + 14,878), the partition 1,543 fewer since its drain is split into road groups | r08 and r07, 3cd3a4e and 77c6319 |
+| clock | 12.0 ns | setup +0.179 ns after routing and ECO (`road_match`) | r10, 6394621 |
+| hold | 0 ns at ff | +0.083 ns (`road_match`) | r10, 6394621 |
+| top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing; -2.664 ns and -0.022 ns at global route in r12 | r07, 77c6319; r12, 140a24b |
+| partition routing | no violation | one met1 short after the ECO; DRC and antennas pass | r10, 6394621 |
+| top routing | no violation | 4,716 router markers, 44 shorts (r07); 21 violations after 40 passes before the antenna round (r11) | r07, 77c6319; r11, 185bd5d |
+| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 605 ps at the top | r10, 6394621; r07, 77c6319 |
+| port skew | 0.3 ns | 0.191 ns (`road_match`) | r10, 6394621 |
+| synthesised cells, block | about 77,000 | 67,558 (4 x 13,172 + 14,870) | r10 and r12, 6394621 and 140a24b |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
-| stall cycles within an event | 0 | 0 | signoff bench, 4e1e337 |
-| idle cycles between events | at most 6 | 4 | signoff bench, 4e1e337 |
-| end-of-event to first road | at most 14 cycles | 13 | signoff bench, 4e1e337 |
-| MBIST cycles, result per macro | at most 12,000, each macro | 10,257, 8 of 8 pass | signoff bench, 4e1e337 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, aaa0e19 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, aaa0e19 |
-| bench run time | 40 s for all runs | 91 s (over) | signoff bench in r07, 77c6319 |
-| scan chain length | at most 500 flops | 407 to 408 in the partitions (r06, and again on r08's), 443 to 445 at the top, 97 on HCLK, all shifted on the final netlists | r06, r07 and r08, 59d2901, 77c6319 and 3cd3a4e |
+| stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
+| idle cycles between events | at most 6 | 4 | signoff bench, 185bd5d |
+| end-of-event to first road | at most 14 cycles | 13 | signoff bench, 185bd5d |
+| MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 6394621 (`road_match`) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 6394621 |
+| bench run time | 40 s for all runs | 80 s at the top (over) | signoff bench, 185bd5d |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions, traced and shifted on the final netlist (r10); 456 at the top after stitching by side and 97 on HCLK, not yet traced or shifted | r10 and r12, 6394621 and 140a24b |
 | channels between partitions | at most 25 um | 22.46 um | r07, 77c6319 |
-| static IR drop | 1.0% partition, 2.0% top | 0.010% partition (r08); the top's 0.084% (r07) held every met5 strap ideal, and about 0.59% is expected by hand, see the specification's power section | r08 and r07, 3cd3a4e and 77c6319 |
+| static IR drop | 1.0% partition, 2.0% top | 0.014% partition (r10); the top's 0.084% (r07) held every met5 strap ideal, and about 0.59% is expected by hand, see the specification's power section | r10 and r07, 6394621 and 77c6319 |
 | flat timing across levels | closed | setup -3.326 ns and hold -0.040 ns at ss (func, bist); ff passes | r07, 77c6319 |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
@@ -59,10 +61,14 @@ document. Run records are in `runs/`, and every failing check with its figure is
 ## RTL freeze
 
 The RTL is frozen at commit 361cb98. From here it changes only for a reason from a
-report, a review or a failing test, and each change names it. One change has been
-made since: at 3cd3a4e the partition's drain was split into road groups, because run
+report, a review or a failing test, and each change names it. Two changes have been
+made since. At 3cd3a4e the partition's drain was split into road groups, because run
 r06 found each slot's flops spread over 185 um by the flat drain tree (design review
-D1 and D2, run r08). Its function and ports are unchanged. The outlines are:
+D1 and D2, run r08). At 185bd5d the top's bank read word was registered on each side
+of the die and each collar was given one MBIST flag a port, because run r09's global
+route left the channels between the partitions over capacity (design review D3 and
+D4, run r11). A bank read takes one core cycle more. Ports and function are otherwise
+unchanged. The outlines are:
 
 | level | outline (um) | from |
 |---|---|---|
