@@ -74,7 +74,7 @@ if {$partition_master ne ""} {
   lappend blocks $partition_master [lindex $macro_lefs end] [lindex [macro_libs $slow_corner] end] \
     [lindex [macro_libs $fast_corner] end]
 }
-if {[llength $macro_lefs] > 0 && [lsearch $macro_lefs $sram_lef] >= 0} {
+if {$sram_lef in $macro_lefs} {
   lappend blocks $sram_master $sram_lef $sram_lib $sram_lib
 }
 foreach {master lef slow_view fast_view} $blocks {

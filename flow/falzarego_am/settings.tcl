@@ -1,5 +1,5 @@
-# The top's detailed routing takes about 4.5 minutes a pass on 6 threads, so its
-# stages run on 12.
+# The top's detailed routing took about 4.5 minutes a pass on 6 threads (run r11), so
+# its stages run on 12.
 set flow_threads 12
 
 # synthesis
@@ -81,8 +81,9 @@ set partition_master road_match
 set partition_clock_pin core_clk
 # The partition pins sit at the middle of their east edges, about 600 um from the
 # roots of the core trees. A tap buffer and its wire to the pin took 0.60 ns at the
-# slow corner on placement parasitics, and all four partitions were then clocked
-# 0.12 ns after the top's mean. The stage prints each partition's clock arrival.
+# slow corner on placement parasitics (a trial on run r11's placement), and all four
+# partitions were then clocked 0.12 ns after the top's mean (0.26 ns in run r12). The
+# stage prints each partition's clock arrival.
 set partition_tap_reach 700.0
 set partition_tap_delay 0.60
 # The east and west channels between the partitions overflow at global route, and this

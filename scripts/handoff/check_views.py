@@ -411,7 +411,7 @@ def check_spefs(paths, level):
 def check_sdc(path, top, netlists, libraries):
     text = need(path).read_text()
     if re.search(r"^\s*source\b|at_mean_arrival|/opt/signoff", text, re.M):
-        raise ViewError("still sources or calls the sign-off helper")
+        raise ViewError("still sources the sign-off installation's sdc.tcl or calls its procedures")
     for library in libraries:
         need(library)
     environment = dict(os.environ, CHECK_LIBS=" ".join(map(str, libraries)),
