@@ -12,15 +12,16 @@ specification.
 Status
 ------
 
-The block is not signed off. The partition's last sign-off run, r08, ended SIGNOFF
-OPEN, and the top's last, r07, ended SIGNOFF FAIL. Run r07 was built against the
-partition's views from run r06 and against the top's RTL as it stood then. Run r09
-took the top onto r08's partition views but was stopped in detailed routing, so it
-has no sign-off figures. Since r07 the top's RTL has gained a registered read word on
+The block is not signed off. The partition's last sign-off run, r10, ended SIGNOFF
+FAIL on one met1 short between a signal net and the supply rail, with setup, hold,
+clocks, DRC and antennas passing. The top's last sign-off run, r07, ended SIGNOFF
+FAIL, and was built against the partition's views from run r06 and against the top's
+RTL as it stood then. Since r07 the top's RTL has gained a registered read word on
 each side of the die and an MBIST flag for each macro port (Falzarego-AM
-specification, Floorplan), and the flow has gained an ECO stage after detailed routing
-and a clock buffer of its own for each partition's clock pin. New runs of both levels
-are in progress, so every figure below can change.
+specification, Floorplan), and the flow has gained an ECO stage after detailed
+routing and a clock buffer of its own for each partition's clock pin. The top's runs
+with these (r11 and r12) have not reached sign-off, so every top figure below is r07's
+unless a later run is named.
 
 .. list-table::
    :header-rows: 1
@@ -30,17 +31,17 @@ are in progress, so every figure below can change.
      - commit
      - result
    * - ``road_match``
-     - r08, to GDS and through sign-off
-     - 3cd3a4e
-     - SIGNOFF OPEN, with routing, DRC, LVS and antennas passing
+     - r10, to GDS and through sign-off
+     - 000c803
+     - SIGNOFF FAIL on one met1 short (routing and LVS); slack, clocks, DRC and
+       antennas pass
    * - ``falzarego_am``
      - r07, to GDS and through sign-off, on r06's partition views
      - 77c6319
      - SIGNOFF FAIL
    * - ``falzarego_am``
-     - r09, on r08's partition views, stopped after eight detailed-routing passes
-       (1,808 violations)
-     - e58d20a
+     - r12, on r10's partition views, in detailed routing
+     - 140a24b
      - no sign-off run
 
 Views written now would carry every open item listed at the end of this document.
@@ -213,6 +214,10 @@ pins comes on top of them.
      - share
      - measured
      - run
+   * - ``road_match``
+     - 1.0%
+     - 0.014% (0.259 mV on ``VDD``, 0.134 mV on ``VSS``)
+     - r10
    * - ``road_match``
      - 1.0%
      - 0.010% (0.18 mV on ``VDD`` at a leaf clock buffer, 0.13 mV on ``VSS``)
@@ -460,29 +465,21 @@ gives it.
      - run
      - meaning for the chip
    * - bench run time
-     - 91 s against the 40 s meant for all bench runs
-     - r07
+     - 80 s at the top against the 40 s meant for all bench runs
+     - bench at 185bd5d
      - None for the silicon. Only the project's regression is slow.
-   * - partition setup
-     - -0.767 ns on 3 endpoints inside the drain select (TNS -1.26 ns), hold
-       +0.046 ns
-     - r08
-     - The partition does not yet close 12.0 ns at ``ss_100C_1v60``. The paths are
-       internal and every partition pin has positive slack.
-   * - partition clocks
-     - clock-pin slew 392 ps at ``tt_025C_1v80`` (limit 150 ps) on the 126 drain
-       registers, port skew 0.498 ns on 64 of 307 port registers
-     - r08
-     - The drain registers' clock is slow, and some port registers are clocked up to
-       0.5 ns away from the mean arrival that the partition's budgets count from.
+   * - partition routing and LVS
+     - one met1 short between net ``_06039_`` and the ``VDD`` rail at
+       (251.52, 133.28) um inside the partition
+     - r10
+     - The partition's GDS has a short from one signal to the supply. It must be
+       mended before the partition's layout is used.
    * - partition electrical
-     - slew up to 1.77 ns on 90 pins and capacitance up to 77 fF (limit 63 fF) on 12
-       at ``ss_100C_1v60``, 9 ``scan_out`` ports driven by a chain's last flop with no
-       port buffer
-     - r08
-     - Timing on those nets lies outside the cells' characterised range at the slow
-       corner, so it is less certain. The unbuffered scan outputs load a flop with
-       the top's wire.
+     - slew of 1.501 ns against 1.5 ns on 8 pins and 65.8 fF against 65.0 fF on one
+       pin at ``ss_100C_1v60``
+     - r10
+     - Timing on those nets lies just outside the cells' characterised range at the
+       slow corner.
    * - flat timing
      - setup -3.326 ns (TNS -168.8 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
        -0.388 ns on paths that cross a partition's edge, hold -0.040 ns at
@@ -504,12 +501,15 @@ gives it.
        partitions' inner met4 (1,784)
      - r07
      - The layout does not match its netlist. The partition's abstract now
-       obstructs met4 again, but no top run has measured it.
+       obstructs met4 again, and the SRAM touches were traced to the global router
+       seeing no met5 above the banks (fixed at e1819f3), but no top run has
+       measured either through LVS.
    * - top antennas
      - 1,247 nets
      - r07
-     - The layout breaks the antenna rules. A repair round after detailed routing is
-       now in the flow but has not run at the top.
+     - The layout breaks the antenna rules. In run r11, 1,192 nets still broke them
+       after detailed routing and took 5,929 diodes in one round, whose reroute was
+       not finished.
    * - top setup and hold
      - setup -3.324 ns on 121 endpoints (register file to ``bridge_rdata``), hold
        -0.185 ns on 18 (``cand_mask`` to ``survivor_words``), and the repair after the
@@ -531,6 +531,7 @@ gives it.
      - r07
      - As for the partition's electrical item, on more nets.
    * - levels
-     - the partition's own sign-off is OPEN, so the top's check of its levels is open
-     - r08
+     - the partition's own sign-off is SIGNOFF FAIL, so the top's check of its levels
+       is open
+     - r10
      - The block cannot pass sign-off until the partition does.

@@ -167,7 +167,7 @@ typical-only view and are estimates.
      - 36,009 cells at global route
      - 2,702.5 x 1,928.5
    * - r10
-     - 6394621, ECO of 000c803
+     - 000c803 (stages before the ECO as at 6394621)
      - ``road_match``
      - sign-off (SIGNOFF FAIL on one met1 short; slack and clocks pass)
      - +0.179

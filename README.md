@@ -32,25 +32,25 @@ are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 12.0 ns | setup +0.179 ns after routing and ECO (`road_match`) | r10, 6394621 |
-| hold | 0 ns at ff | +0.083 ns (`road_match`) | r10, 6394621 |
+| clock | 12.0 ns | setup +0.179 ns after routing and ECO (`road_match`) | r10, 000c803 |
+| hold | 0 ns at ff | +0.083 ns (`road_match`) | r10, 000c803 |
 | top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing; -2.664 ns and -0.022 ns at global route in r12 | r07, 77c6319; r12, 140a24b |
-| partition routing | no violation | one met1 short after the ECO; DRC and antennas pass | r10, 6394621 |
+| partition routing | no violation | one met1 short after the ECO; DRC and antennas pass | r10, 000c803 |
 | top routing | no violation | 4,716 router markers, 44 shorts (r07); 21 violations after 40 passes before the antenna round (r11) | r07, 77c6319; r11, 185bd5d |
-| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 605 ps at the top | r10, 6394621; r07, 77c6319 |
-| port skew | 0.3 ns | 0.191 ns (`road_match`) | r10, 6394621 |
-| synthesised cells, block | about 77,000 | 67,558 (4 x 13,172 + 14,870) | r10 and r12, 6394621 and 140a24b |
+| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 605 ps at the top | r10, 000c803; r07, 77c6319 |
+| port skew | 0.3 ns | 0.191 ns (`road_match`) | r10, 000c803 |
+| synthesised cells, block | about 77,000 | 67,558 (4 x 13,172 + 14,870) | r10 and r12, 000c803 and 140a24b |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
 | idle cycles between events | at most 6 | 4 | signoff bench, 185bd5d |
 | end-of-event to first road | at most 14 cycles | 13 | signoff bench, 185bd5d |
 | MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 6394621 (`road_match`) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 6394621 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 000c803 (`road_match`, in r10) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 000c803 (r10) |
 | bench run time | 40 s for all runs | 80 s at the top (over) | signoff bench, 185bd5d |
-| scan chain length | at most 500 flops | 407 to 408 in the partitions, traced and shifted on the final netlist (r10); 456 at the top after stitching by side and 97 on HCLK, not yet traced or shifted | r10 and r12, 6394621 and 140a24b |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions, traced and shifted on the final netlist (r10); 456 at the top after stitching by side and 97 on HCLK, not yet traced or shifted | r10 and r12, 000c803 and 140a24b |
 | channels between partitions | at most 25 um | 22.46 um | r07, 77c6319 |
-| static IR drop | 1.0% partition, 2.0% top | 0.014% partition (r10); the top's 0.084% (r07) held every met5 strap ideal, and about 0.59% is expected by hand, see the specification's power section | r10 and r07, 6394621 and 77c6319 |
+| static IR drop | 1.0% partition, 2.0% top | 0.014% partition (r10); the top's 0.084% (r07) held every met5 strap ideal, and about 0.59% is expected by hand, see the specification's power section | r10 and r07, 000c803 and 77c6319 |
 | flat timing across levels | closed | setup -3.326 ns and hold -0.040 ns at ss (func, bist); ff passes | r07, 77c6319 |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
