@@ -219,7 +219,9 @@ Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
 placement (run r03), ``road_match_route.png`` after detailed routing and ECO (run r10) with
 its congestion map at global route in ``road_match_congestion.png`` (``make
 congestion-road_match``, scaled down),
-``falzarego_am_cts.png`` after the top's clock tree (run r05), and
+``falzarego_am_cts.png`` after the top's clock tree (run r05),
+``falzarego_am_congestion.png`` at the top's global route (run r12; the banks and
+partitions read their whole abstracts again there, so they show full), and
 ``falzarego_am_route.png`` after the top's detailed routing (run r07).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the

@@ -25,7 +25,9 @@ Global and detailed routing
 
 Global routing left 10 and 7 congested entries in its two routes (r09: 939 and 941),
 with setup -2.664 ns (TNS -44.06 ns) and hold -0.022 ns on global-route parasitics.
-The worst paths are the ghost filter's pair compares behind detoured, undersized
+The congestion map is ``falzarego_am_congestion.png``; the centre column's middle,
+where the ghost filter sits, is its densest part. The worst paths are the ghost
+filter's pair compares behind detoured, undersized
 nets, as in r11. Detailed routing on 12 threads::
 
     pass       1       2       3      4      5      6      7      8    9   10   11   12
