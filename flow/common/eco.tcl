@@ -52,9 +52,45 @@ proc layout_state {} {
   return $state
 }
 
+# Global routing does not see the met1 rail between two cell rows that share a gcell,
+# so a short net between them can get guides on li1 and met1 only, and the detailed
+# router then crosses the rail on met1 (the short of run r10, made by the route stage
+# and kept through the ECO). Such nets get met2 guides over their met1 ones.
+proc add_rail_crossing_guides {names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set met1 [[$tech findLayer met1] getRoutingLevel]
+  set met2 [$tech findLayer met2]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set rows {}
+    foreach iterm [$net getITerms] {
+      dict set rows [[[$iterm getInst] getBBox] yMin] 1
+    }
+    if {[dict size $rows] < 2} continue
+    set upper 0
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set level [[$guide getLayer] getRoutingLevel]
+      if {$level > $met1} {
+        set upper 1
+      } elseif {$level == $met1} {
+        lappend boxes [$guide getBox] [$guide isCongested]
+      }
+    }
+    if {$upper} continue
+    foreach {box congested} $boxes {
+      odb::dbGuide_create $net $met2 $met2 $box $congested
+    }
+    incr count
+  }
+  return $count
+}
+
 # Signal nets that the detailed router leaves in violation lose their wires and are
-# routed again once, from their guides. A resized cell's net kept a met1 short with
-# the rail through the last nine passes of a round (run r10).
+# routed again once, from their guides.
 proc unroute_violations {report} {
   set names [dict create]
   set file [open $report]
@@ -74,7 +110,16 @@ proc unroute_violations {report} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  return [dict size $names]
+  return [dict keys $names]
+}
+
+# the route stage's last marker report
+proc route_stage_report {} {
+  set reports [glob -nocomplain [stage_dir route]/drc*.rpt]
+  if {![llength $reports]} {
+    utl::error FLW 32 "the route stage left no marker report"
+  }
+  return [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $reports] end]
 }
 
 proc violations {} {
@@ -98,15 +143,25 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign [violations] slews capacitances
   puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
     $round $setup_wns $hold_wns $slews $capacitances]
-  if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0 && $capacitances == 0} {
+
+  # Nets that the route stage left in violation are routed again in the first round.
+  set carried {}
+  if {$round == 1} {
+    set carried [unroute_violations [route_stage_report]]
+    puts "eco round 1: [llength $carried] nets in violation after the route stage"
+  }
+  if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0 && $capacitances == 0 && ![llength $carried]} {
     filler_placement $fill_cells
     global_connect
     break
   }
 
   # repair on the extracted wires
+  # Slew and load are repaired with a margin, since a net that is routed again comes
+  # out longer than its estimate. Repaired to the limit, eight pins ended at 1.501 ns
+  # against 1.5 ns after the last round (run r10).
   set before [layout_state]
-  repair_design
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
@@ -157,6 +212,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "eco round $round: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets routed again"
   global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt
+  set guided [add_rail_crossing_guides [concat [dict keys $changed] $carried]]
+  puts "eco round $round: $guided nets given met2 guides across rails"
 
   set drc $out/drc_$round.rpt
   detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
@@ -168,8 +225,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     incr antenna_round
   }
   set unrouted [unroute_violations $drc]
-  if {$unrouted} {
-    puts "eco round $round: $unrouted nets in violation routed again"
+  if {[llength $unrouted]} {
+    set guided [add_rail_crossing_guides $unrouted]
+    puts "eco round $round: [llength $unrouted] nets in violation routed again, $guided with met2 guides"
     detailed_route -output_drc $out/drc_${round}_again.rpt -droute_end_iter $detail_route_iterations -verbose 1
   }
   filler_placement $fill_cells

@@ -98,15 +98,25 @@ if {$global_route_overflow} {
 }
 global_route -congestion_iterations $global_route_iterations -congestion_report_file $out/congestion.rpt {*}$congestion_args
 
-# Repair on global-route parasitics, then a fresh global route. The incremental one
-# left 32 edges over capacity in the partition, where the full one had none.
+# Repair on global-route parasitics, which routes the nets that it changes again, then
+# a fresh global route. The incremental one left 32 edges over capacity in the
+# partition, where the full one had none. At the top, a fresh route after repair took
+# setup from -0.134 to -2.523 ns (a placement trial on run r12's netlist), so there
+# only the nets that legalisation moves are routed again.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -congestion_iterations $global_route_iterations \
-  -congestion_report_file $out/congestion_repair.rpt {*}$congestion_args
+if {$global_route_after_repair eq "incremental"} {
+  global_route -start_incremental {*}$congestion_args
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt \
+    {*}$congestion_args
+} else {
+  detailed_placement
+  global_route -congestion_iterations $global_route_iterations \
+    -congestion_report_file $out/congestion_repair.rpt {*}$congestion_args
+}
 
 # The fresh route takes other detours, which left slews of up to 3.3 ns in the
 # partition, so a last repair runs on its wires and reroutes only what it changed.
@@ -124,7 +134,7 @@ write_reports_routed $out global_route
 
 # antennas
 if {$antenna_repair_iterations > 0} {
-  repair_antennas -iterations $antenna_repair_iterations -ratio_margin 30
+  repair_antennas -iterations $antenna_repair_iterations -ratio_margin 30 {*}$congestion_args
 }
 check_antennas -report_file $out/antenna_global.rpt
 

@@ -53,9 +53,11 @@ set top_strap_pitch 54.4
 
 # placement
 set structure_scripts {}
-set place_bin_args {}
 # Below 0.7 the placer diverges here, since the cells must spread round the large
-# fixed blocks.
+# fixed blocks. Unpadded at 0.7, the centre column's logic was packed into its middle
+# half and global routing detoured round it (run r12), so each cell is padded by four
+# sites a side, which spreads the logic over the column's length.
+set place_bin_args {-pad_left 4 -pad_right 4}
 set place_density 0.7
 set scan_enable_tree {{60 sky130_fd_sc_hd__buf_4} {240 sky130_fd_sc_hd__buf_8}}
 
@@ -90,16 +92,20 @@ set partition_tap_delay 0.60
 # first pass routes on to have a layout for sign-off.
 set global_route_overflow 1
 set global_route_iterations 20
+set global_route_after_repair incremental
 # The last repair on the final global route did not end at the top: its repair_design
 # ran 25 minutes without a line of progress (run r09), as in r07.
 set final_route_repair 0
-# The first round of antenna repair after global routing put 5,646 diodes on the long
-# met5 crossings and had not ended 20 minutes later, so the top repairs its antennas
-# once, after detailed routing, on the nets that still break the rule.
-set antenna_repair_iterations 0
+# Antenna repair after global routing had not ended 20 minutes into its first round
+# (run r07), because each reroute of the diodes' nets met the route's own overflow and
+# started again. Allowed to leave the route congested, as the route itself is, three
+# rounds left 63 of 1,203 nets in violation with 9,942 diodes and 1,458 jumpers (run
+# r15). One more round after detailed routing takes the rest.
+set antenna_repair_iterations 3
 # ECO after detailed routing: repair on extracted wires and routing of what changed,
-# round after round until nothing misses. The margin covers the detours of the nets
+# round after round until nothing misses. The margins cover the detours of the nets
 # that are routed again (the first round on run r08's route left -0.076 ns).
 set eco_setup_margin 0.1
-set eco_rounds 1
+set eco_electrical_margin 20
+set eco_rounds 2
 set antenna_route_rounds 1

@@ -63,11 +63,13 @@ set partition_master {}
 set partition_clock_pin {}
 set global_route_overflow 0
 set global_route_iterations 50
+set global_route_after_repair full
 set final_route_repair 1
 set antenna_repair_iterations 5
 # ECO after detailed routing: repair on extracted wires and routing of what changed,
-# round after round until nothing misses. The margin covers the detours of the nets
+# round after round until nothing misses. The margins cover the detours of the nets
 # that are routed again (the first round on run r08's route left -0.076 ns).
 set eco_setup_margin 0.1
-set eco_rounds 2
+set eco_electrical_margin 20
+set eco_rounds 3
 set antenna_route_rounds 3
