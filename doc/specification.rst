@@ -386,6 +386,62 @@ stacks and partitions are mirrored so that port 1 and the mask edge face each ot
 Macro top edges sit 0.8 um above a multiple of 6.9 um, which routed cleanly on this
 kit, and soft blockages keep standard cells out of the mouths of macro channels.
 
+The top's cells are padded by four sites a side in global placement, at a target
+density of 0.7. Unpadded, the centre column's logic filled only the middle half of
+the column and global routing detoured round it. Setup at global route was -2.664 ns
+there (run r12) and is -0.662 ns with the padding and a global-route stage that, after
+repair, routes again only the nets that legalisation moved (run r15; run r14 separates
+the two changes). Below a density of 0.7 the placer diverges, and the cause of that is
+not known. With the padding, the column's registers lie as the table
+shows (run r15's placement, mean and range of the lower-left corners).
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - x (um)
+     - y (um)
+   * - AHB-Lite slave and ``HRDATA``
+     - 47
+     - 1,326 to 1,494
+     - 1,594 to 1,901
+   * - register file, ``cfg_offset``, ``cfg_shift``
+     - 141
+     - 1,203 to 1,449
+     - 1,493 to 1,858
+   * - MBIST controller
+     - 21
+     - 1,334 to 1,477
+     - 1,436 to 1,504
+   * - cluster ingest
+     - 83
+     - 594 to 1,390
+     - 971 to 1,488
+   * - ghost filter
+     - 97
+     - 1,197 to 1,492
+     - 838 to 1,349
+   * - ``survivor_words``
+     - 496
+     - 1,190 to 1,501
+     - 381 to 1,420
+   * - survivor queue
+     - 1,038
+     - 1,202 to 2,096
+     - 291 to 1,420
+   * - road output (``road_data``)
+     - 64
+     - 1,497 to 2,679
+     - 908 to 1,102
+
+The AHB-Lite slave and register file lie north, the ingest and the ghost filter in
+the middle and the survivor queue south of them, as the data flows. Two groups
+differ from the plan: the MBIST controller lies at mid-height beside the register file
+rather than in the south, and the survivor queue lies south of the ghost filter
+rather than toward the east crossing. No region or fence places them, since the
+netlist keeps no module names on its gates.
+
 The partition routes on met1 to met4 with its power pins on met4, and the top routes
 on met1 to met5 and crosses macros and partitions on met5 only. Both outlines are
 fixed at RTL freeze: the partition at 418.1 x 826.2 um and the top at 2,702.5 x
@@ -488,7 +544,9 @@ D3 and D4), and the scan chains start with the flops west and east of the centre
 column. With these changes and the banks' global-route abstract, the top's global
 route left 4 and 7 congested entries (runs r11 and r12) where r09 left 941. The
 detours of the candidate and ghost filter nets through the side channels are not yet
-removed, since nothing keeps cells of the centre column out of the side channels.
+removed, since nothing keeps cells of the centre column out of the side channels. Some
+ingest and survivor queue registers still lie outside the column (run r15's
+placement, table above).
 
 Power
 -----

@@ -4,7 +4,7 @@ r12: top on run r10's partition views
 Run r12 takes ``falzarego_am`` from synthesis towards GDS with the RTL of 185bd5d and
 the flow of 140a24b (buffered partition clock taps, 12 threads), on the views that run
 r10 wrote from its final partition database. It was still in detailed routing when
-this record was written, and the top has no sign-off run with the present RTL.
+this record was first written, and the top has no sign-off run with the present RTL.
 
 Clock tree
 ----------
@@ -34,5 +34,7 @@ nets, as in r11. Detailed routing on 12 threads::
     r11   32,314  16,709  15,383  5,523  2,750  1,708  1,357  1,037  841  706  341  233
     r12   33,091  16,058  14,824  6,047  2,813  1,805  1,263  1,051  794  708  340  289
 
-Not done at the time of this record: the end of detailed routing, the antenna round,
-the ECO, GDS, sign-off and the project's checks on the top.
+The run ended with the session at the 14th pass, with 194 violations, and nothing
+after global routing was kept. Not done: the end of detailed routing, the antenna
+round, the ECO, GDS, sign-off and the project's checks on the top. Run r14 traced the
+setup miss at global route to the placement and to the stage's second route.
