@@ -12,15 +12,14 @@ specification.
 Status
 ------
 
-The block is not signed off. The partition's last sign-off run, r10, ended SIGNOFF
-FAIL on one met1 short between a signal net and the supply rail, with setup, hold,
-clocks, DRC and antennas passing. The top's last sign-off run, r07, ended SIGNOFF
-FAIL, and was built against the partition's views from run r06 and against the top's
+The block is not signed off. The partition is: its sign-off run r16 ended SIGNOFF
+PASS. The top's last sign-off run, r07, ended SIGNOFF FAIL, and was built against the partition's views from run r06 and against the top's
 RTL as it stood then. Since r07 the top's RTL has gained a registered read word on
 each side of the die and an MBIST flag for each macro port (Falzarego-AM
 specification, Floorplan), and the flow has gained an ECO stage after detailed
-routing and a clock buffer of its own for each partition's clock pin. The top's runs
-with these (r11 and r12) have not reached sign-off, so every top figure below is r07's
+routing, a clock buffer of its own for each partition's clock pin, padded placement
+of the centre column and antenna repair at global route. The top's runs with these
+(r11, r12 and r15) have not reached sign-off, so every top figure below is r07's
 unless a later run is named.
 
 .. list-table::
@@ -31,17 +30,16 @@ unless a later run is named.
      - commit
      - result
    * - ``road_match``
-     - r10, to GDS and through sign-off
-     - 000c803
-     - SIGNOFF FAIL on one met1 short (routing and LVS); slack, clocks, DRC and
-       antennas pass
+     - r16, to GDS and through sign-off
+     - 685e79d
+     - SIGNOFF PASS
    * - ``falzarego_am``
      - r07, to GDS and through sign-off, on r06's partition views
      - 77c6319
      - SIGNOFF FAIL
    * - ``falzarego_am``
-     - r12, on r10's partition views, in detailed routing
-     - 140a24b
+     - r15, on r10's partition views, in detailed routing
+     - 685e79d
      - no sign-off run
 
 Views written now would carry every open item listed at the end of this document.
@@ -93,7 +91,9 @@ partition views that the top was built against (``build/road_match/views``). The
 variables ``HANDOFF_TOP``, ``HANDOFF_PARTITION`` and ``HANDOFF_PARTITION_VIEWS`` name
 other folders, so that views can be written from saved databases. ``make
 check-handoff`` checks every view against the final DEF files and the netlists, and
-``make check-handoff-bad`` checks that broken copies of the views fail.
+``make check-handoff-bad`` checks that broken copies of the views fail. With the
+partition's views written through the default paths from run r16 and the top's from
+run r07's saved final database, ``make check-handoff`` passed all 20 of its checks.
 
 .. list-table:: Views of ``falzarego_am``
    :header-rows: 1
@@ -214,6 +214,10 @@ pins comes on top of them.
      - share
      - measured
      - run
+   * - ``road_match``
+     - 1.0%
+     - 0.015% (0.267 mV on ``VDD``, 0.133 mV on ``VSS``)
+     - r16
    * - ``road_match``
      - 1.0%
      - 0.014% (0.259 mV on ``VDD``, 0.134 mV on ``VSS``)
@@ -468,18 +472,6 @@ gives it.
      - 80 s at the top against the 40 s meant for all bench runs
      - bench at 185bd5d
      - None for the silicon. Only the project's regression is slow.
-   * - partition routing and LVS
-     - one met1 short between net ``_06039_`` and the ``VDD`` rail at
-       (251.52, 133.28) um inside the partition
-     - r10
-     - The partition's GDS has a short from one signal to the supply. It must be
-       mended before the partition's layout is used.
-   * - partition electrical
-     - slew of 1.501 ns against 1.5 ns on 8 pins and 65.8 fF against 65.0 fF on one
-       pin at ``ss_100C_1v60``
-     - r10
-     - Timing on those nets lies just outside the cells' characterised range at the
-       slow corner.
    * - flat timing
      - setup -3.326 ns (TNS -168.8 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
        -0.388 ns on paths that cross a partition's edge, hold -0.040 ns at
@@ -509,7 +501,8 @@ gives it.
      - r07
      - The layout breaks the antenna rules. In run r11, 1,192 nets still broke them
        after detailed routing and took 5,929 diodes in one round, whose reroute was
-       not finished.
+       not finished. Run r15 repairs them at global route (63 nets left), but has not
+       finished detailed routing.
    * - top setup and hold
      - setup -3.324 ns on 121 endpoints (register file to ``bridge_rdata``), hold
        -0.185 ns on 18 (``cand_mask`` to ``survivor_words``), and the repair after the
@@ -531,7 +524,6 @@ gives it.
      - r07
      - As for the partition's electrical item, on more nets.
    * - levels
-     - the partition's own sign-off is SIGNOFF FAIL, so the top's check of its levels
-       is open
-     - r10
-     - The block cannot pass sign-off until the partition does.
+     - the partition is signed off, but no top sign-off run has been made on it
+     - r16
+     - The top's check of its levels stays open until the top's own sign-off run.

@@ -234,21 +234,23 @@ partition's own frame.
 Measured slack
 ~~~~~~~~~~~~~~
 
-The partition's figures are those of run r08's sign-off (SIGNOFF OPEN), with
-extracted parasitics. The top's figures are those of run r07's sign-off (SIGNOFF
-FAIL), which was built against the partition's views from run r06's global-routed
-database and against an earlier top RTL (before the side read register). They are
-therefore not figures for the current partition: r06's east-edge pins lay elsewhere
-(``cand_hits`` spread over y = 8.5 um to 824.5 um, against 232.9 um to 457.3 um in
-r08), and r06's views set the partition's share of each path. No top run against
-r08's views has reached sign-off (run r09 was stopped in detailed routing).
+The partition's figures come from run r16's sign-off (SIGNOFF PASS): the worst path
+from or to each group of ports at each of the three corners, read in OpenSTA from that
+run's final database, extracted parasitics and the partition's SDC. The top's figures
+are those of run r07's sign-off (SIGNOFF FAIL), which was built against the
+partition's views from run r06's global-routed database and against an earlier top
+RTL (before the side read register). They are therefore not figures for the current
+partition: r06's east-edge pins lay elsewhere (``cand_hits`` spread over y = 8.5 um
+to 824.5 um, against 232.9 um to 457.3 um since r08), and r06's views set the
+partition's share of each path. No top run against r08's or later views has reached
+sign-off.
 
 A partition figure is the slack against the budget above. A top figure is the slack
 of the whole path from the top's register to the partition's register (or back),
 with the partition's share taken from its Liberty view. Each figure is the worst over
-the three corners, and for the top over the four instances. The reports give the
-worst path at each endpoint only, so a port none of whose paths is the worst at its
-endpoint has no figure, and the table says so.
+the three corners, and for the top over the four instances. The top's reports give
+the worst path at each endpoint only, so a port none of whose paths is the worst at
+its endpoint has no top figure, and the table says so.
 
 .. list-table:: ``func`` mode (12.0 ns)
    :header-rows: 1
@@ -256,44 +258,44 @@ endpoint has no figure, and the table says so.
    * - ports
      - delay, max / min (ns)
      - driver or load
-     - partition, r08, setup / hold (ns)
+     - partition, r16, setup / hold (ns)
      - top, r07, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
-     - +4.381 (ss) / +0.470 (ff)
+     - +4.389 (ss) / +0.449 (ff)
      - +3.864 (ss, instance 0) / +0.232 (ff, instance 3)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
-     - +4.245 (ss) / +0.480 (ff)
+     - +4.269 (ss) / +0.461 (ff)
      - +6.472 (ss, instance 1) / +0.110 (ff, instance 3)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
-     - +2.624 (ss) / +0.227 (ff)
+     - +3.317 (ss) / +0.234 (ff)
      - +0.213 (ss, instance 2, ``cand_valid[0]`` to the ingest's ``reserved[5]``) /
        -0.185 (ss, instance 0, ``cand_mask[10]`` to ``survivor_words[74]``)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
-     - +1.273 (ss) / not reported
+     - +1.497 (ss) / +0.818 (ff)
      - +3.000 (ss, instance 1) / +0.745 (ff, instance 3)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
-     - recovery +5.006 (ss) / removal +0.188 (ss)
+     - recovery +5.028 (ss) / removal +0.671 (ff)
      - +6.709 (ss, instance 1) / +0.547 (ff, instance 3)
    * - ``scan_in[9:0]``
      - input 7.0 / 0.5
      - ``buf_2``
-     - +2.614 (ss) / +0.593 (ff)
+     - +2.631 (ss) / +0.630 (ff)
      - +4.240 (ss, instance 1) / +0.520 (ff, instance 3)
    * - ``scan_out[9:0]``
      - output 7.0 / 0.0
      - 0.020 pF
-     - +2.984 (ss) / +0.222 (ff)
+     - +2.517 (ss) / +0.331 (ff)
      - +2.842 (ss, instance 2) / +0.297 (ff, instance 1)
    * - ``scan_en``
      - none, held at 0
@@ -312,43 +314,43 @@ endpoint has no figure, and the table says so.
    * - ports
      - delay, max / min (ns)
      - driver or load
-     - partition, r08, setup / hold (ns)
+     - partition, r16, setup / hold (ns)
      - top, r07, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
-     - +32.381 (ss) / +0.470 (ff)
+     - +32.389 (ss) / +0.449 (ff)
      - +31.864 (ss, instance 0) / +0.232 (ff, instance 3)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
-     - +32.245 (ss) / +0.480 (ff)
+     - +32.269 (ss) / +0.461 (ff)
      - +34.472 (ss, instance 1) / +0.110 (ff, instance 3)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
-     - +30.624 (ss) / +0.227 (ff)
+     - +31.317 (ss) / +0.234 (ff)
      - +28.213 (ss, instance 2) / -0.185 (ss, instance 0)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
-     - +29.273 (ss) / not reported
+     - +29.497 (ss) / +0.818 (ff)
      - +31.000 (ss, instance 1) / +0.745 (ff, instance 3)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
-     - recovery +33.006 (ss) / removal +0.188 (ss)
+     - recovery +33.028 (ss) / removal +0.671 (ff)
      - not timed, since ``test_mode`` holds the reset synchroniser
    * - ``scan_in[9:0]``
      - input 12.0 / 0.5
      - ``buf_2``
-     - +25.614 (ss) / +0.593 (ff)
+     - +25.631 (ss) / +0.630 (ff)
      - +26.240 (ss, instance 1) / +0.520 (ff, instance 3)
    * - ``scan_out[9:0]``
      - output 12.0 / 0.0
      - 0.020 pF
-     - +25.984 (ss) / +0.222 (ff)
+     - +25.517 (ss) / +0.331 (ff)
      - +24.842 (ss, instance 2) / +0.297 (ff, instance 1)
    * - ``scan_en``
      - none, held at 1
@@ -367,9 +369,10 @@ The only miss at a partition pin is the top's hold of -0.185 ns (run r07) from
 (+0.016 ns). Hold does not depend on the period, so it appears in both modes. Run
 r07 clocked partitions 2 and 3 0.94 ns after the top's mean, and run r09's clock tree
 1.20 ns and 0.78 ns after it, since no earlier net of the tree lay within 400 um of
-their clock pins. The partition's port registers are not all at its mean either: run
-r08 measured a port skew of 0.498 ns at ``ss_100C_1v60`` on 64 of its 307 port
-registers (``cand_valid[0]_reg`` at 3.233 ns against the mean of 2.735 ns), over the
-limit of 0.3 ns. Flat timing of both levels on r06's and r07's final netlists gave
+their clock pins. With buffered taps, runs r12 and r15 clock all four partitions
+0.26 ns after the top's mean, on placement parasitics. Inside the partition, run r08
+measured a port skew of 0.498 ns at ``ss_100C_1v60`` on 64 of its 307 port registers,
+over the limit of 0.3 ns, and run r16 0.187 ns (``u_select.ranked_q[134]_reg`` at
+2.538 ns against the mean of 2.725 ns), with none over. Flat timing of both levels on r06's and r07's final netlists gave
 -0.388 ns of setup and -0.040 ns of hold at ``ss_100C_1v60`` on paths that cross a
 partition's edge (run r07).

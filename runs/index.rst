@@ -193,12 +193,12 @@ typical-only view and are estimates.
    * - r12
      - 140a24b, on r10's partition views
      - ``falzarego_am``
-     - detailed routing, still running at landing; figures at global route
+     - ended with the session in detailed routing; figures at global route
      - -2.664
      - -44.06
      - -0.022
      - 7 congested entries
-     - 289 at pass 12
+     - 194 at pass 14
      - 14,870
      - 35,706 cells at global route
      - 2,702.5 x 1,928.5
@@ -214,13 +214,61 @@ typical-only view and are estimates.
      - 13,172
      - not written
      - 418.1 x 826.2
+   * - r14
+     - 185bd5d RTL, trials p2, p3, p4 and p3j on r10's partition views
+     - ``falzarego_am``
+     - global route; the best trial (p3j) shown
+     - -0.466
+     - -8.32
+     - -0.025
+     - 
+     - 
+     - 14,870
+     - 36,364 cells at global route
+     - 2,702.5 x 1,928.5
+   * - r15
+     - 685e79d, on r10's partition views
+     - ``falzarego_am``
+     - detailed routing, still running at landing; figures at global route
+     - -0.662
+     - -4.61
+     - +0.027
+     - 7 congested entries
+     - 319 at pass 15
+     - 14,870
+     - 36,163 cells at global route
+     - 2,702.5 x 1,928.5
+   * - r16
+     - 685e79d, ECO from r10's route
+     - ``road_match``
+     - SIGNOFF PASS
+     - +0.197
+     - 0
+     - +0.085
+     - none
+     - 0
+     - 13,172
+     - 42,495 cells
+     - 418.1 x 826.2
+   * - r17
+     - clock tree trials on r15's stitched database; global route of the last (c1)
+     - ``falzarego_am``
+     - global route
+     - -0.453
+     - -18.67
+     - -0.015
+     - 
+     - 
+     - 14,870
+     - 35,821 cells at global route
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
-placement (run r03), ``road_match_route.png`` after detailed routing and ECO (run r10) with
+placement (run r03), ``road_match_route.png`` after detailed routing and ECO (run r16) with
 its congestion map at global route in ``road_match_congestion.png`` (``make
 congestion-road_match``, scaled down),
 ``falzarego_am_cts.png`` after the top's clock tree (run r05),
-``falzarego_am_congestion.png`` at the top's global route (run r12; the banks and
+``falzarego_am_congestion.png`` at the top's global route (run r15; the banks and
 partitions read their whole abstracts again there, so they show full), and
 ``falzarego_am_route.png`` after the top's detailed routing (run r07).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
@@ -231,6 +279,8 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r04_partition_route.rst``, r05 in ``r05_top_clock_tree.rst``, r06 in
 ``r06_partition_route.rst``, r07 in ``r07_top_route.rst``, r08 in
 ``r08_partition_route.rst``, r09 in ``r09_top_route.rst``, r10 and r13 in
-``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, and the checks of the
+``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, r14 in
+``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
+``r17_top_clock_trials.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

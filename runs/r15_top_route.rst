@@ -1,0 +1,73 @@
+r15: top with padded placement and antenna repair at global route
+==================================================================
+
+Run r15 takes ``falzarego_am`` towards GDS with the RTL of 185bd5d and the flow of
+685e79d on 12 threads, on the views that run r10 wrote from its final partition
+database. It was still in detailed routing when this record was last written, so the
+top has no sign-off run with the present RTL.
+
+Placement and global route
+--------------------------
+
+Each cell is padded by four sites a side in global placement, and after repair on the
+first global route only the nets that legalisation moved are routed again (run r14
+traced r12's setup miss to the packed column and to the stage's second full route).
+Three rounds of antenna repair then ran with congestion allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - r12
+     - r15
+   * - setup WNS, TNS (ss)
+     - -2.664 ns, -44.06 ns
+     - -0.662 ns, -4.61 ns
+   * - hold (ff)
+     - -0.022 ns
+     - +0.027 ns
+   * - slew and load lines in the report
+     - 221
+     - 44
+   * - congested entries after repair
+     - 7
+     - 7
+   * - antenna nets after the stage
+     - 1,243 (no repair)
+     - 63, with 9,942 diodes and 1,458 jumpers
+   * - stage time
+     - 843 s
+     - 402 s
+
+The congestion map (``falzarego_am_congestion.png``) still shows the centre column
+as the densest part of the die, now over most of its length.
+
+Detailed routing
+----------------
+
+::
+
+    pass       1       2       3      4      5      6    7    8    9   10   11   12   13   14   15   16
+    r11   32,314  16,709  15,383  5,523  2,750  1,708 1,357 1,037 841  706  341  233  147  115   94   71
+    r15   35,312  18,412  17,221  5,690  2,598  1,361   998  744 658  586  406  364  350  330  319  296
+    min       2.8     3.2     3.2    4.5    2.9    2.0   2.6  1.7 2.8  5.4  4.8  6.7  8.3 11.4 28.6 18.6
+
+Up to the tenth pass r15 kept pace with r11. From the eleventh its count fell by only
+3 to 10% a pass while each pass took longer, up to 29 minutes with about two of the
+12 threads busy, so a few tiles hold the remaining violations. The router writes its
+markers only at the end, so where they lie is not known. r11, which kept pace, had no
+antenna repair before detailed routing. Whether r15's 9,942 diodes, crowded beside the
+pins of long nets (the worst SRAM and partition inputs took tens of diodes each), are
+what holds the router back was not tested.
+
+Clock tree
+----------
+
+With placement parasitics at the slow corner the column's registers are clocked
+between 4.9 and 6.1 ns, and the bank collars' registers up to 6.9 ns. On trial p4 the
+worst path at global route lost 1.3 ns to that spread. The partitions are clocked at
+3.52 ns at their pins, plus their own 2.29 ns, against the top's mean of 5.55 ns
+(0.26 ns late, as in r12). Run r17 traces the spread to its cause.
+
+Not done at the time of this record: the end of detailed routing, the antenna round,
+the ECO, GDS, sign-off and the project's checks on the top.

@@ -8,49 +8,48 @@ and sends the surviving roads on a 64-bit stream. An AHB-Lite slave loads the ba
 holds the configuration, and an MBIST controller tests all eight macros. It is built in
 sky130 (sky130_fd_sc_hd) at 83.3 MHz with full scan.
 
-![routed road_match partition, run r10](runs/road_match_route.png)
+![routed road_match partition, run r16](runs/road_match_route.png)
 
-The `road_match` partition after detailed routing and ECO (run r10, 418.1 x 826.2 um),
+The `road_match` partition after detailed routing and ECO (run r16, 418.1 x 826.2 um),
 with its road array placed in layer columns and road bands. The last routed top is in
 `runs/falzarego_am_route.png` (run r07), where met5 crosses the partitions.
 
 ## Status
 
-The design is not signed off. The partition's last sign-off run (r10) ends SIGNOFF
-FAIL on one met1 short between a signal net and the VDD rail, made by the ECO stage's
-detailed route; setup, hold, clock slew, port skew, DRC and antennas pass, and 8 pins
-miss the slew limit by 1 ps and one the capacitance limit by 0.8 fF. The top's last
-sign-off run is still r07's (SIGNOFF FAIL). With the registered side read word, the
-per-port MBIST flags and the banks' global-route abstracts, the top's global route
-went from 941 congested entries (r09) to 4 (r11) and 7 (r12), and its detailed route
-reached 21 violations after 40 passes (r11); run r12, on r10's partition views, was
-still routing at the time of this status. Every miss is listed in `signoff/pending`.
-The project's own checks last passed on r06's and r07's final netlists except flat
-timing. On r10's partition only the scan trace and shift have run, and they pass.
-The RTL is frozen at commit 361cb98 with two changes since (below), and the outlines
-are unchanged.
+The design is not signed off. The `road_match` partition is: its sign-off run r16
+ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps and no
+routing, LVS, DRC, antenna or electrical miss. The top's last sign-off run is still
+r07's (SIGNOFF FAIL), built on an older partition and RTL. The top's run r15, with
+padded placement and antenna repair at global route, has setup -0.662 ns at global
+route (r12: -2.664 ns) and was still in detailed routing at the time of this status,
+with 296 violations at its 16th pass and passes of up to 29 minutes. Every miss is
+listed in `signoff/pending`. The project's own checks last passed on r06's and r07's
+final netlists except flat timing. On r16's partition the scan trace and shift pass;
+reset, flat timing and the target checks need the top's final netlist. The RTL is
+frozen at commit 361cb98 with two changes since (below), and the outlines are
+unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 12.0 ns | setup +0.179 ns after routing and ECO (`road_match`) | r10, 000c803 |
-| hold | 0 ns at ff | +0.083 ns (`road_match`) | r10, 000c803 |
-| top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing; -2.664 ns and -0.022 ns at global route in r12 | r07, 77c6319; r12, 140a24b |
-| partition routing | no violation | one met1 short after the ECO; DRC and antennas pass | r10, 000c803 |
-| top routing | no violation | 4,716 router markers, 44 shorts (r07); 21 violations after 40 passes before the antenna round (r11) | r07, 77c6319; r11, 185bd5d |
-| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 605 ps at the top | r10, 000c803; r07, 77c6319 |
-| port skew | 0.3 ns | 0.191 ns (`road_match`) | r10, 000c803 |
+| clock | 12.0 ns | setup +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
+| hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
+| top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing; -0.662 ns and +0.027 ns at global route in r15 | r07, 77c6319; r15, 685e79d |
+| partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
+| top routing | no violation | 4,716 router markers, 44 shorts (r07); 21 violations after 40 passes before the antenna round (r11); 296 at the 16th pass, still routing (r15) | r07, 77c6319; r11, 185bd5d; r15, 685e79d |
+| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 605 ps at the top | r16, 685e79d; r07, 77c6319 |
+| port skew | 0.3 ns | 0.187 ns (`road_match`) | r16, 685e79d |
 | synthesised cells, block | about 77,000 | 67,558 (4 x 13,172 + 14,870) | r10 and r12, 000c803 and 140a24b |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
 | idle cycles between events | at most 6 | 4 | signoff bench, 185bd5d |
 | end-of-event to first road | at most 14 cycles | 13 | signoff bench, 185bd5d |
 | MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 000c803 (`road_match`, in r10) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 000c803 (r10) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 685e79d (`road_match`, in r16) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 685e79d (r16) |
 | bench run time | 40 s for all runs | 80 s at the top (over) | signoff bench, 185bd5d |
-| scan chain length | at most 500 flops | 407 to 408 in the partitions, traced and shifted on the final netlist (r10); 456 at the top after stitching by side and 97 on HCLK, not yet traced or shifted | r10 and r12, 000c803 and 140a24b |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions, traced and shifted on the final netlist (r16); 456 at the top after stitching by side and 97 on HCLK, not yet traced or shifted | r16 and r12, 685e79d and 140a24b |
 | channels between partitions | at most 25 um | 22.46 um | r07, 77c6319 |
-| static IR drop | 1.0% partition, 2.0% top | 0.014% partition (r10); the top's 0.084% (r07) held every met5 strap ideal, and about 0.59% is expected by hand, see the specification's power section | r10 and r07, 000c803 and 77c6319 |
+| static IR drop | 1.0% partition, 2.0% top | 0.015% partition (r16); the top's 0.084% (r07) held every met5 strap ideal, and about 0.59% is expected by hand, see the specification's power section | r16 and r07, 685e79d and 77c6319 |
 | flat timing across levels | closed | setup -3.326 ns and hold -0.040 ns at ss (func, bist); ff passes | r07, 77c6319 |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
