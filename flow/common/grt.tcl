@@ -101,8 +101,8 @@ global_route -congestion_iterations $global_route_iterations -congestion_report_
 # Repair on global-route parasitics, which routes the nets that it changes again, then
 # a fresh global route. The incremental one left 32 edges over capacity in the
 # partition, where the full one had none. At the top, a fresh route after repair took
-# setup from -0.134 to -2.523 ns (a placement trial on run r12's netlist), so there
-# only the nets that legalisation moves are routed again.
+# setup from -0.134 to -2.523 ns (trial p3 of run r14), so there only the nets that
+# legalisation moves are routed again.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp
