@@ -305,9 +305,20 @@ edges, about 615 um from the tree's first branches.
      - 2.29 ns
      - 5.42 ns
      - 0.26 ns, all four
+   * - r15 (buffered taps, padded placement)
+     - 2.92 ns
+     - 3.52 to 3.53 ns
+     - 2.29 ns
+     - 5.55 ns
+     - 0.26 to 0.27 ns, all four
 
 The figures after routing come from sign-off, and flat timing judges the balance
-across both levels.
+across both levels. The top's own registers are spread more widely than the
+partitions are late: in run r15 the centre column's registers are clocked between
+4.9 and 6.1 ns at the slow corner on placement parasitics, and the bank collars' up to
+6.9 ns, because a single tree reaches from the column to the few registers in the gaps
+between the stacks. Run r17 records trials of separate trees for the column and the
+rest, which are not yet in the flow.
 
 Scan
 ----
