@@ -315,8 +315,8 @@ edges, about 615 um from the tree's first branches.
 The figures after routing come from sign-off, and flat timing judges the balance
 across both levels. The top's own registers are spread more widely than the
 partitions are late: in run r15 the centre column's registers are clocked between
-4.9 and 6.1 ns at the slow corner on placement parasitics, and the bank collars' up to
-6.9 ns, because a single tree reaches from the column to the few registers in the gaps
+5.3 and 6.1 ns at the slow corner on placement parasitics, and the gated ones, the
+bank collars' among them, between 5.3 and 7.0 ns, because a single tree reaches from the column to the few registers in the gaps
 between the stacks. Run r17 records trials of separate trees for the column and the
 rest, which are not yet in the flow.
 

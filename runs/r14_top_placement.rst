@@ -80,7 +80,7 @@ What is left
 
 On p4 the worst path launched at 6.38 ns and was captured at 5.06 ns at the slow
 corner. The top's clock tree spreads the column's registers over about 1 ns (4.9 to
-6.0 ns, with the bank collars' ``host_words`` at 6.9 ns), and that spread, not the
+6.0 ns on p3's tree, with the bank collars' ``host_words`` at 6.9 ns), and that spread, not the
 wire, is the larger part of the remaining setup miss. The tree was not changed in
 these trials. Why global placement diverges below a density of 0.7 was not
 investigated. Padding was used instead.

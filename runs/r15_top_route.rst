@@ -64,7 +64,8 @@ Clock tree
 ----------
 
 With placement parasitics at the slow corner the column's registers are clocked
-between 4.9 and 6.1 ns, and the bank collars' registers up to 6.9 ns. On trial p4 the
+between 5.3 and 6.1 ns, and the gated ones, the bank collars' among them, between
+5.3 and 7.0 ns. On trial p4 the
 worst path at global route lost 1.3 ns to that spread. The partitions are clocked at
 3.52 ns at their pins, plus their own 2.29 ns, against the top's mean of 5.55 ns
 (0.26 ns late, as in r12). Run r17 traces the spread to its cause.
