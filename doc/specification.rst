@@ -402,8 +402,9 @@ density of 0.7. Unpadded, the centre column's logic filled only the middle half 
 the column and global routing detoured round it. Setup at global route was -2.664 ns
 there (run r12) and is -0.662 ns with the padding and a global-route stage that, after
 repair, routes again only the nets that legalisation moved (run r15; run r14 separates
-the two changes). Below a density of 0.7 the placer diverges, and the cause of that is
-not known. With the padding, the column's registers lie as the table
+the two changes). A density of 0.5 without padding also spreads the logic and
+converges, where an earlier run had diverged below 0.7, and gave -0.785 ns at global
+route (run r14, trial p5). With the padding, the column's registers lie as the table
 shows (run r15's placement, mean and range of the lower-left corners).
 
 .. list-table::

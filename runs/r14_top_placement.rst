@@ -82,5 +82,11 @@ On p4 the worst path launched at 6.38 ns and was captured at 5.06 ns at the slow
 corner. The top's clock tree spreads the column's registers over about 1 ns (4.9 to
 6.0 ns on p3's tree, with the bank collars' ``host_words`` at 6.9 ns), and that spread, not the
 wire, is the larger part of the remaining setup miss. The tree was not changed in
-these trials. Why global placement diverges below a density of 0.7 was not
-investigated. Padding was used instead.
+these trials.
+
+Trial p5 placed the same netlist at a density of 0.5 without padding, with the flow of
+685e79d (incremental route after repair). Global placement converged, so the
+divergence below 0.7 that the settings had recorded did not recur, and the column's
+logic spread much as with padding. Global route gave -0.785 ns (TNS -6.11 ns), hold
++0.002 ns and 89 slew and load lines, against run r15's -0.662 ns (TNS -4.61 ns),
++0.027 ns and 44 with padding, so the padding was kept.

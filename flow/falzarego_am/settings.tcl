@@ -53,10 +53,10 @@ set top_strap_pitch 54.4
 
 # placement
 set structure_scripts {}
-# Below 0.7 the placer diverges here, since the cells must spread round the large
-# fixed blocks. Unpadded at 0.7, the centre column's logic was packed into its middle
-# half and global routing detoured round it (run r12), so each cell is padded by four
-# sites a side, which spreads the logic over the column's length.
+# Unpadded at 0.7, the centre column's logic was packed into its middle half and global
+# routing detoured round it (run r12), so each cell is padded by four sites a side,
+# which spreads the logic over the column's length. A density of 0.5 without padding
+# spread it as well, with setup 0.12 ns worse at global route (run r14).
 set place_bin_args {-pad_left 4 -pad_right 4}
 set place_density 0.7
 set scan_enable_tree {{60 sky130_fd_sc_hd__buf_4} {240 sky130_fd_sc_hd__buf_8}}
