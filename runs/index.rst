@@ -215,7 +215,7 @@ typical-only view and are estimates.
      - not written
      - 418.1 x 826.2
    * - r14
-     - 185bd5d RTL, trials p2, p3, p4 and p3j on r10's partition views
+     - 185bd5d RTL, trials p2, p3, p4, p3j and p5 on r10's partition views
      - ``falzarego_am``
      - global route; the best trial (p3j) shown
      - -0.466
