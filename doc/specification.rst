@@ -713,7 +713,11 @@ the top meets its share. The hand figure meets it, and the two levels together s
 within 3%. The top's power grid script now keeps only the 1.6 um pin shapes at the
 straps' ends (70 a rail), but no top run has reached the IR analysis since, so the
 hand figure stands for the top until one does. Run r08 measured 0.010% in the
-partition (0.18 mV on VDD at a leaf clock buffer), in line with the hand figure.
+partition (0.18 mV on VDD at a leaf clock buffer), in line with the hand figure, and
+run r16 0.015% (0.267 mV on VDD at the root buffer of the register tree,
+``clkbuf_0_core_clk_regs``). The root buffer drives the whole tree and draws more than
+the 45 uA assumed for a buffer above, which would explain the larger figure, but its
+current was not read from the analysis.
 
 Risks and their answers
 -----------------------
