@@ -277,11 +277,11 @@ buffer. The layout flow makes three changes to reach that shape:
   that clocks the gate of their port-1 capture flops. The macro must see every
   edge, so it never takes the gated clock itself.
 
-The partitions' clock pins also leave the tree while it is built. Each then gets a
-``clkbuf_16`` of its own, beside the driver of the core tree whose arrival at the
-slow corner, plus 0.60 ns for the buffer and its wire to the pin and the partition's
-own insertion delay (its Liberty view's clock-tree path), comes nearest the mean
-arrival at the top's registers. The pins sit at the middle of the partitions' east
+The partitions' clock pins also leave the tree while it is built. Up to run r15,
+each then got a ``clkbuf_16`` of its own, beside the driver of the core tree whose
+arrival at the slow corner, plus 0.60 ns for the buffer and its wire to the pin and
+the partition's own insertion delay (its Liberty view's clock-tree path), came nearest
+the mean arrival at the top's registers. The pins sit at the middle of the partitions' east
 edges, about 615 um from the tree's first branches.
 
 .. list-table:: Partition clock arrival at the slow corner, placement parasitics
@@ -317,8 +317,14 @@ across both levels. The top's own registers are spread more widely than the
 partitions are late: in run r15 the centre column's registers are clocked between
 5.3 and 6.1 ns at the slow corner on placement parasitics, and the gated ones, the
 bank collars' among them, between 5.3 and 7.0 ns, because a single tree reaches from the column to the few registers in the gaps
-between the stacks. Run r17 records trials of separate trees for the column and the
-rest, which are not yet in the flow.
+between the stacks. The flow now builds three trees behind one buffer at the
+``core_clk`` pin: one for the column's registers, one for the clock gates and one for
+the rest, and the partitions' taps hang on the port buffer's net. Each tree's head and
+each tap is delayed by ``clkbuf_2`` steps until their mean arrivals, a partition's
+counted with its own insertion delay, lie within 0.08 ns of one another. On r15's
+placement this spread the column's registers over 0.11 ns (4.76 to 4.87 ns), put
+the partitions 0.05 to 0.08 ns after the top's mean of 4.60 ns and gave -0.163 ns at
+global route (run r17). No run has routed it yet.
 
 Scan
 ----

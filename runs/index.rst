@@ -251,16 +251,16 @@ typical-only view and are estimates.
      - 42,495 cells
      - 418.1 x 826.2
    * - r17
-     - clock tree trials on r15's stitched database; global route of the last (c1)
+     - clock tree trials on r15's stitched database; global route of the one taken (t3)
      - ``falzarego_am``
      - global route
-     - -0.453
-     - -18.67
-     - -0.015
+     - -0.163
+     - -1.51
+     - +0.031
      - 
      - 
      - 14,870
-     - 35,821 cells at global route
+     - not read
      - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after

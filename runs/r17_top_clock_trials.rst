@@ -3,7 +3,8 @@ r17: top clock tree trials
 
 Run r17 is a set of trials of the top's clock tree stage on run r15's stitched
 database, with four threads, judged at the slow corner on placement parasitics and
-then, for the best one, at global route. The flow was not changed by them.
+at global route. The last trial's stage is in the flow from the commit after 66883f3.
+It has not been taken through detailed routing.
 
 Cause of the spread
 -------------------
@@ -107,7 +108,79 @@ Two faults keep it out of the flow:
   from ``road_ready`` (input delay 6.00 ns after a mean of 4.35 ns) to
   ``road_data[59]_reg``, clocked at 3.33 ns.
 
-Taps for the partitions ahead of the roots' balance, and gates balanced with the
-ungated flops, are the next changes to try. The placement keeps a few survivor queue
+Partition branch and gate root
+------------------------------
+
+The port buffer's own net reaches the die's middle at 0.86 ns, where the earliest net
+of the tree was at 1.66 ns. Each partition pin now takes its ``clkbuf_16`` tap from
+that net, beside the nearest root or moved toward the pin until it is within 700 um.
+The clock gates get a root of their own beside the column's and the sides'. Every
+head (the three roots and the partition taps) that is more than 0.08 ns ahead of the
+latest gets another ``clkbuf_2``, round after round, where each register counts under
+the root that it is traced to through the tree's buffers, the long-wire repair's
+buffers and the gates, and a partition counts its pin latency plus its own 2.28 ns.
+The means are taken midway between early and late, as the port budgets take them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - column (ns)
+     - all registers (ns)
+     - gated less ungated mean (ns)
+     - partitions against the mean, ss (ns)
+     - setup WNS, TNS at global route (ns)
+     - hold (ns)
+   * - c1
+     - 3.72 to 3.83
+     - 3.39 to 4.72
+     - +0.61
+     - +0.70
+     - -0.453, -18.67
+     - -0.015
+   * - t1: partition branch
+     - 4.54 to 4.66
+     - 3.81 to 5.08
+     - +0.19
+     - +0.03 to +0.09
+     - -0.655, -5.73
+     - +0.008
+   * - t2: t1 and a root for the gates
+     - 4.75 to 4.86
+     - 4.37 to 5.87
+     - +0.26
+     - +0.02 to +0.05
+     - -0.491, -3.15
+     - +0.007
+   * - t3: t2 with registers traced to their root
+     - 4.76 to 4.87
+     - 4.31 to 5.66
+     - +0.04
+     - +0.05 to +0.08
+     - -0.163, -1.51
+     - +0.031
+   * - t4: each gate on a leaf buffer's net
+     - 4.59 to 4.70
+     - 3.44 to 5.63
+     - +0.41
+     - +0.02 to +0.08
+     - -0.560, -3.66
+     - -0.042
+
+The flow takes t3, with the tap moved toward the pin where no root lies within reach
+(not needed on this floorplan; tried at the tree stage with the reach cut to 400 um).
+Against r15's tree, global route gives -0.163 ns (TNS -1.51 ns) and +0.031 ns where
+r15 had -0.662 ns (TNS -4.61 ns) and +0.027 ns. The five worst paths now run inside
+the column, such as ``u_ghost_filter.dropped_by_pair[8]_reg`` to
+``u_survivor_queue.storage[734]_reg``. Three registers in the east stack gaps keep a
+clock slew of 155 to 210 ps at tt, and no clock net is among the 15 slew and load
+lines at global route. The top's mean moves 0.87 ns later (3.73 to 4.60 ns), since the
+column and sides roots wait for the gated flops, which lie one gate deeper. The
+all-register spread of 1.35 ns comes from the long-wire repair on the sides' tree,
+where only a limit of 600 um was tried. In t2 and t3 the repair at global route
+reached 0.000 ns and the reroute after it gave the figures above, so part of the
+difference between trials is the route's own variation. Not run: detailed routing,
+the ECO, the shift mode, and the partition level (its clock tree stage gave reports
+identical to run r10's with the new script). The placement keeps a few survivor queue
 registers outside the column (``storage[449]_reg`` at x = 1,954 um), where they join
 the sides' tree.

@@ -128,7 +128,6 @@ foreach port [get_ports -quiet $clock_ports] {
   }
 }
 puts "clock gates: $gates, now $gate_only_cell"
-puts "clock tree nets: $tree_nets"
 
 # The tree builder clocks macro pins without a latency in their view well ahead of the
 # flops, so the SRAMs' clock pins leave the tree here and join the leaf of their own
@@ -154,14 +153,223 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# At the top, the centre column's sinks hang on a root of their own, the clock gates on
+# another where the settings ask for it, and the rest on a third, all behind one buffer
+# at the port. On a single root the column's registers sat under an H-tree spanning the
+# whole die for the few registers in the stack gaps, and their arrivals spread over
+# 0.83 ns at the slow corner (run r15). The port alone drove 0.25 pF of wire to the
+# roots, with 1.87 ns of slew.
+if {[info exists column_clock]} {
+  set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+  set column_west 0
+  set column_east [[$block getDieArea] xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $die_middle} {
+      set column_west [expr {max($column_west, [$box xMax])}]
+    } elseif {[$box xMin] > $die_middle} {
+      set column_east [expr {min($column_east, [$box xMin])}]
+    }
+  }
+
+  set port_net [[$block findBTerm $column_clock] getNet]
+  set sinks [$port_net getITerms]
+  set port_pin [[lindex [[$block findBTerm $column_clock] getBPins] 0] getBBox]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] ${column_clock}_port_buffer]
+  set buffered [odb::dbNet_create $block ${column_clock}_buffered]
+  $buffered setSigType CLOCK
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm X] connect $buffered
+  $port_buffer setLocation [$port_pin xMin] [$port_pin yMin]
+  $port_buffer setPlacementStatus PLACED
+
+  set tree_nets [lsearch -all -inline -not -exact $tree_nets [$port_net getName]]
+  set part_sinks {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[info exists clock_gate_root] && [$inst findITerm GCLK] ne "NULL"} {
+      dict lappend part_sinks gates $iterm
+    } elseif {$x > $column_west && $x < $column_east} {
+      dict lappend part_sinks column $iterm
+    } else {
+      dict lappend part_sinks sides $iterm
+    }
+  }
+  set clock_heads {}
+  dict for {part iterms} $part_sinks {
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] ${column_clock}_${part}_root]
+    set net [odb::dbNet_create $block ${column_clock}_$part]
+    $net setSigType CLOCK
+    [$root findITerm A] connect $buffered
+    [$root findITerm X] connect $net
+    $root setLocation [$port_pin xMin] [$port_pin yMin]
+    $root setPlacementStatus PLACED
+    lappend tree_nets [$net getName]
+    dict set clock_heads $part [list $root]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  connect_supplies
+}
+puts "clock tree nets: $tree_nets"
+
+set tree_options {}
+foreach {option setting} {-sink_clustering_buffer clock_leaf_cell -macro_clustering_size clock_gate_cluster_size
+    -macro_clustering_max_diameter clock_gate_cluster_diameter} {
+  if {[info exists $setting]} {
+    lappend tree_options $option [set $setting]
+  }
+}
+
 # clock tree
 # The tree takes no non-default rule: at the top, global routing dropped the rule net by
 # net under congestion, and restarted its iterations each time.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -apply_ndr none -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+
+# The side tree's last level drove up to 1.7 mm of wire to lone registers in the stack
+# gaps, with up to 845 ps of clock slew at tt. Its long nets are buffered here, before
+# the trees are balanced, since the repair after the partition taps shifts arrivals.
+if {[info exists clock_max_wire_length]} {
+  repair_clock_nets -max_wire_length $clock_max_wire_length
+  detailed_placement
+}
+
+# The partitions take their clock from a branch of their own off the port buffer's net,
+# through a tap buffer beside the nearest root, or moved toward the pin until it is
+# within reach. Tapped onto the tree, whose earliest net was 1.66 ns from the port, they
+# were clocked 0.81 ns after the top's mean.
+if {[info exists column_clock] && [llength $partition_clocks]} {
+  foreach iterm $partition_clocks {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      utl::error FLW 24 "[[$iterm getInst] getName] has no clock pin shape"
+    }
+    set best {}
+    dict for {part heads} $clock_heads {
+      lassign [[lindex $heads 0] getLocation] x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    lassign $best distance x y
+    set partition [$iterm getInst]
+    if {$distance > $partition_tap_reach} {
+      set pull [expr {1.0 - $partition_tap_reach / $distance}]
+      set x [expr {round($x + $pull * ($pin_x - $x))}]
+      set y [expr {round($y + $pull * ($pin_y - $y))}]
+      set distance $partition_tap_reach
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] "[$partition getName]_clock_buffer"]
+    set tapped [odb::dbNet_create $block "[$partition getName]_clock"]
+    $tapped setSigType CLOCK
+    [$buffer findITerm A] connect $buffered
+    [$buffer findITerm X] connect $tapped
+    $iterm connect $tapped
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict lappend clock_heads partitions $buffer
+    puts [format "%s from %s, %.0f um from the pin" [$partition getName] [$buffered getName] $distance]
+  }
+  connect_supplies
+  detailed_placement
+}
+
+# The root of a clock net, {column sides gates} or empty, found through the tree's
+# buffers, the long-wire repair's buffers and the clock gates. Gated flops count only
+# where the gates have a root of their own, since under the sides root they would hold
+# it back.
+proc clock_part {net} {
+  global clock_part_of
+  set name [$net getName]
+  if {[info exists clock_part_of($name)]} {
+    return $clock_part_of($name)
+  }
+  set part ""
+  if {![regexp "^${::column_clock}_(column|sides|gates)\$" $name -> part]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[$driver findITerm GCLK] ne "NULL" && ![info exists ::clock_gate_root]} break
+      foreach pin {A CLK} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set part [clock_part [$input getNet]]
+          break
+        }
+      }
+    }
+  }
+  set clock_part_of($name) $part
+  return $part
+}
+
+# Mean latency at the slow corner under each head, midway between early and late as the
+# port budgets take it. A partition counts its own tree's delay from its view.
+proc part_arrivals {parts inside} {
+  set sums [dict map {part heads} $parts {list 0.0 0}]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $::column_clock] {
+    set part [clock_part [[sta::sta_to_db_pin $pin] getNet]]
+    if {![dict exists $sums $part]} continue
+    lassign [dict get $sums $part] sum count
+    dict set sums $part [list [expr {$sum + [dict get $corners $::slow_corner]}] [expr {$count + 1}]]
+  }
+  if {[dict exists $parts partitions]} {
+    foreach iterm $::partition_clocks {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $::column_clock]
+      lassign [dict get $sums partitions] sum count
+      dict set sums partitions [list [expr {$sum + [dict get $corners $::slow_corner] + 1e-9 * $inside}] [expr {$count + 1}]]
+    }
+  }
+  return [dict map {part pair} $sums {expr {1e9 * [lindex $pair 0] / max(1, [lindex $pair 1])}}]
+}
+
+# The trees are built apart and reach their sinks at different depths, so every head
+# that is early is delayed by a small buffer, round after round, until all means lie
+# within the tolerance of the latest.
+if {[info exists column_clock]} {
+  set_propagated_clock [get_clocks $column_clock]
+  estimate_parasitics -placement
+  set inside [expr {[llength $partition_clocks] ? [partition_insertion $slow_corner] : 0.0}]
+  set arrivals [part_arrivals $clock_heads $inside]
+  set delays [dict map {part heads} $clock_heads {expr 0}]
+  for {set step 0} {$step < $clock_balance_steps} {incr step} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set early [dict keys [dict filter $arrivals script {part arrival} {expr {$latest - $arrival > $clock_balance_tolerance}}]]
+    if {![llength $early]} break
+    foreach part $early {
+      set heads [dict get $clock_heads $part]
+      set count [dict get $delays $part]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] ${column_clock}_${part}_delay_$count]
+      set delayed [odb::dbNet_create $block ${column_clock}_${part}_delayed_$count]
+      $delayed setSigType CLOCK
+      [$delay findITerm A] connect [[[lindex $heads 0] findITerm A] getNet]
+      [$delay findITerm X] connect $delayed
+      foreach head $heads {
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $delayed
+      }
+      $delay setLocation {*}[[lindex $heads 0] getLocation]
+      $delay setPlacementStatus PLACED
+      dict incr delays $part
+    }
+    connect_supplies
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [part_arrivals $clock_heads $inside]
+  }
+  puts "clock arrivals: [join [lmap {part arrival} $arrivals {format "%s %.2f ns, %d delay buffers" $part $arrival [dict get $delays $part]}] {; }]"
+}
 
 foreach iterm $macro_clocks {
   set capture [capture_clock_net [$iterm getInst]]
@@ -175,19 +383,24 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
+# mean latency of the top's core_clk registers at the slow corner, in ns
+proc mean_register_arrival {} {
+  set latencies [dict get [::clock_arrival::latencies] core_clk]
+  set sum 0.0
+  dict for {pin corners} $latencies {
+    set sum [expr {$sum + [dict get $corners $::slow_corner]}]
+  }
+  return [expr {1e9 * $sum / [dict size $latencies]}]
+}
+
 # Each partition's clock pin is driven by a buffer of its own, placed beside a driver of
 # its own clock's tree within reach of the pin. The driver is the one whose latest
 # arrival (the slow corner's), plus the buffer and its wire to the pin and the
 # partition's own insertion delay, comes nearest the mean arrival at the top's
 # registers. Tapped straight onto the nearest nets, two partitions were clocked 0.7 to
 # 1.2 ns late (run r09), since no net near their pins was early enough.
-if {[llength $partition_clocks]} {
-  set latencies [dict get [::clock_arrival::latencies] core_clk]
-  set sum 0.0
-  dict for {pin corners} $latencies {
-    set sum [expr {$sum + [dict get $corners $slow_corner]}]
-  }
-  set top_mean [expr {1e9 * $sum / [dict size $latencies]}]
+if {[llength $partition_clocks] && ![info exists column_clock]} {
+  set top_mean [mean_register_arrival]
   set inside [partition_insertion $slow_corner]
   set taps {}
   foreach net [$block getNets] {
@@ -234,9 +447,14 @@ if {[llength $partition_clocks]} {
   connect_supplies
   detailed_placement
   estimate_parasitics -placement
+}
+if {[llength $partition_clocks]} {
+  set top_mean [mean_register_arrival]
+  set inside [partition_insertion $slow_corner]
   foreach iterm $partition_clocks {
     set name [[$iterm getInst] getName]
-    set arrival [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set arrival [expr {1e9 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $slow_corner]}]
     puts [format "%s clocked at %.2f ns + inside %.2f ns against the top's mean %.2f ns" \
       $name $arrival $inside $top_mean]
   }

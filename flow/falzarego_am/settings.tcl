@@ -70,6 +70,24 @@ set scan_by_side 1
 # clock tree and repair
 set clock_cluster_size 20
 set clock_cluster_diameter 60
+# A leaf buffer drives its 20 flops over up to 150 um in the centre column, which gave
+# 150 to 190 ps of clock slew at tt from a clkbuf_8.
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
+# The tree builder takes the clock gates for macros, and by itself grouped them by four
+# over up to 1,652 um, with 1.9 ns of slew at the slow corner on the nets above them.
+set clock_gate_cluster_size 20
+set clock_gate_cluster_diameter 60
+set clock_max_wire_length 600
+# The column's registers and the rest hang on roots of their own, and the partitions'
+# pins on a branch of their own, all balanced by clkbuf_2 steps of about 0.16 ns at the
+# slow corner.
+set column_clock core_clk
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+set clock_balance_tolerance 0.08
+set clock_balance_steps 12
+# The clock gates get a root of their own as well. Under the sides root their flops
+# were clocked 0.5 to 0.9 ns after the others.
+set clock_gate_root 1
 # A clock gate drives at most 8 flops within 80 um (width plus height), through clones
 # where it has more, which keeps the gate's slew at tt near that of a road slot's gate.
 set clock_gate_sinks 8
