@@ -3,7 +3,7 @@ r17: top clock tree trials
 
 Run r17 is a set of trials of the top's clock tree stage on run r15's stitched
 database, with four threads, judged at the slow corner on placement parasitics and
-at global route. The last trial's stage is in the flow from the commit after 66883f3.
+at global route. The stage of trial t3 is in the flow from 5b79359.
 It has not been taken through detailed routing.
 
 Cause of the spread
