@@ -229,12 +229,12 @@ typical-only view and are estimates.
    * - r15
      - 685e79d, on r10's partition views
      - ``falzarego_am``
-     - detailed routing, still running at landing; figures at global route
+     - stopped in the 22nd pass of detailed routing; figures at global route
      - -0.662
      - -4.61
      - +0.027
      - 7 congested entries
-     - 319 at pass 15
+     - 360 at pass 21
      - 14,870
      - 36,163 cells at global route
      - 2,702.5 x 1,928.5
@@ -262,6 +262,18 @@ typical-only view and are estimates.
      - 14,870
      - not read
      - 2,702.5 x 1,928.5
+   * - r18
+     - 8d99a83, on r16's partition views
+     - ``falzarego_am``
+     - detailed routing, still running at landing; figures at global route
+     - -0.237
+     - -1.96
+     - -0.017
+     - 7 congested entries
+     - 
+     - 14,870
+     - 35,723 cells at global route
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
 placement (run r03), ``road_match_route.png`` after detailed routing and ECO (run r16) with
@@ -281,6 +293,6 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r08_partition_route.rst``, r09 in ``r09_top_route.rst``, r10 and r13 in
 ``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, r14 in
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
-``r17_top_clock_trials.rst``, and the checks of the
+``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

@@ -3,8 +3,8 @@ r15: top with padded placement and antenna repair at global route
 
 Run r15 takes ``falzarego_am`` towards GDS with the RTL of 185bd5d and the flow of
 685e79d on 12 threads, on the views that run r10 wrote from its final partition
-database. It was still in detailed routing when this record was last written, so the
-top has no sign-off run with the present RTL.
+database. It was stopped in its 22nd pass of detailed routing, so the top has no
+sign-off run with the present RTL.
 
 Placement and global route
 --------------------------
@@ -47,18 +47,25 @@ Detailed routing
 
 ::
 
-    pass       1       2       3      4      5      6    7    8    9   10   11   12   13   14   15   16
-    r11   32,314  16,709  15,383  5,523  2,750  1,708 1,357 1,037 841  706  341  233  147  115   94   71
-    r15   35,312  18,412  17,221  5,690  2,598  1,361   998  744 658  586  406  364  350  330  319  296
-    min       2.8     3.2     3.2    4.5    2.9    2.0   2.6  1.7 2.8  5.4  4.8  6.7  8.3 11.4 28.6 18.6
+    pass       1       2       3      4      5      6    7    8    9   10   11   12   13   14   15   16   17   18   19   20   21
+    r11   32,314  16,709  15,383  5,523  2,750  1,708 1,357 1,037 841  706  341  233  147  115   94   71   71  134  120  117  113
+    r15   35,312  18,412  17,221  5,690  2,598  1,361   998  744 658  586  406  364  350  330  319  296  284  522  458  450  390
+    min       2.8     3.2     3.2    4.5    2.9    2.0   2.6  1.7 2.8  5.4  4.8  6.7  8.3 11.4 28.6 18.6 27.1  2.3 10.6  7.6 10.3
+    d0    30,909  14,309  13,534  4,303  2,092  1,178   812  546 458  416  294  251  233  230  229
+    min       2.7     3.0     2.7    4.0    2.2    1.7   1.5  0.9 2.0  3.9  3.9  6.2  8.1 17.0 16.4
+
+The 21st pass ended at 360 violations after 27.7 minutes.
 
 Up to the tenth pass r15 kept pace with r11. From the eleventh its count fell by only
 3 to 10% a pass while each pass took longer, up to 29 minutes with about two of the
 12 threads busy, so a few tiles hold the remaining violations. The router writes its
 markers only at the end, so where they lie is not known. r11, which kept pace, had no
-antenna repair before detailed routing. Whether r15's 9,942 diodes, crowded beside the
-pins of long nets (the worst SRAM and partition inputs took tens of diodes each), are
-what holds the router back was not tested.
+antenna repair before detailed routing. Trial d0 routed r15's global route without
+the antenna repair (same database up to that step, 10 threads). It stayed ahead of
+r15 (229 against 319 at the 15th pass) but slowed in the same way from the 12th pass,
+so the diodes are not the main reason why the last violations hold out. A routing of
+r15's global route to the 10th pass with a marker report was started to find where
+they lie.
 
 Clock tree
 ----------

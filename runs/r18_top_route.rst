@@ -1,0 +1,42 @@
+r18: top with the split clock tree, on r16's partition views
+============================================================
+
+Run r18 takes ``falzarego_am`` towards GDS with the RTL of 185bd5d and the flow of
+8d99a83 on 12 threads, on the views that run r16 wrote from its signed-off partition.
+It differs from r15 in the clock tree (run r17's column, gate and side trees behind a
+port buffer, with the partition taps on the port buffer's net) and in the partition
+views. It was in detailed routing when this record was written.
+
+The tree stage balanced its heads with 5 ``clkbuf_2`` ahead of the column and side
+roots and 2 ahead of the partition taps::
+
+    clock arrivals: gates 4.58 ns, 0 delay buffers; column 4.59 ns, 5 delay buffers; sides 4.65 ns, 5 delay buffers; partitions 4.65 ns, 2 delay buffers
+    u_road_match_0 clocked at 2.36 ns + inside 2.28 ns against the top's mean 4.61 ns
+
+.. list-table:: Global route
+   :header-rows: 1
+
+   * - figure
+     - r15
+     - r18
+   * - setup WNS, TNS (ss)
+     - -0.662 ns, -4.61 ns
+     - -0.237 ns, -1.96 ns
+   * - hold (ff)
+     - +0.027 ns
+     - -0.017 ns, one endpoint
+   * - slew and load lines
+     - 44
+     - 27
+   * - antenna nets after repair
+     - 63 (9,942 diodes, 1,458 jumpers)
+     - 70 (10,635 diodes, 1,409 jumpers)
+   * - congested entries after repair
+     - 7
+     - 7
+
+The worst setup path runs from ``survivor_words[216]_reg`` to the ghost filter's
+``dropped_by_pair[11]_reg``, inside the column. The hold miss is at the AHB-Lite
+slave's acknowledge synchroniser, from its reset synchroniser's second stage, and is
+left to the ECO. Not done at the time of this record: detailed routing, the ECO, GDS,
+sign-off and the project's checks on the top.

@@ -20,10 +20,12 @@ The design is not signed off. The `road_match` partition is: its sign-off run r1
 ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps and no
 routing, LVS, DRC, antenna or electrical miss. The top's last sign-off run is still
 r07's (SIGNOFF FAIL), built on an older partition and RTL. The top's run r15, with
-padded placement and antenna repair at global route, has setup -0.662 ns at global
-route (r12: -2.664 ns) and was still in detailed routing at the time of this status,
-with 296 violations at its 16th pass and passes of up to 29 minutes. Every miss is
-listed in `signoff/pending`. The project's own checks last passed on r06's and r07's
+padded placement and antenna repair at global route, had setup -0.662 ns at global
+route (r12: -2.664 ns), but its detailed routing did not converge: 360 violations
+after 21 passes, with passes of up to 29 minutes, when it was stopped. Run r18, with
+the clock tree split into column, gate and side trees (r17) and on r16's partition
+views, has setup -0.237 ns at global route and was in detailed routing at the time of
+this status. Every miss is listed in `signoff/pending`. The project's own checks last passed on r06's and r07's
 final netlists except flat timing. On r16's partition the scan trace and shift pass;
 reset, flat timing and the target checks need the top's final netlist. The RTL is
 frozen at commit 361cb98 with two changes since (below), and the outlines are
@@ -33,9 +35,9 @@ unchanged.
 |---|---|---|---|
 | clock | 12.0 ns | setup +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
 | hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
-| top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing; -0.662 ns and +0.027 ns at global route in r15 | r07, 77c6319; r15, 685e79d |
+| top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing; -0.237 ns and -0.017 ns at global route in r18 | r07, 77c6319; r18, 8d99a83 |
 | partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
-| top routing | no violation | 4,716 router markers, 44 shorts (r07); 21 violations after 40 passes before the antenna round (r11); 296 at the 16th pass, still routing (r15) | r07, 77c6319; r11, 185bd5d; r15, 685e79d |
+| top routing | no violation | 4,716 router markers, 44 shorts (r07); 21 violations after 40 passes before the antenna round (r11); 360 after 21 passes, stopped (r15) | r07, 77c6319; r11, 185bd5d; r15, 685e79d |
 | clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 605 ps at the top | r16, 685e79d; r07, 77c6319 |
 | port skew | 0.3 ns | 0.187 ns (`road_match`) | r16, 685e79d |
 | synthesised cells, block | about 77,000 | 67,558 (4 x 13,172 + 14,870) | r10 and r12, 000c803 and 140a24b |
