@@ -19,7 +19,7 @@ each side of the die and an MBIST flag for each macro port (Falzarego-AM
 specification, Floorplan), and the flow has gained an ECO stage after detailed
 routing, a clock buffer of its own for each partition's clock pin, padded placement
 of the centre column and antenna repair at global route. The top's runs with these
-(r11, r12 and r15) have not reached sign-off, so every top figure below is r07's
+(r11, r12, r15 and r18) have not reached sign-off, so every top figure below is r07's
 unless a later run is named.
 
 .. list-table::
@@ -38,8 +38,8 @@ unless a later run is named.
      - 77c6319
      - SIGNOFF FAIL
    * - ``falzarego_am``
-     - r15, on r10's partition views, in detailed routing
-     - 685e79d
+     - r18, on r16's partition views, in detailed routing
+     - 8d99a83
      - no sign-off run
 
 Views written now would carry every open item listed at the end of this document.
