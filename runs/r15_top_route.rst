@@ -63,9 +63,22 @@ markers only at the end, so where they lie is not known. r11, which kept pace, h
 antenna repair before detailed routing. Trial d0 routed r15's global route without
 the antenna repair (same database up to that step, 10 threads). It stayed ahead of
 r15 (229 against 319 at the 15th pass) but slowed in the same way from the 12th pass,
-so the diodes are not the main reason why the last violations hold out. A routing of
-r15's global route to the 10th pass with a marker report was started to find where
-they lie.
+so the diodes are not the main reason why the last violations hold out.
+
+Where they lie was read from a second route of r15's global route, stopped after its
+10th pass (586 violations, as in r15) to write its marker report. Of its 406 markers:
+
+* About 200 lie over banks 3 and 6 of the east stack, on met2 to met4, nearly all
+  shorts between a signal and the macro itself, in two bands 23 um inside the banks'
+  facing edges (y = 1,015 to 1,018 um in bank 3, 906 to 910 um in bank 6). The nets
+  are the port-0 write data shared by the two banks (for example ``net7860`` to
+  ``din0[29]`` of both). The west stack, not mirrored, has almost none.
+* 99 lie on met5 over the partition columns, between signals that cross there.
+* 69 lie on met1 in the centre column.
+
+Several long nets carry 30 or more diodes in one cluster from the antenna repair at
+global route (``net8093``, ``net6889``, ``net7002``), beside the pins where the
+markers gather. Those nets want buffers rather than diodes.
 
 Clock tree
 ----------
