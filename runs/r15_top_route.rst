@@ -70,15 +70,14 @@ Where they lie was read from a second route of r15's global route, stopped after
 
 * About 200 lie over banks 3 and 6 of the east stack, on met2 to met4, nearly all
   shorts between a signal and the macro itself, in two bands 23 um inside the banks'
-  facing edges (y = 1,015 to 1,018 um in bank 3, 906 to 910 um in bank 6). The nets
-  are the port-0 write data shared by the two banks (for example ``net7860`` to
-  ``din0[29]`` of both). The west stack, not mirrored, has almost none.
+  facing edges (y = 1,015 to 1,018 um in bank 3, 906 to 910 um in bank 6). The one
+  net traced, ``net7860``, is port-0 write data to ``din0[29]`` of both banks. The west stack, not mirrored, has almost none.
 * 99 lie on met5 over the partition columns, between signals that cross there.
 * 69 lie on met1 in the centre column.
 
 Several long nets carry 30 or more diodes in one cluster from the antenna repair at
 global route (``net8093``, ``net6889``, ``net7002``), beside the pins where the
-markers gather. Those nets want buffers rather than diodes.
+markers gather. Buffers on those nets would take fewer cells than the diodes.
 
 Clock tree
 ----------
