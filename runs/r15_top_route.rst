@@ -77,7 +77,8 @@ Where they lie was read from a second route of r15's global route, stopped after
 
 Several long nets carry 30 or more diodes in one cluster from the antenna repair at
 global route (``net8093``, ``net6889``, ``net7002``), beside the pins where the
-markers gather. Buffers on those nets would take fewer cells than the diodes.
+markers gather. Splitting such nets with buffers is the other way to meet the rule, and
+was not tried.
 
 Clock tree
 ----------
