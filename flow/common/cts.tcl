@@ -149,8 +149,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} continue
   set iterm [$inst findITerm $partition_clock_pin]
   lappend partition_clocks $iterm
-  set partition_clock_root [[$iterm getNet] getName]
   $iterm disconnect
+}
+if {[llength $partition_clocks] && ![info exists column_clock]} {
+  utl::error FLW 33 "the partitions' clock pins take their taps from column_clock's port buffer, which the settings do not name"
 }
 
 # At the top, the centre column's sinks hang on a root of their own, the clock gates on
@@ -383,73 +385,14 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
-# mean latency of the top's core_clk registers at the slow corner, in ns
-proc mean_register_arrival {} {
-  set latencies [dict get [::clock_arrival::latencies] core_clk]
-  set sum 0.0
-  dict for {pin corners} $latencies {
-    set sum [expr {$sum + [dict get $corners $::slow_corner]}]
-  }
-  return [expr {1e9 * $sum / [dict size $latencies]}]
-}
-
-# Each partition's clock pin is driven by a buffer of its own, placed beside a driver of
-# its own clock's tree within reach of the pin. The driver is the one whose latest
-# arrival (the slow corner's), plus the buffer and its wire to the pin and the
-# partition's own insertion delay, comes nearest the mean arrival at the top's
-# registers. Tapped straight onto the nearest nets, two partitions were clocked 0.7 to
-# 1.2 ns late (run r09), since no net near their pins was early enough.
-if {[llength $partition_clocks] && ![info exists column_clock]} {
-  set top_mean [mean_register_arrival]
-  set inside [partition_insertion $slow_corner]
-  set taps {}
-  foreach net [$block getNets] {
-    if {![string match clknet_*_$partition_clock_root* [$net getName]]} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set arrival [get_property $driver arrival_max_rise]
-        lappend taps [list $net [$iterm getInst] $arrival]
-      }
-    }
-  }
-  foreach iterm $partition_clocks {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {!$found} {
-      utl::error FLW 24 "[[$iterm getInst] getName] has no clock pin shape"
-    }
-    set best {}
-    foreach tap $taps {
-      lassign $tap net driver arrival
-      set box [$driver getBBox]
-      set distance [ord::dbu_to_microns [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]]
-      if {$distance > $partition_tap_reach} continue
-      set error [expr {abs($arrival + $partition_tap_delay + $inside - $top_mean)}]
-      if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $net $error $arrival $distance $driver]
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 22 "no clock net within $partition_tap_reach um of [[$iterm getInst] getName]"
-    }
-    lassign $best net error arrival distance driver
-    set partition [$iterm getInst]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] "[$partition getName]_clock_buffer"]
-    set buffered [odb::dbNet_create $block "[$partition getName]_clock"]
-    $buffered setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered
-    $iterm connect $buffered
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s from %s: tap %.2f ns, %.0f um from the pin" [$partition getName] [$net getName] $arrival $distance]
-  }
-  connect_supplies
-  detailed_placement
-  estimate_parasitics -placement
-}
+# each partition's arrival against the mean of the top's registers
 if {[llength $partition_clocks]} {
-  set top_mean [mean_register_arrival]
+  set sum 0.0
+  set latencies [dict get [::clock_arrival::latencies] core_clk]
+  dict for {pin corners} $latencies {
+    set sum [expr {$sum + [dict get $corners $slow_corner]}]
+  }
+  set top_mean [expr {1e9 * $sum / [dict size $latencies]}]
   set inside [partition_insertion $slow_corner]
   foreach iterm $partition_clocks {
     set name [[$iterm getInst] getName]

@@ -99,13 +99,11 @@ set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0}
 set detail_route_iterations 40
 set partition_master road_match
 set partition_clock_pin core_clk
-# The partition pins sit at the middle of their east edges, about 600 um from the
-# roots of the core trees. A tap buffer and its wire to the pin took 0.60 ns at the
-# slow corner on placement parasitics (a trial on run r11's placement), and all four
-# partitions were then clocked 0.12 ns after the top's mean (0.26 ns in run r12). The
-# stage prints each partition's clock arrival.
+# The partition pins sit at the middle of their east edges, 450 to 600 um from the
+# nearest clock root (run r18). Each tap buffer stands beside that root, or is moved
+# toward its pin until it lies within this reach. The stage prints each partition's
+# clock arrival.
 set partition_tap_reach 700.0
-set partition_tap_delay 0.60
 # The east and west channels between the partitions overflow at global route, and this
 # first pass routes on to have a layout for sign-off.
 set global_route_overflow 1
