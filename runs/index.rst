@@ -270,7 +270,7 @@ typical-only view and are estimates.
      - -1.96
      - -0.017
      - 7 congested entries
-     - 
+     - 162 at pass 15
      - 14,870
      - 35,723 cells at global route
      - 2,702.5 x 1,928.5

@@ -38,5 +38,11 @@ roots and 2 ahead of the partition taps::
 The worst setup path runs from ``survivor_words[216]_reg`` to the ghost filter's
 ``dropped_by_pair[11]_reg``, inside the column. The hold miss is at the AHB-Lite
 slave's acknowledge synchroniser, from its reset synchroniser's second stage, and is
-left to the ECO. Not done at the time of this record: detailed routing, the ECO, GDS,
+left to the ECO. Detailed routing, on 12 threads::
+
+    pass       1       2       3      4      5    6    7    8    9   10   11   12   13   14   15
+    r15   35,312  18,412  17,221  5,690  2,598 1,361 998  744  658  586  406  364  350  330  319
+    r18   33,230  17,085  15,684  4,344  1,579  819  600  469  425  392  270  237  177  163  162
+
+Not done at the time of this record: the end of detailed routing, the ECO, GDS,
 sign-off and the project's checks on the top.

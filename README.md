@@ -25,7 +25,7 @@ route (r12: -2.664 ns), but its detailed routing did not converge: 360 violation
 after 21 passes, with passes of up to 29 minutes, when it was stopped. Run r18, with
 the clock tree split into column, gate and side trees (r17) and on r16's partition
 views, has setup -0.237 ns at global route and was in detailed routing at the time of
-this status. Every miss is listed in `signoff/pending`. The project's own checks last passed on r06's and r07's
+this status, with 162 violations at its 15th pass (r15: 319). Every miss is listed in `signoff/pending`. The project's own checks last passed on r06's and r07's
 final netlists except flat timing. On r16's partition the scan trace and shift pass;
 reset, flat timing and the target checks need the top's final netlist. The RTL is
 frozen at commit 361cb98 with two changes since (below), and the outlines are
