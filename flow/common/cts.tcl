@@ -156,7 +156,7 @@ if {[llength $partition_clocks] && ![info exists column_clock]} {
 }
 
 # At the top, the centre column's sinks hang on a root of their own, the clock gates on
-# another where the settings ask for it, and the rest on a third, all behind one buffer
+# another, and the rest on a third, all behind one buffer
 # at the port. On a single root the column's registers sat under an H-tree spanning the
 # whole die for the few registers in the stack gaps, and their arrivals spread over
 # 0.83 ns at the slow corner (run r15). The port alone drove 0.25 pF of wire to the
@@ -192,7 +192,7 @@ if {[info exists column_clock]} {
     set inst [$iterm getInst]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[info exists clock_gate_root] && [$inst findITerm GCLK] ne "NULL"} {
+    if {[$inst findITerm GCLK] ne "NULL"} {
       dict lappend part_sinks gates $iterm
     } elseif {$x > $column_west && $x < $column_east} {
       dict lappend part_sinks column $iterm
@@ -287,9 +287,7 @@ if {[info exists column_clock] && [llength $partition_clocks]} {
 }
 
 # The root of a clock net, {column sides gates} or empty, found through the tree's
-# buffers, the long-wire repair's buffers and the clock gates. Gated flops count only
-# where the gates have a root of their own, since under the sides root they would hold
-# it back.
+# buffers, the long-wire repair's buffers and the clock gates.
 proc clock_part {net} {
   global clock_part_of
   set name [$net getName]
@@ -301,7 +299,6 @@ proc clock_part {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {[$driver findITerm GCLK] ne "NULL" && ![info exists ::clock_gate_root]} break
       foreach pin {A CLK} {
         set input [$driver findITerm $pin]
         if {$input ne "NULL" && [$input getNet] ne "NULL"} {

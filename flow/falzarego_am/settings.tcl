@@ -78,16 +78,14 @@ set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cluster_size 20
 set clock_gate_cluster_diameter 60
 set clock_max_wire_length 600
-# The column's registers and the rest hang on roots of their own, and the partitions'
-# pins on a branch of their own, all balanced by clkbuf_2 steps of about 0.16 ns at the
-# slow corner.
+# The column's registers, the clock gates and the rest hang on roots of their own, and
+# the partitions' pins on a branch of their own, all balanced by clkbuf_2 steps of about
+# 0.16 ns at the slow corner. Under the sides root the gated flops were clocked 0.5 to
+# 0.9 ns after the others (run r17).
 set column_clock core_clk
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
 set clock_balance_tolerance 0.08
 set clock_balance_steps 12
-# The clock gates get a root of their own as well. Under the sides root their flops
-# were clocked 0.5 to 0.9 ns after the others.
-set clock_gate_root 1
 # A clock gate drives at most 8 flops within 80 um (width plus height), through clones
 # where it has more, which keeps the gate's slew at tt near that of a road slot's gate.
 set clock_gate_sinks 8
