@@ -3,7 +3,8 @@ r17: top clock tree trials
 
 Run r17 is a set of trials of the top's clock tree stage on run r15's stitched
 database, with four threads, judged at the slow corner on placement parasitics and
-at global route. The stage of trial t3 is in the flow from 5b79359.
+at global route. The stage of trial t3 is in the flow from 5b79359, and the tidied
+stage of e5d347a gives identical reports on run r18's stitched database.
 It has not been taken through detailed routing.
 
 Cause of the spread

@@ -5,7 +5,9 @@ Run r18 takes ``falzarego_am`` towards GDS with the RTL of 185bd5d and the flow 
 8d99a83 on 12 threads, on the views that run r16 wrote from its signed-off partition.
 It differs from r15 in the clock tree (run r17's column, gate and side trees behind a
 port buffer, with the partition taps on the port buffer's net) and in the partition
-views. It was in detailed routing when this record was written.
+views. It was in detailed routing when this record was written. The clock tree stage
+was tidied after the run started (ae04c8f, e5d347a), and on r18's stitched database
+the tidied stage gives reports identical to r18's.
 
 The tree stage balanced its heads with 5 ``clkbuf_2`` ahead of the column and side
 roots and 2 ahead of the partition taps::
