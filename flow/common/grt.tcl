@@ -21,7 +21,9 @@ foreach {layer adjustment} $routing_adjustments {
 # copy of their abstract without the met4 obstruction, with their timing views under
 # the copy's name, and a region adjustment keeps met4 off them. They take the whole
 # abstract back before the database is written, so that detailed routing and
-# everything after it read the whole abstract.
+# everything after it read the whole abstract. Over the blocks, met5 is the only layer
+# that detailed routing can use, so it keeps the share block_met5_adjustment of met5
+# free there to move nets between tracks.
 proc routing_copy_of_lef {path master} {
   global out
   set file [open $path]
@@ -90,6 +92,7 @@ foreach {master lef slow_view fast_view} $blocks {
     set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
     set_global_routing_region_adjustment $region -layer met4 -adjustment 1.0
+    set_global_routing_region_adjustment $region -layer met5 -adjustment $block_met5_adjustment
   }
 }
 set congestion_args {}

@@ -4,7 +4,7 @@ set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set middle [expr {$die_height / 2}]
 set column [format "%.2f-%.2f" [expr {($die_width - $centre_column) / 2}] [expr {($die_width + $centre_column) / 2}]]
-set gap [format "%.2f-%.2f" [expr {$middle - $stack_gap / 2}] [expr {$middle + $stack_gap / 2}]]
+set band [format "%.2f-%.2f" [expr {$middle - $edge_pin_band / 2}] [expr {$middle + $edge_pin_band / 2}]]
 
 proc port_names {patterns} {
   set names {}
@@ -14,9 +14,10 @@ proc port_names {patterns} {
   return $names
 }
 
-# clusters in on the west edge and roads out on the east edge, in the gap between stacks
-set_io_pin_constraint -pin_names [port_names {cl_*}] -region left:$gap
-set_io_pin_constraint -pin_names [port_names {road_*}] -region right:$gap
+# clusters in on the west edge and roads out on the east edge, in a band about the
+# middle that spans the gap between the stacks and the banks beside it
+set_io_pin_constraint -pin_names [port_names {cl_*}] -region left:$band
+set_io_pin_constraint -pin_names [port_names {road_*}] -region right:$band
 
 # AHB-Lite on the north edge, above the slave in the centre column
 set_io_pin_constraint -pin_names [port_names {H*}] -region top:$column

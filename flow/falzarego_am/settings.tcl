@@ -42,6 +42,13 @@ set pin_layer met3
 set vertical_pin_layer met2
 set pin_depth 0.8
 set pin_width 0.3
+# The cluster and road ports lay in the stack gaps, so the 66 road nets ran the whole
+# length of the east gap beside the banks' port-0 pins, and global routing overflowed
+# there and crossed into banks 3 and 6 through vertical edges of no capacity, which
+# detailed routing cannot realise (run r18, 30 such edges). Spread over 600 um of the
+# edge, the ports are reached on met5 over the banks from the side channel and the
+# outer strip, and no net crosses a bank's edge (trial p2 of run r19).
+set edge_pin_band 600.0
 
 # power
 set core_strap_width 1.6
@@ -94,6 +101,11 @@ set hold_margin 0.05
 
 # routing
 set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0}
+# Over a partition or a bank met5 is the only layer, so detailed routing cannot leave a
+# net's met5 row there and jogged the wrong way across other nets and the straps (a
+# route of run r15's global route to pass 10: 97 met5 markers over the partitions and
+# 38 over the banks). Global routing leaves half of met5 free over them.
+set block_met5_adjustment 0.5
 set detail_route_iterations 40
 set partition_master road_match
 set partition_clock_pin core_clk
