@@ -126,6 +126,14 @@ proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Where the level lets global routing leave edges over capacity, the incremental route
+# does too. Without it, r19's first round spent over 20 minutes in the maze router on
+# the top's few congested edges and was stopped.
+set congestion_args {}
+if {$global_route_overflow} {
+  set congestion_args -allow_congestion
+}
+
 set block [ord::get_db_block]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Fillers go first, since removing them after the incremental global route has
@@ -135,7 +143,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Nets that repair changes take placement estimates until the next extraction. The
   # global-route estimates failed on nets that the previous round had routed again
   # (RSZ-0074), since their guides no longer reached every pin.
-  global_route -start_incremental
+  global_route -start_incremental {*}$congestion_args
   estimate_parasitics -placement
   read_routed round_$round
   lassign [scene_slack $slow_corner max] setup_wns
@@ -211,7 +219,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     incr rerouted
   }
   puts "eco round $round: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets routed again"
-  global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt
+  global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt \
+    {*}$congestion_args
   set guided [add_rail_crossing_guides [concat [dict keys $changed] $carried]]
   puts "eco round $round: $guided nets given met2 guides across rails"
 
