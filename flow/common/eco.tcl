@@ -228,7 +228,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
   set antenna_round 0
   while {[check_antennas] && $antenna_round < $antenna_route_rounds} {
-    repair_antennas -ratio_margin 10
+    # With the global route left over capacity, the detailed router refused the guides
+    # of a repair that did not allow it too (DRT-0352, r19's first ECO).
+    repair_antennas -ratio_margin 10 {*}$congestion_args
     set drc $out/drc_${round}_antenna_$antenna_round.rpt
     detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
     incr antenna_round

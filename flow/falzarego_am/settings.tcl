@@ -133,5 +133,7 @@ set antenna_repair_iterations 3
 # that are routed again (the first round on run r08's route left -0.076 ns).
 set eco_setup_margin 0.1
 set eco_electrical_margin 20
-set eco_rounds 2
+# A round at the top routes the changed nets and then, after antenna repair, the whole
+# die's detailed routing again (about 45 minutes in run r19), so the top runs one.
+set eco_rounds 1
 set antenna_route_rounds 1
