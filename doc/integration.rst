@@ -136,7 +136,7 @@ the hand-off. They come from the kit, and its only timing view is the typical on
 Pins
 ----
 
-.. list-table:: Pin edges in run r07's layout
+.. list-table:: Pin edges in run r19's placement
    :header-rows: 1
 
    * - edge
@@ -146,11 +146,11 @@ Pins
    * - west
      - ``cl_valid``, ``cl_ready``, ``cl_data``
      - met3
-     - y = 976.8 to 993.8, at the height of the gap between the bank stacks
+     - y = 1,246.8 to 1,263.8, beside bank 1
    * - east
      - ``road_valid``, ``road_ready``, ``road_data``
      - met3
-     - y = 934.7 to 993.8, at the height of the gap between the bank stacks
+     - y = 664.7 to 1,237.3, beside banks 6 and 3 and the gap between them
    * - north
      - ``HCLK``, ``HRESETn`` and the AHB-Lite signals
      - met2

@@ -388,7 +388,7 @@ Floorplan
      - port-0 wiring and collars
    * - gap between stacks
      - 60 tall
-     - cluster and road wiring, port-0 collars, the side's read register
+     - port-0 collars, the side's read register, wiring of the banks' port 0
 
 The partition outline comes from the synthesised area with scan flops (about
 179,000 um2 at 8 candidates) at 54% utilisation and a 2:1 aspect, which gives
@@ -533,7 +533,8 @@ one side, carried across only by a misplaced cell.
      - 26 west, 66 east
      - 26, 76 (0, 4)
      - 3, 14
-     - met5 and the ends, at mid height
+     - met5 over the partitions and the banks beside the gap, to ports spread over
+       600 um of each edge (run r19)
    * - partition candidates, ghost filter
      - 0
      - 57, 10 (57, 10)
@@ -565,6 +566,22 @@ detours of the candidate and ghost filter nets through the side channels are not
 removed, since nothing keeps cells of the centre column out of the side channels. Some
 ingest and survivor queue registers still lie outside the column (run r15's
 placement, table above).
+
+The stack gaps and the blocks are still the tightest places. Up to run r18 the cluster
+and road ports lay within the 60 um of the gap, so the 66 road nets ran the whole
+length of the east gap beside the port-0 pins of banks 3 and 6. Global routing then
+overflowed the gap's mouth by one track in four places and escaped onto met5 over the
+two banks through 30 vertical edges that have no capacity there (run r18), since met2
+and met4 are obstructed over a bank. Detailed routing cannot realise such a step: it
+dropped through the bank's met2 to met4 and left shorts with its inner metal (about
+150 markers in a route of r15's global route to pass 10). From run r19 the ports are
+spread over 600 um of each edge, about the middle, and the road nets reach them on
+met5 over banks 3 and 6 from the side channel and the outer strip, where vertical
+layers are free. Global routing then leaves no guide on a vertical layer inside a
+block (trial p2 of run r19; 16 nets in r18). Over a block met5 is the only layer, so
+global routing keeps half of its tracks there free for detailed routing, which must
+otherwise jog the wrong way across other nets and the straps to change track (97
+markers on met5 over the partitions in the same route of r15).
 
 Power
 -----

@@ -265,12 +265,12 @@ typical-only view and are estimates.
    * - r18
      - 8d99a83, on r16's partition views
      - ``falzarego_am``
-     - detailed routing, still running at landing; figures at global route
+     - detailed routing, stopped at the end of its session; figures at global route
      - -0.237
      - -1.96
      - -0.017
      - 7 congested entries
-     - 162 at pass 15
+     - 154 at pass 17, 210 at pass 18
      - 14,870
      - 35,723 cells at global route
      - 2,702.5 x 1,928.5
@@ -280,7 +280,7 @@ placement (run r03), ``road_match_route.png`` after detailed routing and ECO (ru
 its congestion map at global route in ``road_match_congestion.png`` (``make
 congestion-road_match``, scaled down),
 ``falzarego_am_cts.png`` after the top's clock tree (run r05),
-``falzarego_am_congestion.png`` at the top's global route (run r15; the banks and
+``falzarego_am_congestion.png`` at the top's global route (run r19; the banks and
 partitions read their whole abstracts again there, so they show full), and
 ``falzarego_am_route.png`` after the top's detailed routing (run r07).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
@@ -293,6 +293,6 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r08_partition_route.rst``, r09 in ``r09_top_route.rst``, r10 and r13 in
 ``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, r14 in
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
-``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, and the checks of the
+``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 in ``r19_top_route.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

@@ -46,5 +46,7 @@ left to the ECO. Detailed routing, on 12 threads::
     r15   35,312  18,412  17,221  5,690  2,598 1,361 998  744  658  586  406  364  350  330  319
     r18   33,230  17,085  15,684  4,344  1,579  819  600  469  425  392  270  237  177  163  162
 
-Not done at the time of this record: the end of detailed routing, the ECO, GDS,
-sign-off and the project's checks on the top.
+Detailed routing went on to 156 violations at pass 16, 154 at pass 17 and 210 at
+pass 18, with passes of 7 to 9 minutes, and was stopped by the end of its session.
+Run r19 traces the stall to the global route and records the fix. r18 reached no
+ECO, GDS, sign-off or project check on the top.
