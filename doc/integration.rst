@@ -13,14 +13,11 @@ Status
 ------
 
 The block is not signed off. The partition is: its sign-off run r16 ended SIGNOFF
-PASS. The top's last sign-off run, r07, ended SIGNOFF FAIL, and was built against the partition's views from run r06 and against the top's
-RTL as it stood then. Since r07 the top's RTL has gained a registered read word on
-each side of the die and an MBIST flag for each macro port (Falzarego-AM
-specification, Floorplan), and the flow has gained an ECO stage after detailed
-routing, a clock buffer of its own for each partition's clock pin, padded placement
-of the centre column and antenna repair at global route. The top's runs with these
-(r11, r12, r15 and r18) have not reached sign-off, so every top figure below is r07's
-unless a later run is named.
+PASS. The top's sign-off run r19, on r16's partition views, ended SIGNOFF FAIL: its
+routing, DRC and LVS are clean, and slack, electrical, antenna and clock checks are
+open (listed at the end of this document). Top figures below are r19's where r19 is
+named, and r07's, an older layout with older RTL and partition views, where not yet
+measured again.
 
 .. list-table::
    :header-rows: 1
@@ -34,13 +31,9 @@ unless a later run is named.
      - 685e79d
      - SIGNOFF PASS
    * - ``falzarego_am``
-     - r07, to GDS and through sign-off, on r06's partition views
-     - 77c6319
-     - SIGNOFF FAIL
-   * - ``falzarego_am``
-     - r18, on r16's partition views, in detailed routing
-     - 8d99a83
-     - no sign-off run
+     - r19, to GDS and through sign-off, on r16's partition views
+     - 6e136cd
+     - SIGNOFF FAIL (routing, DRC and LVS clean)
 
 Views written now would carry every open item listed at the end of this document.
 
@@ -234,6 +227,11 @@ pins comes on top of them.
      - 2.0%
      - 0.084% (1.51 mV on ``VDD``, 1.52 mV on ``VSS``)
      - r07
+   * - ``falzarego_am``
+     - 2.0%
+     - 0.379% on ``VDD``, 0.378% on ``VSS``, with the supplies at the 70 pin shapes
+       of each rail (``make ir-share``: 0.394% and 0.385% with the partition's)
+     - r19
    * - ``falzarego_am``, by hand
      - 2.0%
      - 0.59% (10.6 mV), or 0.50% (9.0 mV) with the macros at 6 mW
@@ -243,10 +241,12 @@ pins comes on top of them.
      - 0.60%
      - r07's currents
 
-Run r07's top figure does not show that the top meets its share. Its analysis took
+Run r07's top figure did not show that the top meets its share. Its analysis took
 each whole-strap pin shape as an ideal supply, so it measured only the drop from a
-macro's mid-height to the nearest strap. The hand estimate stands for the top until a
-run with the cut pins reaches the IR analysis (Falzarego-AM specification, Power).
+macro's mid-height to the nearest strap. Run r19, with the cut pins, measures 0.379%,
+below the hand estimate of about 0.5%; the difference has not been traced
+(Falzarego-AM specification, Power). r19's sign-off gives 153.9 mW for the block in
+MBIST.
 The analysis ran in MBIST with 150.3 mW in all (run r07, 83.5 mA a rail), of which
 the macros drew 10.64 mW each against the 6 mW of the requirement. That is the only
 power figure measured on the whole block.
@@ -342,8 +342,8 @@ input. With ``scan_en`` low and ``test_mode`` still high, the clock gates follow
 functional enables, so the enables are tested in capture. The block has 47 chains,
 ``scan_in[k]`` to ``scan_out[k]``, none of which inverts. Chains 0 to 45 are clocked by
 ``core_clk`` (chains 0 to 39 run through the partitions), and chain 46 by ``HCLK``. The
-longest holds 445 flops, so a full load takes 445 shift cycles (MBIST and scan pin
-lists, Scan chains, from the final files of runs r07 and r08).
+longest holds 456 flops, so a full load takes 456 shift cycles (MBIST and scan pin
+lists, Scan chains, from the final files of runs r16 and r19).
 
 MBIST runs with ``test_mode`` and ``scan_en`` low and the clocks at their functional
 periods. It starts at an edge at which ``bist_start`` is sampled high after being
@@ -473,57 +473,32 @@ gives it.
      - bench at 185bd5d
      - None for the silicon. Only the project's regression is slow.
    * - flat timing
-     - setup -3.326 ns (TNS -168.8 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
-       -0.388 ns on paths that cross a partition's edge, hold -0.040 ns at
-       ``ss_100C_1v60`` in every mode
-     - r07
-     - As laid out in run r07, the block does not run at 83.3 MHz at the slow corner,
-       and its hold miss does not depend on the frequency.
-   * - top routing
-     - 4,716 router markers, mostly shorts in the east side channel and the centre
-       column
-     - r07
-     - The top layout cannot be manufactured.
-   * - top DRC
-     - 3,391 on m1.2 and 2,179 on m4.2, among others
-     - r07
-     - As for routing.
-   * - top LVS
-     - 44 shorts, with top wires touching the SRAMs' inner met2 (892) and the
-       partitions' inner met4 (1,784)
-     - r07
-     - The layout does not match its netlist. The partition's abstract now
-       obstructs met4 again, and the SRAM touches were traced to the global router
-       seeing no met5 above the banks (fixed at e1819f3), but no top run has
-       measured either through LVS.
+     - setup -4.292 ns (TNS -36.0 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
+       -1.006 ns on paths that cross a partition's edge; hold +0.063 ns at ss and
+       +0.041 ns at ff; ``shift`` and every mode at ``ff_n40C_1v95`` pass
+     - r19
+     - As laid out in run r19, the block does not run at 83.3 MHz at the slow corner.
    * - top antennas
-     - 1,247 nets
-     - r07
-     - The layout breaks the antenna rules. In run r11, 1,192 nets still broke them
-       after detailed routing and took 5,929 diodes in one round, whose reroute was
-       not finished. Run r15 repairs them at global route (63 nets left), but has not
-       finished detailed routing.
+     - 62 nets, worst on met4 into bank 7's ``din0[30]`` (ratio 17,050 against 7,851)
+     - r19
+     - The layout breaks the antenna rules on these nets.
    * - top setup and hold
-     - setup -3.324 ns on 121 endpoints (register file to ``bridge_rdata``), hold
-       -0.185 ns on 18 (``cand_mask`` to ``survivor_words``), and the repair after the
-       final global route did not end
-     - r07, r09
-     - Bank reads over AHB-Lite fail setup at the slow corner, the candidate transfer
-       from the partitions fails hold at the slow and typical corners, and
-       ``road_ready`` misses its budget.
+     - setup -4.292 ns on 63 endpoints, worst from ``bist_expected[0]_reg`` to
+       ``u_collar_6.port1_fail_reg`` through a 1,130 fF net with diode clusters;
+       output setup -0.592 ns at ``scan_out[19]``; hold -0.039 ns at ss from
+       ``scan_in[41]``
+     - r19
+     - The MBIST compare and a few core paths fail setup at the slow corner, and one
+       scan output misses its budget.
    * - top clocks
-     - clock-pin slew 605 ps at ``tt_025C_1v80`` on 545 of 2,761 pins, port skew
-       1.327 ns at ``ss_100C_1v60`` on the ``lookup_words`` registers, and partitions 2
-       and 3 clocked 1.20 ns and 0.78 ns after the top's mean
-     - r07, r09
+     - clock-pin slew 559 ps at ``tt_025C_1v80`` on 111 of 2,833 pins (collar port-0
+       gates), port skew 0.917 ns at ``ss_100C_1v60`` on 30 of 131 port registers
+       (``road_data``)
+     - r19
      - Registers clocked away from the mean arrival shift the real budgets at the
-       block's and the partitions' pins by the difference.
+       block's pins by the difference; ``road_data`` leaves up to 0.92 ns late.
    * - top electrical
-     - slew up to 5.83 ns on 478 pins and capacitance up to 1,051 fF on 82 at
-       ``ss_100C_1v60``, on nets that detour round the full channels
-     - r07
-     - As for the partition's electrical item, on more nets.
-   * - levels
-     - the partition is signed off, but no top sign-off run has been made on it
-     - r16
-     - The top's check of its levels stays open until the top's own sign-off run.
+     - slew over the limit on 942 pins at ``ss_100C_1v60`` (worst 10.6 ns) and
+       capacitance on 24 (worst 639 fF), on long nets with antenna diode clusters
+     - r19
+     - Slow edges on these nets, which also cause the setup misses.

@@ -274,6 +274,18 @@ typical-only view and are estimates.
      - 14,870
      - 35,723 cells at global route
      - 2,702.5 x 1,928.5
+   * - r19
+     - 6e136cd, on r16's partition views
+     - ``falzarego_am``
+     - sign-off (SIGNOFF FAIL: routing, DRC and LVS clean; slack, electrical, antenna and clocks open)
+     - -4.292
+     - -34.9
+     - -0.039 (ss, input port); +0.041 at ff
+     - 3 edges over capacity by one, none over a block
+     - 0
+     - 14,858
+     - 201,393 instances in LVS
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
 placement (run r03), ``road_match_route.png`` after detailed routing and ECO (run r16) with
@@ -282,7 +294,7 @@ congestion-road_match``, scaled down),
 ``falzarego_am_cts.png`` after the top's clock tree (run r05),
 ``falzarego_am_congestion.png`` at the top's global route (run r19; the banks and
 partitions read their whole abstracts again there, so they show full), and
-``falzarego_am_route.png`` after the top's detailed routing (run r07).
+``falzarego_am_route.png`` after the top's detailed routing and ECO (run r19).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

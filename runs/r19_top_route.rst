@@ -143,4 +143,68 @@ stopped before the ECO was made to pass the top's allowance for congestion on:
   allowed congestion either (fixed in 6e136cd).
 
 A round takes about 45 minutes at the top, most of it the whole die's detailed
-routing after antenna repair, so the top now runs one round.
+routing after antenna repair, so the third try ran one round (6e136cd). Its detailed
+route reached 1 to 2 violations; the antenna check then found 173 nets, the repair
+added 1,010 diodes, and the whole die's detailed route converged again to 2, both
+met4 shorts of net6501 with bank 6's abstract 0.6 um outside the bank's north edge.
+They were routed again once and remained. The stage took 38 minutes and ended with
+62 nets over the antenna rule and, on its own extraction, setup -4.292 ns and hold
++0.041 ns.
+
+Sign-off
+--------
+
+``make signoff-falzarego_am`` on the final database (GDS with every LEF cell's
+layout) gave SIGNOFF FAIL with 22 checks passed. For the first time at the top,
+routing (0 violations, 0 shorts, 0 opens of 18,762 nets, 2.83 m of wire), DRC (0
+markers from 236 rules; density not checked) and LVS (201,393 instances, 19,199 nets
+and 294 ports compared; 0 faults at the banks' and partitions' edges) pass. The
+router's two markers at net6501 are not among sign-off's findings. Those three checks,
+and levels, failed only because their pending rows named misses that no longer occur,
+and the rows have been removed. IR drop, power (153.9 mW in MBIST), the bench,
+mutants, coverage, gate-level simulation, equivalence, crossings and the grid pass.
+
+.. list-table:: Open checks
+   :header-rows: 1
+
+   * - check
+     - r19
+   * - slack
+     - setup -4.292 ns at ss in func and bist on 63 of 6,571 endpoints (TNS -34.9 ns),
+       worst from ``bist_expected[0]_reg`` to ``u_collar_6.port1_fail_reg`` through
+       ``wire8951``, a ``buf_16`` net of 15 sinks and 1,130 fF with antenna diode
+       clusters (8.7 ns of slew at its far end); output setup -0.592 ns at
+       ``scan_out[19]``; hold -0.039 ns at ss from ``scan_in[41]``
+   * - electrical
+     - slew over the limit on 942 pins at ss (worst 10.6 ns at
+       ``survivor_words[84]_reg/D`` and its 11 diodes), capacitance on 24 (worst
+       639 fF)
+   * - antenna
+     - 62 nets (worst ratio 17,050 against 7,851, on met4 at bank 7's ``din0[30]``)
+   * - clocks
+     - clock-pin slew 559 ps at tt on 111 of 2,833 pins (worst at
+       ``u_collar_0.port0_pending_reg``); port skew 0.917 ns at ss on 30 of 131 port
+       registers (worst ``road_data[41]_reg``, 5.641 ns against a mean of 4.724 ns)
+
+The project's own checks on r19's final netlists (``make -k check-scan check-reset
+check-targets``): the 10 partition chains and the top's 47 chains (40 through the
+partitions, 6 of 456 flops and one of 97 on ``HCLK``) trace and shift with 0 errors;
+the four-state reset simulation passes and fails as expected without reset; the
+floorplan targets pass (channels 22.46 um, centre column 320.12 um, 64 capture flops
+in each read gap); the IR shares are 0.015% and 0.379% on VDD (0.394% in all) and
+0.007% and 0.378% on VSS; the MBIST run takes 10,257 cycles and all 8 banks pass. Flat
+timing fails in func and bist at ss: setup -4.292 ns (TNS -36.0 ns), -1.006 ns on paths
+that cross a partition's edge, with hold +0.063 ns; shift at ss and every mode at ff
+pass (hold +0.041 ns at ff).
+
+The miss comes from the ECO, not from routing: the first round started from -1.327 ns
+with 2,071 slew misses on the route stage's extraction and repaired them, and its
+antenna round then hung diode clusters on long nets with no repair after them. The
+flow now runs two rounds at the top again (0db3c50), so that the second repairs them
+on extracted wires. A run of it (r20) was stopped 30 minutes into its ECO, when a
+second ``make`` that needed the ECO's output started the same stage in the same
+folder; no figure of it is kept.
+
+The pin lists were written again from r19's final files and r16's partition
+(``scripts/handoff/pin_lists.py``, whose MBIST table named one fail flag a collar and
+now names the two port flags that the RTL has had since 185bd5d).

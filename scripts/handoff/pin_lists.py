@@ -288,17 +288,19 @@ def main():
     components = top["components"]
     for bank in range(BANKS):
         macro = f"u_pattern_store.u_bank_{bank}.u_macro"
-        fail = f"u_pattern_store.u_collar_{bank}.bist_fail_reg"
+        # one flag for each port of the bank, ORed into its result
+        fails = [f"u_pattern_store.u_collar_{bank}.port{port}_fail_reg" for port in (0, 1)]
         result = f"u_pattern_store.macro_pass[{bank}]_reg"
-        for name in (macro, fail, result):
+        for name in (macro, *fails, result):
             if name not in components:
                 raise ListError(f"the top's DEF has no {name}")
         if components[macro][0] != SRAM:
             raise ListError(f"{macro} is no {SRAM}")
         master, x, y, orientation = components[macro]
-        rows.append([str(bank), literal(macro), f"({x}, {y}) {orientation}", literal(fail), literal(result),
+        rows.append([str(bank), literal(macro), f"({x}, {y}) {orientation}",
+                     ", ".join(literal(fail) for fail in fails), literal(result),
                      f"``STATUS[{MACRO_PASS_BIT + bank}]``", banks[bank]])
-    out += table(["bank", "macro", "origin (um), orientation", "fail flag", "result register", "status bit",
+    out += table(["bank", "macro", "origin (um), orientation", "fail flags", "result register", "status bit",
                   "bench result"], rows)
 
     sys.stdout.write("\n".join(out).rstrip("\n") + "\n")

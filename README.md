@@ -11,35 +11,38 @@ sky130 (sky130_fd_sc_hd) at 83.3 MHz with full scan.
 ![routed road_match partition, run r16](runs/road_match_route.png)
 
 The `road_match` partition after detailed routing and ECO (run r16, 418.1 x 826.2 um),
-with its road array placed in layer columns and road bands. The last routed top is in
-`runs/falzarego_am_route.png` (run r07), where met5 crosses the partitions.
+with its road array placed in layer columns and road bands. The top after detailed
+routing and ECO is in `runs/falzarego_am_route.png` (run r19), where met5 crosses the
+partitions and banks 3 and 6.
 
 ## Status
 
 The design is not signed off. The `road_match` partition is: its sign-off run r16
 ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps and no
-routing, LVS, DRC, antenna or electrical miss. The top's last sign-off run is still
-r07's (SIGNOFF FAIL), built on an older partition and RTL. The top's run r15, with
-padded placement and antenna repair at global route, had setup -0.662 ns at global
-route (r12: -2.664 ns), but its detailed routing did not converge: 360 violations
-after 21 passes, with passes of up to 29 minutes, when it was stopped. Run r18, with
-the clock tree split into column, gate and side trees (r17) and on r16's partition
-views, has setup -0.237 ns at global route and was in detailed routing at the time of
-this status, with 162 violations at its 15th pass (r15: 319). Every miss is listed in `signoff/pending`. The project's own checks last passed on r06's and r07's
-final netlists except flat timing. On r16's partition the scan trace and shift pass;
-reset, flat timing and the target checks need the top's final netlist. The RTL is
-frozen at commit 361cb98 with two changes since (below), and the outlines are
-unchanged.
+routing, LVS, DRC, antenna or electrical miss. The top's sign-off run r19 (flow of
+6e136cd, on r16's partition views) ends SIGNOFF FAIL with 22 checks passed. Its
+routing, DRC and LVS are clean for the first time, and IR drop, power, the bench,
+mutants, coverage, gate-level simulation and equivalence pass. Four checks stay
+open: setup -4.292 ns on 63 endpoints at ss, slew over the limit on 942 pins, 62
+antenna nets, and clock-pin slew of 559 ps on 111 pins with port skew of 0.917 ns on
+the road output registers. The misses come from the ECO's single round, whose antenna
+round hung diode clusters on long nets after their repair; the flow now runs two
+rounds at the top (0db3c50), which no completed run has used yet. The
+project's own checks pass on r19's final netlists (scan trace and shift, reset
+simulation, floorplan targets, IR shares, MBIST result) except flat timing, which
+misses setup at ss in func and bist by the same -4.292 ns. Every miss is listed in
+`signoff/pending`. The RTL is frozen at commit 361cb98 with two changes since (below),
+and the outlines are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock | 12.0 ns | setup +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
 | hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
-| top setup and hold | 0 ns | -3.324 ns on 121 endpoints and -0.185 ns on 18 after routing; -0.237 ns and -0.017 ns at global route in r18 | r07, 77c6319; r18, 8d99a83 |
+| top setup and hold | 0 ns | setup -4.292 ns on 63 endpoints and hold -0.039 ns at one input port, at ss | r19, 6e136cd |
 | partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
-| top routing | no violation | 4,716 router markers, 44 shorts (r07); 21 violations after 40 passes before the antenna round (r11); 360 after 21 passes, stopped (r15) | r07, 77c6319; r11, 185bd5d; r15, 685e79d |
-| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 605 ps at the top | r16, 685e79d; r07, 77c6319 |
-| port skew | 0.3 ns | 0.187 ns (`road_match`) | r16, 685e79d |
+| top routing | no violation | none: 0 router violations, DRC and LVS clean | r19, 6e136cd |
+| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 559 ps on 111 of 2,833 pins at the top | r16, 685e79d; r19, 6e136cd |
+| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.917 ns at the top's road output registers | r16, 685e79d; r19, 6e136cd |
 | synthesised cells, block | about 77,000 | 67,558 (4 x 13,172 + 14,870) | r10 and r12, 000c803 and 140a24b |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
@@ -48,11 +51,11 @@ unchanged.
 | MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 685e79d (`road_match`, in r16) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 685e79d (r16) |
-| bench run time | 40 s for all runs | 80 s at the top (over) | signoff bench, 185bd5d |
-| scan chain length | at most 500 flops | 407 to 408 in the partitions, traced and shifted on the final netlist (r16); 456 at the top after stitching by side and 97 on HCLK, not yet traced or shifted | r16 and r12, 685e79d and 140a24b |
-| channels between partitions | at most 25 um | 22.46 um | r07, 77c6319 |
-| static IR drop | 1.0% partition, 2.0% top | 0.015% partition (r16); the top's 0.084% (r07) held every met5 strap ideal, and about 0.59% is expected by hand, see the specification's power section | r16 and r07, 685e79d and 77c6319 |
-| flat timing across levels | closed | setup -3.326 ns and hold -0.040 ns at ss (func, bist); ff passes | r07, 77c6319 |
+| bench run time | 40 s for all runs | 80 s at the top (over), 71 s in r19's sign-off | signoff bench, 185bd5d; r19 |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r19, 6e136cd |
+| channels between partitions | at most 25 um | 22.46 um | r19, 6e136cd |
+| static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.379% top (0.394% in all on VDD) | r16 and r19, 685e79d and 6e136cd |
+| flat timing across levels | closed | setup -4.292 ns at ss in func and bist, -1.006 ns on paths that cross a partition's edge; hold +0.041 ns at ff; shift passes | r19, 6e136cd |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
 estimates. The surviving control mutant is argued equivalent in the verification
@@ -118,7 +121,8 @@ capacitance, setup and hold on them and routes again what it changed, for a set 
 of rounds. The partition's abstract and Liberty views (one corner a session) are
 written to `build/road_match/views/` from its final database. The top's global routing
 alone reads copies of the partition's and the SRAM's abstracts without their met4
-obstruction, since the router drops met5 above a block's met4 obstruction.
+obstruction, since the router drops met5 above a block's met4 obstruction, and keeps
+half of met5 over the blocks free for detailed routing.
 `make handoff` writes the views for chip integration to `build/handoff/`, and
 `make check-handoff` checks them. `make signoff` runs
 `signoff run --record` on both levels, then the scan chain trace and shift simulation,
