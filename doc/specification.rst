@@ -324,7 +324,13 @@ each tap is delayed by ``clkbuf_2`` steps until their mean arrivals, a partition
 counted with its own insertion delay, lie within 0.08 ns of one another. On r15's
 placement this spread the column's registers over 0.11 ns (4.76 to 4.87 ns), put
 the partitions 0.05 to 0.08 ns after the top's mean of 4.60 ns and gave -0.163 ns at
-global route (run r17). No run has routed it yet.
+global route (run r17). Run r19 routed it first: the tree stage put the heads'
+mean arrivals at 4.53 to 4.61 ns and the partitions 0.03 to 0.05 ns after the top's
+mean of 4.56 ns. After routing and ECO, sign-off measured a port skew of 0.917 ns at
+the slow corner on 30 of the 131 port registers, the ``road_data`` registers clocked
+up to 5.641 ns against a mean of 4.724 ns, and clock-pin slew up to 559 ps at the
+typical corner on 111 of 2,833 pins, the worst at ``u_collar_0.port0_pending_reg``
+beside bank 0's port-0 edge. Neither is yet traced to its cause.
 
 Scan
 ----
@@ -598,7 +604,11 @@ The static IR drop must not exceed 3% per rail at 1.8 V with all eight macros in
 at once, at 6 mW each. The limit is shared as 1.0% inside a partition and 2.0% at the
 top, since the drops of the two levels add. Every measured figure in this section
 comes from the sign-off IR analysis of run r07, with the partition's layout from run
-r06, and the hand figures use r07's currents.
+r06, and the hand figures use r07's currents. Run r19, the present layout with 70 pin
+shapes a rail, measured 0.379% on ``VDD`` and 0.378% on ``VSS`` at the top in MBIST
+(153.9 mW for the block), and 0.394% in all with the partition's 0.015%. Its set-up
+was not derived again here, and its difference from the hand estimate below is not
+yet traced.
 
 Analysis set-up
 ~~~~~~~~~~~~~~~
