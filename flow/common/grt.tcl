@@ -21,9 +21,10 @@ foreach {layer adjustment} $routing_adjustments {
 # copy of their abstract without the met4 obstruction, with their timing views under
 # the copy's name, and a region adjustment keeps met4 off them. They take the whole
 # abstract back before the database is written, so that detailed routing and
-# everything after it read the whole abstract. Over the blocks, met5 is the only layer
-# that detailed routing can use, so it keeps the share block_met5_adjustment of met5
-# free there to move nets between tracks.
+# everything after it read the whole abstract. Over the blocks met5 is the only layer
+# that detailed routing can use, so global routing leaves the share
+# block_met5_adjustment of its tracks there free, for detailed routing to move nets
+# between tracks.
 proc routing_copy_of_lef {path master} {
   global out
   set file [open $path]
