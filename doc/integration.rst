@@ -86,7 +86,9 @@ other folders, so that views can be written from saved databases. ``make
 check-handoff`` checks every view against the final DEF files and the netlists, and
 ``make check-handoff-bad`` checks that broken copies of the views fail. With the
 partition's views written through the default paths from run r16 and the top's from
-run r07's saved final database, ``make check-handoff`` passed all 20 of its checks.
+run r19's saved final database (``HANDOFF_TOP``), ``make check-handoff`` passed all 20
+of its checks, among them the top's SPEF with 18,752 nets at each corner and its
+Liberty views at three corners, each written in a session of its own.
 
 .. list-table:: Views of ``falzarego_am``
    :header-rows: 1
