@@ -197,6 +197,14 @@ timing fails in func and bist at ss: setup -4.292 ns (TNS -36.0 ns), -1.006 ns o
 that cross a partition's edge, with hold +0.063 ns; shift at ss and every mode at ff
 pass (hold +0.041 ns at ff).
 
+The port skew has a visible cause in r19's final database: 29 of the 66
+``road_data`` registers lie in the read gap of the south-east stack and the outer
+strip beside it (y = 500 to 601 um, x = 2,293 to 2,680 um), away from their ports
+(y = 664.7 to 1,237.3 um), and their clock leaves the side tree's leaf buffer
+``clkbuf_4_8`` through ``wire8689`` and ``wire8691``, two buffers that the clock
+net repair after the tree (at most 600 um of wire) added behind the balanced
+heads. Nothing was changed for it in this run.
+
 The miss comes from the ECO, not from routing: the first round started from -1.327 ns
 with 2,071 slew misses on the route stage's extraction and repaired them, and its
 antenna round then hung diode clusters on long nets with no repair after them. The
