@@ -199,7 +199,7 @@ pass (hold +0.041 ns at ff).
 
 The port skew has a visible cause in r19's final database: 29 of the 66
 ``road_data`` registers lie in the read gap of the south-east stack and the outer
-strip beside it (y = 500 to 601 um, x = 2,293 to 2,680 um), away from their ports
+strip beside it (y = 495 to 655 um, x = 2,375 to 2,679 um), away from their ports
 (y = 664.7 to 1,237.3 um), and their clock leaves the side tree's leaf buffer
 ``clkbuf_4_8`` through ``wire8689`` and ``wire8691``, two buffers that the clock
 net repair after the tree (at most 600 um of wire) added behind the balanced
