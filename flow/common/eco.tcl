@@ -126,14 +126,6 @@ proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Where the level lets global routing leave edges over capacity, the incremental route
-# does too. Without it, r19's first round spent over 20 minutes in the maze router on
-# the top's few congested edges and was stopped.
-set congestion_args {}
-if {$global_route_overflow} {
-  set congestion_args -allow_congestion
-}
-
 set block [ord::get_db_block]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Fillers go first, since removing them after the incremental global route has
@@ -228,8 +220,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
   set antenna_round 0
   while {[check_antennas] && $antenna_round < $antenna_route_rounds} {
-    # With the global route left over capacity, the detailed router refused the guides
-    # of a repair that did not allow it too (DRT-0352, r19's first ECO).
     repair_antennas -ratio_margin 10 {*}$congestion_args
     set drc $out/drc_${round}_antenna_$antenna_round.rpt
     detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1

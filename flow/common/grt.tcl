@@ -96,10 +96,6 @@ foreach {master lef slow_view fast_view} $blocks {
     set_global_routing_region_adjustment $region -layer met5 -adjustment $block_met5_adjustment
   }
 }
-set congestion_args {}
-if {$global_route_overflow} {
-  set congestion_args -allow_congestion
-}
 global_route -congestion_iterations $global_route_iterations -congestion_report_file $out/congestion.rpt {*}$congestion_args
 
 # Repair on global-route parasitics, which routes the nets that it changes again, then

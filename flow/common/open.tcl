@@ -9,6 +9,15 @@ if {[info exists ::env(BUILD_DIR)]} {
 # Runs must repeat exactly, so each level pins its thread count.
 set_thread_count $flow_threads
 
+# Where the level lets global routing leave edges over capacity, every global route and
+# antenna repair of its stages does so, the incremental ones in the ECO included:
+# without it, r19's first ECO round spent over 20 minutes in the maze router, and a
+# repair that did not allow it left guides that detailed routing refused (DRT-0352).
+set congestion_args {}
+if {$global_route_overflow} {
+  set congestion_args -allow_congestion
+}
+
 proc read_technology {} {
   global tech_lef cell_lef macro_lefs
   read_lef $tech_lef
