@@ -287,8 +287,8 @@ typical-only view and are estimates.
      - 201,393 instances in LVS
      - 2,702.5 x 1,928.5
 
-Layout pictures: ``falzarego_am_place.png`` and ``road_match_place.png`` after
-placement (run r03), ``road_match_route.png`` after detailed routing and ECO (run r16) with
+Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
+``road_match_place.png`` after placement (run r03), ``road_match_route.png`` after detailed routing and ECO (run r16) with
 its congestion map at global route in ``road_match_congestion.png`` (``make
 congestion-road_match``, scaled down),
 ``falzarego_am_cts.png`` after the top's clock tree (run r05),
