@@ -25,9 +25,12 @@ routing, DRC and LVS are clean for the first time, and IR drop, power, the bench
 mutants, coverage, gate-level simulation and equivalence pass. Four checks stay
 open: setup -4.292 ns on 63 endpoints at ss, slew over the limit on 942 pins, 62
 antenna nets, and clock-pin slew of 559 ps on 111 pins with port skew of 0.917 ns on
-the road output registers. The misses come from the ECO's single round, whose antenna
-round hung diode clusters on long nets after their repair; the flow now runs two
-rounds at the top (0db3c50), which no completed run has used yet. The
+the road output registers. The setup, slew and antenna misses come from the ECO's
+single round, whose antenna round hung diode clusters on long nets after their
+repair; the flow now runs two rounds at the top (0db3c50), which no completed run has
+used yet. The port skew comes from 29 road output registers placed in the south-east
+read gap behind two clock wire buffers added after the tree was balanced; the clock
+slew is not yet traced. The
 project's own checks pass on r19's final netlists (scan trace and shift, reset
 simulation, floorplan targets, IR shares, MBIST result) except flat timing, which
 misses setup at ss in func and bist by the same -4.292 ns. Every miss is listed in
