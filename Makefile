@@ -101,15 +101,15 @@ build/$(1)/cts/$(1).odb: build/$(1)/stitch/$(1).odb flow/common/cts.tcl \
   flow/$(1)/settings.tcl $$(COMMON)
 	$$(call run_stage,$(1),cts,flow/common/cts.tcl)
 
-build/$(1)/grt/$(1).odb: build/$(1)/cts/$(1).odb flow/common/grt.tcl \
+build/$(1)/grt/$(1).odb: build/$(1)/cts/$(1).odb flow/common/grt.tcl flow/common/routing.tcl \
   flow/$(1)/settings.tcl $$(COMMON)
 	$$(call run_stage,$(1),grt,flow/common/grt.tcl)
 
-build/$(1)/route/$(1).odb: build/$(1)/grt/$(1).odb flow/common/route.tcl
+build/$(1)/route/$(1).odb: build/$(1)/grt/$(1).odb flow/common/route.tcl flow/common/routing.tcl
 	$$(call run_stage,$(1),route,flow/common/route.tcl)
 
 build/$(1)/eco/$(1).odb: build/$(1)/route/$(1).odb flow/common/eco.tcl flow/common/extract.tcl \
-  flow/$(1)/settings.tcl
+  flow/common/routing.tcl flow/$(1)/settings.tcl
 	$$(call run_stage,$(1),eco,flow/common/eco.tcl)
 
 build/$(1)/final/final.odb: build/$(1)/eco/$(1).odb flow/common/final.tcl
