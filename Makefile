@@ -105,7 +105,7 @@ build/$(1)/grt/$(1).odb: build/$(1)/cts/$(1).odb flow/common/grt.tcl flow/common
   flow/$(1)/settings.tcl $$(COMMON)
 	$$(call run_stage,$(1),grt,flow/common/grt.tcl)
 
-build/$(1)/route/$(1).odb: build/$(1)/grt/$(1).odb flow/common/route.tcl flow/common/routing.tcl
+build/$(1)/route/$(1).odb: build/$(1)/grt/$(1).odb flow/common/route.tcl
 	$$(call run_stage,$(1),route,flow/common/route.tcl)
 
 build/$(1)/eco/$(1).odb: build/$(1)/route/$(1).odb flow/common/eco.tcl flow/common/extract.tcl \

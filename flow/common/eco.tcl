@@ -7,10 +7,14 @@ open_stage route
 set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Each global route of a round, antenna repair's included, sees the blocks as the
-# global-route stage did (routing.tcl). Without that, r19's round routed the nets that
-# it changed round the banks and partitions, 132 nets at over 2.5 times their pins'
-# span (net8951 took 5.8 mm for 0.93 mm), and its slack fell from -1.327 to -4.292 ns.
+# The first round's global route sees the blocks as the global-route stage did
+# (routing.tcl). Without that, r19's round routed the nets that it changed round the
+# banks and partitions, 132 nets at over 2.5 times their pins' span (net8951 took
+# 5.8 mm for 0.93 mm), and its slack fell from -1.327 to -4.292 ns. The masters are
+# swapped only before the session's first detailed route: the route stage's detailed
+# route after an antenna repair on swapped masters stopped with signal 11 as it began
+# its 13th iteration (run r21). Antenna repair and any later round route globally
+# with the whole abstracts, as in r19.
 source flow/common/routing.tcl
 use_routing_adjustments
 
@@ -139,7 +143,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # started leaves the parasitics inconsistent (EST-0104).
   remove_fillers
   extract_routed round_$round
-  use_routing_copies
+  if {$round == 1} {
+    use_routing_copies
+  }
   # Nets that repair changes take placement estimates until the next extraction. The
   # global-route estimates failed on nets that the previous round had routed again
   # (RSZ-0074), since their guides no longer reached every pin.
@@ -230,9 +236,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
   set antenna_round 0
   while {[check_antennas] && $antenna_round < $antenna_route_rounds} {
-    use_routing_copies
     repair_antennas -ratio_margin 10 {*}$congestion_args
-    use_full_abstracts
     set drc $out/drc_${round}_antenna_$antenna_round.rpt
     detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
     incr antenna_round

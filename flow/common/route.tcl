@@ -12,15 +12,10 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 
 # Antennas left by detailed routing get diodes, and the changed nets are routed again,
-# for at most antenna_route_rounds rounds. Antenna repair routes globally as the
-# global-route stage did (routing.tcl).
-source flow/common/routing.tcl
-use_routing_adjustments
+# for at most antenna_route_rounds rounds.
 set round 0
 while {[check_antennas] && $round < $antenna_route_rounds} {
-  use_routing_copies
-  repair_antennas -ratio_margin 10 {*}$congestion_args
-  use_full_abstracts
+  repair_antennas -ratio_margin 10
   detailed_route -output_drc $out/drc_antenna_$round.rpt -droute_end_iter $detail_route_iterations -verbose 1
   incr round
 }
