@@ -109,7 +109,7 @@ build/$(1)/route/$(1).odb: build/$(1)/grt/$(1).odb flow/common/route.tcl
 	$$(call run_stage,$(1),route,flow/common/route.tcl)
 
 build/$(1)/eco/$(1).odb: build/$(1)/route/$(1).odb flow/common/eco.tcl flow/common/extract.tcl \
-  flow/common/routing.tcl flow/$(1)/settings.tcl
+  flow/$(1)/settings.tcl
 	$$(call run_stage,$(1),eco,flow/common/eco.tcl)
 
 build/$(1)/final/final.odb: build/$(1)/eco/$(1).odb flow/common/final.tcl

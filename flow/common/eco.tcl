@@ -7,17 +7,6 @@ open_stage route
 set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# The first round's global route sees the blocks as the global-route stage did
-# (routing.tcl). Without that, r19's round routed the nets that it changed round the
-# banks and partitions, 132 nets at over 2.5 times their pins' span (net8951 took
-# 5.8 mm for 0.93 mm), and its slack fell from -1.327 to -4.292 ns. The masters are
-# swapped only before the session's first detailed route: the route stage's detailed
-# route after an antenna repair on swapped masters stopped with signal 11 as it began
-# its 13th iteration (run r21). Antenna repair and any later round route globally
-# with the whole abstracts, as in r19.
-source flow/common/routing.tcl
-use_routing_adjustments
-
 # Parasitics of the routed wires at the slow and fast corners, each extracted from a
 # copy of the database in a session of its own (extract_spef)
 proc extract_routed {name} {
@@ -143,12 +132,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # started leaves the parasitics inconsistent (EST-0104).
   remove_fillers
   extract_routed round_$round
-  if {$round == 1} {
-    use_routing_copies
-  }
   # Nets that repair changes take placement estimates until the next extraction. The
   # global-route estimates failed on nets that the previous round had routed again
   # (RSZ-0074), since their guides no longer reached every pin.
+  # The incremental routes read the blocks' whole abstracts. With the global-route
+  # stage's routing copies and half of met5 kept free over the blocks, r19's round
+  # ended at -16.827 ns instead of -4.292 ns, and with all of met5 given to the router
+  # at -1.163 ns but with 20 shorts and spacings left over the blocks (run r21 and its
+  # trials).
   global_route -start_incremental {*}$congestion_args
   estimate_parasitics -placement
   read_routed round_$round
@@ -165,7 +156,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco round 1: [llength $carried] nets in violation after the route stage"
   }
   if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0 && $capacitances == 0 && ![llength $carried]} {
-    use_full_abstracts
     filler_placement $fill_cells
     global_connect
     break
@@ -230,7 +220,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     {*}$congestion_args
   set guided [add_rail_crossing_guides [concat [dict keys $changed] $carried]]
   puts "eco round $round: $guided nets given met2 guides across rails"
-  use_full_abstracts
 
   set drc $out/drc_$round.rpt
   detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1

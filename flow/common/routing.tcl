@@ -104,14 +104,3 @@ proc use_full_abstracts {} {
   }
   set routing_swapped {}
 }
-
-# The routes after the global-route stage, incremental ones and antenna repair, take
-# the same layer adjustments at a level with blocks. The partition has none, and its
-# route and ECO stages keep the router's defaults there, as signed off in run r16.
-proc use_routing_adjustments {} {
-  global routing_adjustments
-  if {![llength [routing_blocks]]} return
-  foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}

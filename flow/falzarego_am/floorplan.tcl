@@ -105,10 +105,10 @@ dict for {bank inst} $banks {
 
 # partitions
 # Partitions 0 and 2 keep R0, so their mask edge faces west to their banks. 1 and 3 are
-# mirrored to face east. North and south partitions are 25 um apart about the middle.
-# Both rows of partitions sit on the row grid, so the north row is placed from the south
-# one, on the highest row that leaves the channel at most its width. Snapped separately
-# they left 25.17 um.
+# mirrored to face east. North and south partitions are at most 25 um apart about the
+# middle. Both rows of partitions sit on the row grid, so the north row is placed from
+# the south one, on the highest row that leaves the channel at most its width. Snapped
+# separately they left 25.17 um.
 set south_y [expr {$core_margin + round(($middle - $partition_channel / 2 - $partition_height - $core_margin) / $row_height) * $row_height}]
 set north_y [expr {$core_margin + floor(($south_y + $partition_height + $partition_channel - $core_margin) / $row_height) * $row_height}]
 dict for {partition inst} $partitions {

@@ -134,9 +134,9 @@ set antenna_repair_iterations 3
 set eco_setup_margin 0.1
 set eco_electrical_margin 20
 # A round at the top routes the changed nets and then, after antenna repair, the whole
-# die's detailed routing again (about 45 minutes in run r19). r19's slews of up to
-# 10.6 ns came from its round's global route, which sent the changed nets round the
-# blocks. Only the first round's global route sees the blocks as the global-route
-# stage does (eco.tcl), so the top runs one round.
+# die's detailed routing again (about 45 minutes in run r19). The round's incremental
+# global route sends many of the nets that it changes round the congested centre
+# column and stack gaps (r19's slews of up to 10.6 ns). No run has tried a second
+# round on this, and the top runs one, as r19 did.
 set eco_rounds 1
 set antenna_route_rounds 1
