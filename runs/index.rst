@@ -282,16 +282,41 @@ typical-only view and are estimates.
      - -34.9
      - -0.039 (ss, input port); +0.041 at ff
      - 3 edges over capacity by one, none over a block
-     - 0
+     - 2 (sign-off's DRC: 0)
      - 14,858
      - 201,393 instances in LVS
      - 2,702.5 x 1,928.5
+   * - r20
+     - 0db3c50, on r16's partition views
+     - ``falzarego_am``
+     - ECO of two rounds from r19's route, stopped 30 minutes in (see r19's record)
+     - not kept
+     - not kept
+     - not kept
+     - as r19
+     - not kept
+     - 14,858
+     - not kept
+     - 2,702.5 x 1,928.5
+   * - r21
+     - 3da0a2f and d047b36, on r16's partition views
+     - ``falzarego_am``
+     - route stage stopped by signal 11; ECO from r19's route (ECO extraction)
+     - -16.827
+     - -221.1
+     - +0.028
+     - as r19
+     - 12 after the ECO's last detailed route
+     - 14,858
+     - not kept
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
-``road_match_place.png`` after placement (run r03), ``road_match_route.png`` after detailed routing and ECO (run r16) with
+``road_match_place.png`` after placement (run r03, before the road array was placed
+by script), ``road_match_route.png`` after detailed routing and ECO (run r16) with
 its congestion map at global route in ``road_match_congestion.png`` (``make
 congestion-road_match``, scaled down),
-``falzarego_am_cts.png`` after the top's clock tree (run r05),
+``falzarego_am_cts.png`` after the top's clock tree (run r05, before the split tree),
 ``falzarego_am_congestion.png`` at the top's global route (run r19; the banks and
 partitions read their whole abstracts again there, so they show full), and
 ``falzarego_am_route.png`` after the top's detailed routing and ECO (run r19).
@@ -305,6 +330,7 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r08_partition_route.rst``, r09 in ``r09_top_route.rst``, r10 and r13 in
 ``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, r14 in
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
-``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 in ``r19_top_route.rst``, and the checks of the
+``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 and r20 in ``r19_top_route.rst``, r21 in
+``r21_top_eco.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

@@ -1,8 +1,9 @@
 r19: top with its edge ports spread and met5 kept free over the blocks
 =====================================================================
 
-Run r19 takes ``falzarego_am`` towards GDS with the RTL of 185bd5d and the flow of
-2003439, on the views that run r16 wrote from its signed-off partition. It differs
+Run r19 takes ``falzarego_am`` towards GDS with the RTL of 185bd5d, on the views that
+run r16 wrote from its signed-off partition. Its stages up to global route used the
+flow of 2003439, and detailed routing, the ECO and sign-off that of 6e136cd. It differs
 from r18 in two settings: the cluster and road ports lie in a band of 600 um about the
 middle of the west and east edges (``edge_pin_band``, r18: the 60 um of the stack
 gap), and global routing keeps half of met5 free over the partitions and banks
@@ -133,12 +134,14 @@ ECO
 The ECO's first round read setup -1.327 ns (against -0.466 ns at global route) and
 hold +0.033 ns on the route stage's extracted wires, with 2,071 slew and 107
 capacitance misses, and routed 3,279 nets again after 82 cells were added. Two tries
-stopped before the ECO was made to pass the top's allowance for congestion on:
+stopped before the ECO passed the top's congestion allowance to its incremental
+global route and its antenna repair:
 
 - The incremental global route after repair, which did not allow congestion, spent
   over 20 minutes in its maze router and was stopped (fixed in 284a8d1).
 - With that fixed, the round's detailed route converged to 2 violations, and the
-  antenna repair after it added 1,010 diodes; the detailed route that followed
+  antenna repair after it added 1,010 diodes (the same stages as the third try up to
+  there, so the same count), and the detailed route that followed
   stopped with DRT-0352 (input route guides are congested), since the repair had not
   allowed congestion either (fixed in 6e136cd).
 
@@ -159,9 +162,10 @@ layout) gave SIGNOFF FAIL with 22 checks passed. For the first time at the top,
 routing (0 violations, 0 shorts, 0 opens of 18,762 nets, 2.83 m of wire), DRC (0
 markers from 236 rules; density not checked) and LVS (201,393 instances, 19,199 nets
 and 294 ports compared; 0 faults at the banks' and partitions' edges) pass. The
-router's two markers at net6501 are not among sign-off's findings. Those three checks,
-and levels, failed only because their pending rows named misses that no longer occur,
-and the rows have been removed. IR drop, power (153.9 mW in MBIST), the bench,
+router's two markers at net6501 are not among sign-off's findings. In this sign-off
+the routing, DRC, LVS and levels checks were marked failed only because their pending
+rows named misses that no longer occur, and those rows have since been removed. The
+22 passed checks are the others. IR drop, power (153.9 mW in MBIST), the bench,
 mutants, coverage, gate-level simulation, equivalence, crossings and the grid pass.
 
 .. list-table:: Open checks
@@ -197,7 +201,7 @@ timing fails in func and bist at ss: setup -4.292 ns (TNS -36.0 ns), -1.006 ns o
 that cross a partition's edge, with hold +0.063 ns; shift at ss and every mode at ff
 pass (hold +0.041 ns at ff).
 
-The port skew has a visible cause in r19's final database: 29 of the 66
+The port skew has a visible cause in r19's final database: 29 of the 64
 ``road_data`` registers lie in the read gap of the south-east stack and the outer
 strip beside it (y = 495 to 655 um, x = 2,375 to 2,679 um), away from their ports
 (y = 664.7 to 1,237.3 um), and their clock leaves the side tree's leaf buffer
