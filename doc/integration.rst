@@ -58,14 +58,14 @@ The block takes no parameters. ``GHOST_CANDIDATES`` is fixed at 8 and the scan w
      .HRESETn    (HRESETn),
      .HSEL       (HSEL),
      .HADDR      (HADDR),        // [15:0]
-     .HTRANS     (HTRANS),
+     .HTRANS     (HTRANS),       // [1:0]
      .HWRITE     (HWRITE),
-     .HSIZE      (HSIZE),
-     .HBURST     (HBURST),
-     .HPROT      (HPROT),
-     .HWDATA     (HWDATA),
+     .HSIZE      (HSIZE),        // [2:0]
+     .HBURST     (HBURST),       // [2:0]
+     .HPROT      (HPROT),        // [3:0]
+     .HWDATA     (HWDATA),       // [31:0]
      .HREADY     (HREADY),
-     .HRDATA     (HRDATA),
+     .HRDATA     (HRDATA),       // [31:0]
      .HREADYOUT  (HREADYOUT),
      .HRESP      (HRESP),
      .bist_start (bist_start),
@@ -88,7 +88,9 @@ check-handoff`` checks every view against the final DEF files and the netlists, 
 partition's views written through the default paths from run r16 and the top's from
 run r19's saved final database (``HANDOFF_TOP``), ``make check-handoff`` passed all 20
 of its checks, among them the top's SPEF with 18,752 nets at each corner and its
-Liberty views at three corners, each written in a session of its own.
+Liberty views at three corners, each written in a session of its own (run record
+r19). The SPEF holds ten nets fewer than the 18,762 of r19's routing check, and the
+ten have not been identified.
 
 .. list-table:: Views of ``falzarego_am``
    :header-rows: 1
@@ -99,7 +101,7 @@ Liberty views at three corners, each written in a session of its own.
    * - abstract
      - ``falzarego_am.lef``
      - written from the top's final database with every occupied layer obstructed,
-       each input pin then given the antenna gate area of a small gate
+       each input pin then given an antenna gate area of 0.06 um2
    * - layout
      - ``falzarego_am.gds``
      - the top's final GDS, which holds the layout of every master that it places,
@@ -121,12 +123,20 @@ Liberty views at three corners, each written in a session of its own.
      - the block's SDC of each mode, written out with its port delays resolved on the
        extracted wires
 
+The constraints for the chip are the hand-off SDC files. Those in the repository's
+``constraints/`` folder compute the port delays from the clock tree with a script of
+the sign-off installation and cannot be read without it.
+
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The same set
 is written for ``road_match`` (modes ``func`` and ``shift``) for flat analysis. Its
 abstract and Liberty views are copies of those the top was built against, and its
 other views come from its own final database. The SRAM macro's views are not part of
 the hand-off. They come from the kit, and its only timing view is the typical one
-(``TT_1p8V_25C``).
+(``TT_1p8V_25C``). The block was built on two edited copies of them, made by the
+Makefile. The Liberty copy has no 0.04 ns limit on input transition, so the
+constraints' 1.5 ns applies at the macro's pins, and the LEF copy gives each input pin
+an antenna gate area of 0.06 um2. Chip integration must make the same two edits, or
+its timing and antenna checks at the macro pins will differ from the block's.
 
 Pins
 ----
@@ -161,8 +171,9 @@ Pins
      - the ends of the met5 straps, every 54.4 um for each rail
 
 The position of every test pin is listed in the MBIST and scan pin lists document
-(Block pins). Signal pin positions follow the layout and are not final until the
-block is signed off.
+(Block pins), and that of every pin in the hand-off abstract (``falzarego_am.lef``).
+Signal pin positions follow the layout and are not final until the block is signed
+off.
 
 Power
 -----
@@ -189,9 +200,10 @@ supplies are joined to it inside the block, and no other supply pin exists.
      - joins the met4 straps, the partitions' met4 straps and the banks' rings where
        it crosses them, and carries the supply pins
 
-The supply pins are the 1.6 um ends of the met5 straps at the west and east edges, 70
-shapes a rail since run r09. Run r07's layout still had 105 shapes a rail, the
-third over each whole strap. The chip must connect both rails at every strap end on
+The supply pins are the ends of the met5 straps at the west and east edges, each a
+met5 rectangle 2.0 um wide and 1.6 um long from the die edge, 35 a rail on each edge
+(70 shapes a rail), with the y of each in the abstract. The chip must connect both
+rails at every strap end on
 both edges, because each strap is fed from both ends in the block's analysis. The
 abstract obstructs every layer that the block uses, met1 to met5 included, so chip
 wiring and straps cannot cross the block.
@@ -211,24 +223,8 @@ pins comes on top of them.
      - run
    * - ``road_match``
      - 1.0%
-     - 0.015% (0.267 mV on ``VDD``, 0.133 mV on ``VSS``)
+     - 0.015% on ``VDD`` (0.267 mV), 0.007% on ``VSS`` (0.133 mV)
      - r16
-   * - ``road_match``
-     - 1.0%
-     - 0.014% (0.259 mV on ``VDD``, 0.134 mV on ``VSS``)
-     - r10
-   * - ``road_match``
-     - 1.0%
-     - 0.010% (0.18 mV on ``VDD`` at a leaf clock buffer, 0.13 mV on ``VSS``)
-     - r08
-   * - ``road_match``
-     - 1.0%
-     - 0.008% (0.143 mV on ``VDD``, 0.136 mV on ``VSS``)
-     - r07, with r06's partition layout
-   * - ``falzarego_am``
-     - 2.0%
-     - 0.084% (1.51 mV on ``VDD``, 1.52 mV on ``VSS``)
-     - r07
    * - ``falzarego_am``
      - 2.0%
      - 0.379% on ``VDD``, 0.378% on ``VSS``, with the supplies at the 70 pin shapes
@@ -243,15 +239,11 @@ pins comes on top of them.
      - 0.60%
      - r07's currents
 
-Run r07's top figure did not show that the top meets its share. Its analysis took
-each whole-strap pin shape as an ideal supply, so it measured only the drop from a
-macro's mid-height to the nearest strap. Run r19, with the cut pins, measures 0.379%,
-below the hand estimate of about 0.5%; the difference has not been traced
-(Falzarego-AM specification, Power). r19's sign-off gives 153.9 mW for the block in
-MBIST.
-The analysis ran in MBIST with 150.3 mW in all (run r07, 83.5 mA a rail), of which
-the macros drew 10.64 mW each against the 6 mW of the requirement. That is the only
-power figure measured on the whole block.
+Run r19 measures 0.379% at the top, below the hand estimate of about 0.5%, and the
+difference has not been traced (Falzarego-AM specification, Power). Older runs' figures
+are in their run records. r19's sign-off gives 153.9 mW for the block in MBIST. The
+hand estimates use run r07's currents (150.3 mW in all, 83.5 mA a rail), in which the
+macros drew 10.64 mW each in their view against the 6 mW of the requirement.
 
 Clocks and resets
 -----------------
@@ -278,10 +270,10 @@ Clocks and resets
 The two clocks are asynchronous in every mode, and in shift they come from separate
 tester channels. The block is timed with 0.36 ns of setup and 0.05 ns of hold
 uncertainty on both. Every port budget counts from the mean arrival of its clock at
-the block's registers, not from the clock pin. In run r07 that mean was 6.040 ns,
-3.215 ns and 2.023 ns for ``core_clk`` at ``ss_100C_1v60``, ``tt_025C_1v80`` and
-``ff_n40C_1v95``, and 1.301 ns, 0.729 ns and 0.485 ns for ``HCLK``. The timing model
-includes this delay.
+the block's registers, not from the clock pin. In run r19's sign-off that mean was
+4.724 ns, 2.597 ns and 1.688 ns for ``core_clk`` at ``ss_100C_1v60``,
+``tt_025C_1v80`` and ``ff_n40C_1v95``, and 1.063 ns, 0.595 ns and 0.401 ns for
+``HCLK``. The timing model includes this delay.
 
 ``core_rst_n`` and ``HRESETn`` are active low. Each is asserted asynchronously and
 released through a two-stage synchroniser in every domain that it clears. Each must be
@@ -321,7 +313,7 @@ The test pins select one of four modes (MBIST and scan pin lists, Test modes).
      - 0
      - low, then high to start
      - 0
-     - ``core_rst_n`` high for the whole run
+     - ``core_rst_n`` high for the whole run, ``HRESETn`` either
      - ``core_clk`` 12.0, ``HCLK`` 20.0
    * - scan shift
      - 1
@@ -336,7 +328,7 @@ The test pins select one of four modes (MBIST and scan pin lists, Test modes).
      - any
      - any
      - no effect
-     - no constraints of their own
+     - no constraints of their own, so capture takes the ``func`` periods
 
 For scan, ``test_mode`` is held high, which holds every asynchronous reset
 inactive. ``scan_en`` high then opens every clock gate and selects every flop's scan
@@ -348,14 +340,16 @@ longest holds 456 flops, so a full load takes 456 shift cycles (MBIST and scan p
 lists, Scan chains, from the final files of runs r16 and r19).
 
 MBIST runs with ``test_mode`` and ``scan_en`` low and the clocks at their functional
-periods. It starts at an edge at which ``bist_start`` is sampled high after being
+periods. ``HRESETn`` may stay high, and the host may read the registers while MBIST
+runs, but its bank accesses get ERROR (Falzarego-AM interface, MBIST). It starts at an edge at which ``bist_start`` is sampled high after being
 sampled low, or by a write of 1 to ``CTRL.BIST_START``. A start clears
 ``CTRL.ENABLE`` and runs the disable sequence first (Falzarego-AM interface,
 Disable). ``bist_done`` is low from the
 start to the last compare, then high until the next start or a core reset.
 ``bist_pass`` is valid while ``bist_done`` is high, and ``STATUS.BIST_MACRO_PASS``
 gives the result of each bank. The run must end within 12,000 ``core_clk`` edges,
-and the sign-off bench measured 10,257 with eight of eight banks passing. The banks
+and the sign-off bench of 185bd5d measured 10,257 with eight of eight banks passing
+(also in run r19's MBIST result check). The banks
 hold test data afterwards, so the host must reload them before it sets ``ENABLE``
 again (Falzarego-AM interface, MBIST).
 
@@ -368,8 +362,8 @@ block. The cluster input's 5.4 ns is stated in the Falzarego-AM specification (E
 boundaries and backpressure), and the others are those of the block's constraints and
 locked limits. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output
 loaded with 0.020 pF. No timed path runs from an input straight to an output. Each
-measured figure is the worst over the three corners in run r07's sign-off, and the
-scan figures include the paths to and from the partitions' chains.
+measured figure is the worst over the three corners in ``func`` in run r19's
+sign-off, and the scan figures include the paths to and from the partitions' chains.
 
 .. list-table::
    :header-rows: 1
@@ -378,52 +372,52 @@ scan figures include the paths to and from the partitions' chains.
      - edge
      - clock
      - delay, max / min (ns)
-     - slack, setup / hold (ns), r07
+     - slack, setup / hold (ns), r19
    * - ``cl_valid``, ``cl_data``
      - west
      - ``core_clk``
      - input 5.4 / 0.5
-     - +1.545 (ss) / +0.449 (tt)
+     - +0.545 (ss) / not reported
    * - ``cl_ready``
      - west
      - ``core_clk``
      - output 5.4 / 0.0
-     - +2.592 (ss) / +0.798 (ff)
+     - +3.467 (ss) / +0.659 (ff)
    * - ``road_ready``
      - east
      - ``core_clk``
      - input 6.0 / 0.5
-     - -2.268 (ss, to ``road_data[38]_reg``) / not reported
+     - +0.120 (ss, to ``road_data[55]_reg``) / not reported
    * - ``road_valid``, ``road_data``
      - east
      - ``core_clk``
      - output 6.0 / 0.0
-     - +2.077 (ss) / +0.366 (ff)
+     - +1.892 (ss) / +0.280 (ff)
    * - AHB-Lite inputs
      - north
      - ``HCLK``
      - input 8.0 / 0.5 of 20.0
-     - +8.888 (ss) / +0.649 (tt)
+     - +8.895 (ss) / +0.658 (tt)
    * - ``HRDATA``, ``HREADYOUT``, ``HRESP``
      - north
      - ``HCLK``
      - output 8.0 / 0.0 of 20.0
-     - +8.825 (ss) / +0.284 (ff)
+     - +9.558 (ss) / +0.318 (ff)
    * - ``bist_start``
      - south
      - ``core_clk``
      - input 6.0 / 0.5
-     - +0.652 (ss) / +0.803 (ff)
+     - +0.068 (ss) / +0.935 (ff)
    * - ``bist_done``, ``bist_pass``
      - south
      - ``core_clk``
      - output 6.0 / 0.0
-     - +2.970 (ss) / +0.588 (ff)
+     - +2.538 (ss) / +0.702 (ff)
    * - ``scan_in[45:0]``, ``scan_out[45:0]`` in ``func`` and ``bist``
      - south
      - ``core_clk``
      - 4.0 / 0.5 in, 4.0 / 0.0 out
-     - in +4.240 (ss) / +0.520 (ff), out +2.842 (ss) / +0.240 (ff)
+     - in +3.756 (ss) / -0.039 (ss, ``scan_in[41]``), out -0.592 (ss, ``scan_out[19]``) / +0.399 (ff)
    * - ``scan_in[46]``, ``scan_out[46]`` in ``func`` and ``bist``
      - south
      - ``HCLK``
@@ -433,13 +427,15 @@ scan figures include the paths to and from the partitions' chains.
      - south
      - own chain's clock at 40.0
      - 10.0 / 0.5 in, 10.0 / 0.0 out
-     - in +26.240 (ss) / +0.520 (ff), out +24.842 (ss) / +0.240 (ff)
+     - in +25.756 (ss) / -0.039 (ss), out +21.408 (ss) / +0.399 (ff)
 
 In ``shift`` the functional ports keep their functional budgets against the 40.0 ns
-clocks. ``road_ready`` misses its budget at ``ss_100C_1v60`` in run r07 (it passes at
-``tt_025C_1v80`` with +1.449 ns), and that endpoint is among the 121 that fail setup
-at the top. A hold figure is missing where no port path is the worst at its endpoint
-in the reports. The budgets at the partitions' pins, derived from the floorplan, are
+clocks. Two port paths miss in run r19. ``scan_out[19]`` misses its output budget by
+0.592 ns at ``ss_100C_1v60``, on the path from ``u_road_match_1``'s ``scan_out[9]``,
+and ``scan_in[41]`` misses hold by 0.039 ns at ``ss_100C_1v60`` into
+``host_words[255]_reg``, so the tester must hold that input at least 0.54 ns after
+the clock edge until the block is closed. A hold figure is missing where no port path
+is the worst at its endpoint in the reports. The budgets at the partitions' pins, derived from the floorplan, are
 given in the Road-match partition document (Port budgets).
 
 Estimates
@@ -449,13 +445,13 @@ The SRAM macro has only a typical timing view, which the block uses at every cor
 with a derate of 10% either way. Every path that starts or ends at a macro pin is
 therefore an estimate. These are the port-1 read word, which leaves the macro after
 the falling edge and is captured at the next rising edge, the port-0 read, and the
-address, data and control paths into the macros, so the top's setup and hold on those paths (run r07) and the flat timing of
+address, data and control paths into the macros, so the top's setup and hold on those paths (run r19) and the flat timing of
 both levels on them are estimates. The macro's view also sets a 0.04 ns limit on its
 input transition that no standard cell meets, so the constraints' 1.5 ns limit is
 applied at its pins instead. The block's power and IR drop are estimates as well,
 since a macro's power is only what its view and the 6 mW of the requirement state.
-No path between a port of the block and a macro pin exists, so the port budgets above
-do not rest on the macro's view.
+In run r19's sign-off no macro pin's worst path starts at a port and no port's worst
+path ends at a macro, so the port budgets above do not rest on the macro's view.
 
 Open items
 ----------

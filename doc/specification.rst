@@ -330,7 +330,13 @@ mean of 4.56 ns. After routing and ECO, sign-off measured a port skew of 0.917 n
 the slow corner on 30 of the 131 port registers, the ``road_data`` registers clocked
 up to 5.641 ns against a mean of 4.724 ns, and clock-pin slew up to 559 ps at the
 typical corner on 111 of 2,833 pins, the worst at ``u_collar_0.port0_pending_reg``
-beside bank 0's port-0 edge. Neither is yet traced to its cause.
+beside bank 0's port-0 edge. The port skew comes from 29 of the 64 ``road_data``
+registers, which lie in the south-east read gap away from their pins, behind two
+wire buffers that the clock net repair added to the side tree. The slew comes from
+leaf clock nets up to 1.06 mm long in the stack gaps. Global routing takes a clock net
+that reaches a register clock pin for a signal net, so these run on met1 and met2,
+round the banks, at up to three times their span (``net8686``, 1,855 um of wire for
+600 um). Neither is fixed yet.
 
 Scan
 ----
@@ -602,9 +608,8 @@ the west and east edges.
 
 The static IR drop must not exceed 3% per rail at 1.8 V with all eight macros in BIST
 at once, at 6 mW each. The limit is shared as 1.0% inside a partition and 2.0% at the
-top, since the drops of the two levels add. Every measured figure in this section
-comes from the sign-off IR analysis of run r07, with the partition's layout from run
-r06, and the hand figures use r07's currents. Run r19, the present layout with 70 pin
+top, since the drops of the two levels add. The hand figures use run r07's currents,
+and each measured figure names its run. Run r19, the present layout with 70 pin
 shapes a rail, measured 0.379% on ``VDD`` and 0.378% on ``VSS`` at the top in MBIST
 (153.9 mW for the block), and 0.394% in all with the partition's 0.015%. Its set-up
 was not derived again here, and its difference from the hand estimate below is not
@@ -640,12 +645,13 @@ overstates their share. A load is drawn at single points rather than along its p
 so a macro's ring carries all of the macro's current from mid-height to the nearest
 met5 straps.
 
-The analysis holds every pin shape of a rail at the supply voltage. The top has 105
-shapes a rail: a 1.6 um stub at each edge for each of the 35 straps, and a third shape
-that spans the whole strap. The third comes from the grid generator's strap pin, and
-the trimming of the pins to the edges keeps it because it touches both edges. Every
-met5 strap is therefore ideal along its whole length, and no current flows along the
-straps in the analysis. The partition's analysis holds its 15 met4 straps a rail ideal over their
+The analysis holds every pin shape of a rail at the supply voltage. In run r07 the
+top had 105 shapes a rail: a 1.6 um stub at each edge for each of the 35 straps, and a
+third shape that spanned the whole strap. The third comes from the grid generator's strap pin, and
+the trimming of the pins to the edges kept it because it touched both edges. Every
+met5 strap was therefore ideal along its whole length in r07's analysis, and no
+current flowed along the straps. From run r09 on the top has only the two stubs a
+strap (70 shapes a rail). The partition's analysis holds its 15 met4 straps a rail ideal over their
 length, which is close to the real case, because the top's met5 straps cross them
 every 54.4 um.
 
@@ -721,31 +727,30 @@ Results
 
    * - level
      - expected (hand)
-     - measured (run r07)
+     - measured
      - share
      - cause of the gap
    * - partition
      - 0.14 mV, 0.008% (below 0.02 mV for an even load)
-     - 0.143 mV on VDD, 0.136 mV on VSS, 0.008%
+     - 0.267 mV on VDD, 0.133 mV on VSS, 0.015% (run r16)
      - 1.0%
-     - none (clock buffers set both figures)
+     - the tree's root buffer (below)
    * - top
      - 10.6 mV, 0.59%
-     - 1.51 mV on VDD, 1.52 mV on VSS, 0.084%
+     - 0.379% on VDD, 0.378% on VSS (run r19)
      - 2.0%
-     - every met5 strap is a source over its whole length, so only the drop from a
-       macro's mid-height to the nearest strap is measured
+     - not traced
    * - both levels
      - 0.60%
-     - 0.092%
+     - 0.394% on VDD (run r19 with r16's partition)
      - 3%
      - as for the top
 
-The measured top figure is about a seventh of the hand figure and does not show that
-the top meets its share. The hand figure meets it, and the two levels together stay
-within 3%. The top's power grid script now keeps only the 1.6 um pin shapes at the
-straps' ends (70 a rail), but no top run has reached the IR analysis since, so the
-hand figure stands for the top until one does. Run r08 measured 0.010% in the
+Run r07 measured 0.084% at the top, about a seventh of the hand figure, because every
+met5 strap was a source over its whole length, so that only the drop from a macro's
+mid-height to the nearest strap was measured. With the stubs alone, run r19 measures
+0.379%, about two thirds of the hand figure. Both the hand figure and r19's meet the
+share, and the two levels together stay within 3%. Run r08 measured 0.010% in the
 partition (0.18 mV on VDD at a leaf clock buffer), in line with the hand figure, and
 run r16 0.015% (0.267 mV on VDD at the root buffer of the register tree,
 ``clkbuf_0_core_clk_regs``). The root buffer drives the whole tree and draws more than

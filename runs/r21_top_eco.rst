@@ -65,7 +65,7 @@ minutes.
 
 The worst slew is on ``_10188_``, 5,059 um of wire for a span of 121 um, which was
 218 um after the route stage. Against the route stage, 30 nets came out longer and
-detoured, seven of them new nets behind the ECO's buffers. The copies in the round's
+detoured, eight of them new nets behind the ECO's buffers. The copies in the round's
 global route did not remove the detours, and its layer adjustments (0.3, 0.2, 0.1 and
 0.1 on met1 to met4, half of met5 over the blocks) left it less room than r19's
 round. Sign-off was started on the final database and stopped, since the ECO's

@@ -6,7 +6,7 @@ trigger ASIC. It takes one cluster a clock, looks each one up in eight pattern b
 road-match partitions, removes ghosts among the fired roads at the end of each event,
 and sends the surviving roads on a 64-bit stream. An AHB-Lite slave loads the banks and
 holds the configuration, and an MBIST controller tests all eight macros. It is built in
-sky130 (sky130_fd_sc_hd) at 83.3 MHz with full scan.
+sky130 (sky130_fd_sc_hd) for 83.3 MHz, with full scan.
 
 ![routed road_match partition, run r16](runs/road_match_route.png)
 
@@ -46,7 +46,7 @@ and the outlines are unchanged.
 | top routing | no violation | none: 0 router violations, DRC and LVS clean | r19, 6e136cd |
 | clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 559 ps on 111 of 2,833 pins at the top | r16, 685e79d; r19, 6e136cd |
 | port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.917 ns at the top's road output registers | r16, 685e79d; r19, 6e136cd |
-| synthesised cells, block | about 77,000 | 67,558 (4 x 13,172 + 14,870) | r10 and r12, 000c803 and 140a24b |
+| synthesised cells, block | about 77,000 | 67,546 (4 x 13,172 + 14,858) | r16 and r19, 685e79d and 6e136cd |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
 | idle cycles between events | at most 6 | 4 | signoff bench, 185bd5d |
