@@ -13,11 +13,10 @@ Status
 ------
 
 The block is not signed off. The partition is: its sign-off run r16 ended SIGNOFF
-PASS. The top's sign-off run r19, on r16's partition views, ended SIGNOFF FAIL: its
+PASS. The top's sign-off run r19, on r16's partition views, ended SIGNOFF FAIL. Its
 routing, DRC and LVS are clean, and slack, electrical, antenna and clock checks are
-open (listed at the end of this document). Top figures below are r19's where r19 is
-named, and r07's, an older layout with older RTL and partition views, where not yet
-measured again.
+open (listed at the end of this document). Later runs (r21) did not improve on it, so
+the top's figures below are r19's, and each names its run.
 
 .. list-table::
    :header-rows: 1
@@ -482,12 +481,13 @@ gives it.
      - The layout breaks the antenna rules on these nets.
    * - top setup and hold
      - setup -4.292 ns on 63 endpoints, worst from ``bist_expected[0]_reg`` to
-       ``u_collar_6.port1_fail_reg`` through a 1,130 fF net with diode clusters;
-       output setup -0.592 ns at ``scan_out[19]``; hold -0.039 ns at ss from
-       ``scan_in[41]``
+       ``u_collar_6.port1_fail_reg`` through a net that the ECO's routing sent 5.8 mm
+       round the blocks; output setup -0.592 ns at ``scan_out[19]``; hold -0.039 ns
+       at ss from ``scan_in[41]``
      - r19
      - The MBIST compare and a few core paths fail setup at the slow corner, and one
-       scan output misses its budget.
+       scan output misses its budget. ``scan_in[41]`` needs at least 0.54 ns of
+       minimum input delay from the tester until the miss is fixed.
    * - top clocks
      - clock-pin slew 559 ps at ``tt_025C_1v80`` on 111 of 2,833 pins (collar port-0
        gates), port skew 0.917 ns at ``ss_100C_1v60`` on 30 of 131 port registers
@@ -497,6 +497,7 @@ gives it.
        block's pins by the difference; ``road_data`` leaves up to 0.92 ns late.
    * - top electrical
      - slew over the limit on 942 pins at ``ss_100C_1v60`` (worst 10.6 ns) and
-       capacitance on 24 (worst 639 fF), on long nets with antenna diode clusters
+       capacitance on 24 (worst 639 fF), on nets that global routing and the ECO's
+       routing sent round the congested centre column and side channels
      - r19
      - Slow edges on these nets, which also cause the setup misses.

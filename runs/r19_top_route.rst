@@ -209,13 +209,18 @@ strip beside it (y = 495 to 655 um, x = 2,375 to 2,679 um), away from their port
 net repair after the tree (at most 600 um of wire) added behind the balanced
 heads. Nothing was changed for it in this run.
 
-The miss comes from the ECO, not from routing: the first round started from -1.327 ns
-with 2,071 slew misses on the route stage's extraction and repaired them, and its
-antenna round then hung diode clusters on long nets with no repair after them. The
-flow now runs two rounds at the top again (0db3c50), so that the second repairs them
-on extracted wires. A run of it (r20) was stopped 30 minutes into its ECO, when a
-second ``make`` that needed the ECO's output started the same stage in the same
-folder; no figure of it is kept.
+The ECO made the miss worse than the route stage left it. Its round started from
+-1.327 ns with 2,071 slew misses on the route stage's extraction and repaired them,
+but its incremental global route sent many of the nets that it changed round the
+blocks (``net8951``, on the worst path, took 5.8 mm of wire for 0.93 mm), and its
+antenna round added diodes to them with no repair after it. Run r21 traces the
+detours further: most are made by the first global route, which resolves the
+congestion of the centre column and the side channels by sending nets round it.
+
+The flow was set to run two ECO rounds at the top (0db3c50). A run of it (r20) was
+stopped 30 minutes into its ECO, when a second ``make`` that needed the ECO's output
+started the same stage in the same folder, and no figure of it is kept. The top runs
+one round again from d047b36.
 
 The pin lists were written again from r19's final files and r16's partition
 (``scripts/handoff/pin_lists.py``, whose MBIST table named one fail flag a collar and

@@ -19,23 +19,26 @@ partitions and banks 3 and 6.
 
 The design is not signed off. The `road_match` partition is: its sign-off run r16
 ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps and no
-routing, LVS, DRC, antenna or electrical miss. The top's sign-off run r19 (flow of
-6e136cd, on r16's partition views) ends SIGNOFF FAIL with 22 checks passed. Its
-routing, DRC and LVS are clean for the first time, and IR drop, power, the bench,
-mutants, coverage, gate-level simulation and equivalence pass. Four checks stay
-open: setup -4.292 ns on 63 endpoints at ss, slew over the limit on 942 pins, 62
-antenna nets, and clock-pin slew of 559 ps on 111 pins with port skew of 0.917 ns on
-the road output registers. The setup, slew and antenna misses come from the ECO's
-single round, whose antenna round hung diode clusters on long nets after their
-repair; the flow now runs two rounds at the top (0db3c50), which no completed run has
-used yet. The port skew comes from 29 road output registers placed in the south-east
-read gap behind two clock wire buffers added after the tree was balanced; the clock
-slew is not yet traced. The
-project's own checks pass on r19's final netlists (scan trace and shift, reset
-simulation, floorplan targets, IR shares, MBIST result) except flat timing, which
-misses setup at ss in func and bist by the same -4.292 ns. Every miss is listed in
-`signoff/pending`. The RTL is frozen at commit 361cb98 with two changes since (below),
-and the outlines are unchanged.
+routing, LVS, DRC, antenna or electrical miss. The top's best sign-off run is r19
+(flow of 6e136cd, on r16's partition views), which ends SIGNOFF FAIL with 22 checks
+passed. Its routing, DRC and LVS are clean, and IR drop, power, the bench, mutants,
+coverage, gate-level simulation and equivalence pass. Four checks stay open: setup
+-4.292 ns on 63 endpoints at ss, slew over the limit on 942 pins, 62 antenna nets, and
+clock-pin slew of 559 ps on 111 pins with port skew of 0.917 ns on the road output
+registers. The setup, slew and antenna misses come from detoured nets. The top's first
+global route resolves the congestion of the centre column and the side channels by
+sending nets round it (288 nets over three times their span), and the ECO's
+incremental route of the nets that it changes adds more, such as the 5.8 mm of wire
+for 0.93 mm on r19's worst path. Run r21 and its trials routed the ECO's changes with
+the blocks' routing copies, which did not remove the detours, so the flow keeps r19's
+ECO. The port skew comes from 29 road output registers placed in the south-east read
+gap behind two clock wire buffers, and the clock slew from leaf clock nets up to
+1.06 mm long that global routing takes as signals on met1 and met2. The project's own
+checks pass on r19's final netlists (scan trace and shift, reset simulation,
+floorplan targets, IR shares, MBIST result) except flat timing, which misses setup at
+ss in func and bist by the same -4.292 ns. Every miss is listed in `signoff/pending`.
+The RTL is frozen at commit 361cb98 with two changes since (below), and the outlines
+are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -122,10 +125,11 @@ Each stage writes `build/LEVEL/STAGE/LEVEL.odb` with its reports, and the final 
 routing, the `eco` stage extracts the wires with the PDK's rules, repairs slew,
 capacitance, setup and hold on them and routes again what it changed, for a set number
 of rounds. The partition's abstract and Liberty views (one corner a session) are
-written to `build/road_match/views/` from its final database. The top's global routing
-alone reads copies of the partition's and the SRAM's abstracts without their met4
+written to `build/road_match/views/` from its final database. The top's global-route
+stage alone reads copies of the partition's and the SRAM's abstracts without their met4
 obstruction, since the router drops met5 above a block's met4 obstruction, and keeps
-half of met5 over the blocks free for detailed routing.
+half of met5 over the blocks free for detailed routing. The ECO's incremental routes
+read the whole abstracts.
 `make handoff` writes the views for chip integration to `build/handoff/`, and
 `make check-handoff` checks them. `make signoff` runs
 `signoff run --record` on both levels, then the scan chain trace and shift simulation,
