@@ -143,5 +143,5 @@ shares and the MBIST result check. It takes hours and is not part of CI.
 This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it; from a clean clone with an
-empty HOME it took 10 min 51 s on 15 cores,
-at commit 9df8010 and passed.
+empty HOME it took 11 min 23 s on 15 cores,
+at commit 801232b and passed.
