@@ -310,6 +310,18 @@ typical-only view and are estimates.
      - 14,858
      - not kept
      - 2,702.5 x 1,928.5
+   * - r22
+     - c5f8e4f with the layer adjustments halved, on r16's partition views
+     - ``falzarego_am``
+     - global route (trial ta) and detailed routing, running when recorded
+     - -0.122 (global route)
+     - -0.12
+     - +0.035
+     - none
+     - 3 at pass 24
+     - 14,858
+     - not kept
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
 ``road_match_place.png`` after placement (run r03, before the road array was placed
@@ -331,6 +343,6 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, r14 in
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
 ``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 and r20 in ``r19_top_route.rst``, r21 in
-``r21_top_eco.rst``, and the checks of the
+``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

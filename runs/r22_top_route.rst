@@ -1,0 +1,60 @@
+r22: the top's global route with half the layer adjustments
+===========================================================
+
+Run r21 found that most of the top's detours are made by the first global route
+(288 nets over three times their span), which resolves the congestion of the centre
+column and the side channels by sending nets round it. The layer adjustments that
+hold back capacity from it at the top (0.3, 0.2, 0.1 and 0.1 on met1 to met4) date
+from the first flow and were never measured. Trials of the global-route stage from
+r19's clock tree database (scratch flow copies with a count of detoured guides after
+each step, 5 threads) compared them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - detoured nets after the first route, after antenna repair
+     - edges over capacity
+     - setup, hold at global route
+   * - r19
+     - none
+     - 288 (392 mm), 331 (433 mm)
+     - 3
+     - -0.466 ns (TNS -1.80 ns), +0.019 ns
+   * - ta
+     - adjustments halved (0.15, 0.1, 0.05 and 0.05 on met1 to met4)
+     - 169 (183 mm), 198 (229 mm)
+     - none
+     - -0.122 ns (TNS -0.12 ns), +0.035 ns
+   * - tb
+     - a quarter of met5 kept free over the blocks (a half in r19)
+     - 313 (436 mm), 268 (356 mm)
+     - 1
+     - -0.213 ns (TNS -1.09 ns), -0.001 ns
+   * - tc
+     - ta and tb together
+     - 164 (179 mm), 194 (235 mm)
+     - none
+     - -0.094 ns (TNS -0.09 ns), +0.043 ns
+
+Halving the adjustments cut the detours by 40% and left no edge over capacity. Giving
+the router more of met5 over the blocks did not help by itself. Since a full met5 over
+the blocks left shorts there in the ECO's trial e1 (run r21), r22 keeps half of it
+free, and takes ta's database as its global route.
+
+r22 routes ta's database with a scratch copy of the flow of c5f8e4f whose only change
+is the halved adjustments, which only the global-route stage and the congestion
+picture read, on 12 threads. Its detailed route started from more violations than
+r19's and converged to r19's level:
+
+::
+
+    pass       1       2       3      4      5      6      8     10    12   14   16   18   20   22   24
+    r19   33,742  16,621  15,376  4,452  2,043  1,146    478    287    52   17   14   21   13   10    3
+    r22   35,491  23,290  22,293  6,915  2,976  1,633    899    513   171   57   57   30   16   15    3
+
+At the time of this record, r22 was still running its route stage's antenna round,
+and its ECO, final stage and sign-off had not started. No later figure of it is kept
+here, and the flow's adjustments are unchanged until a run of them passes sign-off's
+routing, DRC and LVS.

@@ -31,7 +31,8 @@ sending nets round it (288 nets over three times their span), and the ECO's
 incremental route of the nets that it changes adds more, such as the 5.8 mm of wire
 for 0.93 mm on r19's worst path. Run r21 and its trials routed the ECO's changes with
 the blocks' routing copies, which did not remove the detours, so the flow keeps r19's
-ECO. The port skew comes from 29 road output registers placed in the south-east read
+ECO. Halving the top's layer adjustments at global route cut the detours by 40% with
+no edge over capacity, and run r22 on it was still routing when this was written. The port skew comes from 29 road output registers placed in the south-east read
 gap behind two clock wire buffers, and the clock slew from leaf clock nets up to
 1.06 mm long that global routing takes as signals on met1 and met2. The project's own
 checks pass on r19's final netlists (scan trace and shift, reset simulation,
