@@ -318,7 +318,7 @@ typical-only view and are estimates.
      - -0.12
      - +0.035
      - none
-     - 3 at pass 24
+     - 0 at pass 28, before the antenna round
      - 14,858
      - not kept
      - 2,702.5 x 1,928.5

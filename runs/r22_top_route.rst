@@ -54,7 +54,9 @@ r19's and converged to r19's level:
     r19   33,742  16,621  15,376  4,452  2,043  1,146    478    287    52   17   14   21   13   10    3
     r22   35,491  23,290  22,293  6,915  2,976  1,633    899    513   171   57   57   30   16   15    3
 
-At the time of this record, r22 was still running its route stage's antenna round,
-and its ECO, final stage and sign-off had not started. No later figure of it is kept
+r22's first detailed route reached no violation at pass 28, where r19 ended its 41
+passes at 5. The antenna check then found 316 nets and the repair added 1,745
+diodes (r19: 318 and 1,910). At the time of this record, r22 was running the detailed
+route of that antenna round, and its ECO, final stage and sign-off had not started. No later figure of it is kept
 here, and the flow's adjustments are unchanged until a run of them passes sign-off's
 routing, DRC and LVS.
