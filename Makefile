@@ -101,7 +101,7 @@ build/$(1)/cts/$(1).odb: build/$(1)/stitch/$(1).odb flow/common/cts.tcl \
   flow/$(1)/settings.tcl $$(COMMON)
 	$$(call run_stage,$(1),cts,flow/common/cts.tcl)
 
-build/$(1)/grt/$(1).odb: build/$(1)/cts/$(1).odb flow/common/grt.tcl flow/common/routing.tcl \
+build/$(1)/grt/$(1).odb: build/$(1)/cts/$(1).odb flow/common/grt.tcl \
   flow/$(1)/settings.tcl $$(COMMON)
 	$$(call run_stage,$(1),grt,flow/common/grt.tcl)
 

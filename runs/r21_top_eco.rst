@@ -100,6 +100,8 @@ where met5 is the only layer (the cause for which the global-route stage keeps h
 of met5 free there). Sign-off would fail routing, DRC and LVS on them, which pass in
 r19, so neither trial was taken. The ECO's script is r19's again (8ec8fd2), with
 its incremental routes on the whole abstracts, and the build holds r19's layout.
+The copies went back into ``grt.tcl``, the only stage that still reads them, and
+``routing.tcl`` was removed.
 
 Where the detours start
 -----------------------

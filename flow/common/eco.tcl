@@ -135,11 +135,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Nets that repair changes take placement estimates until the next extraction. The
   # global-route estimates failed on nets that the previous round had routed again
   # (RSZ-0074), since their guides no longer reached every pin.
-  # The incremental routes read the blocks' whole abstracts. With the global-route
-  # stage's routing copies and half of met5 kept free over the blocks, r19's round
-  # ended at -16.827 ns instead of -4.292 ns, and with all of met5 given to the router
-  # at -1.163 ns but with 20 shorts and spacings left over the blocks (run r21 and its
-  # trials).
+  # The incremental routes read the blocks' whole abstracts. Run on r19's route with
+  # the global-route stage's routing copies and half of met5 kept free over the
+  # blocks, this round ended at -16.827 ns instead of r19's -4.292 ns, and with all of
+  # met5 given to the router at -1.163 ns but with 20 shorts and spacings left over
+  # the blocks (run r21 and its trials).
   global_route -start_incremental {*}$congestion_args
   estimate_parasitics -placement
   read_routed round_$round

@@ -136,7 +136,7 @@ set eco_electrical_margin 20
 # A round at the top routes the changed nets and then, after antenna repair, the whole
 # die's detailed routing again (about 45 minutes in run r19). The round's incremental
 # global route sends many of the nets that it changes round the congested centre
-# column and stack gaps (r19's slews of up to 10.6 ns). No run has tried a second
+# column and side channels (r19's slews of up to 10.6 ns). No run has tried a second
 # round on this, and the top runs one, as r19 did.
 set eco_rounds 1
 set antenna_route_rounds 1

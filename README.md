@@ -27,14 +27,17 @@ coverage, gate-level simulation and equivalence pass. Four checks stay open: set
 clock-pin slew of 559 ps on 111 pins with port skew of 0.917 ns on the road output
 registers. The setup, slew and antenna misses come from detoured nets. The top's first
 global route resolves the congestion of the centre column and the side channels by
-sending nets round it (288 nets over three times their span), and the ECO's
-incremental route of the nets that it changes adds more, such as the 5.8 mm of wire
-for 0.93 mm on r19's worst path. Run r21 and its trials routed the ECO's changes with
-the blocks' routing copies, which did not remove the detours, so the flow keeps r19's
-ECO. Halving the top's layer adjustments at global route cut the detours by 40% with
-no edge over capacity, and run r22 on it was still routing when this was written. The port skew comes from 29 road output registers placed in the south-east read
-gap behind two clock wire buffers, and the clock slew from leaf clock nets up to
-1.06 mm long that global routing takes as signals on met1 and met2. The project's own
+sending nets round it (288 nets over three times their span, measured in run r21 on
+r19's clock tree), and the ECO's incremental route of the nets that it changes adds
+more, such as the 5.8 mm of wire for 0.93 mm on r19's worst path. Run r21 (3da0a2f
+and d047b36) and its trials routed the ECO's changes with the blocks' routing copies,
+which did not remove the detours, so the flow keeps r19's ECO. Halving the top's
+layer adjustments at global route cut the detours by 40% with no edge over capacity
+(trial ta of run r22, on c5f8e4f), and r22 on it was still routing when this was
+written. The port skew comes from 29 road output registers placed in the south-east
+read gap behind two clock wire buffers, and the clock slew from leaf clock nets up to
+1.06 mm long that global routing takes as signals on met1 and met2 (both traced on
+r19's final database). The project's own
 checks pass on r19's final netlists (scan trace and shift, reset simulation,
 floorplan targets, IR shares, MBIST result) except flat timing, which misses setup at
 ss in func and bist by the same -4.292 ns. Every miss is listed in `signoff/pending`.
