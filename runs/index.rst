@@ -331,7 +331,9 @@ congestion-road_match``, scaled down),
 ``falzarego_am_cts.png`` after the top's clock tree (run r05, before the split tree),
 ``falzarego_am_congestion.png`` at the top's global route (run r19; the banks and
 partitions read their whole abstracts again there, so they show full), and
-``falzarego_am_route.png`` after the top's detailed routing and ECO (run r19).
+``falzarego_am_route.png`` after the top's detailed routing and ECO (run r19), and
+``falzarego_am_route_r21.png`` after run r21's ECO (from its kept database, scaled
+down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

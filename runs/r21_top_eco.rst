@@ -68,7 +68,8 @@ The worst slew is on ``_10188_``, 5,059 um of wire for a span of 121 um, which w
 detoured, eight of them new nets behind the ECO's buffers. The copies in the round's
 global route did not remove the detours, and its layer adjustments (0.3, 0.2, 0.1 and
 0.1 on met1 to met4, half of met5 over the blocks) left it less room than r19's
-round. Sign-off was started on the final database and stopped, since the ECO's
+round. The layout after the ECO is in ``falzarego_am_route_r21.png``. Sign-off was
+started on the final database and stopped, since the ECO's
 figures were already worse than r19's, so no sign-off figure is kept.
 
 Two trials of the ECO then ran from r19's route database on 12 threads, each with a
