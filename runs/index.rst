@@ -333,7 +333,7 @@ congestion-road_match``, scaled down),
 partitions read their whole abstracts again there, so they show full), and
 ``falzarego_am_route.png`` after the top's detailed routing and ECO (run r19), and
 ``falzarego_am_route_r21.png`` after run r21's ECO (from its kept database, scaled
-down).
+down), and ``falzarego_am_congestion_r22.png`` at run r22's global route (trial ta).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

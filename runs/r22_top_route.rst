@@ -41,7 +41,9 @@ each step, 5 threads) compared them.
 Halving the adjustments cut the detours by 40% and left no edge over capacity. Giving
 the router more of met5 over the blocks did not help by itself. Since a full met5 over
 the blocks left shorts there in the ECO's trial e1 (run r21), r22 keeps half of it
-free, and takes ta's database as its global route.
+free, and takes ta's database as its global route. Its congestion picture is
+``falzarego_am_congestion_r22.png``, in which the middle of the centre column is
+still the fullest region.
 
 r22 routes ta's database with a scratch copy of the flow of c5f8e4f whose only change
 is the halved adjustments, which only the global-route stage and the congestion
