@@ -147,5 +147,5 @@ shares and the MBIST result check. It takes hours and is not part of CI.
 This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it; from a clean clone with an
-empty HOME it took 13 min 39 s on 15 cores, beside a layout run,
-at commit 24a01ec and passed.
+empty HOME it took 12 min 50 s on 15 cores, beside a layout run,
+at commit ec99e28 and passed.
