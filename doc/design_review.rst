@@ -1,27 +1,30 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had
-only the requirements and the plan. They worked concrete cases through it and
-reported faults that they could show. A second review of the plan followed, and its
-cases (S1 to S3) were each tested on the design as it stood. Each row gives the
-failing case, its severity, the fix or the reason for none, and the test or run that
-covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work, with the requirements and the plan as the
+only input, and a fault was accepted only with a concrete case that shows it (R1 to
+R9). A second review of the plan followed, and its cases (S1 to S3) were each tested
+on the design as it stood. Each row gives the failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. Bench runs are named by their
+``+test`` argument.
 
 The partition's drain was later split into road groups, whose first multiplexer level
 joins only the eight roads of a group, and the road array was given a placed structure
 (run r06 found each slot's flops spread over 185 um). That change was reviewed in the
-same way before its RTL was written, and its cases are D1 and D2. The reviewer also
-proved by SAT that the grouped drain equals the single-level one for every value of
-``pick``, and found no cycle added to the pipeline.
+same way before its RTL was written, and its cases are D1 and D2. The grouped drain is
+meant to equal the single-level one for every value of ``pick`` and to add no cycle
+to the pipeline. No proof of that equality is kept. The partition's bench runs, among
+them ``slots``, which tests the drain choice at both majorities, pass on the grouped
+drain, as do its mutants and coverage (run r16's sign-off).
 
 The top's crossing plan then narrowed two groups at the channels between the
 partitions (run r09 left them over capacity): the bank read word is registered on
 each side of the die, and each collar keeps one MBIST flag a port beside that port's
 capture flops. That change was reviewed in the same way before its RTL was written,
-with a directed simulation of both, and its cases are D3 and D4. The reviewer found
-the per-macro result and ``bist_pass`` unchanged for faults on one port, on both, and
-on different ports of two banks, and a bank read still within 9 wait states.
+and its cases are D3 and D4. The per-macro result and ``bist_pass`` are checked by the
+``bist`` run with faults on different ports of two banks (bank 3 on port 1, bank 6 on
+port 0). No bench case has faults on both ports of one bank, and the bench bounds a
+bank read only by its limit of 400 wait states.
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +63,14 @@ on different ports of two banks, and a bank read still within 9 wait states.
      - serious
      - Port-1 capture flops in each stack's read gap, port-0 capture flops at the edge
        that port 0 faces.
-     - the floorplan check bounds each ``dout`` pin's distance to its capture flop; the capacitance check at the top comes with the first routed run
+     - the floorplan check bounds each ``dout`` pin's distance to its capture flop; in run r19's sign-off no ``dout`` pin is over its 27.6 fF limit at any corner (at ff the largest load is 5.7 fF, on bank 5's ``dout0[8]``)
    * - R4
      - Seven top chains hold 3,500 flops at most, but the top has about 3,600 at 12
        candidates.
      - serious
      - Chain counts from the first synthesis at no more than 450 flops a chain; the
        scan bus width is fixed at RTL freeze.
-     - chain counts from the first synthesis (partition 4,079 flops in 10 chains, top 2,616 core flops in 6 and 97 HCLK flops in 1); chain-length script and shift simulation come with stitching
+     - chain counts from the first synthesis (partition 4,079 flops in 10 chains, top 2,616 core flops in 6 and 97 HCLK flops in 1); on the final netlists of runs r16 and r19 all 47 chains trace and shift, the longest at 456 flops
    * - R5
      - A cluster accepted at the edge at which ``bist_start`` is sampled meets MBIST
        on the macro ports two cycles later, and the filter resumes on test data.
@@ -82,7 +85,7 @@ on different ports of two banks, and a bank read still within 9 wait states.
      - serious
      - The count stays a parameter, the drain is ``GHOST_CANDIDATES / 4``, and 16 is
        allowed only with two fewer drain stages. The first synthesis gave about
-       97,000 cells at 12 and 73,700 at 8, so the count is set to 8.
+       97,200 cells at 12 and 73,700 at 8, so the count is set to 8.
      - count set to 8 from the first synthesis (run r02); every bench run at that count, ``latency`` among them
    * - R7
      - Two roads that both missed layers 6 and 7 have hit fields of 0 there, which
@@ -161,4 +164,4 @@ on different ports of two banks, and a bank read still within 9 wait states.
      - minor
      - No change to the scan ports, which are fixed at RTL freeze. The 500-flop limit
        holds, and each chain's length is checked after stitching.
-     - ``scripts/scan_chains.tcl`` after stitching (check-scan)
+     - ``scripts/scan_chains.tcl`` after stitching (check-scan): the top's six core chains hold 456 flops each on run r19's final netlist, within the limit of 500

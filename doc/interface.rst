@@ -217,19 +217,19 @@ accepted.
 Rule used by the ingest
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-These rules fix the hold exactly, and the bench bounds the results above rather than
-the exact cycle. The ingest keeps a count ``B`` of the edges ahead at which the output
-register will load roads already accounted. ``B`` falls by one at each edge at which
-``road_ready`` is high or the output register is empty, never below zero, and it
-saturates at 63. When the
+The ingest keeps a count ``B`` of the edges ahead at which the output register will
+load roads already accounted. At each edge at which ``road_ready`` is high or the
+output register is empty, ``B`` falls by one, but never below zero. When the
 end-of-event cluster of an event that can fire leaves the input register at edge L,
-``B`` becomes ``max(B, 10) + GHOST_CANDIDATES``. After an end-of-event cluster leaves
-the input register at edge L, ``cl_ready`` rises for the first edge a with
-``a >= L + 3`` and either ``B <= majority + 12`` just before edge a or ``a >= L + 6``.
-With ``road_ready`` high and 8 candidates, ``B`` never exceeds 18, so the hold ends at
-L + 3, and with the one-cycle queue wait at most four idle cycles separate events.
-Without
-queue wait, L is t1.
+``B`` instead becomes ``GHOST_CANDIDATES`` plus the larger of 10 and the value that it
+would otherwise take at that edge, and it saturates at 63. After any end-of-event
+cluster leaves the input register at edge L, ``cl_ready`` is high at the first edge a
+with ``a >= L + 3`` at which either ``B`` is at most ``majority + 12`` just before
+edge a, or ``a >= L + 6``. Without a queue wait, L is t1. With ``road_ready`` high and
+8 candidates, ``B`` never exceeds 18, so the hold ends at L + 3, and with the
+one-cycle queue wait at most four idle cycles separate events. These rules fix the
+hold exactly, and the bench checks the rise of ``cl_ready`` against them wherever it
+can follow ``B``.
 
 Pipeline
 ~~~~~~~~
@@ -423,22 +423,22 @@ new event.
 MBIST
 -----
 
-MBIST starts at an edge at which ``bist_start`` is sampled high after being sampled low
-at the edge before, or by a write of 1 to ``CTRL.BIST_START``, unless MBIST is already
-running. After a core reset ``bist_start`` must be sampled low once before a start is
-taken, so a pin held high through the reset starts nothing. A start clears ``ENABLE``, runs the disable above, and then tests all eight
-macros in parallel with March C- (``w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0;
-r0``), first with a solid background (0x00000000, 0xFFFFFFFF) and then with a
-checkerboard (0x55555555 at even words, 0xAAAAAAAA at odd words, and their complement).
-Each read reads the same word on both ports in one cycle, and writes use port 0.
+MBIST starts at an edge at which ``bist_start`` is sampled high after being sampled
+low at the edge before, or by a write of 1 to ``CTRL.BIST_START``, unless MBIST is
+already running. After a core reset ``bist_start`` must be sampled low once before a
+start is taken, so a pin held high through the reset starts nothing. A start clears
+``ENABLE``, runs the disable above, and then tests all eight macros in parallel with
+March C- (``w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0``), first with a solid
+background (0x00000000, 0xFFFFFFFF) and then with a checkerboard (0x55555555 at even
+words, 0xAAAAAAAA at odd words, and their complement). Each read reads the same word
+on both ports in one cycle, and writes use port 0.
 
 ``bist_done`` is low from the start until the last compare, then high until the next
 start or a core reset. ``bist_pass`` is high while ``bist_done`` is high and every
 macro passed, and low otherwise. ``STATUS.BIST_MACRO_PASS[b]`` is set when bank b
 passed on both ports in the last run. A start clears it, and it stays 0 until the run
-has finished. From the edge
-at which the start is sampled to the edge at which ``bist_done`` rises takes at most
-12,000 edges.
+has finished. From the edge at which the start is sampled to the edge at which
+``bist_done`` rises takes at most 12,000 edges.
 
 While MBIST runs, ``cl_ready`` is low and bank accesses from the slave get ERROR. The
 banks hold test data afterwards, so the host must reload them before it sets

@@ -5,7 +5,8 @@ Road-match partition
 (``u_road_match_0`` to ``u_road_match_3``). Instance p serves roads 64p to 64p+63 and
 takes its mask from banks 2p (roads 64p to 64p+31, mask bits 31:0) and 2p+1 (mask
 bits 63:32). It is instantiated without parameter overrides, and reads
-``GHOST_CANDIDATES`` from the shared header. Below, K is ``GHOST_CANDIDATES / 4``.
+``GHOST_CANDIDATES`` from the shared header. Below, K is ``GHOST_CANDIDATES / 4``, which
+is 2 at the present count of 8.
 
 Ports
 -----
@@ -128,11 +129,12 @@ The partition is signed off on its own, against a budget at each of its pins, an
 the top times the same paths through the partition's Liberty view. Every budget of
 either level counts from the mean arrival of ``core_clk`` at that level's registers.
 The SDC takes its reference from the sign-off installation's ``at_mean_arrival``,
-which names the register clock pin nearest the mean at every corner. In run r08 that
-pin was ``g_road[62].g_slot[4].u_slot.hit[0]_reg/CLK``, and the mean arrival was
-2.735 ns at ``ss_100C_1v60``, 1.488 ns at ``tt_025C_1v80`` and 0.956 ns at
-``ff_n40C_1v95``. A maximum delay of 6.0 ns therefore leaves 6.0 ns of the 12.0 ns
-cycle to the top and the other 6.0 ns, less the uncertainty, to the partition.
+which names, at each corner, the register clock pin nearest the mean. In run r16's
+sign-off the mean arrival was 2.725 ns at ``ss_100C_1v60``, 1.483 ns at
+``tt_025C_1v80`` and 0.953 ns at ``ff_n40C_1v95``, and the reference pin at
+``ss_100C_1v60`` was ``g_road[16].g_slot[7].u_slot.hit[4]_reg/CLK``. A maximum delay
+of 6.0 ns therefore leaves 6.0 ns of the 12.0 ns cycle to the top and the other
+6.0 ns, less the uncertainty, to the partition.
 
 .. list-table:: Settings common to every port
    :header-rows: 1
@@ -167,9 +169,8 @@ Derivation
 
 Partition p is placed between the stack of banks 2p and 2p+1 and the centre column.
 Its west edge faces the stack across the 50 um side channel, and its east edge faces
-the centre column, which is about 320 um wide. The
-east partitions are mirrored, so the same pins face the same neighbours on both
-sides. In run r07's floorplan the partitions' origins lie at x = 773.1 um (west) and
+the centre column, which is about 320 um wide. The east partitions are mirrored, so
+the same pins face the same neighbours on both sides. In run r19's layout the partitions' origins lie at x = 773.1 um (west) and
 1,511.3 um (east, mirrored), and at y = 124.4 um (partitions 2 and 3) and 973.1 um
 (partitions 0 and 1).
 
@@ -177,7 +178,7 @@ The mask pins are placed by the floorplan script on the west edge, bits 31:0 upw
 and bits 63:32 downwards from the middle of the edge, over 75% of its height. Every
 other pin is placed on the east edge by the pin placer after placement, so its
 position follows the cells and changed between runs. Positions below are in the
-partition's own frame.
+partition's own frame and are those of run r16's final layout.
 
 .. list-table::
    :header-rows: 1
@@ -198,35 +199,36 @@ partition's own frame.
        ``lookup_hit[5:0]``
      - the ingest's lookup registers in the middle of the centre column
      - Each of the 12 nets fans out from the centre column to the east edge of all
-       four partitions (r08 pins: y = 101.0 um to 442.3 um). They are registered at
+       four partitions (pins at y = 101.0 um to 442.3 um). They are registered at
        the pin, so the split is the same as for the mask.
    * - ``cand_done``, ``cand_valid[1:0]``, ``cand_road[11:0]``, ``cand_mask[15:0]``,
        ``cand_hits[95:0]``
      - the ghost filter's candidate registers and the ingest's reservation count, both
        in the middle of the centre column
      - Every output comes from a drain register through an output buffer, and the
-       top's candidate registers take the other 6.0 ns across the centre column (r08 pins: y =
-       124.1 um to 457.3 um on the east edge).
+       top's candidate registers take the other 6.0 ns across the centre column (pins
+       at y = 124.1 um to 457.3 um on the east edge).
    * - ``cfg_majority7``
      - ``MATCH.MAJORITY7`` in the register file, in the north of the centre column
      - The bit fans out inside to the 64 layer-count compares, so the partition keeps
-       8.0 ns and the top has 4.0 ns. The bit changes only while the filter is
-       disabled, but it is timed as an ordinary register path (r08 pin: y = 15.3 um).
+       8.0 ns and the top has 4.0 ns. The bit can be written only while the filter is
+       disabled and idle, but it is timed as an ordinary register path (pin at
+       y = 15.3 um).
    * - ``rst_n``
      - the second stage of the core reset synchroniser in the centre column
      - Released synchronously by the top, so recovery and removal are timed as data.
-       The partition keeps 7.0 ns for its reset tree, and the top has 5.0 ns (r08
-       pin: y = 122.7 um).
+       The partition keeps 7.0 ns for its reset tree, and the top has 5.0 ns (pin
+       at y = 122.7 um).
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - the block's scan pins on the south edge
      - The first and last flop of each chain sit beside the pins, and the top's wiring
        from the south edge takes most of the cycle: 7.0 ns in ``func``. In ``shift``
        the block's pins have 10.0 ns outside the block and the top's wiring up to
-       2.0 ns more, which gives 12.0 ns (r08 pins: inputs at y = 1.7 um to
+       2.0 ns more, which gives 12.0 ns (pins: inputs at y = 1.7 um to
        16.7 um, outputs at y = 370.3 um to 435.5 um).
    * - ``scan_en``
      - the block's ``scan_en`` pin, through its buffer tree
-     - Constant in each mode, not timed (r08 pin: y = 9.9 um).
+     - Constant in each mode, not timed (pin at y = 9.9 um).
    * - ``core_clk``
      - a tap of the top's core tree
      - The clock, in the middle of the east edge (y = 413.1 um).
@@ -237,20 +239,15 @@ Measured slack
 The partition's figures come from run r16's sign-off (SIGNOFF PASS): the worst path
 from or to each group of ports at each of the three corners, read in OpenSTA from that
 run's final database, extracted parasitics and the partition's SDC. The top's figures
-are those of run r07's sign-off (SIGNOFF FAIL), which was built against the
-partition's views from run r06's global-routed database and against an earlier top
-RTL (before the side read register). They are therefore not figures for the current
-partition: r06's east-edge pins lay elsewhere (``cand_hits`` spread over y = 8.5 um
-to 824.5 um, against 232.9 um to 457.3 um since r08), and r06's views set the
-partition's share of each path. No top run against r08's or later views has reached
-sign-off.
+come from run r19's sign-off (SIGNOFF FAIL), which was built against the views that
+run r16 wrote, and are read from that sign-off's timing reports.
 
 A partition figure is the slack against the budget above. A top figure is the slack
 of the whole path from the top's register to the partition's register (or back),
 with the partition's share taken from its Liberty view. Each figure is the worst over
 the three corners, and for the top over the four instances. The top's reports give
 the worst path at each endpoint only, so a port none of whose paths is the worst at
-its endpoint has no top figure, and the table says so.
+its endpoint would have no top figure. In run r19 every group has one.
 
 .. list-table:: ``func`` mode (12.0 ns)
    :header-rows: 1
@@ -259,44 +256,45 @@ its endpoint has no top figure, and the table says so.
      - delay, max / min (ns)
      - driver or load
      - partition, r16, setup / hold (ns)
-     - top, r07, setup / hold (ns)
+     - top, r19, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
      - +4.389 (ss) / +0.449 (ff)
-     - +3.864 (ss, instance 0) / +0.232 (ff, instance 3)
+     - +6.642 (ss, instance 0) / +0.242 (ff, instance 3)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
      - +4.269 (ss) / +0.461 (ff)
-     - +6.472 (ss, instance 1) / +0.110 (ff, instance 3)
+     - +7.167 (ss, instance 3) / +0.289 (ff, instance 0)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
      - +3.317 (ss) / +0.234 (ff)
-     - +0.213 (ss, instance 2, ``cand_valid[0]`` to the ingest's ``reserved[5]``) /
-       -0.185 (ss, instance 0, ``cand_mask[10]`` to ``survivor_words[74]``)
+     - -0.820 (ss, instance 2, ``cand_valid[0]`` to the ingest's ``reserved[5]``) /
+       +0.086 (ff, instance 1, ``cand_hits[94]`` to ``survivor_words[254]``)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
      - +1.497 (ss) / +0.818 (ff)
-     - +3.000 (ss, instance 1) / +0.745 (ff, instance 3)
+     - +2.462 (ss, instance 2) / +0.827 (ff, instance 1)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
      - recovery +5.028 (ss) / removal +0.671 (ff)
-     - +6.709 (ss, instance 1) / +0.547 (ff, instance 3)
+     - +6.486 (ss, instance 2) / +0.704 (ff, instance 0)
    * - ``scan_in[9:0]``
      - input 7.0 / 0.5
      - ``buf_2``
      - +2.631 (ss) / +0.630 (ff)
-     - +4.240 (ss, instance 1) / +0.520 (ff, instance 3)
+     - +3.756 (ss, instance 0) / +0.634 (ff, instance 3)
    * - ``scan_out[9:0]``
      - output 7.0 / 0.0
      - 0.020 pF
      - +2.517 (ss) / +0.331 (ff)
-     - +2.842 (ss, instance 2) / +0.297 (ff, instance 1)
+     - -0.592 (ss, instance 1, ``scan_out[9]`` to the block's ``scan_out[19]``) /
+       +0.493 (ff, instance 2)
    * - ``scan_en``
      - none, held at 0
      - ``buf_2``
@@ -315,28 +313,28 @@ its endpoint has no top figure, and the table says so.
      - delay, max / min (ns)
      - driver or load
      - partition, r16, setup / hold (ns)
-     - top, r07, setup / hold (ns)
+     - top, r19, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
      - +32.389 (ss) / +0.449 (ff)
-     - +31.864 (ss, instance 0) / +0.232 (ff, instance 3)
+     - +34.642 (ss, instance 0) / +0.242 (ff, instance 3)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
      - +32.269 (ss) / +0.461 (ff)
-     - +34.472 (ss, instance 1) / +0.110 (ff, instance 3)
+     - +35.167 (ss, instance 3) / +0.289 (ff, instance 0)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
      - +31.317 (ss) / +0.234 (ff)
-     - +28.213 (ss, instance 2) / -0.185 (ss, instance 0)
+     - +27.180 (ss, instance 2) / +0.086 (ff, instance 1)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
      - +29.497 (ss) / +0.818 (ff)
-     - +31.000 (ss, instance 1) / +0.745 (ff, instance 3)
+     - +30.462 (ss, instance 2) / +0.827 (ff, instance 1)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
@@ -346,12 +344,12 @@ its endpoint has no top figure, and the table says so.
      - input 12.0 / 0.5
      - ``buf_2``
      - +25.631 (ss) / +0.630 (ff)
-     - +26.240 (ss, instance 1) / +0.520 (ff, instance 3)
+     - +25.756 (ss, instance 0) / +0.634 (ff, instance 3)
    * - ``scan_out[9:0]``
      - output 12.0 / 0.0
      - 0.020 pF
      - +25.517 (ss) / +0.331 (ff)
-     - +24.842 (ss, instance 2) / +0.297 (ff, instance 1)
+     - +21.408 (ss, instance 1) / +0.493 (ff, instance 2)
    * - ``scan_en``
      - none, held at 1
      - ``buf_2``
@@ -363,16 +361,34 @@ its endpoint has no top figure, and the table says so.
      - not applicable
      - not applicable
 
-The only miss at a partition pin is the top's hold of -0.185 ns (run r07) from
-``cand_mask`` and ``cand_hits`` to ``survivor_words``, on 18 endpoints at
-``ss_100C_1v60`` and 16 at ``tt_025C_1v80``, which passes at ``ff_n40C_1v95``
-(+0.016 ns). Hold does not depend on the period, so it appears in both modes. Run
-r07 clocked partitions 2 and 3 0.94 ns after the top's mean, and run r09's clock tree
-1.20 ns and 0.78 ns after it, since no earlier net of the tree lay within 400 um of
-their clock pins. With buffered taps, runs r12 and r15 clock all four partitions
-0.26 ns after the top's mean, on placement parasitics. Inside the partition, run r08
-measured a port skew of 0.498 ns at ``ss_100C_1v60`` on 64 of its 307 port registers,
-over the limit of 0.3 ns, and run r16 0.187 ns (``u_select.ranked_q[134]_reg`` at
-2.538 ns against the mean of 2.725 ns), with none over. Flat timing of both levels on r06's and r07's final netlists gave
--0.388 ns of setup and -0.040 ns of hold at ``ss_100C_1v60`` on paths that cross a
-partition's edge (run r07).
+Two top paths through a partition pin miss in run r19, both at ``ss_100C_1v60`` in
+``func`` and ``bist``. The ingest's reservation count ``reserved[5]`` misses setup by
+0.820 ns from ``cand_valid[0]`` of instance 2, and the block's ``scan_out[19]`` misses
+its output budget by 0.592 ns from ``scan_out[9]`` of instance 1. Both pass in
+``shift``. Hold passes at every partition pin in run r19. Hold does not depend on the
+period, so the hold figures are the same in both modes. Flat timing of both levels on
+the final netlists of runs r16 and r19 shows both misses at ``ss_100C_1v60``, with
+-1.006 ns on the same ``cand_valid[0]`` path and -0.617 ns on the ``scan_out[19]``
+path. Its worst hold across a partition's edge is +0.116 ns at ``ff_n40C_1v95``.
+
+Run r07, the top's earlier sign-off, was built against views from run r06's
+global-routed database and an earlier top RTL. Its one miss at a partition pin was a
+hold of -0.185 ns from ``cand_mask`` and ``cand_hits`` to ``survivor_words``, which
+run r19 no longer shows.
+
+The partitions' clock pins are tapped from the top's tree so that their registers,
+counted with the partition's own insertion delay, are clocked near the mean of the
+top's registers. Run r07 clocked partitions 2 and 3 0.94 ns after that mean, and run
+r09's clock tree 1.20 ns and 0.78 ns after it, since no earlier net of the tree lay
+within 400 um of their clock pins. With buffered taps, runs r12 and r15 clocked all
+four partitions 0.26 ns after the top's mean. Since run r18 the taps hang on the net
+of the port buffer and are balanced with the top's tree heads. Run r19's tree
+stage clocked the partitions 0.03 to 0.05 ns after the top's mean (2.31 to 2.33 ns at
+the pin and 2.28 ns inside, against 4.56 ns). These figures are on placement
+parasitics, and run r19's sign-off reports do not give the partitions' clock arrival
+after routing.
+
+Inside the partition, run r08 measured a port skew of 0.498 ns at ``ss_100C_1v60`` on
+64 of its 307 port registers, over the limit of 0.3 ns, and run r16 0.187 ns
+(``u_select.ranked_q[134]_reg`` at 2.538 ns against the mean of 2.725 ns), with none
+over.

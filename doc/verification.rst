@@ -1,15 +1,17 @@
 Verification
 ============
 
-The top-level testbench (``falzarego_am_tb``) was written from the interface
-document, not from the RTL. It drives clusters, reads roads, acts as the AHB-Lite
+The top-level testbench (``falzarego_am_tb``) was written from the Falzarego-AM
+interface, not from the RTL. It drives clusters, reads roads, acts as the AHB-Lite
 master, and checks every road against the reference model, a SystemVerilog package
 that implements the interface's rules for superstrips, road match, drain, ghost
 filter and road packing. The bench loads the banks over AHB-Lite, so the model knows
 every bank word. The SRAM simulation model behaves as the kit's view: inputs
-registered at the rising edge, read data 3 ns after the falling edge, data undefined
+registered at the rising edge, read data 3 ns after the falling edge, a random word
 from 1 ns after the next rising edge, and writes at the falling edge with the byte
-mask. It can also flip stored bits on request of the MBIST run.
+mask. A port-1 read of the word that port 0 writes in the same cycle returns a random
+word. On request of the ``bist`` run, the model flips one bit of every word read on a
+chosen port of a chosen bank.
 
 Throughout every run the bench checks that ``road_data`` and ``road_valid`` hold
 while ``road_ready`` is low, that no road is lost or repeated, that registered outputs
@@ -19,6 +21,10 @@ that ERROR responses take two cycles, that ``bist_pass`` is high only with
 
 Runs
 ----
+
+Sign-off runs all twelve runs below on the top. For ``road_match`` it runs
+``workload``, ``edges``, ``latency`` and ``slots`` on the same bench, with the
+partition judged as ``u_road_match_0``.
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +74,13 @@ Runs
 Coverage and mutants
 --------------------
 
-Sign-off's coverage check reaches 100% of lines and branches at both levels (top 517
-lines and 199 branches, ``road_match`` 94 and 10), and CI runs it at every landing.
-Of sign-off's drawn mutants, every one at ``road_match`` is killed (30 of 30, control
-20 of 20), and at the top 30 of 30 with 19 of 20 control mutants.
+Sign-off's coverage check reaches 100% of lines and branches at both levels: 538
+lines and 205 branches at the top (run r19's sign-off) and 105 lines and 10 branches
+in ``road_match`` (run r16's sign-off). ``make ci`` runs the same check. Of sign-off's
+drawn mutants, every one at ``road_match`` is caught (30 of 30, control 20 of 20, run
+r16), and at the top 30 of 30 with 19 of 20 control mutants (run r19). Sign-off proved
+one further mutant equivalent in the top's full draw, one in its control draw and one
+in the partition's control draw, and leaves them out of these counts.
 
 The surviving control mutant holds ``reset_copy_n`` of bank collar 1 high in the
 condition that clears ``macro_csb0``. It can change ``csb0`` only at an edge E where
@@ -83,14 +92,22 @@ adds at most one port-0 access with ``web0`` held high by the unmutated reset, w
 is a read and changes no word. Its data can reach only the collar's host word, and
 each reader of that word (the side's read register, whose value reaches
 ``bridge_rdata`` only at the end of a bank read over AHB-Lite, and the port-0 MBIST
-compare) uses it only after a fresh port-0 read of its own. No port of the block can see the
-mutant, so it is listed as equivalent rather than given a test.
+compare) uses it only after a fresh port-0 read of its own. No port of the block can
+see the mutant, so it is listed as equivalent rather than given a test. This argument
+is not checked by a tool.
 
 Own checks
 ----------
 
-The project's own scripts cover what sign-off does not judge. Each was seen to fail
-on a bad input that it was given on purpose, and each fails when it cannot run.
+The project's own scripts cover what sign-off does not judge. Each exits with a
+failure when it cannot run. The floorplan and test structure checks failed on the bad
+inputs listed in Checks of the project's own scripts. The chain trace and the shift
+simulation failed on a rewired scan input and on an ``HCLK`` flop spliced into a core
+chain when they were added, and the reset simulation on a control flop with its reset
+tied off. Every reset simulation also runs once with the reset never asserted, which
+must fail and did in run r19's checks. Flat timing has failed on the real netlists of
+runs r07 and r19. No run on a bad input is recorded for the block targets, IR share
+and MBIST result scripts.
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +140,11 @@ on a bad input that it was given on purpose, and each fails when it cannot run.
        parasitics, every mode, slow and fast corner
    * - ``scripts/block_targets.tcl``, ``scripts/ir_share.py``,
        ``scripts/mbist_result.py``
-     - partition utilisation and channel widths on the final layouts, the IR drop
-       shares of the two levels, and the MBIST result of each macro with the cycle
-       count
+     - on the final layouts: both outlines, the partition's utilisation, the channels
+       between partitions, the centre column, the outer strip, the gaps between the
+       stacks, the 64 port-1 capture flops in each read gap and the supply pins' edges;
+       the IR drop shares of the two levels; the MBIST result of each macro with the
+       cycle count
 
 The reset simulation uses unit delays, tries one release phase against the clocks,
 and asserts both resets together only. The bench's reset runs cover each reset alone.

@@ -4,7 +4,7 @@ r05: top clock tree and the channels between partitions
 Run r05 took the top from synthesis through placement, scan stitching and the clock
 tree at commit 4e1e337, against the partition's views from run r04's global-routed
 database. Its global route had not finished when this record was written, so the
-top has no routed layout and no sign-off run yet.
+top had no routed layout and no sign-off run at that point (run r07 was the first).
 
 Clock tree
 ----------

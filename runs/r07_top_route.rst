@@ -72,7 +72,8 @@ and not ended 20 minutes later. Detailed routing ran its eight passes in 58 minu
     pass       1        2        3       4       5       6       7       8
            38,917   22,400   20,676   9,933   6,928   5,768   5,265   4,742
 
-The picture (``falzarego_am_route.png``) shows the met5 crossings over the partitions.
+The picture of this run's route, which showed the met5 crossings over the
+partitions, was kept as ``falzarego_am_route.png`` until run r19's route replaced it.
 
 Sign-off figures
 ----------------

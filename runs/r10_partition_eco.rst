@@ -87,9 +87,10 @@ Run r13 repeated the ECO from this run's route with slew and capacitance repaire
 marker routed again. The first round then left four shorts instead of one, all at the
 same rail between x = 246 and 252 um (``_06039_``, ``_05793_``, ``net3891``), and the
 second round still began with 10 slew and one capacitance miss, so the run was stopped
-in its second round and the flow keeps this run's ECO stage. Why the router crosses
-that rail segment on met1 there is not known: the rail is whole in the database
-(VDD from x = 5.06 to 413.08 um at y = 133.04 to 133.52).
+in its second round and the flow kept this run's ECO stage. Why the router crosses
+that rail segment on met1 there was not known at the time: the rail is whole in the
+database (VDD from x = 5.06 to 413.08 um at y = 133.04 to 133.52). Run r16 traced the
+short to the route stage and changed the ECO stage to clear it.
 
 The project's scan check traced 10 chains of 407 to 408 flops through the final
 netlist and shifted a pattern through each with no error. Not done on this netlist:

@@ -4,7 +4,8 @@ r12: top on run r10's partition views
 Run r12 takes ``falzarego_am`` from synthesis towards GDS with the RTL of 185bd5d and
 the flow of 140a24b (buffered partition clock taps, 12 threads), on the views that run
 r10 wrote from its final partition database. It was still in detailed routing when
-this record was first written, and the top has no sign-off run with the present RTL.
+this record was first written. The top had no sign-off run with this RTL until run
+r19.
 
 Clock tree
 ----------
@@ -25,10 +26,10 @@ Global and detailed routing
 
 Global routing left 10 and 7 congested entries in its two routes (r09: 939 and 941),
 with setup -2.664 ns (TNS -44.06 ns) and hold -0.022 ns on global-route parasitics.
-The congestion map is ``falzarego_am_congestion.png``; the centre column's middle,
-where the ghost filter sits, is its densest part. The worst paths are the ghost
-filter's pair compares behind detoured, undersized
-nets, as in r11. Detailed routing on 12 threads::
+In this run's congestion map, kept as ``falzarego_am_congestion.png`` until later
+runs replaced it, the centre column's middle, where the ghost filter sits, was the
+densest part. The worst paths are the ghost filter's pair compares behind detoured,
+undersized nets, as in r11. Detailed routing on 12 threads::
 
     pass       1       2       3      4      5      6      7      8    9   10   11   12
     r11   32,314  16,709  15,383  5,523  2,750  1,708  1,357  1,037  841  706  341  233

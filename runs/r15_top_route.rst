@@ -3,8 +3,8 @@ r15: top with padded placement and antenna repair at global route
 
 Run r15 takes ``falzarego_am`` towards GDS with the RTL of 185bd5d and the flow of
 685e79d on 12 threads, on the views that run r10 wrote from its final partition
-database. It was stopped in its 22nd pass of detailed routing, so the top has no
-sign-off run with the present RTL.
+database. It was stopped in its 22nd pass of detailed routing, so the top had no
+sign-off run with this RTL until run r19.
 
 Placement and global route
 --------------------------
@@ -39,8 +39,9 @@ Three rounds of antenna repair then ran with congestion allowed.
      - 843 s
      - 402 s
 
-The congestion map (``falzarego_am_congestion.png``) still shows the centre column
-as the densest part of the die, now over most of its length.
+This run's congestion map, kept as ``falzarego_am_congestion.png`` until run r19's
+replaced it, still showed the centre column as the densest part of the die, now over
+most of its length.
 
 Detailed routing
 ----------------

@@ -81,4 +81,5 @@ ECO. The top's route (run r15) was already running when the change was made and 
 not have it either. The project's scan check traced 10 chains of 407 to 408 flops
 (4,079 in all) through r16's final netlist and shifted a pattern through each (896
 cycles) with no error. Reset, flat timing and the target checks need the top's final
-netlist and have not run.
+netlist. They ran on this partition with run r19's top, where all but flat timing
+passed.

@@ -5,7 +5,8 @@ Run r17 is a set of trials of the top's clock tree stage on run r15's stitched
 database, with four threads, judged at the slow corner on placement parasitics and
 at global route. The stage of trial t3 is in the flow from 5b79359, and the tidied
 stage of e5d347a gives identical reports on run r18's stitched database.
-It has not been taken through detailed routing.
+The trials themselves stop at global route. Run r18 took the stage into detailed
+routing, and run r19 through sign-off.
 
 Cause of the spread
 -------------------
