@@ -407,7 +407,7 @@ The partition outline comes from the synthesised area with scan flops (about
 418.1 x 826.2 um including a 5 um core margin. The die width is then about
 40 + 683 + 50 + 418 + 320 + 418 + 50 + 683 + 40 = 2,702 um, and its height
 40 + 893 + 60 + 893 + 40 = 1,926 um, with a 10 um core margin on each side. The flow
-derives these from the macro and partition sizes (run r03: 2,702.5 x 1,928.5 um). The stack height is two macros of
+derives these from the macro and partition sizes (run r02: 2,702.5 x 1,928.5 um). The stack height is two macros of
 416.5 um and the 60 um gap. Partition p sits beside the stack of banks 2p and 2p+1,
 and partitions 0 and 2, and 1 and 3, are separated by plain channels of 22.46 um,
 the widest that the 2.72 um row grid allows within the limit of 25 um. The east
@@ -611,9 +611,8 @@ at once, at 6 mW each. The limit is shared as 1.0% inside a partition and 2.0% a
 top, since the drops of the two levels add. The hand figures use run r07's currents,
 and each measured figure names its run. Run r19, the present layout with 70 pin
 shapes a rail, measured 0.379% on ``VDD`` and 0.378% on ``VSS`` at the top in MBIST
-(153.9 mW for the block), and 0.394% in all with the partition's 0.015%. Its set-up
-was not derived again here, and its difference from the hand estimate below is not
-yet traced.
+(153.9 mW for the block), and 0.394% in all with the partition's 0.015%. Its
+difference from the hand estimate below is traced under Results.
 
 Analysis set-up
 ~~~~~~~~~~~~~~~
@@ -629,10 +628,10 @@ partition draws its current at its own supply pins:
      - drawn at
    * - bank macro (8)
      - 10.64 mW each, 85.1 mW
-     - its ring, half on each met4 side, at mid-height
+     - its ring, every shape joined at one node
    * - partition (4)
      - 8.90 mW each (its own analysis), 35.6 mW
-     - its 15 met4 strap pins a rail, at mid-height
+     - its 15 met4 strap pins a rail, joined at one node
    * - top standard cells
      - 29.6 mW
      - their met1 rails
@@ -641,9 +640,9 @@ partition draws its current at its own supply pins:
      -
 
 The macros draw 4.64 mW more than the 6 mW of the requirement, so the analysis
-overstates their share. A load is drawn at single points rather than along its pins,
-so a macro's ring carries all of the macro's current from mid-height to the nearest
-met5 straps.
+overstates their share. The analysis gives each macro and partition one node, joined
+to every shape of its supply pin through links of 1 mOhm, so a load is drawn where its
+pins are nearest the feeds rather than spread along them (see Results).
 
 The analysis holds every pin shape of a rail at the supply voltage. In run r07 the
 top had 105 shapes a rail: a 1.6 um stub at each edge for each of the 35 straps, and a
@@ -737,25 +736,51 @@ Results
      - the tree's root buffer (below)
    * - top
      - 10.6 mV, 0.59%
-     - 0.379% on VDD, 0.378% on VSS (run r19)
+     - 6.82 mV (0.379%) on VDD, 6.80 mV (0.378%) on VSS (run r19)
      - 2.0%
-     - not traced
+     - the analysis joins each macro's supply pins at one node (below)
    * - both levels
      - 0.60%
      - 0.394% on VDD (run r19 with r16's partition)
      - 3%
      - as for the top
 
-Run r07 measured 0.084% at the top, about a seventh of the hand figure, because every
-met5 strap was a source over its whole length, so that only the drop from a macro's
-mid-height to the nearest strap was measured. With the stubs alone, run r19 measures
-0.379%, about two thirds of the hand figure. Both the hand figure and r19's meet the
-share, and the two levels together stay within 3%. Run r08 measured 0.010% in the
-partition (0.18 mV on VDD at a leaf clock buffer), in line with the hand figure, and
-run r16 0.015% (0.267 mV on VDD at the root buffer of the register tree,
-``clkbuf_0_core_clk_regs``). The root buffer drives the whole tree and draws more than
-the 45 uA assumed for a buffer above, which would explain the larger figure, but its
-current was not read from the analysis.
+Run r19 finds its worst drop on ``wire8969`` on VDD and on ``clkbuf_1_1_0_core_clk_column`` on
+VSS. Both lie in the channel between partitions 0 and 1, within 30 um of the die's centre line.
+An analysis of r19's final database with r19's own scripts, solved outside the sign-off tool,
+reproduces r19's voltages within 3 uV. It puts the drop on the met5 straps at the centre line
+between 5.5 mV and 6.7 mV on VDD.
+
+The analysis joins all the shapes of an instance's supply pin at one node through links of
+1 mOhm. A bank's ring thus becomes a single node across its 671 um, and a partition's 15 strap
+pins a single node across 380 um. Each bank then draws slightly more than its whole current at
+the side of its ring next to the die edge, 46 um from it, and passes the excess on through its
+inner side. The hand estimate puts half of a bank's current at that inner side, 717 um from the
+edge. Each partition draws most of its current at its outer strap pins. Given the loads where
+r19's analysis draws them, the hand formula yields 6.4 mV.
+
+Analyses of r19's final database with these links cut put a bank's current half on each met4 side
+of its ring and a partition's evenly over its strap pins. They give 10.79 mV on VDD and 10.96 mV
+on VSS, against 10.9 mV from the hand estimate with r19's currents. On VDD the banks' links
+account for 3.49 mV of the difference from run r19 and the partitions' links for 0.48 mV.
+Cutting the met1 rails midway between their via stacks raises the drop in the same analyses by
+0.76 mV, which is the share that the rails carry sideways. The met4 straps tie the met5 straps
+together closely enough that the drop at the centre line stays within 10% of its mean.
+
+The drop in silicon depends on how well a bank's own grid joins the sides of its ring, and the
+abstract does not show this. In analyses of r19's final database where a resistor joins the two
+met4 sides of each bank's ring, the VDD drop is 7.9 mV for 1 ohm, 9.2 mV for 5 ohm and 10.3 mV
+with no join. A partition's pins are joined in silicon by the rails of its own rows. An analysis
+of r19's final database that models these rails as 1.2 ohm between neighbouring pins for each met5
+pitch gives 6.97 mV. All these figures meet the 2.0% share, and together with the partition's
+figure the two levels stay within 3%.
+
+Run r07 measured 0.084% at the top, because every met5 strap acted as a source over its whole
+length. Run r08 measured 0.010% in the partition (0.18 mV on VDD at a leaf clock buffer), in line
+with the hand figure. Run r16 measured 0.015% (0.267 mV on VDD at the root buffer of the register
+tree, ``clkbuf_0_core_clk_regs``). The root buffer drives the whole tree and draws more than the
+45 uA assumed for a buffer above, which would explain the larger figure. Its current was not read
+from the analysis.
 
 Risks and their answers
 -----------------------

@@ -203,4 +203,4 @@ ECO's routing nor its repair removes. They have to be reduced where they start, 
 the centre column and the side channels, by the floorplan and the crossing plan, or
 by giving the first global route more of the capacity there (run r22). The
 clock slew is traced to long leaf clock nets, which the global router routes as
-signals on met1 and met2 (specification, Clocks and resets), and is not fixed.
+signals on met1 and met2 (Falzarego-AM specification, Clocks and resets), and is not fixed.

@@ -61,7 +61,7 @@ are unchanged.
 | MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 685e79d (`road_match`, in r16) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 685e79d (r16) |
-| bench run time | 40 s for all runs | 80 s at the top (over), 71 s in r19's sign-off | signoff bench, 185bd5d; r19 |
+| bench run time | 40 s for all runs | 80 s at the top (over), 79 s in r19's sign-off | signoff bench, 185bd5d; r19 |
 | scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r19, 6e136cd |
 | channels between partitions | at most 25 um | 22.46 um | r19, 6e136cd |
 | static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.379% top (0.394% in all on VDD) | r16 and r19, 685e79d and 6e136cd |
