@@ -73,6 +73,17 @@ GDS_road_match := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 GDS_falzarego_am := $(GDS_road_match) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
   build/road_match/final/final.gds
 
+# The top repairs in a second ECO stage what the first one's routing left.
+LAST_ECO_road_match := eco
+LAST_ECO_falzarego_am := eco2
+
+build/falzarego_am/eco2/falzarego_am.odb: build/falzarego_am/eco/falzarego_am.odb flow/common/eco.tcl \
+  flow/common/eco2.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl
+	$(call run_stage,falzarego_am,eco2,flow/common/eco2.tcl)
+
+eco2-falzarego_am: build/falzarego_am/eco2/falzarego_am.odb
+.PHONY: eco2-falzarego_am
+
 define level_rules
 build/$(1)/synth/netlist.v: $$(RTL_$(1)) flow/common/synth.tcl flow/common/kit.tcl \
   flow/$(1)/settings.tcl $$(filter $$(SRAM_LIB),$$(NEEDS_$(1)))
@@ -112,7 +123,7 @@ build/$(1)/eco/$(1).odb: build/$(1)/route/$(1).odb flow/common/eco.tcl flow/comm
   flow/$(1)/settings.tcl
 	$$(call run_stage,$(1),eco,flow/common/eco.tcl)
 
-build/$(1)/final/final.odb: build/$(1)/eco/$(1).odb flow/common/final.tcl
+build/$(1)/final/final.odb: build/$(1)/$(LAST_ECO_$(1))/$(1).odb flow/common/final.tcl
 	$$(call run_stage,$(1),final,flow/common/final.tcl)
 	DB=$$@ IMAGE=$$(@D)/$(1).png openroad -no_init -gui flow/common/image.tcl > $$(@D)/image.log 2>&1
 

@@ -221,8 +221,8 @@ typical-only view and are estimates.
      - -0.466
      - -8.32
      - -0.025
-     - 
-     - 
+     - not read
+     - not routed
      - 14,870
      - 36,364 cells at global route
      - 2,702.5 x 1,928.5
@@ -257,8 +257,8 @@ typical-only view and are estimates.
      - -0.163
      - -1.51
      - +0.031
-     - 
-     - 
+     - not read
+     - not routed
      - 14,870
      - not read
      - 2,702.5 x 1,928.5
@@ -313,12 +313,24 @@ typical-only view and are estimates.
    * - r22
      - c5f8e4f with the layer adjustments halved, on r16's partition views
      - ``falzarego_am``
-     - global route (trial ta) and detailed routing, running when recorded
-     - -0.122 (global route)
-     - -0.12
-     - +0.035
+     - route and ECO (ECO extraction); global route -0.122 ns (TNS -0.12 ns), route -0.852 ns
+     - -5.698
+     - -406.6
+     - +0.055
      - none
-     - 0 at pass 28, before the antenna round
+     - 0 after the ECO's last detailed route
+     - 14,858
+     - not kept
+     - 2,702.5 x 1,928.5
+   * - r23
+     - this record's flow (ECO in the route stage's guides), on r22's route and r16's partition views
+     - ``falzarego_am``
+     - SIGNOFF OPEN (26 checks passed; slack, electrical, antenna and clocks open)
+     - -0.639
+     - -13.02
+     - -0.009 at ss (``scan_in[41]``)
+     - none
+     - 0
      - 14,858
      - not kept
      - 2,702.5 x 1,928.5
@@ -326,8 +338,8 @@ typical-only view and are estimates.
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
 ``road_match_place.png`` after placement (run r03, before the road array was placed
 by script), ``road_match_route.png`` after detailed routing and ECO (run r16) with
-its congestion map at global route in ``road_match_congestion.png`` (``make
-congestion-road_match``, scaled down),
+the congestion map of run r08's global route in ``road_match_congestion.png``
+(``make congestion-road_match``, scaled down),
 ``falzarego_am_cts.png`` after the top's clock tree (run r05, before the split tree),
 ``falzarego_am_congestion.png`` at the top's global route (run r19; the banks and
 partitions read their whole abstracts again there, so they show full), and
@@ -345,6 +357,6 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, r14 in
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
 ``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 and r20 in ``r19_top_route.rst``, r21 in
-``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, and the checks of the
+``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, r23 in ``r23_top_eco.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

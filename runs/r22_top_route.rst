@@ -58,7 +58,33 @@ r19's and converged to r19's level:
 
 r22's first detailed route reached no violation at pass 28, where r19 ended its 41
 passes at 5. The antenna check then found 316 nets and the repair added 1,745
-diodes (r19: 318 and 1,910). At the time of this record, r22 was running the detailed
-route of that antenna round, and its ECO, final stage and sign-off had not started. No later figure of it is kept
-here, and the flow's adjustments are unchanged until a run of them passes sign-off's
-routing, DRC and LVS.
+diodes (r19: 318 and 1,910). The detailed route after it also ended clean, and 108
+nets were left over the antenna rule. The stage took 94 minutes. Its database is the
+flow's route from here on: the committed flow, with the halved adjustments, gives a
+global-route database identical to ta's (the same checksum, ``make grt-falzarego_am``
+at 12 threads), and the route stage reads nothing else that changed.
+
+ECO
+---
+
+On the route stage's extracted wires the ECO round read setup -0.852 ns (r19:
+-1.327 ns), hold -0.018 ns, and 1,508 slew and 96 capacitance misses. Its repair
+resized 356 cells and added 80 (69 slew buffers, 4 for setup and 7 for hold), and
+3,163 nets were routed again. The round's detailed routes ended clean, and its antenna
+round found 171 nets and added 1,041 diodes. It then measured:
+
+::
+
+    setup ss_100C_1v60 wns -5.698 tns -406.573
+    hold ff_n40C_1v95 wns 0.055 tns 0.000
+
+The worst path runs from ``u_survivor_queue.lane_base[3]_reg`` to
+``storage[879]_reg`` through the new slew buffer ``load_slew8841``, whose output
+net8841 came out at 7,089 um for a span of 774 um (1.34 pF, 8.16 ns at the next
+buffer). Nets over 2.5 times their span and 500 um rose from 73 (65 mm) after the
+route stage to 105 (177 mm), and the worst ten of them are the ECO's new nets. The
+round's incremental global route sees met5 over the blocks as full, since the route
+stage's guides already use it, and so sends a new net that must cross a bank or a
+partition round the stack. The ECO took 42 minutes. Its database was not taken
+further, and run r23 routes the ECO's changes inside the route stage's guides
+instead.

@@ -1,9 +1,16 @@
 source flow/common/open.tcl
 source flow/common/reports.tcl
-set out [stage_dir eco]
+# The top runs a second ECO stage (eco2) on the first one's database.
+set eco_stage eco
+set eco_from route
+if {[info exists ::env(ECO_STAGE)]} {
+  set eco_stage $::env(ECO_STAGE)
+  set eco_from eco
+}
+set out [stage_dir $eco_stage]
 
 set ::clock_tree_built 1
-open_stage route
+open_stage $eco_from
 set_dont_use [get_lib_cells $dont_use_cells]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
@@ -113,8 +120,16 @@ proc unroute_violations {report} {
   return [dict keys $names]
 }
 
-# the route stage's last marker report
+# the previous stage's last marker report
 proc route_stage_report {} {
+  global eco_from
+  if {$eco_from ne "route"} {
+    set report [stage_dir $eco_from]/drc_last.rpt
+    if {![file exists $report]} {
+      utl::error FLW 34 "$report is missing"
+    }
+    return $report
+  }
   set reports [glob -nocomplain [stage_dir route]/drc*.rpt]
   if {![llength $reports]} {
     utl::error FLW 32 "the route stage left no marker report"
@@ -122,11 +137,111 @@ proc route_stage_report {} {
   return [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $reports] end]
 }
 
+# A new net takes the guides of the nets that its old cells' pins were on before the
+# repair, or, with only new cells on it, of the old nets on those cells.
+proc copy_parent_guides {net old_nets before} {
+  set parents [dict create]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $before $name]} continue
+    set pins [lindex [dict get $before $name] 3]
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $pins $pin]} {
+      dict set parents [dict get $pins $pin] 1
+    }
+  }
+  set pending [list $net]
+  set seen [dict create [$net getName] 1]
+  while {![dict size $parents] && [llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $before [$inst getName]]} continue
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
+        set other_name [$other_net getName]
+        if {[dict exists $seen $other_name]} continue
+        dict set seen $other_name 1
+        if {[dict exists $old_nets $other_name]} {
+          dict set parents $other_name 1
+        } else {
+          lappend pending $other_net
+        }
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $parents] {
+    set parent [[ord::get_db_block] findNet $name]
+    if {$parent eq "NULL"} continue
+    foreach guide [$parent getGuides] {
+      odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Unlike unroute_violations, which reads a marker's sources as a Tcl list and so drops
+# the escapes of a bus bit's name and leaves that net routed (u_pattern_store.addr0[15]
+# in run r23; the partition's signed-off ECO ran so), this takes the names as written.
+proc open_guides {report margin} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS}} {
+      dict set names $name 1
+    }
+  }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set bloat [ord::microns_to_dbu $margin]
+  set top [[[ord::get_db_tech] findLayer $::top_routing_layer] getRoutingLevel]
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] <= $top} {
+      lappend layers $layer
+    }
+  }
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set box [odb::Rect]
+    $box init [expr {max($x0 - $bloat, [$die xMin])}] [expr {max($y0 - $bloat, [$die yMin])}] \
+      [expr {min($x1 + $bloat, [$die xMax])}] [expr {min($y1 + $bloat, [$die yMax])}]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+  }
+  return [dict size $names]
+}
+
 proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 set block [ord::get_db_block]
+set keep_guides [expr {[info exists eco_keep_guides] && $eco_keep_guides}]
+set drc [route_stage_report]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Fillers go first, since removing them after the incremental global route has
   # started leaves the parasitics inconsistent (EST-0104).
@@ -135,12 +250,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Nets that repair changes take placement estimates until the next extraction. The
   # global-route estimates failed on nets that the previous round had routed again
   # (RSZ-0074), since their guides no longer reached every pin.
-  # The incremental routes read the blocks' whole abstracts. Run on r19's route with
-  # the global-route stage's routing copies and half of met5 kept free over the
-  # blocks, this round ended at -16.827 ns instead of r19's -4.292 ns, and with all of
-  # met5 given to the router at -1.163 ns but with 20 shorts and spacings left over
-  # the blocks (run r21 and its trials).
-  global_route -start_incremental {*}$congestion_args
+  if {!$keep_guides} {
+    global_route -start_incremental {*}$congestion_args
+  }
   estimate_parasitics -placement
   read_routed round_$round
   lassign [scene_slack $slow_corner max] setup_wns
@@ -166,6 +278,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # out longer than its estimate. Repaired to the limit, eight pins ended at 1.501 ns
   # against 1.5 ns after the last round (run r10).
   set before [layout_state]
+  set old_nets [dict create]
+  foreach net [$block getNets] {
+    dict set old_nets [$net getName] 1
+  }
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
@@ -205,7 +321,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
   }
+  # The changed nets are routed again inside the guides of the route stage, and a
+  # net that repair made takes the guides of the nets that it was cut from. An
+  # incremental global route sees met5 over the blocks already full and sent such
+  # nets round the stacks: in run r22 net8841, from a new slew buffer, came out at
+  # 7,089 um for a span of 774 um, and the round ended at -5.698 ns from -0.852 ns.
   set rerouted 0
+  set new_nets 0
+  set unguided {}
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -213,11 +336,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    if {$keep_guides && ![dict exists $old_nets $name]} {
+      incr new_nets
+      if {![copy_parent_guides $net $old_nets $before]} {
+        lappend unguided $name
+      }
+    }
     incr rerouted
   }
-  puts "eco round $round: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets routed again"
-  global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt \
-    {*}$congestion_args
+  puts "eco round $round: [expr {[dict size $after] - [dict size $before]}] cells added,\
+    $rerouted nets routed again, $new_nets of them new"
+  if {[llength $unguided]} {
+    utl::error FLW 33 "eco round $round: no guides for [llength $unguided] new nets: [lrange $unguided 0 9]"
+  }
+  if {!$keep_guides} {
+    global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt \
+      {*}$congestion_args
+  }
   set guided [add_rail_crossing_guides [concat [dict keys $changed] $carried]]
   puts "eco round $round: $guided nets given met2 guides across rails"
 
@@ -234,15 +369,32 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[llength $unrouted]} {
     set guided [add_rail_crossing_guides $unrouted]
     puts "eco round $round: [llength $unrouted] nets in violation routed again, $guided with met2 guides"
-    detailed_route -output_drc $out/drc_${round}_again.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    set drc $out/drc_${round}_again.rpt
+    detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
   }
   filler_placement $fill_cells
   global_connect
 }
+
+# A net that stays in violation is routed once more in a guide that covers its pins'
+# box on every layer. In run r23 three nets kept 26 shorts, where a slew buffer stood
+# in a read gap that the copied guides reached only over the bank on met5.
+set opened 0
+if {$keep_guides} {
+  set opened [open_guides $drc $open_guide_margin]
+}
+if {$opened} {
+  puts "eco: $opened nets in violation routed in open guides"
+  set drc $out/drc_open.rpt
+  detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
+}
+if {$keep_guides} {
+  file copy -force $drc $out/drc_last.rpt
+}
 check_antennas -report_file $out/antenna.rpt
 check_placement -verbose -report_file_name $out/check_placement.rpt
 
-write_db [stage_db eco]
+write_db [stage_db $eco_stage]
 extract_routed final
 read_routed final
-write_reports_routed $out eco
+write_reports_routed $out $eco_stage

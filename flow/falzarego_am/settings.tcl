@@ -100,7 +100,11 @@ set clock_gate_span 80.0
 set hold_margin 0.05
 
 # routing
-set routing_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0}
+# At 0.3, 0.2, 0.1 and 0.1 on met1 to met4 the first global route sent 288 nets round
+# the congested centre column and side channels at over three times their span. Half
+# of that sent 169 and left no edge over capacity, and detailed routing still
+# converged (run r22).
+set routing_adjustments {met1 0.15 met2 0.1 met3 0.05 met4 0.05 met5 0}
 # Over a partition or a bank met5 is the only layer, so detailed routing cannot leave a
 # net's met5 row there and jogged the wrong way across other nets and the straps (a
 # route of run r15's global route to pass 10: 97 met5 markers over the partitions and
@@ -140,3 +144,10 @@ set eco_electrical_margin 20
 # round on this, and the top runs one, as r19 did.
 set eco_rounds 1
 set antenna_route_rounds 1
+# The ECO routes the nets that it changes in the route stage's guides rather than by
+# an incremental global route (run r23), and a net that still ends in violation gets
+# a guide over its pins' box widened by this margin (um).
+set eco_keep_guides 1
+set open_guide_margin 20.0
+# A second ECO stage repairs what the first one's routing left (run r24).
+set last_eco_stage eco2
