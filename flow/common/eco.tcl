@@ -379,14 +379,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # A net that stays in violation is routed once more in a guide that covers its pins'
 # box on every layer. In run r23 three nets kept 26 shorts, where a slew buffer stood
 # in a read gap that the copied guides reached only over the bank on met5.
-set opened 0
-if {$keep_guides} {
-  set opened [open_guides $drc $open_guide_margin]
-}
-if {$opened} {
-  puts "eco: $opened nets in violation routed in open guides"
-  set drc $out/drc_open.rpt
+# Where the box holds no free track, it is widened fourfold, at most twice (run r24).
+set attempt 1
+set margin $open_guide_margin
+while {$keep_guides && $attempt <= 3} {
+  set opened [open_guides $drc $margin]
+  if {!$opened} break
+  puts "eco: $opened nets in violation routed in open guides widened by $margin um"
+  set drc $out/drc_open[expr {$attempt > 1 ? "_$attempt" : ""}].rpt
   detailed_route -output_drc $drc -droute_end_iter $detail_route_iterations -verbose 1
+  set margin [expr {4 * $margin}]
+  incr attempt
 }
 if {$keep_guides} {
   file copy -force $drc $out/drc_last.rpt
