@@ -13,10 +13,14 @@ Status
 ------
 
 The block is not signed off. The partition is: its sign-off run r16 ended SIGNOFF
-PASS. The top's sign-off run r19, on r16's partition views, ended SIGNOFF FAIL. Its
-routing, DRC and LVS are clean, and slack, electrical, antenna and clock checks are
-open (listed at the end of this document). Later runs (r21) did not improve on it, so
-the top's figures below are r19's, and each names its run.
+PASS. The top's best sign-off run is r24, on r16's partition views, which ended
+SIGNOFF OPEN with 26 checks passed. Its routing, DRC and LVS are clean, and slack,
+electrical, antenna and clock checks are open (listed at the end of this document).
+The open items, flat timing and the project's other checks on the final netlists are
+r24's. The port table and the clock means are those of run r23, the run before it
+with the same placement and clock tree, and r24 moves every port figure by at most
+0.13 ns except the two misses named under Port budgets. The hand-off check ran on the
+database of run r19, so its figures are r19's. Each figure names its run.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +34,9 @@ the top's figures below are r19's, and each names its run.
      - 685e79d
      - SIGNOFF PASS
    * - ``falzarego_am``
-     - r19, to GDS and through sign-off, on r16's partition views
-     - 6e136cd
-     - SIGNOFF FAIL (routing, DRC and LVS clean)
+     - r24, to GDS and through sign-off, on r16's partition views
+     - 2c885c5
+     - SIGNOFF OPEN, 26 checks passed (routing, DRC and LVS clean)
 
 Views written now would carry every open item listed at the end of this document.
 
@@ -89,7 +93,7 @@ run r19's saved final database (``HANDOFF_TOP``), ``make check-handoff`` passed 
 of its checks, among them the top's SPEF with 18,752 nets at each corner and its
 Liberty views at three corners, each written in a session of its own (run record
 r19). The SPEF holds ten nets fewer than the 18,762 of r19's routing check, and the
-ten have not been identified.
+ten have not been identified. The check has not been repeated on the databases of runs r23 and r24.
 
 .. list-table:: Views of ``falzarego_am``
    :header-rows: 1
@@ -226,9 +230,13 @@ pins comes on top of them.
      - r16
    * - ``falzarego_am``
      - 2.0%
-     - 0.379% on ``VDD``, 0.378% on ``VSS``, with the supplies at the 70 pin shapes
-       of each rail (``make ir-share``: 0.394% and 0.385% with the partition's)
-     - r19
+     - 0.374% on ``VDD`` (6.73 mV), 0.375% on ``VSS`` (6.75 mV), with the supplies
+       at the 70 pin shapes of each rail
+     - r23
+   * - both levels (``make ir-share``)
+     - 3%
+     - 0.389% on ``VDD``, 0.382% on ``VSS``
+     - r23
    * - ``falzarego_am``, by hand
      - 2.0%
      - 0.59% (10.6 mV), or 0.50% (9.0 mV) with the macros at 6 mW
@@ -245,7 +253,7 @@ cut, an analysis of r19's final database gives 10.79 mV (0.60%) on ``VDD``, and 
 each bank's ring sides joined by 1 to 5 ohm, 7.9 to 9.2 mV. The chip should plan for
 up to 0.6% at the top, which still meets the share (Falzarego-AM specification,
 Power). Older runs' figures
-are in their run records. r19's sign-off gives 153.9 mW for the block in MBIST. The
+are in their run records. Run r24's sign-off gives 153.1 mW for the block in MBIST. The
 hand estimates use run r07's currents (150.3 mW in all, 83.5 mA a rail), in which the
 macros drew 10.64 mW each in their view against the 6 mW of the requirement.
 
@@ -274,10 +282,13 @@ Clocks and resets
 The two clocks are asynchronous in every mode, and in shift they come from separate
 tester channels. The block is timed with 0.36 ns of setup and 0.05 ns of hold
 uncertainty on both. Every port budget counts from the mean arrival of its clock at
-the block's registers, not from the clock pin. In run r19's sign-off that mean was
-4.724 ns, 2.597 ns and 1.688 ns for ``core_clk`` at ``ss_100C_1v60``,
-``tt_025C_1v80`` and ``ff_n40C_1v95``, and 1.063 ns, 0.595 ns and 0.401 ns for
-``HCLK``. The timing model includes this delay.
+the block's registers, not from the clock pin. In run r23's sign-off that mean was
+4.756 ns, 2.625 ns and 1.708 ns for ``core_clk`` at ``ss_100C_1v60``,
+``tt_025C_1v80`` and ``ff_n40C_1v95``, and 1.078 ns, 0.601 ns and 0.404 ns for
+``HCLK``. The constraints take it from the register clock pin nearest the mean, which
+at ``ss_100C_1v60`` was ``survivor_words[463]_reg/CLK`` for ``core_clk`` and
+``u_pattern_store.bridge_write_reg/CLK`` for ``HCLK``. The timing model includes this
+delay.
 
 ``core_rst_n`` and ``HRESETn`` are active low. Each is asserted asynchronously and
 released through a two-stage synchroniser in every domain that it clears. Each must be
@@ -353,7 +364,7 @@ start to the last compare, then high until the next start or a core reset.
 ``bist_pass`` is valid while ``bist_done`` is high, and ``STATUS.BIST_MACRO_PASS``
 gives the result of each bank. The run must end within 12,000 ``core_clk`` edges,
 and the sign-off bench of 185bd5d measured 10,257 with eight of eight banks passing
-(also in run r19's MBIST result check). The banks
+(also in run r23's MBIST result check). The banks
 hold test data afterwards, so the host must reload them before it sets ``ENABLE``
 again (Falzarego-AM interface, MBIST).
 
@@ -366,7 +377,7 @@ block. The cluster input's 5.4 ns is stated in the Falzarego-AM specification (E
 boundaries and backpressure), and the others are those of the block's constraints and
 locked limits. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output
 loaded with 0.020 pF. No timed path runs from an input straight to an output. Each
-measured figure is the worst over the three corners in ``func`` in run r19's
+measured figure is the worst over the three corners in ``func`` in run r23's
 sign-off, and the scan figures include the paths to and from the partitions' chains.
 
 .. list-table::
@@ -376,52 +387,52 @@ sign-off, and the scan figures include the paths to and from the partitions' cha
      - edge
      - clock
      - delay, max / min (ns)
-     - slack, setup / hold (ns), r19
+     - slack, setup / hold (ns), r23
    * - ``cl_valid``, ``cl_data``
      - west
      - ``core_clk``
      - input 5.4 / 0.5
-     - +0.545 (ss) / not reported
+     - +2.290 (ss) / not reported
    * - ``cl_ready``
      - west
      - ``core_clk``
      - output 5.4 / 0.0
-     - +3.467 (ss) / +0.659 (ff)
+     - +3.496 (ss) / +0.663 (ff)
    * - ``road_ready``
      - east
      - ``core_clk``
      - input 6.0 / 0.5
-     - +0.120 (ss, to ``road_data[55]_reg``) / not reported
+     - -0.639 (ss, to ``road_data[47]_reg``) / not reported
    * - ``road_valid``, ``road_data``
      - east
      - ``core_clk``
      - output 6.0 / 0.0
-     - +1.892 (ss) / +0.280 (ff)
+     - +2.628 (ss) / +0.301 (ff)
    * - AHB-Lite inputs
      - north
      - ``HCLK``
      - input 8.0 / 0.5 of 20.0
-     - +8.895 (ss) / +0.658 (tt)
+     - +8.836 (ss) / +0.657 (tt)
    * - ``HRDATA``, ``HREADYOUT``, ``HRESP``
      - north
      - ``HCLK``
      - output 8.0 / 0.0 of 20.0
-     - +9.558 (ss) / +0.318 (ff)
+     - +9.679 (ss) / +0.317 (ff)
    * - ``bist_start``
      - south
      - ``core_clk``
      - input 6.0 / 0.5
-     - +0.068 (ss) / +0.935 (ff)
+     - +0.603 (ss) / +0.819 (ff)
    * - ``bist_done``, ``bist_pass``
      - south
      - ``core_clk``
      - output 6.0 / 0.0
-     - +2.538 (ss) / +0.702 (ff)
+     - +2.515 (ss) / +0.707 (ff)
    * - ``scan_in[45:0]``, ``scan_out[45:0]`` in ``func`` and ``bist``
      - south
      - ``core_clk``
      - 4.0 / 0.5 in, 4.0 / 0.0 out
-     - in +3.756 (ss) / -0.039 (ss, ``scan_in[41]``), out -0.592 (ss, ``scan_out[19]``) / +0.399 (ff)
+     - in +3.764 (ss) / -0.009 (ss, ``scan_in[41]``), out +2.853 (ss) / +0.390 (ff)
    * - ``scan_in[46]``, ``scan_out[46]`` in ``func`` and ``bist``
      - south
      - ``HCLK``
@@ -431,14 +442,20 @@ sign-off, and the scan figures include the paths to and from the partitions' cha
      - south
      - own chain's clock at 40.0
      - 10.0 / 0.5 in, 10.0 / 0.0 out
-     - in +25.756 (ss) / -0.039 (ss), out +21.408 (ss) / +0.399 (ff)
+     - in +25.764 (ss) / -0.009 (ss), out +24.853 (ss) / +0.390 (ff)
 
 In ``shift`` the functional ports keep their functional budgets against the 40.0 ns
-clocks. Two port paths miss in run r19. ``scan_out[19]`` misses its output budget by
-0.592 ns at ``ss_100C_1v60``, on the path from ``u_road_match_1``'s ``scan_out[9]``,
-and ``scan_in[41]`` misses hold by 0.039 ns at ``ss_100C_1v60`` into
-``host_words[255]_reg``, so the tester must hold that input at least 0.54 ns after
-the clock edge until the block is closed. A hold figure is missing where no port path
+clocks. Two port paths miss in run r24, both at ``ss_100C_1v60`` (r23's figures in
+the table). ``road_ready`` misses setup by 0.626 ns into ``road_data[55]_reg`` in
+``func`` and ``bist``. Through the queue read it decides whether the road output
+registers load the next road, and it also reaches the ingest's backlog and gap
+registers and ``cl_ready_reg``. 6 of the 7 failing endpoints of the run have their
+worst path from it. Until the block is closed, the chip must therefore deliver
+``road_ready`` within 5.37 ns of the mean clock arrival instead of 6.0 ns.
+``scan_in[41]`` misses hold by 0.058 ns into ``u_pattern_store.host_words[255]_reg``
+in every mode, so the tester must hold that input at least 0.56 ns after the clock
+edge until the block is closed. ``scan_out[19]``, which missed its output budget by
+0.592 ns in run r19, passes. A hold figure is missing where no port path
 is the worst at its endpoint in the reports. The budgets at the partitions' pins, derived from the floorplan, are
 given in the Road-match partition document (Port budgets).
 
@@ -449,19 +466,18 @@ The SRAM macro has only a typical timing view, which the block uses at every cor
 with a derate of 10% either way. Every path that starts or ends at a macro pin is
 therefore an estimate. These are the port-1 read word, which leaves the macro after
 the falling edge and is captured at the next rising edge, the port-0 read, and the
-address, data and control paths into the macros, so the top's setup and hold on those paths (run r19) and the flat timing of
-both levels on them are estimates. The macro's view also sets a 0.04 ns limit on its
+address, data and control paths into the macros, so the top's setup and hold on
+those paths and the flat timing of both levels on them (run r24) are estimates. The macro's view also sets a 0.04 ns limit on its
 input transition that no standard cell meets, so the constraints' 1.5 ns limit is
 applied at its pins instead. The block's power and IR drop are estimates as well,
 since a macro's power is only what its view and the 6 mW of the requirement state.
-In run r19's sign-off no macro pin's worst path starts at a port and no port's worst
+In run r23's sign-off no macro pin's worst path starts at a port and no port's worst
 path ends at a macro, so the port budgets above do not rest on the macro's view.
 
 Open items
 ----------
 
-Every check that still fails is listed below, as the sign-off's list of open items
-gives it.
+Every check that still fails is listed below with its latest figure.
 
 .. list-table::
    :header-rows: 1
@@ -471,38 +487,45 @@ gives it.
      - run
      - meaning for the chip
    * - bench run time
-     - 80 s at the top against the 40 s meant for all bench runs
-     - bench at 185bd5d
+     - 80 s at the top, and 81 s in run r24's sign-off, against the 40 s meant for all
+       bench runs
+     - bench at 185bd5d, r24
      - None for the silicon. Only the project's regression is slow.
    * - flat timing
-     - setup -4.292 ns (TNS -36.0 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
-       -1.006 ns on paths that cross a partition's edge; hold +0.063 ns at ss and
-       +0.041 ns at ff; ``shift`` and every mode at ``ff_n40C_1v95`` pass
-     - r19
-     - As laid out in run r19, the block does not run at 83.3 MHz at the slow corner.
+     - setup -0.675 ns (TNS -1.41 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
+       on the top's own ``road_ready`` path, and hold -0.013 ns at ss from
+       ``scan_in[41]``. Paths that cross a partition's edge pass (setup +0.262 ns,
+       hold +0.139 ns at ff). Every mode at ``ff_n40C_1v95`` passes.
+     - r24
+     - As laid out in run r24, the block does not run at 83.3 MHz at the slow corner.
    * - top antennas
-     - 62 nets, worst on met4 into bank 7's ``din0[30]`` (ratio 17,050 against 7,851)
-     - r19
+     - 19 nets, the worst ``net7610`` on met4 into bank 5's ``web0`` (side-area ratio
+       18,605 against 3,130)
+     - r24
      - The layout breaks the antenna rules on these nets.
    * - top setup and hold
-     - setup -4.292 ns on 63 endpoints, worst from ``bist_expected[0]_reg`` to
-       ``u_collar_6.port1_fail_reg`` through a net that the ECO's routing sent 5.8 mm
-       round the blocks; output setup -0.592 ns at ``scan_out[19]``; hold -0.039 ns
-       at ss from ``scan_in[41]``
-     - r19
-     - The MBIST compare and a few core paths fail setup at the slow corner, and one
-       scan output misses its budget. ``scan_in[41]`` needs at least 0.54 ns of
-       minimum input delay from the tester until the miss is fixed.
+     - setup -0.626 ns on 7 of 6,571 endpoints (TNS -1.09 ns) at ``ss_100C_1v60``
+       in ``func`` and ``bist``, worst from ``road_ready`` to ``road_data[55]_reg``,
+       and hold -0.058 ns at ss from ``scan_in[41]`` to
+       ``u_pattern_store.host_words[255]_reg/SCD``
+     - r24
+     - The block does not run at 83.3 MHz at the slow corner. 6 of the endpoints are
+       reached from ``road_ready``, and one is a core path in the ghost filter, which
+       misses by 0.087 ns. Until the misses are fixed,
+       the chip must keep the shorter ``road_ready`` delay and the tester the longer
+       ``scan_in[41]`` hold given under Port budgets.
    * - top clocks
-     - clock-pin slew 559 ps at ``tt_025C_1v80`` on 111 of 2,833 pins (collar port-0
-       gates), port skew 0.917 ns at ``ss_100C_1v60`` on 30 of 131 port registers
-       (``road_data``)
-     - r19
+     - clock-pin slew 277 ps at ``tt_025C_1v80`` on 63 of 2,833 pins (worst
+       ``u_pattern_store.u_collar_7.port0_pending_reg``), port skew 0.924 ns at
+       ``ss_100C_1v60`` on 30 of 131 port registers (``road_data[41]_reg`` clocked at
+       5.679 ns against a mean of 4.755 ns) and 0.508 ns at ``tt_025C_1v80`` on 7
+     - r24
      - Registers clocked away from the mean arrival shift the real budgets at the
-       block's pins by the difference; ``road_data`` leaves up to 0.92 ns late.
+       block's pins by the difference. ``road_data`` leaves up to 0.93 ns late at the
+       slow corner.
    * - top electrical
-     - slew over the limit on 942 pins at ``ss_100C_1v60`` (worst 10.6 ns) and
-       capacitance on 24 (worst 639 fF), on nets that global routing and the ECO's
-       routing sent round the congested centre column and side channels
-     - r19
-     - Slow edges on these nets, which also cause the setup misses.
+     - slew over the limit on 175 pins at ``ss_100C_1v60`` (worst 2.084 ns against
+       1.5 ns at bank 5's ``din0[29]``); capacitance passes
+     - r24
+     - Slow edges on these nets at the slow corner. Every pin meets its limits at
+       ``tt_025C_1v80`` and ``ff_n40C_1v95``.

@@ -239,7 +239,7 @@ Measured slack
 The partition's figures come from run r16's sign-off (SIGNOFF PASS): the worst path
 from or to each group of ports at each of the three corners, read in OpenSTA from that
 run's final database, extracted parasitics and the partition's SDC. The top's figures
-come from run r19's sign-off (SIGNOFF FAIL), which was built against the views that
+come from run r23's sign-off (SIGNOFF OPEN), which was built against the views that
 run r16 wrote, and are read from that sign-off's timing reports.
 
 A partition figure is the slack against the budget above. A top figure is the slack
@@ -247,7 +247,7 @@ of the whole path from the top's register to the partition's register (or back),
 with the partition's share taken from its Liberty view. Each figure is the worst over
 the three corners, and for the top over the four instances. The top's reports give
 the worst path at each endpoint only, so a port none of whose paths is the worst at
-its endpoint would have no top figure. In run r19 every group has one.
+its endpoint would have no top figure. In run r23 every group has one.
 
 .. list-table:: ``func`` mode (12.0 ns)
    :header-rows: 1
@@ -256,45 +256,44 @@ its endpoint would have no top figure. In run r19 every group has one.
      - delay, max / min (ns)
      - driver or load
      - partition, r16, setup / hold (ns)
-     - top, r19, setup / hold (ns)
+     - top, r23, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
      - +4.389 (ss) / +0.449 (ff)
-     - +6.642 (ss, instance 0) / +0.242 (ff, instance 3)
+     - +6.993 (ss, instance 1) / +0.319 (ff, instance 3)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
      - +4.269 (ss) / +0.461 (ff)
-     - +7.167 (ss, instance 3) / +0.289 (ff, instance 0)
+     - +7.164 (ss, instance 3) / +0.333 (ff, instance 0)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
      - +3.317 (ss) / +0.234 (ff)
-     - -0.820 (ss, instance 2, ``cand_valid[0]`` to the ingest's ``reserved[5]``) /
-       +0.086 (ff, instance 1, ``cand_hits[94]`` to ``survivor_words[254]``)
+     - +0.507 (ss, instance 3, ``cand_done`` to the ingest's ``reserved[5]``) /
+       +0.099 (ff, instance 3, ``cand_hits[42]`` to ``survivor_words[442]``)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
      - +1.497 (ss) / +0.818 (ff)
-     - +2.462 (ss, instance 2) / +0.827 (ff, instance 1)
+     - +3.065 (ss, instance 3) / +0.869 (ff, instance 1)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
      - recovery +5.028 (ss) / removal +0.671 (ff)
-     - +6.486 (ss, instance 2) / +0.704 (ff, instance 0)
+     - +6.753 (ss, instance 2) / +0.737 (ff, instance 0)
    * - ``scan_in[9:0]``
      - input 7.0 / 0.5
      - ``buf_2``
      - +2.631 (ss) / +0.630 (ff)
-     - +3.756 (ss, instance 0) / +0.634 (ff, instance 3)
+     - +3.764 (ss, instance 0) / +0.732 (ff, instance 2)
    * - ``scan_out[9:0]``
      - output 7.0 / 0.0
      - 0.020 pF
      - +2.517 (ss) / +0.331 (ff)
-     - -0.592 (ss, instance 1, ``scan_out[9]`` to the block's ``scan_out[19]``) /
-       +0.493 (ff, instance 2)
+     - +2.853 (ss, instance 1) / +0.474 (ff, instance 2)
    * - ``scan_en``
      - none, held at 0
      - ``buf_2``
@@ -313,28 +312,28 @@ its endpoint would have no top figure. In run r19 every group has one.
      - delay, max / min (ns)
      - driver or load
      - partition, r16, setup / hold (ns)
-     - top, r19, setup / hold (ns)
+     - top, r23, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
      - +32.389 (ss) / +0.449 (ff)
-     - +34.642 (ss, instance 0) / +0.242 (ff, instance 3)
+     - +34.993 (ss, instance 1) / +0.319 (ff, instance 3)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
      - +32.269 (ss) / +0.461 (ff)
-     - +35.167 (ss, instance 3) / +0.289 (ff, instance 0)
+     - +35.164 (ss, instance 3) / +0.333 (ff, instance 0)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
      - +31.317 (ss) / +0.234 (ff)
-     - +27.180 (ss, instance 2) / +0.086 (ff, instance 1)
+     - +28.507 (ss, instance 3) / +0.099 (ff, instance 3)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
      - +29.497 (ss) / +0.818 (ff)
-     - +30.462 (ss, instance 2) / +0.827 (ff, instance 1)
+     - +31.065 (ss, instance 3) / +0.869 (ff, instance 1)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
@@ -344,12 +343,12 @@ its endpoint would have no top figure. In run r19 every group has one.
      - input 12.0 / 0.5
      - ``buf_2``
      - +25.631 (ss) / +0.630 (ff)
-     - +25.756 (ss, instance 0) / +0.634 (ff, instance 3)
+     - +25.764 (ss, instance 0) / +0.732 (ff, instance 2)
    * - ``scan_out[9:0]``
      - output 12.0 / 0.0
      - 0.020 pF
      - +25.517 (ss) / +0.331 (ff)
-     - +21.408 (ss, instance 1) / +0.493 (ff, instance 2)
+     - +24.853 (ss, instance 1) / +0.474 (ff, instance 2)
    * - ``scan_en``
      - none, held at 1
      - ``buf_2``
@@ -361,20 +360,24 @@ its endpoint would have no top figure. In run r19 every group has one.
      - not applicable
      - not applicable
 
-Two top paths through a partition pin miss in run r19, both at ``ss_100C_1v60`` in
-``func`` and ``bist``. The ingest's reservation count ``reserved[5]`` misses setup by
-0.820 ns from ``cand_valid[0]`` of instance 2, and the block's ``scan_out[19]`` misses
-its output budget by 0.592 ns from ``scan_out[9]`` of instance 1. Both pass in
-``shift``. Hold passes at every partition pin in run r19. Hold does not depend on the
-period, so the hold figures are the same in both modes. Flat timing of both levels on
-the final netlists of runs r16 and r19 shows both misses at ``ss_100C_1v60``, with
--1.006 ns on the same ``cand_valid[0]`` path and -0.617 ns on the ``scan_out[19]``
-path. Its worst hold across a partition's edge is +0.116 ns at ``ff_n40C_1v95``.
+Every top path through a partition pin meets setup and hold in run r23. The closest
+is the ingest's reservation count ``reserved[5]``, with +0.507 ns from ``cand_done``
+of instance 3 at ``ss_100C_1v60``. In run r19 it missed by 0.820 ns from
+``cand_valid[0]`` of instance 2, and the block's ``scan_out[19]`` missed its output
+budget by 0.592 ns from ``scan_out[9]`` of instance 1. Hold does not depend on the
+period, so the hold figures are the same in both modes. Run r24, the second ECO
+stage on r23, has no miss at a partition pin either. Flat timing of both levels on
+the final netlists of runs r16 and r23 passed every path across a partition's edge
+(setup +0.309 ns at ``ss_100C_1v60``, hold +0.134 ns at ``ff_n40C_1v95``), as it did
+on those of r24 (+0.262 ns and +0.139 ns). On the
+final netlists of runs r16 and r19 it showed both of r19's misses at ``ss_100C_1v60``, with -1.006 ns on the same
+``cand_valid[0]`` path and -0.617 ns on the ``scan_out[19]`` path, and its worst hold
+across a partition's edge was +0.116 ns at ``ff_n40C_1v95``.
 
 Run r07, the top's earlier sign-off, was built against views from run r06's
 global-routed database and an earlier top RTL. Its one miss at a partition pin was a
 hold of -0.185 ns from ``cand_mask`` and ``cand_hits`` to ``survivor_words``, which
-run r19 no longer shows.
+runs r19 and r23 no longer show.
 
 The partitions' clock pins are tapped from the top's tree so that their registers,
 counted with the partition's own insertion delay, are clocked near the mean of the
@@ -383,10 +386,10 @@ r09's clock tree 1.20 ns and 0.78 ns after it, since no earlier net of the tree 
 within 400 um of their clock pins. With buffered taps, runs r12 and r15 clocked all
 four partitions 0.26 ns after the top's mean. Since run r18 the taps hang on the net
 of the port buffer and are balanced with the top's tree heads. Run r19's tree
-stage clocked the partitions 0.03 to 0.05 ns after the top's mean (2.31 to 2.33 ns at
-the pin and 2.28 ns inside, against 4.56 ns). These figures are on placement
-parasitics, and run r19's sign-off reports do not give the partitions' clock arrival
-after routing.
+stage, whose database runs r22 and r23 were routed from, clocked the partitions 0.03
+to 0.05 ns after the top's mean (2.31 to 2.33 ns at the pin and 2.28 ns inside,
+against 4.56 ns). These figures are on placement parasitics, and the sign-off reports
+of runs r19 and r23 do not give the partitions' clock arrival after routing.
 
 Inside the partition, run r08 measured a port skew of 0.498 ns at ``ss_100C_1v60`` on
 64 of its 307 port registers, over the limit of 0.3 ns, and run r16 0.187 ns

@@ -236,6 +236,51 @@ in the read gap of each stack, port-0 capture flops at the edge that the macro's
 0 faces. Timing on macro paths rests on the typical view with a 10% derate and is an
 estimate.
 
+.. list-table:: Macro paths in run r24's sign-off, estimates on the typical view (``scripts/macro_paths.py``)
+   :header-rows: 1
+
+   * - path
+     - setup in ``func`` and ``bist`` (ns, ss)
+     - hold in every mode (ns)
+     - worst setup path
+   * - port-1 read word to its capture flop
+     - +4.481
+     - +5.093 (ss)
+     - bank 1 ``dout1[9]`` to ``lookup_words[41]_reg``
+   * - port-0 read word to its capture flop
+     - +3.958
+     - +4.729 (ss)
+     - bank 1 ``dout0[7]`` to ``host_words[39]_reg``
+   * - port-0 address
+     - +5.450
+     - +0.093 (ff)
+     - ``addr0[6]_reg`` to bank 7
+   * - port-1 address, lookup and MBIST
+     - +4.211
+     - +0.091 (ff)
+     - ``bist_mode_reg`` to bank 4 ``addr1[1]``
+   * - port-0 write data
+     - +5.173
+     - +0.067 (ff)
+     - ``din0[10]_reg`` to bank 5
+   * - port-0 chip select
+     - +8.258
+     - +0.049 (ff)
+     - bank 1's ``csb0_reg``
+   * - port-1 chip select
+     - +6.105
+     - +0.169 (ff)
+     - ``bist_mode_reg`` to bank 5
+   * - port-0 write enable
+     - +5.843
+     - +0.156 (ff)
+     - bank 0's ``web0_reg`` to bank 5
+
+The byte mask is tied high, so no timed path reaches it. In ``shift`` every setup
+figure is 14 ns (read words) or 28 ns (macro inputs) larger, and hold is the same.
+Synthesis merges equal registers of different collars, so that one ``web0`` or
+``addr0`` register can drive several banks (bank 0's ``web0_reg`` drives bank 5).
+
 An asynchronous core reset must not corrupt a word through a half-cleared address.
 The registers that drive macro inputs therefore have no asynchronous reset, and the
 chip selects and write enables are cleared by a copy of the core reset that is
@@ -336,7 +381,13 @@ wire buffers that the clock net repair added to the side tree. The slew comes fr
 leaf clock nets up to 1.06 mm long in the stack gaps. Global routing takes a clock net
 that reaches a register clock pin for a signal net, so these run on met1 and met2,
 round the banks, at up to three times their span (``net8686``, 1,855 um of wire for
-600 um). Neither is fixed yet.
+600 um). Neither is fixed yet. Runs r23 and r24, with the same tree and placement,
+measured a port skew of 0.908 ns and 0.924 ns (r24: ``road_data[41]_reg`` at 5.679 ns
+against a mean of 4.755 ns) and clock-pin slew up to 283 ps on 64 pins and 277 ps on
+63 pins, the worst at ``u_collar_7.port0_pending_reg``. On r23's netlist ``road_data[41]_reg`` and 16 more
+``road_data`` registers sit behind two wire buffers (``wire8692`` and ``wire8691``) that add about
+1.1 ns below the side tree's last level, and upsizing both to ``clkbuf_16`` gains only
+0.14 ns by static timing.
 
 Scan
 ----

@@ -37,3 +37,12 @@ the header that plans 9 chains::
 
 On the real header it passes: 4,079 scan flops in 10 chains in the partition, and
 2,761 in 7 chains (6 core, 1 HCLK) at the top, with 47 ``scan_in`` ports.
+
+Macro path table (``scripts/macro_paths.py``), on run r24's sign-off timing tables.
+Pointed at a folder without them, and at a copy whose ``func`` table at
+``tt_025C_1v80`` had every macro line taken out, it stopped with exit 1::
+
+    macro_paths: /tmp/nonexistent/func/ss_100C_1v60/sta.tsv is missing
+    macro_paths: /tmp/mp_bad/timing/func/tt_025C_1v80/sta.tsv has no macro path
+
+On r24's tables it gives the specification's macro path table.

@@ -323,12 +323,24 @@ typical-only view and are estimates.
      - not kept
      - 2,702.5 x 1,928.5
    * - r23
-     - this record's flow (ECO in the route stage's guides), on r22's route and r16's partition views
+     - a21d250 (ECO in the route stage's guides), on r22's route and r16's partition views
      - ``falzarego_am``
      - SIGNOFF OPEN (26 checks passed; slack, electrical, antenna and clocks open)
      - -0.639
      - -13.02
      - -0.009 at ss (``scan_in[41]``)
+     - none
+     - 0
+     - 14,858
+     - not kept
+     - 2,702.5 x 1,928.5
+   * - r24
+     - 2c885c5 (second ECO stage), on r23's ECO and r16's partition views
+     - ``falzarego_am``
+     - SIGNOFF OPEN (26 checks passed; slack, electrical, antenna and clocks open)
+     - -0.626
+     - -1.09
+     - -0.058 at ss (``scan_in[41]``)
      - none
      - 0
      - 14,858
@@ -343,7 +355,8 @@ the congestion map of run r08's global route in ``road_match_congestion.png``
 ``falzarego_am_cts.png`` after the top's clock tree (run r05, before the split tree),
 ``falzarego_am_congestion.png`` at the top's global route (run r19; the banks and
 partitions read their whole abstracts again there, so they show full), and
-``falzarego_am_route.png`` after the top's detailed routing and ECO (run r19), and
+``falzarego_am_route.png`` after the top's detailed routing and both ECO stages (run
+r24), ``falzarego_am_route_r23.png`` after run r23's ECO, and
 ``falzarego_am_route_r21.png`` after run r21's ECO (from its kept database, scaled
 down), and ``falzarego_am_congestion_r22.png`` at run r22's global route (trial ta).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
@@ -357,6 +370,6 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, r14 in
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
 ``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 and r20 in ``r19_top_route.rst``, r21 in
-``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, r23 in ``r23_top_eco.rst``, and the checks of the
+``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, r23 in ``r23_top_eco.rst``, r24 in ``r24_top_eco2.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

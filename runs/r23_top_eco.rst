@@ -28,8 +28,8 @@ of the ECO stage, gives each net that is still in violation a guide over its pin
 box, widened by 20 um, on every layer, and routes it once more. It ran on r23's ECO
 database in a session of its own (3 minutes) and ended with no violation.
 
-Sign-off of r23 (flow of this record's commit, ``make signoff-falzarego_am`` from the
-ECO database) ends SIGNOFF OPEN with 26 checks passed, where r19 had failed:
+Sign-off of r23 (flow of a21d250, whose final stage then read the first ECO stage,
+``make signoff-falzarego_am``) ends SIGNOFF OPEN with 26 checks passed:
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +67,19 @@ ECO database) ends SIGNOFF OPEN with 26 checks passed, where r19 had failed:
 
 Nets over 2.5 times their span and 500 um number 74 (68 mm) after r23's ECO, against
 73 (65 mm) after the route stage and 105 (177 mm) after r22's ECO. The worst path now
-runs from the ``road_ready`` input to ``road_data[47]_reg``, whose clock arrives
-0.9 ns before the mean against which the input budget counts, so that the port skew
-and the setup miss have the same cause. The slew misses sit mostly on bank 5's and
-bank 7's ``din0`` pins.
+runs from the ``road_ready`` input to ``road_data[47]_reg``. Its logic takes 5.5 ns,
+1.1 ns of it in ``place6586`` driving 34 loads, against the input budget of 6.0 ns,
+and the 5% derates over the whole clock insertion of the budget's reference pin
+(``survivor_words[463]_reg``, column tree) and of the capture register (side tree)
+take about 0.47 ns more:
+
+::
+
+    survivor_words[463]_reg/CLK   4.994 (late)    road_data[47]_reg/CLK  4.522 (early)
+    data arrival                 16.518           data required         15.879
+    slack                        -0.639
+
+The worst slew misses are on bank 5's ``din0`` pins.
 
 The partition's ECO keeps its incremental global route (``eco_keep_guides`` is
 unset there), so its signed-off layout is unchanged. A weakness was found on the way:

@@ -277,7 +277,7 @@ def main():
         ["5", "up", "r0", "512"],
     ])
     out += [f"The two passes take 2 x 5,120 = {OPERATIONS:,} operation cycles, plus the drain before them and "
-            f"the compare pipeline after. In the sign-off of {args.run} the bench measured {cycles:,} ``core_clk`` edges from the start "
+            f"the compare pipeline after. The sign-off bench of the block ({args.run}) measured {cycles:,} ``core_clk`` edges from the start "
             f"to the rise of ``bist_done``, against the limit of {MAX_BIST_CYCLES:,}.", ""]
     out += ["``bist_done`` is low from the start until the last compare and high afterwards until the next start "
             "or a core reset. ``bist_pass`` is high while ``bist_done`` is high and every macro passed. Each bank's "

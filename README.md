@@ -8,51 +8,53 @@ and sends the surviving roads on a 64-bit stream. An AHB-Lite slave loads the ba
 holds the configuration, and an MBIST controller tests all eight macros. It is built in
 sky130 (sky130_fd_sc_hd) for 83.3 MHz, with full scan.
 
-![routed road_match partition, run r16](runs/road_match_route.png)
+![the assembled block after routing and its second ECO, run r24](runs/falzarego_am_route.png)
 
-The `road_match` partition after detailed routing and ECO (run r16, 418.1 x 826.2 um),
-with its road array placed in layer columns and road bands. The top after detailed
-routing and ECO is in `runs/falzarego_am_route.png` (run r19), where met5 crosses the
-partitions and banks 3 and 6.
+The assembled block after detailed routing and its two ECO stages (run r24, 2,702.5 x
+1,928.5 um): the eight banks in two stacks at the west and east edges, the four
+`road_match` partitions beside them and the centre column between. The partition
+after its own routing is in `runs/road_match_route.png` (run r16).
 
 ## Status
 
 The design is not signed off. The `road_match` partition is: its sign-off run r16
 ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps and no
-routing, LVS, DRC, antenna or electrical miss. The top's best sign-off run is r19
-(flow of 6e136cd, on r16's partition views), which ends SIGNOFF FAIL with 22 checks
+routing, LVS, DRC, antenna or electrical miss. The top's best sign-off run is r24
+(flow of 2c885c5, on r16's partition views), which ends SIGNOFF OPEN with 26 checks
 passed. Its routing, DRC and LVS are clean, and IR drop, power, the bench, mutants,
 coverage, gate-level simulation and equivalence pass. Four checks stay open: setup
--4.292 ns on 63 endpoints at ss, slew over the limit on 942 pins, 62 antenna nets, and
-clock-pin slew of 559 ps on 111 pins with port skew of 0.917 ns on the road output
-registers. The setup, slew and antenna misses come from detoured nets. The top's first
-global route resolves the congestion of the centre column and the side channels by
-sending nets round it (288 nets over three times their span, measured in run r21 on
-r19's clock tree), and the ECO's incremental route of the nets that it changes adds
-more, such as the 5.8 mm of wire for 0.93 mm on r19's worst path. Run r21 (3da0a2f
-and d047b36) and its trials routed the ECO's changes with the blocks' routing copies,
-which did not remove the detours, so the flow keeps r19's ECO. Halving the top's
-layer adjustments at global route cut the detours by 40% with no edge over capacity
-(trial ta of run r22, on c5f8e4f), and r22 on it was still routing when this was
-written. The port skew comes from 29 road output registers placed in the south-east
-read gap behind two clock wire buffers, and the clock slew from leaf clock nets up to
-1.06 mm long that global routing takes as signals on met1 and met2 (both traced on
-r19's final database). The project's own
-checks pass on r19's final netlists (scan trace and shift, reset simulation,
-floorplan targets, IR shares, MBIST result) except flat timing, which misses setup at
-ss in func and bist by the same -4.292 ns. Every miss is listed in `signoff/pending`.
-The RTL is frozen at commit 361cb98 with two changes since (below), and the outlines
-are unchanged.
+-0.626 ns on 7 endpoints at ss and hold -0.058 ns at one scan input at ss, slew over
+the limit on 175 pins, 19 antenna nets, and clock-pin slew of 277 ps on 63 pins with
+port skew of 0.924 ns on the road output registers.
+
+Three changes brought the top from r19's -4.292 ns. Halving the layer adjustments of
+the top's global route cut the nets that it sends round the congested centre column
+and side channels from 288 to 169 (run r22). The ECO now routes the nets that it
+changes in the guides of the route stage, where its incremental global route had sent
+new nets round the bank stacks (run r22's ECO: -5.698 ns; run r23: -0.639 ns). A second
+ECO stage repairs what the first one's routing left (run r24). The worst path runs
+from the `road_ready` input to the road output registers: 5.3 ns of logic against an
+input budget of 6.0 ns, less about 0.47 ns that the 5% derates take over the whole
+clock insertion of the budget's reference and of the capture register. The port skew
+comes from 17 road output registers in the south-east read gap behind two clock wire
+buffers of the side tree. The clock slew comes from leaf clock nets up to 1.06 mm long
+that global routing takes as signals on met1 and met2 (traced on r19's final
+database). The project's own checks pass on r24's final netlists (scan trace and
+shift, reset simulation, floorplan targets, IR shares, MBIST result) except flat
+timing, which misses setup at ss in func and bist on the same path and hold at ss at
+the same scan input; every path across a partition's edge passes. Every miss is listed in `signoff/pending`. The RTL is
+frozen at commit 361cb98 with two changes since (below), and the outlines are
+unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock | 12.0 ns | setup +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
 | hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
-| top setup and hold | 0 ns | setup -4.292 ns on 63 endpoints and hold -0.039 ns at one input port, at ss | r19, 6e136cd |
+| top setup and hold | 0 ns | setup -0.626 ns on 7 endpoints and hold -0.058 ns at one scan input, at ss | r24, 2c885c5 |
 | partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
-| top routing | no violation | none: 0 router violations, DRC and LVS clean | r19, 6e136cd |
-| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 559 ps on 111 of 2,833 pins at the top | r16, 685e79d; r19, 6e136cd |
-| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.917 ns at the top's road output registers | r16, 685e79d; r19, 6e136cd |
+| top routing | no violation | none: 0 router violations, DRC and LVS clean | r24, 2c885c5 |
+| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 277 ps on 63 of 2,833 pins at the top | r16, 685e79d; r24, 2c885c5 |
+| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.924 ns at the top's road output registers | r16, 685e79d; r24, 2c885c5 |
 | synthesised cells, block | about 77,000 | 67,546 (4 x 13,172 + 14,858) | r16 and r19, 685e79d and 6e136cd |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
@@ -61,11 +63,11 @@ are unchanged.
 | MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 685e79d (`road_match`, in r16) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 685e79d (r16) |
-| bench run time | 40 s for all runs | 80 s at the top (over), 79 s in r19's sign-off | signoff bench, 185bd5d; r19 |
-| scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r19, 6e136cd |
-| channels between partitions | at most 25 um | 22.46 um | r19, 6e136cd |
-| static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.379% top (0.394% in all on VDD) | r16 and r19, 685e79d and 6e136cd |
-| flat timing across levels | closed | setup -4.292 ns at ss in func and bist, -1.006 ns on paths that cross a partition's edge; hold +0.041 ns at ff; shift passes | r19, 6e136cd |
+| bench run time | 40 s for all runs | 80 s at the top (over), 81 s in r24's sign-off | signoff bench, 185bd5d; r24 |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r24, 2c885c5 |
+| channels between partitions | at most 25 um | 22.46 um | r24, 2c885c5 |
+| static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.374% top (0.389% in all on VDD) | r16 and r24, 685e79d and 2c885c5 |
+| flat timing across levels | closed | setup -0.675 ns at ss in func and bist; paths across a partition's edge pass (+0.262 ns); hold -0.013 ns at ss at `scan_in[41]`; every mode at ff passes | r24, 2c885c5 |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
 estimates. The surviving control mutant is argued equivalent in the verification
@@ -128,17 +130,22 @@ Each stage writes `build/LEVEL/STAGE/LEVEL.odb` with its reports, and the final 
 `build/LEVEL/final/final.odb`, `final.def`, `final.v` and `final.gds`. After detailed
 routing, the `eco` stage extracts the wires with the PDK's rules, repairs slew,
 capacitance, setup and hold on them and routes again what it changed, for a set number
-of rounds. The partition's abstract and Liberty views (one corner a session) are
+of rounds. At the top it routes the changed nets in the guides that the route stage
+left (a new net takes those of the nets it was cut from), gives a net still in
+violation an open guide over its pins, and then runs a second such stage, `eco2`, on
+the first one's database. The partition's abstract and Liberty views (one corner a session) are
 written to `build/road_match/views/` from its final database. The top's global-route
 stage alone reads copies of the partition's and the SRAM's abstracts without their met4
 obstruction, since the router drops met5 above a block's met4 obstruction, and keeps
-half of met5 over the blocks free for detailed routing. The ECO's incremental routes
-read the whole abstracts.
+half of met5 over the blocks free for detailed routing. The partition's ECO routes
+the nets that it changes by an incremental global route on the whole abstract.
 `make handoff` writes the views for chip integration to `build/handoff/`, and
 `make check-handoff` checks them. `make signoff` runs
 `signoff run --record` on both levels, then the scan chain trace and shift simulation,
 the four-state reset simulation, flat timing, the floorplan targets, the IR drop
 shares and the MBIST result check. It takes hours and is not part of CI.
+`python3 scripts/macro_paths.py build/signoff/falzarego_am/timing` lists the top's
+worst macro paths, as in the specification's table.
 
 ## Test
 
