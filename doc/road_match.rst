@@ -369,8 +369,8 @@ period, so the hold figures are the same in both modes. Run r24, the second ECO
 stage on r23, has no miss at a partition pin either. Flat timing of both levels on
 the final netlists of runs r16 and r23 passed every path across a partition's edge
 (setup +0.309 ns at ``ss_100C_1v60``, hold +0.134 ns at ``ff_n40C_1v95``), as it did
-on those of r24 (+0.262 ns and +0.139 ns). On the
-final netlists of runs r16 and r19 it showed both of r19's misses at ``ss_100C_1v60``, with -1.006 ns on the same
+on those of r24 (+0.262 ns and +0.139 ns). On the final netlists of runs r16 and r19
+it showed both of r19's misses at ``ss_100C_1v60``, with -1.006 ns on the same
 ``cand_valid[0]`` path and -0.617 ns on the ``scan_out[19]`` path, and its worst hold
 across a partition's edge was +0.116 ns at ``ff_n40C_1v95``.
 
