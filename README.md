@@ -154,5 +154,4 @@ worst macro paths, as in the specification's table.
 This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it; from a clean clone with an
-empty HOME it took 12 min 50 s on 15 cores, beside a layout run,
-at commit ec99e28 and passed.
+empty HOME it took 12 min 53 s on 15 cores at commit d3fa69a and passed.
