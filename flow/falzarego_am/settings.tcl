@@ -118,8 +118,9 @@ set partition_clock_pin core_clk
 # toward its pin until it lies within this reach. The stage prints each partition's
 # clock arrival.
 set partition_tap_reach 700.0
-# The east and west channels between the partitions overflow at global route, and this
-# first pass routes on to have a layout for sign-off.
+# The route goes on with any edge over capacity, which the congestion report counts.
+# The channels between the partitions overflowed until run r22's adjustments, which
+# left none.
 set global_route_overflow 1
 set global_route_iterations 20
 set global_route_after_repair incremental
@@ -138,10 +139,8 @@ set antenna_repair_iterations 3
 set eco_setup_margin 0.1
 set eco_electrical_margin 20
 # A round at the top routes the changed nets and then, after antenna repair, the whole
-# die's detailed routing again (about 45 minutes in run r19). The round's incremental
-# global route sends many of the nets that it changes round the congested centre
-# column and side channels (r19's slews of up to 10.6 ns). No run has tried a second
-# round on this, and the top runs one, as r19 did.
+# die's detailed routing again (about 64 minutes in run r23). The top runs one round a
+# stage and repeats it as a second stage (eco2), so that each database is kept.
 set eco_rounds 1
 set antenna_route_rounds 1
 # The ECO routes the nets that it changes in the route stage's guides rather than by
