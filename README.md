@@ -42,9 +42,10 @@ that global routing takes as signals on met1 and met2 (traced on r19's final
 database). The project's own checks pass on r24's final netlists (scan trace and
 shift, reset simulation, floorplan targets, IR shares, MBIST result) except flat
 timing, which misses setup at ss in func and bist on the same path and hold at ss at
-the same scan input; every path across a partition's edge passes. Every miss is listed in `signoff/pending`. The RTL is
-frozen at commit 361cb98 with two changes since (below), and the outlines are
-unchanged.
+the same scan input; every path across a partition's edge passes. Every miss is
+listed in `signoff/pending`. No release has been declared, and no `make signoff` has
+yet run from a clean checkout. The RTL is frozen at commit 361cb98 with two changes
+since (below), and the outlines are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -154,4 +155,4 @@ worst macro paths, as in the specification's table.
 This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it; from a clean clone with an
-empty HOME it took 12 min 53 s on 15 cores at commit d3fa69a and passed.
+empty HOME it took 11 min 50 s on 15 cores at commit 66da524 and passed.
