@@ -73,9 +73,11 @@ GDS_road_match := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 GDS_falzarego_am := $(GDS_road_match) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
   build/road_match/final/final.gds
 
-# The top repairs in a second ECO stage what the first one's routing left.
+# The top repairs in a second ECO stage what the first one's routing left (run r24).
 LAST_ECO_road_match := eco
 LAST_ECO_falzarego_am := eco2
+build/road_match/final/final.odb: export FINAL_FROM := $(LAST_ECO_road_match)
+build/falzarego_am/final/final.odb: export FINAL_FROM := $(LAST_ECO_falzarego_am)
 
 build/falzarego_am/eco2/falzarego_am.odb: build/falzarego_am/eco/falzarego_am.odb flow/common/eco.tcl \
   flow/common/eco2.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl

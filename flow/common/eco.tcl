@@ -121,7 +121,7 @@ proc unroute_violations {report} {
 }
 
 # the previous stage's last marker report
-proc route_stage_report {} {
+proc previous_stage_report {} {
   global eco_from
   if {$eco_from ne "route"} {
     set report [stage_dir $eco_from]/drc_last.rpt
@@ -208,6 +208,9 @@ proc open_guides {report margin} {
   }
   foreach name [dict keys $names] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 36 "$report names net $name, which the design does not have"
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -241,7 +244,7 @@ proc violations {} {
 
 set block [ord::get_db_block]
 set keep_guides [expr {[info exists eco_keep_guides] && $eco_keep_guides}]
-set drc [route_stage_report]
+set drc [previous_stage_report]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Fillers go first, since removing them after the incremental global route has
   # started leaves the parasitics inconsistent (EST-0104).
@@ -264,7 +267,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Nets that the route stage left in violation are routed again in the first round.
   set carried {}
   if {$round == 1} {
-    set carried [unroute_violations [route_stage_report]]
+    set carried [unroute_violations $drc]
     puts "eco round 1: [llength $carried] nets in violation after the route stage"
   }
   if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0 && $capacitances == 0 && ![llength $carried]} {

@@ -1,11 +1,11 @@
 source flow/common/open.tcl
 set out [stage_dir final]
 
-if {[info exists last_eco_stage]} {
-  read_db [stage_db $last_eco_stage]
-} else {
-  read_db [stage_db eco]
+# the last ECO stage, as the Makefile names it
+if {![info exists ::env(FINAL_FROM)]} {
+  utl::error FLW 35 "FINAL_FROM names no ECO stage"
 }
+read_db [stage_db $::env(FINAL_FROM)]
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v

@@ -148,5 +148,3 @@ set antenna_route_rounds 1
 # a guide over its pins' box widened by this margin (um).
 set eco_keep_guides 1
 set open_guide_margin 20.0
-# A second ECO stage repairs what the first one's routing left (run r24).
-set last_eco_stage eco2
