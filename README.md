@@ -29,17 +29,17 @@ port skew of 0.924 ns on the road output registers.
 
 Three changes brought the top from r19's -4.292 ns. Halving the layer adjustments of
 the top's global route cut the nets that it sends round the congested centre column
-and side channels from 288 to 169 (run r22). The ECO now routes the nets that it
+and side channels from 288 to 169 (run r22, a21d250). The ECO now routes the nets that it
 changes in the guides of the route stage, where its incremental global route had sent
-new nets round the bank stacks (run r22's ECO: -5.698 ns; run r23: -0.639 ns). A second
-ECO stage repairs what the first one's routing left (run r24). The worst path runs
+new nets round the bank stacks (run r22's ECO: -5.698 ns; run r23, a21d250: -0.639 ns). A
+second ECO stage repairs what the first one's routing left (run r24, 2c885c5). The worst path runs
 from the `road_ready` input to the road output registers: 5.3 ns of logic against an
 input budget of 6.0 ns, less about 0.47 ns that the 5% derates take over the whole
 clock insertion of the budget's reference and of the capture register. The port skew
 comes from 17 road output registers in the south-east read gap behind two clock wire
 buffers of the side tree. The clock slew comes from leaf clock nets up to 1.06 mm long
 that global routing takes as signals on met1 and met2 (traced on r19's final
-database). The project's own checks pass on r24's final netlists (scan trace and
+database, 6e136cd). The project's own checks pass on r24's final netlists (scan trace and
 shift, reset simulation, floorplan targets, IR shares, MBIST result) except flat
 timing, which misses setup at ss in func and bist on the same path and hold at ss at
 the same scan input; every path across a partition's edge passes. Every miss is
@@ -64,7 +64,7 @@ since (below), and the outlines are unchanged.
 | MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 685e79d (`road_match`, in r16) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 685e79d (r16) |
-| bench run time | 40 s for all runs | 80 s at the top (over), 81 s in r24's sign-off | signoff bench, 185bd5d; r24 |
+| bench run time | 40 s for all runs | 80 s at the top (over), 81 s in r24's sign-off | signoff bench, 185bd5d; r24, 2c885c5 |
 | scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r24, 2c885c5 |
 | channels between partitions | at most 25 um | 22.46 um | r24, 2c885c5 |
 | static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.374% top (0.389% in all on VDD) | r16 and r24, 685e79d and 2c885c5 |
