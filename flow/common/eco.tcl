@@ -1,11 +1,25 @@
 source flow/common/open.tcl
 source flow/common/reports.tcl
-# The top runs a second ECO stage (eco2) on the first one's database.
+# The top runs further ECO stages (eco2, eco3), each on the one before. A stage's own
+# script may set eco_stage_settings, a list of names and values that override the
+# level's settings for that stage alone.
 set eco_stage eco
 set eco_from route
 if {[info exists ::env(ECO_STAGE)]} {
   set eco_stage $::env(ECO_STAGE)
   set eco_from eco
+}
+if {[info exists ::env(ECO_FROM)]} {
+  set eco_from $::env(ECO_FROM)
+}
+set eco_budgets_after_extraction 0
+set eco_corridor_wire_delay 0
+set eco_corridor_clock_slew 0
+set eco_corridor_margin 20.0
+if {[info exists eco_stage_settings]} {
+  foreach {name value} $eco_stage_settings {
+    set $name $value
+  }
 }
 set out [stage_dir $eco_stage]
 
@@ -238,6 +252,136 @@ proc open_guides {report margin} {
   return [dict size $names]
 }
 
+# The SDC names each port budget's reference pin when it is read: the register nearest
+# the clock's mean arrival. Read before the parasitics, it takes a tree without wires, and
+# in run r24's second ECO stage the register that it named was clocked 0.42 ns after
+# sign-off's at the slow corner, so that every input and output path was judged against
+# another budget: setup on road_ready 0.42 ns too pessimistic, and the hold miss from
+# scan_in[41] at ss (-0.058 ns at sign-off) read as met. With this set, the stage reads
+# the SDC again once the routed parasitics are in.
+proc read_budgets {} {
+  if {$::eco_budgets_after_extraction} {
+    array unset ::clock_arrival::chosen
+    read_flow_constraints
+  }
+}
+
+# Nets on failing setup paths at the slow corner whose wire takes more than the given
+# delay from driver to load. In run r24 the road_ready path lost 0.9 ns on one net
+# (net8613, 2,404 um of met1 and met2 for a span of 1,388 um) and 0.58 ns on another
+# (net8933, 2,461 um for 739 um), where global routing had gone round full met5 over the
+# east partition.
+proc slow_wire_nets {threshold} {
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max 0.0] {
+    set pins [lreverse [[$path_end path] pins]]
+    for {set i 1} {$i < [llength $pins]} {incr i} {
+      set load [lindex $pins $i]
+      set driver [lindex $pins [expr {$i - 1}]]
+      if {[get_property $load direction] ne "input" || [get_property $driver direction] ne "output"
+          || [$driver is_top_level_port] || [$load is_top_level_port]} continue
+      set delay 0.0
+      foreach edge {rise fall} {
+        set to [get_property $load arrival_max_$edge]
+        set from [get_property $driver arrival_max_$edge]
+        if {[string is double -strict $to] && [string is double -strict $from]} {
+          set delay [expr {max($delay, $to - $from)}]
+        }
+      }
+      if {$delay > $threshold} {
+        set net [sta::sta_to_db_net [$load net]]
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Leaf clock nets with a register clock pin slower than the given slew at the slow
+# corner. In run r24 the clock-pin slew at tt passed 150 ps on 63 pins, all on leaf
+# nets, most of them behind repair's wire buffers (wire8691, wire8689 and others), which
+# global routing had taken round the banks on met1 and met2. The trunk and branch nets
+# above the leaves and the partitions' taps keep their wires, so that the tree stays
+# balanced to the partitions' clock pins.
+proc slow_clock_nets {threshold} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set slew 0.0
+    foreach edge {rise fall} {
+      set value [get_property $pin slew_max_$edge]
+      if {[string is double -strict $value]} {
+        set slew [expr {max($slew, $value)}]
+      }
+    }
+    if {$slew > $threshold} {
+      set net [sta::sta_to_db_net [$pin net]]
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# a box widened by a margin, inside the die
+proc widened {box margin die} {
+  set rect [odb::Rect]
+  $rect init [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max([$box yMin] - $margin, [$die yMin])}] \
+    [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min([$box yMax] + $margin, [$die yMax])}]
+  return $rect
+}
+
+# Each such net loses its wires and is routed again in a corridor: its pins' box, widened
+# by eco_corridor_margin, on met3 and above, and a box round each pin on every layer
+# for access. The detailed router then keeps the run off met1 and met2.
+proc route_in_corridor {nets} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech [ord::get_db_tech]
+  set top [[$tech findLayer $::top_routing_layer] getRoutingLevel]
+  set low {}
+  set high {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level > 0 && $level <= $top} {
+      lappend low $layer
+      if {$level >= 3} {
+        lappend high $layer
+      }
+    }
+  }
+  set bloat [ord::microns_to_dbu $::eco_corridor_margin]
+  set reach [ord::microns_to_dbu 10.0]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    foreach box $boxes {
+      set rect [widened $box $reach $die]
+      foreach layer $low {
+        odb::dbGuide_create $net $layer $layer $rect 0
+      }
+    }
+    set span [odb::Rect]
+    $span init [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set rect [widened $span $bloat $die]
+    foreach layer $high {
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+  }
+}
+
 proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -258,6 +402,28 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   estimate_parasitics -placement
   read_routed round_$round
+  read_budgets
+  # Slow wires on failing paths are routed again in corridors. Their parasitics are
+  # then estimates, as for the nets that repair changes, so a second extraction follows.
+  set slow_nets {}
+  if {$round == 1 && $eco_corridor_wire_delay > 0} {
+    set slow_nets [slow_wire_nets $eco_corridor_wire_delay]
+    puts "eco round 1: [llength $slow_nets] nets on failing paths with more than\
+      $eco_corridor_wire_delay ns of wire routed again in corridors: [lmap net $slow_nets {$net getName}]"
+    if {$eco_corridor_clock_slew > 0} {
+      set clock_nets [slow_clock_nets $eco_corridor_clock_slew]
+      puts "eco round 1: [llength $clock_nets] clock nets with a pin slower than $eco_corridor_clock_slew ns\
+        routed again in corridors: [lmap net $clock_nets {$net getName}]"
+      set slow_nets [concat $slow_nets $clock_nets]
+    }
+    if {[llength $slow_nets]} {
+      route_in_corridor $slow_nets
+      extract_routed round_${round}_corridor
+      estimate_parasitics -placement
+      read_routed round_${round}_corridor
+      read_budgets
+    }
+  }
   lassign [scene_slack $slow_corner max] setup_wns
   lassign [scene_slack $fast_corner min] hold_wns
   lassign [violations] slews capacitances
@@ -270,6 +436,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set carried [unroute_violations $drc]
     puts "eco round 1: [llength $carried] nets in violation after the route stage"
   }
+  set carried [concat $carried [lmap net $slow_nets {$net getName}]]
   if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0 && $capacitances == 0 && ![llength $carried]} {
     filler_placement $fill_cells
     global_connect
@@ -384,7 +551,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # in a read gap that the copied guides reached only over the bank on met5.
 # Where the box holds no free track, it is widened fourfold, at most twice (run r24).
 set attempt 1
-set margin $open_guide_margin
+if {$keep_guides} {
+  set margin $open_guide_margin
+}
 while {$keep_guides && $attempt <= 3} {
   set opened [open_guides $drc $margin]
   if {!$opened} break
@@ -403,4 +572,9 @@ check_placement -verbose -report_file_name $out/check_placement.rpt
 write_db [stage_db $eco_stage]
 extract_routed final
 read_routed final
+read_budgets
 write_reports_routed $out $eco_stage
+if {$eco_budgets_after_extraction} {
+  lassign [scene_slack $slow_corner min] hold_wns hold_tns
+  puts [format "hold %s wns %.3f tns %.3f" $slow_corner $hold_wns $hold_tns]
+}
