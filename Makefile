@@ -15,6 +15,7 @@ SRAM_LEF := build/kit/$(SRAM).lef
 
 RTL_road_match := rtl/clock_gate.v $(wildcard rtl/road_match*.v)
 RTL_falzarego_am := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/falzarego_am.json"))["files"]))')
+DESIGN_falzarego_am := designs/falzarego_am.json
 
 COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/reports.tcl
 
@@ -95,7 +96,7 @@ eco3-falzarego_am: build/falzarego_am/eco3/falzarego_am.odb
 .PHONY: eco3-falzarego_am
 
 define level_rules
-build/$(1)/synth/netlist.v: $$(RTL_$(1)) flow/common/synth.tcl flow/common/kit.tcl \
+build/$(1)/synth/netlist.v: $$(RTL_$(1)) $$(wildcard rtl/*.vh) $$(DESIGN_$(1)) flow/common/synth.tcl flow/common/kit.tcl \
   flow/$(1)/settings.tcl $$(filter $$(SRAM_LIB),$$(NEEDS_$(1)))
 	mkdir -p $$(@D)
 	LEVEL=$(1) RTL_FILES="$$(RTL_$(1))" /usr/bin/time -f 'synth %e s' -o $$(@D)/time.txt \

@@ -2,7 +2,8 @@ source flow/common/open.tcl
 source flow/common/reports.tcl
 # The top runs further ECO stages (eco2, eco3), each on the one before. A stage's own
 # script may set eco_stage_settings, a list of names and values that override the
-# level's settings for that stage alone.
+# level's settings for that stage alone, except those that open.tcl has already used
+# (flow_threads, global_route_overflow).
 set eco_stage eco
 set eco_from route
 if {[info exists ::env(ECO_STAGE)]} {
@@ -112,13 +113,15 @@ proc add_rail_crossing_guides {names} {
 
 # Signal nets that the detailed router leaves in violation lose their wires and are
 # routed again once, from their guides.
+# A marker's sources are read as written, since read as a Tcl list a bus bit's name loses
+# its escapes and the net kept its wires (u_pattern_store.addr0[15] in run r23).
 proc unroute_violations {report} {
   set names [dict create]
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name ni {VDD VSS}} {
           dict set names $name 1
         }
       }
@@ -197,9 +200,7 @@ proc copy_parent_guides {net old_nets before} {
   return $count
 }
 
-# Unlike unroute_violations, which reads a marker's sources as a Tcl list and so drops
-# the escapes of a bus bit's name and leaves that net routed (u_pattern_store.addr0[15]
-# in run r23; the partition's signed-off ECO ran so), this takes the names as written.
+# every net of the report in a guide over its pins' box on every layer
 proc open_guides {report margin} {
   set file [open $report]
   set text [read $file]
@@ -333,7 +334,9 @@ proc widened {box margin die} {
 
 # Each such net loses its wires and is routed again in a corridor: its pins' box, widened
 # by eco_corridor_margin, on met3 and above, and a box round each pin on every layer
-# for access. The detailed router then keeps the run off met1 and met2.
+# for access. The detailed router then keeps the run off met1 and met2. The margin of
+# 20 um is that of the open-guide step's first try, and the 10 um round a pin spans a
+# gcell (about 6.9 um) on either side of the cell.
 proc route_in_corridor {nets} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
