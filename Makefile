@@ -74,10 +74,11 @@ GDS_road_match := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 GDS_falzarego_am := $(GDS_road_match) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
   build/road_match/final/final.gds
 
-# The top repairs in a second ECO stage what the first one's routing left (run r24), and
-# in a third on the port budgets that sign-off reads (run r25).
+# The top repairs in a second ECO stage what the first one's routing left (run r24), in
+# a third on the port budgets that sign-off reads (run r25), and in a fourth the clock
+# paths of late port registers (run r26).
 LAST_ECO_road_match := eco
-LAST_ECO_falzarego_am := eco3
+LAST_ECO_falzarego_am := eco4
 build/road_match/final/final.odb: export FINAL_FROM := $(LAST_ECO_road_match)
 build/falzarego_am/final/final.odb: export FINAL_FROM := $(LAST_ECO_falzarego_am)
 
@@ -89,11 +90,18 @@ eco2-falzarego_am: build/falzarego_am/eco2/falzarego_am.odb
 .PHONY: eco2-falzarego_am
 
 build/falzarego_am/eco3/falzarego_am.odb: build/falzarego_am/eco2/falzarego_am.odb flow/common/eco.tcl \
-  flow/common/eco3.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl
+  flow/common/eco3.tcl flow/common/corridors.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl
 	$(call run_stage,falzarego_am,eco3,flow/common/eco3.tcl)
 
 eco3-falzarego_am: build/falzarego_am/eco3/falzarego_am.odb
 .PHONY: eco3-falzarego_am
+
+build/falzarego_am/eco4/falzarego_am.odb: build/falzarego_am/eco3/falzarego_am.odb flow/common/eco.tcl \
+  flow/common/eco4.tcl flow/common/corridors.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl
+	$(call run_stage,falzarego_am,eco4,flow/common/eco4.tcl)
+
+eco4-falzarego_am: build/falzarego_am/eco4/falzarego_am.odb
+.PHONY: eco4-falzarego_am
 
 define level_rules
 build/$(1)/synth/netlist.v: $$(RTL_$(1)) $$(wildcard rtl/*.vh) $$(DESIGN_$(1)) flow/common/synth.tcl flow/common/kit.tcl \

@@ -98,10 +98,13 @@ check-handoff-bad: handoff
 
 # MBIST and scan pin lists, written to the document only when complete
 PIN_LIST_RUN ?=
+PIN_LIST_BENCH_RUN ?=
 
 pin-lists: $(HANDOFF_TOP)/final.odb $(HANDOFF_PARTITION)/final.odb \
   $(HANDOFF_SCAN)/falzarego_am/chains.txt $(HANDOFF_SCAN)/road_match/chains.txt
 	test -n "$(PIN_LIST_RUN)" || { echo 'name the run of the final files in PIN_LIST_RUN'; exit 1; }
+	test -n "$(PIN_LIST_BENCH_RUN)" || { echo 'name the run of the bench logs in PIN_LIST_BENCH_RUN'; exit 1; }
 	python3 scripts/handoff/pin_lists.py --run "$(PIN_LIST_RUN)" --top $(HANDOFF_TOP) \
-	  --partition $(HANDOFF_PARTITION) --scan $(HANDOFF_SCAN) --bench $(HANDOFF_BENCH) > doc/pin_lists.rst.new
+	  --partition $(HANDOFF_PARTITION) --scan $(HANDOFF_SCAN) --bench $(HANDOFF_BENCH) \
+	  --bench-run "$(PIN_LIST_BENCH_RUN)" > doc/pin_lists.rst.new
 	mv doc/pin_lists.rst.new doc/pin_lists.rst

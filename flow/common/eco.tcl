@@ -16,6 +16,7 @@ if {[info exists ::env(ECO_FROM)]} {
 set eco_budgets_after_extraction 0
 set eco_corridor_wire_delay 0
 set eco_corridor_clock_slew 0
+set eco_port_clock_offset 0
 set eco_corridor_margin 20.0
 if {[info exists eco_stage_settings]} {
   foreach {name value} $eco_stage_settings {
@@ -267,124 +268,6 @@ proc read_budgets {} {
   }
 }
 
-# Nets on failing setup paths at the slow corner whose wire takes more than the given
-# delay from driver to load. In run r24 the road_ready path lost 0.9 ns on one net
-# (net8613, 2,404 um of met1 and met2 for a span of 1,388 um) and 0.58 ns on another
-# (net8933, 2,461 um for 739 um), where global routing had gone round full met5 over the
-# east partition.
-proc slow_wire_nets {threshold} {
-  set nets [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max 0.0] {
-    set pins [lreverse [[$path_end path] pins]]
-    for {set i 1} {$i < [llength $pins]} {incr i} {
-      set load [lindex $pins $i]
-      set driver [lindex $pins [expr {$i - 1}]]
-      if {[get_property $load direction] ne "input" || [get_property $driver direction] ne "output"
-          || [$driver is_top_level_port] || [$load is_top_level_port]} continue
-      set delay 0.0
-      foreach edge {rise fall} {
-        set to [get_property $load arrival_max_$edge]
-        set from [get_property $driver arrival_max_$edge]
-        if {[string is double -strict $to] && [string is double -strict $from]} {
-          set delay [expr {max($delay, $to - $from)}]
-        }
-      }
-      if {$delay > $threshold} {
-        set net [sta::sta_to_db_net [$load net]]
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-# Leaf clock nets with a register clock pin slower than the given slew at the slow
-# corner. In run r24 the clock-pin slew at tt passed 150 ps on 63 pins, all on leaf
-# nets, most of them behind repair's wire buffers (wire8691, wire8689 and others), which
-# global routing had taken round the banks on met1 and met2. The trunk and branch nets
-# above the leaves and the partitions' taps keep their wires, so that the tree stays
-# balanced to the partitions' clock pins.
-proc slow_clock_nets {threshold} {
-  set nets [dict create]
-  foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    set slew 0.0
-    foreach edge {rise fall} {
-      set value [get_property $pin slew_max_$edge]
-      if {[string is double -strict $value]} {
-        set slew [expr {max($slew, $value)}]
-      }
-    }
-    if {$slew > $threshold} {
-      set net [sta::sta_to_db_net [$pin net]]
-      dict set nets [$net getName] $net
-    }
-  }
-  return [dict values $nets]
-}
-
-# a box widened by a margin, inside the die
-proc widened {box margin die} {
-  set rect [odb::Rect]
-  $rect init [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max([$box yMin] - $margin, [$die yMin])}] \
-    [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min([$box yMax] + $margin, [$die yMax])}]
-  return $rect
-}
-
-# Each such net loses its wires and is routed again in a corridor: its pins' box, widened
-# by eco_corridor_margin, on met3 and above, and a box round each pin on every layer
-# for access. The detailed router then keeps the run off met1 and met2. The margin of
-# 20 um is that of the open-guide step's first try, and the 10 um round a pin spans a
-# gcell (about 6.9 um) on either side of the cell.
-proc route_in_corridor {nets} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set tech [ord::get_db_tech]
-  set top [[$tech findLayer $::top_routing_layer] getRoutingLevel]
-  set low {}
-  set high {}
-  foreach layer [$tech getLayers] {
-    set level [$layer getRoutingLevel]
-    if {$level > 0 && $level <= $top} {
-      lappend low $layer
-      if {$level >= 3} {
-        lappend high $layer
-      }
-    }
-  }
-  set bloat [ord::microns_to_dbu $::eco_corridor_margin]
-  set reach [ord::microns_to_dbu 10.0]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    set boxes {}
-    foreach iterm [$net getITerms] {
-      lappend boxes [[$iterm getInst] getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend boxes [$bterm getBBox]
-    }
-    foreach box $boxes {
-      set rect [widened $box $reach $die]
-      foreach layer $low {
-        odb::dbGuide_create $net $layer $layer $rect 0
-      }
-    }
-    set span [odb::Rect]
-    $span init [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
-      [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    set rect [widened $span $bloat $die]
-    foreach layer $high {
-      odb::dbGuide_create $net $layer $layer $rect 0
-    }
-  }
-}
-
 proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -406,13 +289,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   estimate_parasitics -placement
   read_routed round_$round
   read_budgets
-  # Slow wires on failing paths are routed again in corridors. Their parasitics are
-  # then estimates, as for the nets that repair changes, so a second extraction follows.
+  # Slow wires on failing paths, slow leaf clock nets and the clock nets of late port
+  # registers are routed again in corridors (corridors.tcl, which the stage's own
+  # script sources). Their parasitics are then estimates, as for the nets that repair
+  # changes, so a second extraction follows.
   set slow_nets {}
   if {$round == 1 && $eco_corridor_wire_delay > 0} {
     set slow_nets [slow_wire_nets $eco_corridor_wire_delay]
     puts "eco round 1: [llength $slow_nets] nets on failing paths with more than\
       $eco_corridor_wire_delay ns of wire routed again in corridors: [lmap net $slow_nets {$net getName}]"
+    if {$eco_port_clock_offset > 0} {
+      set port_nets [late_port_clock_nets $eco_port_clock_offset]
+      puts "eco round 1: [llength $port_nets] clock nets of late port registers routed again in\
+        corridors: [lmap net $port_nets {$net getName}]"
+      set slow_nets [concat $slow_nets $port_nets]
+    }
     if {$eco_corridor_clock_slew > 0} {
       set clock_nets [slow_clock_nets $eco_corridor_clock_slew]
       puts "eco round 1: [llength $clock_nets] clock nets with a pin slower than $eco_corridor_clock_slew ns\

@@ -14,4 +14,5 @@ set eco_stage_settings {
   eco_electrical_margin 40
   antenna_route_rounds 2
 }
+source flow/common/corridors.tcl
 source flow/common/eco.tcl

@@ -154,6 +154,7 @@ def main():
     parser.add_argument("--partition", required=True, type=Path, help="folder of the partition's final.def and final.v")
     parser.add_argument("--scan", required=True, type=Path, help="folder holding LEVEL/chains.txt and chains.log")
     parser.add_argument("--bench", required=True, type=Path, help="folder of the sign-off bench logs")
+    parser.add_argument("--bench-run", required=True, help="run whose sign-off bench logs are read")
     args = parser.parse_args()
 
     sources = {"block DEF": args.top / "final.def", "block netlist": args.top / "final.v",
@@ -277,7 +278,7 @@ def main():
         ["5", "up", "r0", "512"],
     ])
     out += [f"The two passes take 2 x 5,120 = {OPERATIONS:,} operation cycles, plus the drain before them and "
-            f"the compare pipeline after. The sign-off bench of the block ({args.run}) measured {cycles:,} ``core_clk`` edges from the start "
+            f"the compare pipeline after. The sign-off bench of the block (run {args.bench_run}) measured {cycles:,} ``core_clk`` edges from the start "
             f"to the rise of ``bist_done``, against the limit of {MAX_BIST_CYCLES:,}.", ""]
     out += ["``bist_done`` is low from the start until the last compare and high afterwards until the next start "
             "or a core reset. ``bist_pass`` is high while ``bist_done`` is high and every macro passed. Each bank's "
