@@ -74,11 +74,12 @@ GDS_road_match := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 GDS_falzarego_am := $(GDS_road_match) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
   build/road_match/final/final.gds
 
-# The top repairs in a second ECO stage what the first one's routing left (run r24), in
-# a third on the port budgets that sign-off reads (run r25), and in a fourth the clock
-# paths of late port registers (run r26).
+# The top repairs in a second ECO stage what the first one's routing left (run r24).
+# A third stage, on the port budgets that sign-off reads, and a fourth, for the clock
+# paths of late port registers, are built by their own targets and do not yet feed the
+# final stage: run r25's third stage left 213 shorts over bank 2.
 LAST_ECO_road_match := eco
-LAST_ECO_falzarego_am := eco4
+LAST_ECO_falzarego_am := eco2
 build/road_match/final/final.odb: export FINAL_FROM := $(LAST_ECO_road_match)
 build/falzarego_am/final/final.odb: export FINAL_FROM := $(LAST_ECO_falzarego_am)
 

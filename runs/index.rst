@@ -346,6 +346,30 @@ typical-only view and are estimates.
      - 14,858
      - not kept
      - 2,702.5 x 1,928.5
+   * - r25
+     - dd47a86 (third ECO stage), on r24's second ECO stage and r16's partition views
+     - ``falzarego_am``
+     - SIGNOFF FAIL (routing, DRC and LVS: shorts over bank 2; slack, electrical, antenna and clocks open)
+     - -0.020
+     - -0.04
+     - +0.055 at ff
+     - none
+     - 48 (sign-off's routing check)
+     - 14,858
+     - not kept
+     - 2,702.5 x 1,928.5
+   * - r27
+     - 670b6eb, then dd47a86 from the partition's ECO on; a clean clone, ``make -k signoff``
+     - ``road_match``
+     - SIGNOFF PASS (27 checks passed); the top's stages had not ended when this was written
+     - +0.178
+     - 0
+     - +0.087 at ff
+     - none
+     - 0
+     - 13,172
+     - 42,494 cells
+     - 418.1 x 826.2
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
 ``road_match_place.png`` after placement (run r03, before the road array was placed
@@ -370,6 +394,7 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r10_partition_eco.rst``, r11 in ``r11_top_trial.rst``, r12 in ``r12_top_route.rst``, r14 in
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
 ``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 and r20 in ``r19_top_route.rst``, r21 in
-``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, r23 in ``r23_top_eco.rst``, r24 in ``r24_top_eco2.rst``, and the checks of the
+``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, r23 in ``r23_top_eco.rst``, r24 in ``r24_top_eco2.rst``, r25 and r26 in
+``r25_top_eco3.rst``, r27 in ``r27_clean_checkout.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

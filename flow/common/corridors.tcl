@@ -160,7 +160,12 @@ proc widened {box margin die} {
 # by eco_corridor_margin, on met3 and above, and a box round each pin on every layer
 # for access. The detailed router then keeps the run off met1 and met2. The margin of
 # 20 um is that of the open-guide step's first try, and the 10 um round a pin spans a
-# gcell (about 6.9 um) on either side of the cell.
+# gcell (about 6.9 um) on either side of the cell. A net whose box lies across a bank
+# or partition from below to above keeps its wires, since met4 is blocked there and
+# met5 runs across: in run r25 net8693, from the read gap south of bank 2 to a collar
+# register north of it, was given such a corridor, and the shorts on met5 over the bank
+# spread to four more nets and stayed through the open-guide step (213 markers).
+# Returns the nets that it routes again.
 proc route_in_corridor {nets} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -179,13 +184,14 @@ proc route_in_corridor {nets} {
   }
   set bloat [ord::microns_to_dbu $::eco_corridor_margin]
   set reach [ord::microns_to_dbu 10.0]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set routed {}
   foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
     set boxes {}
     foreach iterm [$net getITerms] {
       lappend boxes [[$iterm getInst] getBBox]
@@ -193,18 +199,37 @@ proc route_in_corridor {nets} {
     foreach bterm [$net getBTerms] {
       lappend boxes [$bterm getBBox]
     }
+    set span [odb::Rect]
+    $span init [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set corridor [widened $span $bloat $die]
+    set across 0
+    foreach box $blocks {
+      if {[$box xMin] <= [$corridor xMin] && [$corridor xMax] <= [$box xMax]
+          && [$corridor yMin] < [$box yMin] && [$corridor yMax] > [$box yMax]} {
+        set across 1
+      }
+    }
+    if {$across} {
+      puts "eco: [$net getName] lies across a block from below to above and keeps its wires"
+      continue
+    }
+    lappend routed $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
     foreach box $boxes {
       set rect [widened $box $reach $die]
       foreach layer $low {
         odb::dbGuide_create $net $layer $layer $rect 0
       }
     }
-    set span [odb::Rect]
-    $span init [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
-      [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    set rect [widened $span $bloat $die]
     foreach layer $high {
-      odb::dbGuide_create $net $layer $layer $rect 0
+      odb::dbGuide_create $net $layer $layer $corridor 0
     }
   }
+  return $routed
 }

@@ -1,4 +1,4 @@
-# The top's fourth ECO stage, on the third one's database (run r26). It takes out the
+# The top's fourth ECO stage, on the third one's database. It takes out the
 # buffers that repair put on the clock paths of port registers clocked more than 0.3 ns
 # after the mean of the port registers at the slow corner, and routes the clock nets
 # that then reach those registers in corridors on met3 and above. In run r24 the road

@@ -43,9 +43,21 @@ database, 6e136cd). The project's own checks pass on r24's final netlists (scan 
 shift, reset simulation, floorplan targets, IR shares, MBIST result) except flat
 timing, which misses setup at ss in func and bist on the same path and hold at ss at
 the same scan input; every path across a partition's edge passes. Every miss is
-listed in `signoff/pending`. No release has been declared, and no `make signoff` has
-yet run from a clean checkout. The RTL is frozen at commit 361cb98 with two changes
-since (below), and the outlines are unchanged.
+listed in `signoff/pending`. No release has been declared.
+
+A third ECO stage (run r25, dd47a86) reads the port budgets again once the routed
+parasitics are in, since read before them they named a reference register 0.42 ns
+later than sign-off's, and routes the two slow wires of the `road_ready` path in a
+corridor on met3 and above. Its sign-off reads setup -0.020 ns on 3 endpoints, hold
+met at every corner, 54 slew pins, 11 antenna nets and port skew 0.891 ns, but fails
+routing, DRC and LVS on shorts over bank 2, where one leaf clock net was given a
+corridor with no legal route. The stage now refuses such corridors, and its rerun
+(r26) and a fourth stage for the port registers' clock paths have not yet been signed
+off, so the final stage still reads the second ECO stage and the flow rebuilds r24.
+`make -k signoff` from a clean checkout (run r27) has signed the partition off again
+(SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns). The top's part of that run had not
+ended at the last commit. The RTL is frozen at commit 361cb98 with two changes since
+(below), and the outlines are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -134,7 +146,11 @@ capacitance, setup and hold on them and routes again what it changed, for a set 
 of rounds. At the top it routes the changed nets in the guides that the route stage
 left (a new net takes those of the nets it was cut from), gives a net still in
 violation an open guide over its pins, and then runs a second such stage, `eco2`, on
-the first one's database. The partition's abstract and Liberty views (one corner a session) are
+the first one's database. Two more stages have targets of their own and do not yet
+feed the final stage: `make eco3-falzarego_am` reads the port budgets again after
+extraction and routes slow wires and slow leaf clock nets in corridors on met3 and
+above, and `make eco4-falzarego_am` also takes repair's buffers off the clock paths of
+late port registers. The partition's abstract and Liberty views (one corner a session) are
 written to `build/road_match/views/` from its final database. The top's global-route
 stage alone reads copies of the partition's and the SRAM's abstracts without their met4
 obstruction, since the router drops met5 above a block's met4 obstruction, and keeps
