@@ -22,6 +22,12 @@ with the same placement and clock tree, and r24 moves every port figure by at mo
 0.13 ns except the two misses named under Port budgets. The hand-off check ran on the
 database of run r19, so its figures are r19's. Each figure names its run.
 
+A third ECO stage (run r25) met setup within 0.020 ns and hold at every corner at the
+top, but its routing failed, and its rerun had not been signed off at this writing.
+The partition, built again from a clean checkout (run r27), also ended SIGNOFF PASS.
+Its layout differs slightly from r16's, and the top of that run had not been built.
+The views that the top reads stay r16's.
+
 .. list-table::
    :header-rows: 1
 

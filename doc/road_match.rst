@@ -240,7 +240,9 @@ The partition's figures come from run r16's sign-off (SIGNOFF PASS): the worst p
 from or to each group of ports at each of the three corners, read in OpenSTA from that
 run's final database, extracted parasitics and the partition's SDC. The top's figures
 come from run r23's sign-off (SIGNOFF OPEN), which was built against the views that
-run r16 wrote, and are read from that sign-off's timing reports.
+run r16 wrote, and are read from that sign-off's timing reports. The partition built
+again from a clean checkout (run r27) also ended SIGNOFF PASS, with setup +0.178 ns
+and hold +0.087 ns. Its port slacks have not been tabled here.
 
 A partition figure is the slack against the budget above. A top figure is the slack
 of the whole path from the top's register to the partition's register (or back),
