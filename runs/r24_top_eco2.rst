@@ -71,7 +71,9 @@ The worst path still runs from ``road_ready``, now to ``road_data[55]_reg``: 5.3
 of logic (1.49 ns in ``_11989_``, a ``nor2b_4`` behind a buffer that drives 464 fF,
 and 1.18 ns in the ``o21ai_0`` at the register) against the 6.0 ns input budget, with
 the reference pin (``survivor_words[216]_reg``) and the register both on the column
-tree, and the 5% derates on their whole insertion. The hold miss at ss is the
+tree, and the 5% derates on their whole insertion. Run r25's record traces 1.4 ns of
+the path to two wires that global routing took round full met5 on met1 and met2. The
+hold miss at ss is the
 ``scan_in[41]`` input into ``u_pattern_store.host_words[255]_reg/SCD``, which the
 ECO's hold repair left. The stage's summary reports hold at the fast corner only
 (+0.047 ns), and the slow corner's hold was not read before sign-off. The worst antenna net is

@@ -33,9 +33,9 @@ and side channels from 288 to 169 (run r22, a21d250). The ECO now routes the net
 changes in the guides of the route stage, where its incremental global route had sent
 new nets round the bank stacks (run r22's ECO: -5.698 ns; run r23, a21d250: -0.639 ns). A
 second ECO stage repairs what the first one's routing left (run r24, 2c885c5). The worst path runs
-from the `road_ready` input to the road output registers: 5.3 ns of logic against an
-input budget of 6.0 ns, less about 0.47 ns that the 5% derates take over the whole
-clock insertion of the budget's reference and of the capture register. The port skew
+from the `road_ready` input to the road output registers, and 1.4 ns of it lies in two
+wires that global routing took round full met5 over partition 1 on met1 and met2
+(found on r24's database, see run r25). The port skew
 comes from 17 road output registers in the south-east read gap behind two clock wire
 buffers of the side tree. The clock slew comes from leaf clock nets up to 1.06 mm long
 that global routing takes as signals on met1 and met2 (traced on r19's final
