@@ -15,10 +15,12 @@ wires. net8613 runs from the east edge to the centre column in 2,404 um of met1 
 met2 for a span of 1,388 um, and took 0.82 ns with a slew of 1.56 ns at its load.
 net8933 runs 2,461 um for 739 um and took 0.58 ns. Global routing had sent both round
 full met5 over partition 1. Both nets were routed again alone, on r24's ``eco2``
-database in a scratch session, in a corridor on met3 and above over their pins' box
+database in a scratch session, in a corridor on met2 and above over their pins' box
 with a box round each pin on every layer. net8613 came out at 1,356 um of met5 and
 0.055 ns, net8933 at 0.117 ns, and the path at +1.354 ns (26 minutes of detailed
-routing, no violation left).
+routing, no violation left). The corridor was meant to start at met3, but the routing
+levels count li1 as the first, so it starts at met2: in r25, net8933 took 652 um of
+its 804 um on met2.
 
 The third stage (``eco3``, flow of dd47a86) runs one ECO round on r24's ``eco2``
 database with these changes: the budgets are read again after each extraction, the

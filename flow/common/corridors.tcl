@@ -157,15 +157,18 @@ proc widened {box margin die} {
 }
 
 # Each such net loses its wires and is routed again in a corridor: its pins' box, widened
-# by eco_corridor_margin, on met3 and above, and a box round each pin on every layer
-# for access. The detailed router then keeps the run off met1 and met2. The margin of
+# by eco_corridor_margin, on met2 and above, and a box round each pin on every layer
+# for access. The routing levels count li1 as the first, so the corridor starts at
+# met2, and the detailed router keeps the run off li1 and met1. The margin of
 # 20 um is that of the open-guide step's first try, and the 10 um round a pin spans a
 # gcell (about 6.9 um) on either side of the cell. A net whose box lies across a bank
 # or partition from below to above keeps its wires, since met4 is blocked there and
 # met5 runs across: in run r25 net8693, from the read gap south of bank 2 to a collar
 # register north of it, was given such a corridor, and the shorts on met5 over the bank
-# spread to four more nets and stayed through the open-guide step (213 markers).
-# Returns the nets that it routes again.
+# spread to four more nets and stayed through the open-guide step (213 markers). Such a
+# net that has already lost its wires (a clock net whose repair buffers were taken
+# out) gets its box, widened by 320 um as at the open-guide step's widest, on every
+# layer, so that the router can go round the block.
 proc route_in_corridor {nets} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -190,7 +193,6 @@ proc route_in_corridor {nets} {
       lappend blocks [$inst getBBox]
     }
   }
-  set routed {}
   foreach net $nets {
     set boxes {}
     foreach iterm [$net getITerms] {
@@ -210,11 +212,10 @@ proc route_in_corridor {nets} {
         set across 1
       }
     }
-    if {$across} {
+    if {$across && [$net getWire] ne "NULL"} {
       puts "eco: [$net getName] lies across a block from below to above and keeps its wires"
       continue
     }
-    lappend routed $net
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -227,9 +228,15 @@ proc route_in_corridor {nets} {
         odb::dbGuide_create $net $layer $layer $rect 0
       }
     }
+    if {$across} {
+      set open [widened $span [ord::microns_to_dbu 320.0] $die]
+      foreach layer $low {
+        odb::dbGuide_create $net $layer $layer $open 0
+      }
+      continue
+    }
     foreach layer $high {
       odb::dbGuide_create $net $layer $layer $corridor 0
     }
   }
-  return $routed
 }

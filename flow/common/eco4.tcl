@@ -1,7 +1,7 @@
 # The top's fourth ECO stage, on the third one's database. It takes out the
 # buffers that repair put on the clock paths of port registers clocked more than 0.3 ns
 # after the mean of the port registers at the slow corner, and routes the clock nets
-# that then reach those registers in corridors on met3 and above. In run r24 the road
+# that then reach those registers in corridors on met2 and above. In run r24 the road
 # output registers in the east outer strip were clocked up to 0.92 ns after the mean,
 # against sign-off's 0.5 ns. The rest is as in the third stage, without the corridors
 # for slow leaf clock nets, which did not lower clock-pin slew in run r25 (289 ps

@@ -48,15 +48,15 @@ listed in `signoff/pending`. No release has been declared.
 A third ECO stage (run r25, dd47a86) reads the port budgets again once the routed
 parasitics are in, since read before them they named a reference register 0.42 ns
 later than sign-off's, and routes the two slow wires of the `road_ready` path in a
-corridor on met3 and above. Its sign-off reads setup -0.020 ns on 3 endpoints, hold
+corridor on met2 and above. Its sign-off reads setup -0.020 ns on 3 endpoints, hold
 met at every corner, 54 slew pins, 11 antenna nets and port skew 0.891 ns, but fails
 routing, DRC and LVS on shorts over bank 2, where one leaf clock net was given a
 corridor with no legal route. The stage now refuses such corridors, and its rerun
 (r26) and a fourth stage for the port registers' clock paths have not yet been signed
 off, so the final stage still reads the second ECO stage and the flow rebuilds r24.
-`make -k signoff` from a clean checkout (run r27) has signed the partition off again
-(SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns). The top's part of that run had not
-ended at the last commit. The RTL is frozen at commit 361cb98 with two changes since
+`make -k signoff` from a clean checkout (run r27, 670b6eb brought to dd47a86) has
+signed the partition off again (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns). The
+top's part of that run had not ended at the last commit. The RTL is frozen at commit 361cb98 with two changes since
 (below), and the outlines are unchanged.
 
 | target | limit | measured | run, commit |
@@ -148,7 +148,7 @@ left (a new net takes those of the nets it was cut from), gives a net still in
 violation an open guide over its pins, and then runs a second such stage, `eco2`, on
 the first one's database. Two more stages have targets of their own and do not yet
 feed the final stage: `make eco3-falzarego_am` reads the port budgets again after
-extraction and routes slow wires and slow leaf clock nets in corridors on met3 and
+extraction and routes slow wires and slow leaf clock nets in corridors on met2 and
 above, and `make eco4-falzarego_am` also takes repair's buffers off the clock paths of
 late port registers. The partition's abstract and Liberty views (one corner a session) are
 written to `build/road_match/views/` from its final database. The top's global-route
