@@ -382,7 +382,10 @@ partitions read their whole abstracts again there, so they show full), and
 ``falzarego_am_route.png`` after the top's detailed routing and both ECO stages (run
 r24), ``falzarego_am_route_r23.png`` after run r23's ECO, and
 ``falzarego_am_route_r21.png`` after run r21's ECO (from its kept database, scaled
-down), and ``falzarego_am_congestion_r22.png`` at run r22's global route (trial ta).
+down), ``falzarego_am_congestion_r22.png`` at run r22's global route (trial ta),
+``falzarego_am_route_r25.png`` after run r25's third ECO stage (the met5 wires that
+wander over bank 2, top right, are the shorts), and ``road_match_route_r27.png``
+after the partition's ECO in run r27 (both scaled down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

@@ -47,11 +47,22 @@ of it (y = 1,892 um). Its corridor lay wholly over the bank, where met4 is block
 met5 runs across, so no legal route existed inside it, and its shorts on met5 spread
 to four nets beside it (net7900, net7892, net8864, net9040). Each wider open-guide
 step moved them and added markers. A corridor is now refused to a net whose box lies
-across a bank or partition from below to above, and such a net keeps its wires.
+across a bank or partition from below to above, and such a net keeps its wires (or,
+if it has already lost them, gets an open guide 320 um wider than its box).
 
 Sign-off of r25 (``make signoff-falzarego_am`` with the final stage on ``eco3``) ends
-SIGNOFF FAIL on routing, DRC and LVS, from those shorts. Its other figures show what
-the stage repairs:
+SIGNOFF FAIL on routing, DRC and LVS, from those shorts (``falzarego_am_route_r25.png``,
+where the met5 wires that wander over bank 2 are the shorts). Its routing check:
+
+::
+
+    routing rules/Short/met5 fail 40: VDD and net7900 at 2169.820 1860.480 um,
+      VDD and net8693 at 2061.260 1860.480 um, ...
+    routing shorts fail 12 shorts: VSS to net7900 on met5 at 1992.260 1833.280 um,
+      net7900 to net8693 on met5 at 2056.660 1837.700 um, ...
+    lvs shorts: VDD with VSS with net7900 [place7900/X (1932.92, 1646.96)]
+
+The other figures show what the stage repairs:
 
 .. list-table::
    :header-rows: 1

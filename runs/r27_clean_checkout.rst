@@ -15,7 +15,7 @@ r16's from the first round on. Of the three nets that the route stage left in
 violation, ``g_road[41].g_slot[4].u_slot.flag`` is a bus bit's net, which r16's ECO
 missed by its name's escapes and left routed, and which the ECO now routes again
 (8f689b9). The partition's sign-off ends
-SIGNOFF PASS with 27 checks passed:
+SIGNOFF PASS with 27 checks passed (``road_match_route_r27.png``):
 
 .. list-table::
    :header-rows: 1
