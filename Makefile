@@ -75,16 +75,16 @@ GDS_falzarego_am := $(GDS_road_match) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_m
   build/road_match/final/final.gds
 
 # The top repairs in a second ECO stage what the first one's routing left (run r24).
-# A third stage, on the port budgets that sign-off reads, and a fourth, for the clock
-# paths of late port registers, are built by their own targets and do not yet feed the
-# final stage: run r25's third stage left 213 shorts over bank 2.
+# A third stage, with a wider slew margin, and a fourth, for the clock paths of late
+# port registers, are built by their own targets and do not feed the final stage: run
+# r25's third stage left 213 shorts over bank 2.
 LAST_ECO_road_match := eco
 LAST_ECO_falzarego_am := eco2
 build/road_match/final/final.odb: export FINAL_FROM := $(LAST_ECO_road_match)
 build/falzarego_am/final/final.odb: export FINAL_FROM := $(LAST_ECO_falzarego_am)
 
 build/falzarego_am/eco2/falzarego_am.odb: build/falzarego_am/eco/falzarego_am.odb flow/common/eco.tcl \
-  flow/common/eco2.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl
+  flow/common/eco2.tcl flow/common/corridors.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl
 	$(call run_stage,falzarego_am,eco2,flow/common/eco2.tcl)
 
 eco2-falzarego_am: build/falzarego_am/eco2/falzarego_am.odb

@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
 }
 
 # The partitions' clock pins leave the tree too. The tree builder clocked them later
-# than the top's registers, although their own trees take another 2.15 ns.
+# than the top's registers, although their own trees take another 2.28 ns (run r24).
 set partition_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} continue
@@ -234,8 +234,74 @@ foreach {option setting} {-sink_clustering_buffer clock_leaf_cell -macro_cluster
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -apply_ndr none -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
+# A tie cell abutting some cells breaks the kit's npc.2 rule, so it keeps a site
+# free on each side whenever the rows are legalised.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+
+# The tree builder groups a net's registers into leaf clusters only on a large net:
+# the column's 2,087 sinks were clustered, the side tree's 137 were not. Each of that
+# tree's 16 leaf buffers then drove up to 19 registers spread over its region of the
+# die, and sign-off measured up to 277 ps of clock-pin slew at tt on 63 pins, nearly
+# all of them under the side tree (run r24). Every leaf net of the side tree gets a
+# buffer for each group of its registers that lie together, at the group's middle, so
+# that each side register sits one buffer deeper than before, all alike.
+if {[info exists column_clock] && [info exists clock_side_group_sinks]} {
+  set side_nets [list ${column_clock}_sides]
+  set side_leaves {}
+  for {set i 0} {$i < [llength $side_nets]} {incr i} {
+    set net [$block findNet [lindex $side_nets $i]]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {[[$inst getMaster] isSequential]} {
+        set box [$inst getBBox]
+        lappend registers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend side_nets [[$output getNet] getName]
+      }
+    }
+    if {[llength $registers]} {
+      lappend side_leaves [list $net $registers]
+    }
+  }
+  set side_groups 0
+  foreach leaf $side_leaves {
+    lassign $leaf net registers
+    set groups [split_loads $registers $clock_side_group_sinks $clock_side_group_span]
+    for {set group 0} {$group < [llength $groups]} {incr group} {
+      set members [lindex $groups $group]
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+      }
+      set name "[$net getName]_group_$group"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_side_group_cell] ${name}_buffer]
+      set grouped [odb::dbNet_create $block $name]
+      $grouped setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $grouped
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $grouped
+      }
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      incr side_groups
+    }
+  }
+  puts "side tree: [llength $side_leaves] leaf nets, $side_groups register groups of at most\
+    $clock_side_group_sinks within $clock_side_group_span um, each behind a $clock_side_group_cell"
+  connect_supplies
+  detailed_placement
+  # the new nets' parasitics, which the clock net repair below expects (EST-0104)
+  estimate_parasitics -placement
+}
 
 # The side tree's last level drove up to 1.7 mm of wire to lone registers in the stack
 # gaps, with up to 845 ps of clock slew at tt. Its long nets are buffered here, before
@@ -243,6 +309,36 @@ detailed_placement
 if {[info exists clock_max_wire_length]} {
   repair_clock_nets -max_wire_length $clock_max_wire_length
   detailed_placement
+}
+
+# Below a grouped leaf, that repair put none, one or two buffers between the leaf and
+# its groups, so that the side registers' arrivals spread over about 1 ns at the slow
+# corner on placement estimates (a trial on run r24's placement). Those wires now join
+# only buffers, not clock pins, and take the clock layers, so the repair's buffers
+# there are taken out again, and every side register is two buffers below its leaf.
+if {[info exists side_leaves] && [llength $side_leaves]} {
+  set below {}
+  foreach leaf $side_leaves {
+    set queue [list [lindex $leaf 0]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[string match *_group_*_buffer [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lappend below [$inst getName]
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  puts "side tree: [llength $below] repair buffers below its leaves taken out: $below"
+  if {[llength $below]} {
+    remove_buffers {*}$below
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 
 # The partitions take their clock from a branch of their own off the port buffer's net,
@@ -276,10 +372,33 @@ if {[info exists column_clock] && [llength $partition_clocks]} {
     $tapped setSigType CLOCK
     [$buffer findITerm A] connect $buffered
     [$buffer findITerm X] connect $tapped
-    $iterm connect $tapped
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     dict lappend clock_heads partitions $buffer
+    # The tap's wire of up to 700 um to the pin gave 188 to 276 ps of slew at the
+    # partition's clock pin at tt (run r24). Beyond partition_pin_buffer_distance a
+    # second buffer stands just outside the partition's edge at the pin, and the
+    # balancing below counts its delay, since it times the partition at its pin.
+    if {[info exists partition_pin_buffer_distance] && $distance > $partition_pin_buffer_distance} {
+      set box [$partition getBBox]
+      set gap [ord::microns_to_dbu 3.0]
+      set edges [list [expr {abs($pin_x - [$box xMin])}] [expr {abs($pin_x - [$box xMax])}] \
+        [expr {abs($pin_y - [$box yMin])}] [expr {abs($pin_y - [$box yMax])}]]
+      set edge [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+      set near_x [expr {$edge == 0 ? [$box xMin] - $gap : ($edge == 1 ? [$box xMax] + $gap : $pin_x)}]
+      set near_y [expr {$edge == 2 ? [$box yMin] - $gap : ($edge == 3 ? [$box yMax] + $gap : $pin_y)}]
+      set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $partition_pin_buffer_cell] \
+        "[$partition getName]_clock_pin_buffer"]
+      set pin_net [odb::dbNet_create $block "[$partition getName]_clock_pin"]
+      $pin_net setSigType CLOCK
+      [$pin_buffer findITerm A] connect $tapped
+      [$pin_buffer findITerm X] connect $pin_net
+      $iterm connect $pin_net
+      $pin_buffer setLocation [expr {round($near_x)}] [expr {round($near_y)}]
+      $pin_buffer setPlacementStatus PLACED
+    } else {
+      $iterm connect $tapped
+    }
     puts [format "%s from %s, %.0f um from the pin" [$partition getName] [$buffered getName] $distance]
   }
   connect_supplies

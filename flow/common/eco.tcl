@@ -13,11 +13,14 @@ if {[info exists ::env(ECO_STAGE)]} {
 if {[info exists ::env(ECO_FROM)]} {
   set eco_from $::env(ECO_FROM)
 }
-set eco_budgets_after_extraction 0
-set eco_corridor_wire_delay 0
-set eco_corridor_clock_slew 0
-set eco_port_clock_offset 0
-set eco_corridor_margin 20.0
+# Settings of the later stages, which a level's settings may also give to all of its
+# ECO stages.
+foreach {name value} {eco_budgets_after_extraction 0 eco_corridor_wire_delay 0 eco_corridor_clock_slew 0
+    eco_port_clock_offset 0 eco_corridor_margin 20.0 eco_repair_after_hold 0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 if {[info exists eco_stage_settings]} {
   foreach {name value} $eco_stage_settings {
     set $name $value
@@ -28,6 +31,8 @@ set out [stage_dir $eco_stage]
 set ::clock_tree_built 1
 open_stage $eco_from
 set_dont_use [get_lib_cells $dont_use_cells]
+# A tie cell abutting some cells breaks the kit's npc.2 rule, so it keeps a site
+# free on each side whenever the rows are legalised.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Parasitics of the routed wires at the slow and fast corners, each extracted from a
@@ -349,6 +354,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  # Hold repair comes after the slew repair, and one of its buffers drove 126 fF with
+  # 1.87 ns of slew at the slow corner (run r25), so slew is repaired once more.
+  if {$eco_repair_after_hold} {
+    repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  }
 
   # Only new and resized cells move. Their neighbours are locked while the rows are
   # legalised, so that the routed wires around them stay valid.

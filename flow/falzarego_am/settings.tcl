@@ -97,6 +97,14 @@ set clock_balance_steps 12
 # where it has more, which keeps the gate's slew at tt near that of a road slot's gate.
 set clock_gate_sinks 8
 set clock_gate_span 80.0
+# The side tree's registers are grouped alike, each group behind a buffer of its own
+# below the tree's leaf, and a partition's clock pin more than 150 um from its tap gets
+# a buffer beside it.
+set clock_side_group_sinks 8
+set clock_side_group_span 80.0
+set clock_side_group_cell sky130_fd_sc_hd__clkbuf_8
+set partition_pin_buffer_distance 150.0
+set partition_pin_buffer_cell sky130_fd_sc_hd__clkbuf_8
 set hold_margin 0.05
 
 # routing
@@ -148,3 +156,9 @@ set antenna_route_rounds 1
 # a guide over its pins' box widened by this margin (um).
 set eco_keep_guides 1
 set open_guide_margin 20.0
+# The port budgets name their reference register when the SDC is read. Read before the
+# routed parasitics, they named one clocked 0.42 ns after sign-off's, and the ECO read
+# -1.047 ns of setup where sign-off read -0.626 ns (run r24), so every ECO stage reads
+# them again once the parasitics are in. Slew is repaired again after hold repair.
+set eco_budgets_after_extraction 1
+set eco_repair_after_hold 1
