@@ -389,6 +389,46 @@ against a mean of 4.755 ns) and clock-pin slew up to 283 ps on 64 pins and 277 p
 1.1 ns below the side tree's last level, and upsizing both to ``clkbuf_16`` gains only
 0.14 ns by static timing.
 
+Both come from the side tree's last level. The tree builder groups a net's registers
+into leaf clusters only on a large net: the column's 2,087 sinks are clustered, the
+side tree's 137 are not, so each of its 16 leaf buffers drove up to 19 registers
+spread over its region of the die, and the clock net repair then put none, one or two
+buffers between a leaf and its far registers. From run r28 the tree stage groups the
+registers under each of the side tree's leaves, at most 8 within 80 um (width plus
+height), each group behind a ``clkbuf_8`` at its middle, and takes the repair's buffers
+below the leaves out again. The leaves' wires then join only buffers, which global
+routing takes on the clock layers, and every side register sits two buffers below its
+leaf. A partition's clock pin more than 150 um from its tap gets a ``clkbuf_8`` just
+outside the partition's edge at the pin, and the balancing counts its delay. A trial
+of the tree and global-route stages on r24's placement (4 threads), against r24's own:
+
+.. list-table:: Side tree grouped, against run r24's tree, on r24's placement
+   :header-rows: 1
+
+   * - figure
+     - r24's tree
+     - grouped
+   * - clock pins over 150 ps at tt, tree stage (placement parasitics)
+     - 29, worst 222 ps
+     - none, worst 125 ps (a partition's pin)
+   * - the same after global route (its parasitics)
+     - 47, worst 257 ps
+     - none, worst 129 ps
+   * - port registers' arrival at ss after global route
+     - 4.108 to 5.102 ns, 17 more than 0.5 ns from their mean of 4.504 ns
+     - 4.434 to 4.858 ns, none
+   * - heads' mean arrivals at ss, tree stage
+     - 4.53 to 4.61 ns
+     - 4.77 to 4.84 ns
+   * - setup at ss after global route, budgets read with the wires in
+     - -0.07 ns
+     - -0.29 ns (inside the column, ``survivor_words[209]_reg`` to ``u_ghost_filter.dropped_by_pair[31]_reg``)
+
+The port registers here are those that an input other than a test port reaches, or
+that reach an output (127; sign-off counts 131). Grouping alone, with the repair's
+buffers kept, left the port registers' spread as it was (17 over). The grouped tree
+costs 56 buffers and about 0.25 ns more insertion delay.
+
 Scan
 ----
 

@@ -358,10 +358,22 @@ typical-only view and are estimates.
      - 14,858
      - not kept
      - 2,702.5 x 1,928.5
+   * - r26
+     - 34993bb (third ECO stage, corridor rule), on r24's second ECO stage
+     - ``falzarego_am``
+     - ended in the ECO's first detailed route (211 markers at pass 28) by the end of the working session; no database
+     - -0.087 (ECO's estimate before repair)
+     - n/a
+     - -0.040 at ff (ECO's estimate before repair)
+     - none
+     - 211 at pass 28
+     - 14,858
+     - not kept
+     - 2,702.5 x 1,928.5
    * - r27
      - 670b6eb, then dd47a86 from the partition's ECO on; a clean clone, ``make -k signoff``
      - ``road_match``
-     - SIGNOFF PASS (27 checks passed); the top's stages had not ended when this was written
+     - SIGNOFF PASS (27 checks passed); the top's part ended in detailed routing by the end of the working session, and was not resumed
      - +0.178
      - 0
      - +0.087 at ff

@@ -110,6 +110,14 @@ registers), and the scan paths from the road registers then missed hold by up to
 0.43 ns at ss, which the stage's hold repair has to take. The stage has its own target
 and has not been run to the end.
 
-Run r26 repeats the third stage with the corridor rule above (started on r24's
-``eco2`` database). It had not ended when this record was written. The final stage
-still reads ``eco2``, so the committed flow rebuilds r24.
+Run r26 repeated the third stage with the corridor rule above, on r24's ``eco2``
+database (flow of 34993bb). It refused net8693 its corridor as meant (``net8693 lies
+across a block from below to above and keeps its wires``), read setup -0.087 ns, hold
+-0.040 ns and 173 slew misses, and its repair again resized 663 cells and added 170
+slew and 10 hold buffers, so that 4,581 nets were routed again. Its first detailed
+route went from 49,446 markers at pass 1 to 197 at pass 25 and then rose and fell
+between 197 and 247 (211 at pass 28), running mostly on one thread. The run was ended
+by the end of the working session 2 h 10 min after its start, in that pass, and left
+no database. A stage that reroutes a quarter of the die's nets this way does not fit
+a session; the next runs take the corridors and the budgets into the earlier ECO
+stages instead, with a smaller slew margin (run r28).

@@ -47,6 +47,9 @@ SIGNOFF PASS with 27 checks passed (``road_match_route_r27.png``):
 
 Stage times on the partition: route 4,800 s and ECO 3,100 s. The top's synthesis
 gave r19's netlist again. Its placement differs from r19's, since it reads r27's
-partition views, and its stages had reached detailed routing when this record was
-written. The top's part of the run, and the project's own checks that read both
-levels, are not yet done.
+partition views. Its detailed routing (started at 09:55, paused for about 1 h 40 min
+to give run r26 the cores) was ended by the end of the working session before it
+finished, so the top's part of the run and the project's own checks that read both
+levels were not done. It was not resumed: the top's clock tree stage and ECO stages
+changed after it (run r28), so a release run has to start again from a clean clone of
+the flow that r28 signs off.

@@ -421,7 +421,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco round $round: [expr {[dict size $after] - [dict size $before]}] cells added,\
     $rerouted nets routed again, $new_nets of them new"
   if {[llength $unguided]} {
-    utl::error FLW 33 "eco round $round: no guides for [llength $unguided] new nets: [lrange $unguided 0 9]"
+    utl::error FLW 37 "eco round $round: no guides for [llength $unguided] new nets: [lrange $unguided 0 9]"
   }
   if {!$keep_guides} {
     global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt \
