@@ -297,8 +297,9 @@ at ``ss_100C_1v60`` was ``survivor_words[463]_reg/CLK`` for ``core_clk`` and
 delay.
 
 ``core_rst_n`` and ``HRESETn`` are active low. Each is asserted asynchronously and
-released through a two-stage synchroniser in every domain that it clears. Each must be
-held low for at least 100 ns, which covers three cycles of both clocks (Falzarego-AM
+released through a two-stage synchroniser in the domain that it clears (``core_clk``
+and ``HCLK``), and the slave sees the release of ``core_rst_n`` through a synchroniser
+of its own up to three ``HCLK`` cycles later. Each must be held low for at least 100 ns, which covers three cycles of both clocks (Falzarego-AM
 interface, Resets). The reset pins have no clock, and their paths are bounded at
 12.0 ns with no hold check, so the chip can drive them from any domain.
 
@@ -349,12 +350,16 @@ The test pins select one of four modes (MBIST and scan pin lists, Test modes).
      - any
      - any
      - no effect
-     - no constraints of their own, so capture takes the ``func`` periods
+     - no mode of their own in sign-off (see below)
 
 For scan, ``test_mode`` is held high, which holds every asynchronous reset
 inactive. ``scan_en`` high then opens every clock gate and selects every flop's scan
 input. With ``scan_en`` low and ``test_mode`` still high, the clock gates follow their
-functional enables, so the enables are tested in capture. The block has 47 chains,
+functional enables, so the enables are tested in capture. Sign-off has no capture
+mode. ``test_mode`` reaches only the reset synchronisers, so with it high the resets
+are constant, and every other capture path is a ``func`` path, which sign-off times
+with ``test_mode`` low. A capture edge at the ``func`` periods or slower is therefore
+covered. The block has 47 chains,
 ``scan_in[k]`` to ``scan_out[k]``, none of which inverts. Chains 0 to 45 are clocked by
 ``core_clk`` (chains 0 to 39 run through the partitions), and chain 46 by ``HCLK``. The
 longest holds 456 flops, so a full load takes 456 shift cycles (MBIST and scan pin

@@ -448,8 +448,11 @@ Resets
 ------
 
 Each reset is applied asynchronously and released through a two-stage synchroniser in
-its own clock domain. Its minimum length is 100 ns, which covers three cycles of both
-clocks.
+the domain that it clears: ``core_rst_n`` in the ``core_clk`` domain and ``HRESETn`` in
+the ``HCLK`` domain. The slave also takes ``core_rst_n`` through a synchroniser and a
+second stage of its own in the ``HCLK`` domain, so it sees the core's release up to
+three ``HCLK`` cycles later. A reset's minimum length is 100 ns, which covers three
+cycles of both clocks.
 
 .. list-table::
    :header-rows: 1
