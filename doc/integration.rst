@@ -23,10 +23,13 @@ with the same placement and clock tree, and r24 moves every port figure by at mo
 database of run r19, so its figures are r19's. Each figure names its run.
 
 A third ECO stage (run r25) met setup within 0.020 ns and hold at every corner at the
-top, but its routing failed, and its rerun had not been signed off at this writing.
-The partition, built again from a clean checkout (run r27), also ended SIGNOFF PASS.
-Its layout differs slightly from r16's, and the top of that run had not been built.
-The views that the top reads stay r16's.
+top, but its routing failed, and its rerun (r26) was ended before it finished. The
+partition, built again from a clean checkout (run r27), also ended SIGNOFF PASS. Its
+layout differs slightly from r16's, and the top of that run was not built. The views
+that the top reads stay r16's. Run r28 builds the top again with a changed clock tree,
+which on its routed database clears the clock-pin slew and port skew misses by a
+scratch measure, and had not been signed off at this writing, so the figures below
+stay r24's and r23's.
 
 .. list-table::
    :header-rows: 1

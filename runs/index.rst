@@ -382,6 +382,18 @@ typical-only view and are estimates.
      - 13,172
      - 42,494 cells
      - 418.1 x 826.2
+   * - r28
+     - b286419 and later (side tree grouped, partition pins buffered, budgets after extraction in every ECO stage), on r16's partition views
+     - ``falzarego_am``
+     - route converged (none after pass 22); ECO stages and sign-off had not ended when this was written
+     - -1.065 (first ECO stage's extraction, before its repair)
+     - -24.5
+     - +0.028 at ff (same)
+     - none
+     - 0 after the route stage
+     - 14,858
+     - not kept
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
 ``road_match_place.png`` after placement (run r03, before the road array was placed
@@ -410,6 +422,6 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
 ``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 and r20 in ``r19_top_route.rst``, r21 in
 ``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, r23 in ``r23_top_eco.rst``, r24 in ``r24_top_eco2.rst``, r25 and r26 in
-``r25_top_eco3.rst``, r27 in ``r27_clean_checkout.rst``, and the checks of the
+``r25_top_eco3.rst``, r27 in ``r27_clean_checkout.rst``, r28 in ``r28_top_side_tree.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

@@ -19,45 +19,42 @@ after its own routing is in `runs/road_match_route.png` (run r16).
 
 The design is not signed off. The `road_match` partition is: its sign-off run r16
 ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps and no
-routing, LVS, DRC, antenna or electrical miss. The top's best sign-off run is r24
-(flow of 2c885c5, on r16's partition views), which ends SIGNOFF OPEN with 26 checks
-passed. Its routing, DRC and LVS are clean, and IR drop, power, the bench, mutants,
-coverage, gate-level simulation and equivalence pass. Four checks stay open: setup
--0.626 ns on 7 endpoints at ss and hold -0.058 ns at one scan input at ss, slew over
-the limit on 175 pins, 19 antenna nets, and clock-pin slew of 277 ps on 63 pins with
-port skew of 0.924 ns on the road output registers.
+routing, LVS, DRC, antenna or electrical miss, and run r27 signed it off again from a
+clean clone (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns). The top's last complete
+sign-off is run r24 (flow of 2c885c5, on r16's partition views), which ends SIGNOFF
+OPEN with 26 checks passed. Its routing, DRC and LVS are clean, and IR drop, power,
+the bench, mutants, coverage, gate-level simulation and equivalence pass. Four checks
+stay open: setup -0.626 ns on 7 endpoints at ss and hold -0.058 ns at one scan input
+at ss, slew over the limit on 175 pins, 19 antenna nets, and clock-pin slew of 277 ps
+on 63 pins with port skew of 0.924 ns on the road output registers.
 
-Three changes brought the top from r19's -4.292 ns. Halving the layer adjustments of
-the top's global route cut the nets that it sends round the congested centre column
-and side channels from 288 to 169 (run r22, a21d250). The ECO now routes the nets that it
-changes in the guides of the route stage, where its incremental global route had sent
-new nets round the bank stacks (run r22's ECO: -5.698 ns; run r23, a21d250: -0.639 ns). A
-second ECO stage repairs what the first one's routing left (run r24, 2c885c5). The worst path runs
-from the `road_ready` input to the road output registers, and 1.4 ns of it lies in two
-wires that global routing took round full met5 over partition 1 on met1 and met2
-(found on r24's database, see run r25). The port skew
-comes from 17 road output registers in the south-east read gap behind two clock wire
-buffers of the side tree. The clock slew comes from leaf clock nets up to 1.06 mm long
-that global routing takes as signals on met1 and met2 (traced on r19's final
-database, 6e136cd). The project's own checks pass on r24's final netlists (scan trace and
-shift, reset simulation, floorplan targets, IR shares, MBIST result) except flat
-timing, which misses setup at ss in func and bist on the same path and hold at ss at
-the same scan input; every path across a partition's edge passes. Every miss is
-listed in `signoff/pending`. No release has been declared.
+Run r28, under way at the last commit, builds the top again with a changed clock tree
+stage and ECO stages, and the committed flow builds r28, not r24. Both clock misses of
+r24 came from the side tree's last level, which drove up to 19 registers from each of
+its 16 leaves and put up to two repair buffers before the far ones. The tree stage now
+groups those registers behind buffers of their own, at most 8 within 80 um, and buffers
+each partition's clock pin beside it. On r28's routed database, with extracted
+parasitics, no clock pin is over 150 ps at tt (worst 126 ps) and the port registers
+lie within 0.29 ns of their mean at ss, by a scratch script that follows sign-off's
+definitions (run r28's record). Every ECO stage now reads the port budgets after the
+routed parasitics, since read before them they named a reference register 0.42 ns
+later than sign-off's (run r25), and the second stage routes the slow wires of failing
+paths in corridors on met2 and above, as run r25 did for the two wires that cost the
+`road_ready` path 1.4 ns in r24. Setup after r28's routing is set inside the ghost
+filter (-1.065 ns before the first ECO stage's repair, +0.100 ns on its estimates).
+r28's ECO stages and sign-off had not ended at the last commit, and the figures in the
+table below stay r24's until they do.
 
-A third ECO stage (run r25, dd47a86) reads the port budgets again once the routed
-parasitics are in, since read before them they named a reference register 0.42 ns
-later than sign-off's, and routes the two slow wires of the `road_ready` path in a
-corridor on met2 and above. Its sign-off reads setup -0.020 ns on 3 endpoints, hold
-met at every corner, 54 slew pins, 11 antenna nets and port skew 0.891 ns, but fails
-routing, DRC and LVS on shorts over bank 2, where one leaf clock net was given a
-corridor with no legal route. The stage now refuses such corridors, and its rerun
-(r26) and a fourth stage for the port registers' clock paths have not yet been signed
-off, so the final stage still reads the second ECO stage and the flow rebuilds r24.
-`make -k signoff` from a clean checkout (run r27, 670b6eb brought to dd47a86) has
-signed the partition off again (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns). The
-top's part of that run had not ended at the last commit. The RTL is frozen at commit 361cb98 with two changes since
-(below), and the outlines are unchanged.
+The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
+feed the final stage. Run r25's third stage closed setup and hold by sign-off's timing
+of the top but failed routing on shorts over bank 2, and its rerun (r26) routed a
+quarter of the die's nets again and was ended in its first detailed route, with no
+database. The project's own checks pass on r24's final netlists (scan trace and shift,
+reset simulation, floorplan targets, IR shares, MBIST result) except flat timing,
+which misses setup at ss in func and bist on r24's `road_ready` path and hold at ss at
+the same scan input; every path across a partition's edge passes. Every miss is listed
+in `signoff/pending`. No release has been declared. The RTL is frozen at commit
+361cb98 with two changes since (below), and the outlines are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -146,10 +143,11 @@ capacitance, setup and hold on them and routes again what it changed, for a set 
 of rounds. At the top it routes the changed nets in the guides that the route stage
 left (a new net takes those of the nets it was cut from), gives a net still in
 violation an open guide over its pins, and then runs a second such stage, `eco2`, on
-the first one's database. Two more stages have targets of their own and do not yet
-feed the final stage: `make eco3-falzarego_am` reads the port budgets again after
-extraction and routes slow wires and slow leaf clock nets in corridors on met2 and
-above, and `make eco4-falzarego_am` also takes repair's buffers off the clock paths of
+the first one's database. Every top stage reads the port budgets again once the
+routed parasitics are in, and the second also routes the slow wires of failing paths
+in corridors on met2 and above. Two more stages have targets of their own and do not
+feed the final stage: `make eco3-falzarego_am` repairs slew at twice the first stage's
+margin, and `make eco4-falzarego_am` also takes repair's buffers off the clock paths of
 late port registers. The partition's abstract and Liberty views (one corner a session) are
 written to `build/road_match/views/` from its final database. The top's global-route
 stage alone reads copies of the partition's and the SRAM's abstracts without their met4
