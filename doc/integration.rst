@@ -26,10 +26,11 @@ A third ECO stage (run r25) met setup within 0.020 ns and hold at every corner a
 top, but its routing failed, and its rerun (r26) was ended before it finished. The
 partition, built again from a clean checkout (run r27), also ended SIGNOFF PASS. Its
 layout differs slightly from r16's, and the top of that run was not built. The views
-that the top reads stay r16's. Run r28 builds the top again with a changed clock tree,
-which on its routed database clears the clock-pin slew and port skew misses by a
-scratch measure, and had not been signed off at this writing, so the figures below
-stay r24's and r23's.
+that the top reads stay r16's. Run r28 builds the top again with a changed clock tree.
+Sign-off's layout checks alone, on its first ECO stage, find no clock pin over the
+slew limit and one register over the port skew limit, and setup misses by 0.266 ns
+inside the ghost filter. r28 had not been signed off at this writing, so the figures
+below stay r24's and r23's.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +367,7 @@ covered. The block has 47 chains,
 ``scan_in[k]`` to ``scan_out[k]``, none of which inverts. Chains 0 to 45 are clocked by
 ``core_clk`` (chains 0 to 39 run through the partitions), and chain 46 by ``HCLK``. The
 longest holds 456 flops, so a full load takes 456 shift cycles (MBIST and scan pin
-lists, Scan chains, from the final files of runs r16 and r19).
+lists, Scan chains, from the final files of runs r16 and r24).
 
 MBIST runs with ``test_mode`` and ``scan_en`` low and the clocks at their functional
 periods. ``HRESETn`` may stay high, and the host may read the registers while MBIST

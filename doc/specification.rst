@@ -427,7 +427,13 @@ of the tree and global-route stages on r24's placement (4 threads), against r24'
 The port registers here are those that an input other than a test port reaches, or
 that reach an output (127; sign-off counts 131). Grouping alone, with the repair's
 buffers kept, left the port registers' spread as it was (17 over). The grouped tree
-costs 56 buffers and about 0.25 ns more insertion delay.
+costs 56 buffers and about 0.25 ns more insertion delay. After routing and the first
+ECO stage of run r28, sign-off's layout checks measured clock-pin slew of 124 ps at
+tt with no pin over, and port skew of 0.669 ns at ss on one register,
+``u_pattern_store.host_words[255]_reg``. ``scan_in[41]`` enters its chain there, which
+makes it a port register, and it hangs on bank 7's port-0 clock gate, which the clock
+net repair put two buffers below the gate tree's leaf. The gate tree's repair buffers
+are not yet taken out as the side tree's are.
 
 Scan
 ----

@@ -383,14 +383,14 @@ typical-only view and are estimates.
      - 42,494 cells
      - 418.1 x 826.2
    * - r28
-     - b286419 and later (side tree grouped, partition pins buffered, budgets after extraction in every ECO stage), on r16's partition views
+     - b286419 to 4fbbe53 (side tree grouped, partition pins buffered, budgets after extraction in every ECO stage), on r16's partition views
      - ``falzarego_am``
-     - route converged (none after pass 22); ECO stages and sign-off had not ended when this was written
-     - -1.065 (first ECO stage's extraction, before its repair)
-     - -24.5
-     - +0.028 at ff (same)
+     - first ECO stage, sign-off's layout checks alone (no sign-off): routing, DRC and LVS pass; clock-pin slew passes; slack, electrical, antenna and port skew open; the second stage had not ended when this was written
+     - -0.266
+     - -2.74
+     - +0.035 at ff
      - none
-     - 0 after the route stage
+     - 0
      - 14,858
      - not kept
      - 2,702.5 x 1,928.5
@@ -408,8 +408,9 @@ r24), ``falzarego_am_route_r23.png`` after run r23's ECO, and
 ``falzarego_am_route_r21.png`` after run r21's ECO (from its kept database, scaled
 down), ``falzarego_am_congestion_r22.png`` at run r22's global route (trial ta),
 ``falzarego_am_route_r25.png`` after run r25's third ECO stage (the met5 wires that
-wander over bank 2, top right, are the shorts), and ``road_match_route_r27.png``
-after the partition's ECO in run r27 (both scaled down).
+wander over bank 2, top right, are the shorts), ``road_match_route_r27.png``
+after the partition's ECO in run r27 (both scaled down), and
+``falzarego_am_route_r28_eco.png`` after run r28's first ECO stage (scaled down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

@@ -9,8 +9,9 @@ then put none, one or two buffers between a leaf and its far registers, and the 
 road output registers behind two of them (``wire8690`` and ``wire8689``) were clocked
 about 1 ns after the rest.
 
-r28 (``make -k signoff`` from b286419 on, on r16's partition views) changes the clock
-tree stage and the ECO stages:
+r28 (``make -k signoff``, flow of b286419 to the tree stage, aef70e6 for routing and
+4fbbe53 for the first ECO stage, on r16's partition views) changes the clock tree
+stage and the ECO stages:
 
 * Under each of the side tree's leaves, the registers are grouped, at most 8 within
   80 um (width plus height), each group behind a ``clkbuf_8`` at its middle, and the
@@ -67,3 +68,91 @@ brought setup to +0.100 ns on the estimates (38 cells resized, 3 buffers), added
 slew and 4 hold buffers, and repaired slew once more after hold repair (110 pins
 found), and 3,135 nets were routed again, 86 of them new. That detailed route ended
 clean at pass 20; the antenna round found 125 nets and added 668 diodes.
+
+Sign-off of the first ECO stage
+-------------------------------
+
+While the second ECO stage ran, the final stage was built from the first one (``make
+LAST_ECO_falzarego_am=eco build/falzarego_am/final/final.gds``) and ``signoff run``
+checked it with ``--only`` for the checks that read the layout (placement, macros,
+grid, routing, antenna, IR, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, SDC, constrained, exceptions, equivalence, structure, crossings, size),
+so the run is no sign-off: ``SIGNOFF PARTIAL falzarego_am (not signed off): 16
+passed; open: antenna, slack, clocks, electrical``. Bench, coverage, mutants,
+gate-level simulation, RTL equivalence, power and the level check were not run, and
+the project's own checks were not run on this database.
+
+::
+
+    clocks     slew/func/tt_025C_1v80 124.42 ps (at most 150), survivor_words[78]_reg/CLK; 0 of 2833 pins over
+    clocks     port_skew/func/ss_100C_1v60/core_clk 0.66931 ns (at most 0.5),
+               u_pattern_store.host_words[255]_reg/CLK at 5.696, mean 5.027; 1 of 131 port registers over
+    slack      setup/func/ss_100C_1v60 -0.26619 ns, survivor_words[210]_reg/Q to
+               u_ghost_filter.dropped_by_pair[51]_reg/D; 25 of 6566 endpoints miss, by 2.735 ns in all
+    slack      hold/func/ss_100C_1v60 0.20333 ns, scan_in[41] to u_pattern_store.host_words[255]_reg/SCD
+    slack      hold/func/ff_n40C_1v95 0.035102 ns
+    antenna    41 nets break an antenna rule: net8641 on met4 at u_road_match_0/scan_in[5] ...
+    electrical slew/func/ss_100C_1v60 331 pins over; worst ANTENNA_2454/DIODE 3.529 ns (at most 1.5)
+    electrical capacitance/func/ss_100C_1v60 3 pins over; worst u_pattern_store.host_words[177]_reg/Q 238.8 fF
+    routing, DRC, LVS pass; IR 0.376% on VDD, 0.376% on VSS; 2,647,458 um of wire
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r24 (second ECO stage, sign-off)
+     - r28 (first ECO stage, layout checks alone)
+   * - clock-pin slew at tt
+     - 277 ps, 63 of 2,833 pins over
+     - 124 ps, none over
+   * - port skew at ss (``core_clk``)
+     - 0.924 ns, 30 of 131 port registers over
+     - 0.669 ns, 1 over (``host_words[255]_reg``)
+   * - setup at ss
+     - -0.626 ns on 7 endpoints
+     - -0.266 ns on 25 endpoints, all inside the column
+   * - hold at ss and ff
+     - -0.058 ns at ss
+     - +0.203 ns at ss, +0.035 ns at ff
+   * - slew and capacitance at ss
+     - 175 slew pins
+     - 331 slew pins, 3 capacitance pins
+   * - antenna nets
+     - 19
+     - 41
+   * - routing, DRC, LVS
+     - pass
+     - pass
+
+Both clock misses of r24 are gone but one. The one register left over the port skew
+limit is ``host_words[255]_reg``, which counts as a port register because
+``scan_in[41]`` enters its chain there. It hangs on bank 7's port-0 clock gate
+(``u_collar_7.u_port0_gate``) in the gate tree, and the clock net repair put two
+buffers (``wire8674``, ``wire8673``) between that tree's leaf and the gate, as it had
+below the side tree's leaves. It is clocked 0.67 ns after the mean at ss (0.387 ns at
+tt and 0.234 ns at ff, both within the limit). Taking the repair's buffers out below
+the gate tree's leaves too, or a chain that enters at an ungated register, would bring
+it in. Neither has been tried. The setup misses are
+logic paths of the ghost filter (11.3 ns of logic from ``survivor_words`` to
+``dropped_by_pair``), which the second stage repairs again. The slew misses are led by
+antenna diodes on long nets (``ANTENNA_2454``, 3.5 ns), and the route stage's antenna
+repair found 277 nets against r24's 108, so the slew and antenna figures are worse
+than r24's after one stage. The picture of this layout is
+``falzarego_am_route_r28_eco.png``.
+
+Second ECO stage
+----------------
+
+The second stage (flow of b286419) stopped 31 s in, with OpenSTA aborting (signal 6,
+an index out of range in its edge table), and again when run alone. A scratch copy
+with trace lines placed the stop in ``slow_wire_nets``, the corridors' walk along the
+failing paths: ``find_timing_paths`` returned the path to
+``u_ghost_filter.dropped_by_pair[51]_reg/D`` (-0.266 ns) with 74 pins, and reading
+the pins' arrivals then stopped it (signal 11 in that run). The same walk had run on
+r24's database in runs r25 and r26. The cause is not known. Since the worst failing
+path is logic inside the ghost filter, the stage now runs without corridors
+(3f89de0), with its 30% slew margin and two antenna rounds. Restarted at 17:20, it
+read setup -0.266 ns, hold +0.035 ns, 331 slew and 3 capacitance misses on its
+extraction, the same as the sign-off above, and routed 3,018 nets again, 85 of them
+new. It had not ended at this writing. The third stage, which still asks for
+corridors, has not been run on r28.

@@ -33,17 +33,18 @@ stage and ECO stages, and the committed flow builds r28, not r24. Both clock mis
 r24 came from the side tree's last level, which drove up to 19 registers from each of
 its 16 leaves and put up to two repair buffers before the far ones. The tree stage now
 groups those registers behind buffers of their own, at most 8 within 80 um, and buffers
-each partition's clock pin beside it. On r28's routed database, with extracted
-parasitics, no clock pin is over 150 ps at tt (worst 126 ps) and the port registers
-lie within 0.29 ns of their mean at ss, by a scratch script that follows sign-off's
-definitions (run r28's record). Every ECO stage now reads the port budgets after the
+each partition's clock pin beside it. Every ECO stage reads the port budgets after the
 routed parasitics, since read before them they named a reference register 0.42 ns
-later than sign-off's (run r25), and the second stage routes the slow wires of failing
-paths in corridors on met2 and above, as run r25 did for the two wires that cost the
-`road_ready` path 1.4 ns in r24. Setup after r28's routing is set inside the ghost
-filter (-1.065 ns before the first ECO stage's repair, +0.100 ns on its estimates).
-r28's ECO stages and sign-off had not ended at the last commit, and the figures in the
-table below stay r24's until they do.
+later than sign-off's (run r25). `signoff` with only its layout checks (so no
+sign-off) on r28's first ECO stage (flow of 4fbbe53) measures clock-pin slew of
+124 ps at tt with no pin over, port skew of 0.669 ns at ss on one register
+(`host_words[255]_reg`, behind a bank collar's clock gate that the clock net repair
+left two buffers late), hold met at every corner, and routing, DRC and LVS clean.
+Setup misses by 0.266 ns on 25 endpoints inside the ghost filter, and the layout has
+331 slew pins, 3 capacitance pins and 41 antenna nets, all more than r24's. The second
+ECO stage, which repairs slew at a 30% margin and antennas in two rounds, had not ended
+at the last commit. The table below keeps r24's figures where r28 has no sign-off of
+its own.
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
 feed the final stage. Run r25's third stage closed setup and hold by sign-off's timing
@@ -60,11 +61,11 @@ in `signoff/pending`. No release has been declared. The RTL is frozen at commit
 |---|---|---|---|
 | clock | 12.0 ns | setup +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
 | hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
-| top setup and hold | 0 ns | setup -0.626 ns on 7 endpoints and hold -0.058 ns at one scan input, at ss | r24, 2c885c5 |
+| top setup and hold | 0 ns | setup -0.626 ns on 7 endpoints and hold -0.058 ns at one scan input, at ss; r28's first ECO stage (layout checks alone): setup -0.266 ns on 25 endpoints, hold met (+0.035 ns at ff) | r24, 2c885c5; r28, 4fbbe53 |
 | partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
 | top routing | no violation | none: 0 router violations, DRC and LVS clean | r24, 2c885c5 |
-| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 277 ps on 63 of 2,833 pins at the top | r16, 685e79d; r24, 2c885c5 |
-| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.924 ns at the top's road output registers | r16, 685e79d; r24, 2c885c5 |
+| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 124 ps at the top, no pin over (layout checks alone; r24: 277 ps on 63 of 2,833 pins) | r16, 685e79d; r28, 4fbbe53 |
+| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.669 ns at the top on one register, `host_words[255]_reg` (layout checks alone; r24: 0.924 ns on 30) | r16, 685e79d; r28, 4fbbe53 |
 | synthesised cells, block | about 77,000 | 67,546 (4 x 13,172 + 14,858) | r16 and r19, 685e79d and 6e136cd |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
