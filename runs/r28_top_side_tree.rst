@@ -135,9 +135,11 @@ the gate tree's leaves too, or a chain that enters at an ungated register, would
 it in. Neither has been tried. The setup misses are
 logic paths of the ghost filter (11.3 ns of logic from ``survivor_words`` to
 ``dropped_by_pair``), which the second stage repairs again. The slew misses are led by
-antenna diodes on long nets (``ANTENNA_2454``, 3.5 ns), and the route stage's antenna
-repair found 277 nets against r24's 108, so the slew and antenna figures are worse
-than r24's after one stage. The picture of this layout is
+antenna diodes. The worst two, ``ANTENNA_2454`` and ``ANTENNA_2452`` (3.5 ns), are
+among 11 diodes on net9083, which the repair buffer ``wire9083`` (``buf_16``) drives
+to two loads, and they stand beside partition 2's east edge at about (1,196, 418) um.
+The route stage's antenna repair found 277 nets against r24's 108, so the slew and
+antenna figures are worse than r24's after one stage. The picture of this layout is
 ``falzarego_am_route_r28_eco.png``.
 
 Second ECO stage
