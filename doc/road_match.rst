@@ -369,12 +369,11 @@ of instance 3 at ``ss_100C_1v60``. In run r19 it missed by 0.820 ns from
 budget by 0.592 ns from ``scan_out[9]`` of instance 1. Hold does not depend on the
 period, so the hold figures are the same in both modes. Run r24, the second ECO
 stage on r23, has no miss at a partition pin either. Flat timing of both levels on
-the final netlists of runs r16 and r23 passed every path across a partition's edge
-(setup +0.309 ns at ``ss_100C_1v60``, hold +0.134 ns at ``ff_n40C_1v95``), as it did
-on those of r24 (+0.262 ns and +0.139 ns). On the final netlists of runs r16 and r19
-it showed both of r19's misses at ``ss_100C_1v60``, with -1.006 ns on the same
-``cand_valid[0]`` path and -0.617 ns on the ``scan_out[19]`` path, and its worst hold
-across a partition's edge was +0.116 ns at ``ff_n40C_1v95``.
+the final netlists of runs r16 and r24 passed every path across a partition's edge
+(setup +0.262 ns at ``ss_100C_1v60``, hold +0.139 ns at ``ff_n40C_1v95``). On those
+of runs r16 and r19 it missed setup by 1.006 ns on a path across a partition's edge
+at ``ss_100C_1v60``, and its worst hold was +0.063 ns there and +0.041 ns at
+``ff_n40C_1v95`` (r19's record). Flat timing has not been run on run r28.
 
 Run r07, the top's earlier sign-off, was built against views from run r06's
 global-routed database and an earlier top RTL. Its one miss at a partition pin was a
