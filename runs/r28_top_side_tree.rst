@@ -151,10 +151,14 @@ with trace lines placed the stop in ``slow_wire_nets``, the corridors' walk alon
 failing paths: ``find_timing_paths`` returned the path to
 ``u_ghost_filter.dropped_by_pair[51]_reg/D`` (-0.266 ns) with 74 pins, and reading
 the pins' arrivals then stopped it (signal 11 in that run). The same walk had run on
-r24's database in runs r25 and r26. The cause is not known. Since the worst failing
-path is logic inside the ghost filter, the stage now runs without corridors
-(3f89de0), with its 30% slew margin and two antenna rounds. Restarted at 17:20, it
-read setup -0.266 ns, hold +0.035 ns, 331 slew and 3 capacitance misses on its
-extraction, the same as the sign-off above, and routed 3,018 nets again, 85 of them
-new. It had not ended at this writing. The third stage, which still asks for
-corridors, has not been run on r28.
+r24's database in runs r25 and r26, where fewer paths failed. The stage was restarted
+without corridors (3f89de0) and read setup -0.266 ns, hold +0.035 ns, 331 slew and 3
+capacitance misses on its extraction, the same as the sign-off above, and routed
+3,018 nets again, 85 of them new. Further trace lines then showed the stop coming
+after the first path's pins had all been read: reading an arrival updates the
+timing, which left the other path ends from ``find_timing_paths`` dangling. The walk
+now takes every path's pins before it reads any arrival, and the corridors are back
+in the second stage. In a scratch run of the stage on r28's first-stage database it
+selected net6229, net5964 and net5966, routed them in corridors, and went on to
+repair with setup at -0.263 ns; that run was stopped there. Neither second stage had
+ended at this writing.

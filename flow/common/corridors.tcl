@@ -5,9 +5,15 @@
 # east partition.
 proc slow_wire_nets {threshold} {
   set nets [dict create]
+  # The paths' pins are taken before any arrival is read, since reading one updated the
+  # timing and left the other path ends dangling (OpenSTA stopped on run r28's first
+  # ECO stage, with 25 failing endpoints).
+  set paths {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                       -slack_max 0.0] {
-    set pins [lreverse [[$path_end path] pins]]
+    lappend paths [lreverse [[$path_end path] pins]]
+  }
+  foreach pins $paths {
     for {set i 1} {$i < [llength $pins]} {incr i} {
       set load [lindex $pins $i]
       set driver [lindex $pins [expr {$i - 1}]]
