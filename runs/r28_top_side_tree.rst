@@ -155,8 +155,9 @@ r24's database in runs r25 and r26, where fewer paths failed. The stage was rest
 without corridors (3f89de0) and read setup -0.266 ns, hold +0.035 ns, 331 slew and 3
 capacitance misses on its extraction, the same as the sign-off above, and routed
 3,018 nets again, 85 of them new. Further trace lines then showed the stop coming
-after the first path's pins had all been read: reading an arrival updates the
-timing, which left the other path ends from ``find_timing_paths`` dangling. The walk
+after the first path's pins had all been read, when the walk went on to the next
+path end. That points to the arrival reads having updated the timing and left the
+other path ends from ``find_timing_paths`` dangling. The walk
 now takes every path's pins before it reads any arrival, and the corridors are back
 in the second stage. In a scratch run of the stage on r28's first-stage database it
 selected net6229, net5964 and net5966, routed them in corridors, and went on to

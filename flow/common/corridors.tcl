@@ -5,9 +5,9 @@
 # east partition.
 proc slow_wire_nets {threshold} {
   set nets [dict create]
-  # The paths' pins are taken before any arrival is read, since reading one updated the
-  # timing and left the other path ends dangling (OpenSTA stopped on run r28's first
-  # ECO stage, with 25 failing endpoints).
+  # The paths' pins are taken before any arrival is read. Read path by path, OpenSTA
+  # stopped as the walk reached the second path end (run r28, 25 failing endpoints),
+  # as if the reads had updated the timing and left the other path ends dangling.
   set paths {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                       -slack_max 0.0] {
