@@ -161,5 +161,7 @@ other path ends from ``find_timing_paths`` dangling. The walk
 now takes every path's pins before it reads any arrival, and the corridors are back
 in the second stage. In a scratch run of the stage on r28's first-stage database it
 selected net6229, net5964 and net5966, routed them in corridors, and went on to
-repair with setup at -0.263 ns; that run was stopped there. Neither second stage had
-ended at this writing.
+repair with setup at -0.263 ns; that run was stopped there. The stage's run without
+corridors was then stopped too, in its first detailed route, since the committed
+stage now takes the corridors again. The second stage has not yet run to its end on
+r28.

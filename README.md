@@ -28,7 +28,7 @@ stay open: setup -0.626 ns on 7 endpoints at ss and hold -0.058 ns at one scan i
 at ss, slew over the limit on 175 pins, 19 antenna nets, and clock-pin slew of 277 ps
 on 63 pins with port skew of 0.924 ns on the road output registers.
 
-Run r28, under way at the last commit, builds the top again with a changed clock tree
+Run r28, not finished at the last commit, builds the top again with a changed clock tree
 stage and ECO stages, and the committed flow builds r28, not r24. Both clock misses of
 r24 came from the side tree's last level, which drove up to 19 registers from each of
 its 16 leaves and put up to two repair buffers before the far ones. The tree stage now
@@ -42,8 +42,8 @@ sign-off) on r28's first ECO stage (flow of 4fbbe53) measures clock-pin slew of
 left two buffers late), hold met at every corner, and routing, DRC and LVS clean.
 Setup misses by 0.266 ns on 25 endpoints inside the ghost filter, and the layout has
 331 slew pins, 3 capacitance pins and 41 antenna nets, all more than r24's. The second
-ECO stage, which repairs slew at a 30% margin and antennas in two rounds, had not ended
-at the last commit. The table below keeps r24's figures where r28 has no sign-off of
+ECO stage, which repairs slew at a 30% margin and antennas in two rounds, has not yet
+run to its end on r28 (run r28's record). The table below keeps r24's figures where r28 has no sign-off of
 its own.
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
