@@ -303,8 +303,8 @@ delay.
 ``core_rst_n`` and ``HRESETn`` are active low. Each is asserted asynchronously and
 released through a two-stage synchroniser in the domain that it clears (``core_clk``
 and ``HCLK``), and the slave sees the release of ``core_rst_n`` through a synchroniser
-of its own up to three ``HCLK`` cycles later. Each must be held low for at least 100 ns, which covers three cycles of both clocks (Falzarego-AM
-interface, Resets). The reset pins have no clock, and their paths are bounded at
+of its own up to three ``HCLK`` cycles later. Each must be held low for at least
+100 ns, which covers three cycles of both clocks (Falzarego-AM interface, Resets). The reset pins have no clock, and their paths are bounded at
 12.0 ns with no hold check, so the chip can drive them from any domain.
 
 After ``core_rst_n`` rises, ``bist_start`` must be sampled low once before a start is
