@@ -20,7 +20,7 @@ after its own routing is in `runs/road_match_route.png` (run r16).
 The design is not signed off. The `road_match` partition is: its sign-off run r16
 ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps and no
 routing, LVS, DRC, antenna or electrical miss, and run r27 signed it off again from a
-clean clone (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns). The top's last complete
+clean clone (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns; 670b6eb brought to dd47a86). The top's last complete
 sign-off is run r24 (flow of 2c885c5, on r16's partition views), which ends SIGNOFF
 OPEN with 26 checks passed. Its routing, DRC and LVS are clean, and IR drop, power,
 the bench, mutants, coverage, gate-level simulation and equivalence pass. Four checks
@@ -35,7 +35,7 @@ its 16 leaves and put up to two repair buffers before the far ones. The tree sta
 groups those registers behind buffers of their own, at most 8 within 80 um, and buffers
 each partition's clock pin beside it. Every ECO stage reads the port budgets after the
 routed parasitics, since read before them they named a reference register 0.42 ns
-later than sign-off's (run r25). `signoff` with only its layout checks (so no
+later than sign-off's (found in run r25, dd47a86). `signoff` with only its layout checks (so no
 sign-off) on r28's first ECO stage (flow of 4fbbe53) measures clock-pin slew of
 124 ps at tt with no pin over, port skew of 0.669 ns at ss on one register
 (`host_words[255]_reg`, behind a bank collar's clock gate that the clock net repair
@@ -63,7 +63,9 @@ in `signoff/pending`. No release has been declared. The RTL is frozen at commit
 | hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
 | top setup and hold | 0 ns | setup -0.626 ns on 7 endpoints and hold -0.058 ns at one scan input, at ss; r28's first ECO stage (layout checks alone): setup -0.266 ns on 25 endpoints, hold met (+0.035 ns at ff) | r24, 2c885c5; r28, 4fbbe53 |
 | partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
-| top routing | no violation | none: 0 router violations, DRC and LVS clean | r24, 2c885c5 |
+| top routing | no violation | none: 0 router violations, DRC and LVS clean; the same on r28's first ECO stage (layout checks alone) | r24, 2c885c5; r28, 4fbbe53 |
+| top slew and capacitance at ss | none over | 175 slew pins (worst 2.084 ns); r28's first ECO stage: 331 slew pins (worst 3.529 ns at an antenna diode) and 3 capacitance pins (layout checks alone) | r24, 2c885c5; r28, 4fbbe53 |
+| top antennas | no net over | 19 nets; r28's first ECO stage: 41 nets (layout checks alone) | r24, 2c885c5; r28, 4fbbe53 |
 | clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 124 ps at the top, no pin over (layout checks alone; r24: 277 ps on 63 of 2,833 pins) | r16, 685e79d; r28, 4fbbe53 |
 | port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.669 ns at the top on one register, `host_words[255]_reg` (layout checks alone; r24: 0.924 ns on 30) | r16, 685e79d; r28, 4fbbe53 |
 | synthesised cells, block | about 77,000 | 67,546 (4 x 13,172 + 14,858) | r16 and r19, 685e79d and 6e136cd |
