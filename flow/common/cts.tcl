@@ -53,6 +53,17 @@ proc split_loads {loads size span} {
     [split_loads [lrange $loads $half end] $size $span]]
 }
 
+# the middle of a group of loads, each {iterm x y}, as {x y}
+proc group_middle {members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    incr x [lindex $member 1]
+    incr y [lindex $member 2]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
 # A clock gate with many flops is cloned, one copy for each group of flops that lie
 # together, so that every gated flop hangs on a gate of its own group like a road slot.
 # Behind a single gate the drain registers got a tree of their own, 1.3 ns later than
@@ -74,14 +85,7 @@ foreach inst [$block getInsts] {
 
   for {set group 0} {$group < [llength $load_groups]} {incr group} {
     set members [lindex $load_groups $group]
-    set x 0
-    set y 0
-    foreach member $members {
-      incr x [lindex $member 1]
-      incr y [lindex $member 2]
-    }
-    set x [expr {$x / [llength $members]}]
-    set y [expr {$y / [llength $members]}]
+    lassign [group_middle $members] x y
     if {$group == 0} {
       $inst setLocation $x $y
       continue
@@ -245,9 +249,17 @@ detailed_placement
 # die, and sign-off measured up to 277 ps of clock-pin slew at tt on 63 pins, nearly
 # all of them under the side tree (run r24). Every leaf net of the side tree gets a
 # buffer for each group of its registers that lie together, at the group's middle, so
-# that each side register sits one buffer deeper than before, all alike.
+# that each side register sits one buffer deeper than before, all alike. The trees that
+# clock_grouped_trees names (the side tree alone by default) are treated so, and under
+# the gate tree the clock gates count as its registers. In run r28 a leaf of the gate
+# tree in the read gap east of partition 3 drove bank 7's port-0 gate south of the
+# bank, 900 um away, through two of the repair's buffers, and that gate's registers
+# were clocked 0.67 ns after the port registers' mean at the slow corner.
 if {[info exists column_clock] && [info exists clock_side_group_sinks]} {
-  set side_nets [list ${column_clock}_sides]
+  if {![info exists clock_grouped_trees]} {
+    set clock_grouped_trees sides
+  }
+  set side_nets [lmap tree $clock_grouped_trees {string cat ${column_clock}_ $tree}]
   set side_leaves {}
   for {set i 0} {$i < [llength $side_nets]} {incr i} {
     set net [$block findNet [lindex $side_nets $i]]
@@ -256,7 +268,7 @@ if {[info exists column_clock] && [info exists clock_side_group_sinks]} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set output [$inst findITerm X]
-      if {[[$inst getMaster] isSequential]} {
+      if {[[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} {
         set box [$inst getBBox]
         lappend registers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
@@ -273,12 +285,6 @@ if {[info exists column_clock] && [info exists clock_side_group_sinks]} {
     set groups [split_loads $registers $clock_side_group_sinks $clock_side_group_span]
     for {set group 0} {$group < [llength $groups]} {incr group} {
       set members [lindex $groups $group]
-      set x 0
-      set y 0
-      foreach member $members {
-        incr x [lindex $member 1]
-        incr y [lindex $member 2]
-      }
       set name "[$net getName]_group_$group"
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_side_group_cell] ${name}_buffer]
       set grouped [odb::dbNet_create $block $name]
@@ -290,13 +296,14 @@ if {[info exists column_clock] && [info exists clock_side_group_sinks]} {
         $iterm disconnect
         $iterm connect $grouped
       }
-      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setLocation {*}[group_middle $members]
       $buffer setPlacementStatus PLACED
       incr side_groups
     }
   }
-  puts "side tree: [llength $side_leaves] leaf nets, $side_groups register groups of at most\
-    $clock_side_group_sinks within $clock_side_group_span um, each behind a $clock_side_group_cell"
+  puts "grouped trees ($clock_grouped_trees): [llength $side_leaves] leaf nets, $side_groups register\
+    groups of at most $clock_side_group_sinks within $clock_side_group_span um, each behind a\
+    $clock_side_group_cell"
   connect_supplies
   detailed_placement
   # the new nets' parasitics, which the clock net repair below expects (EST-0104)
@@ -333,7 +340,7 @@ if {[info exists side_leaves] && [llength $side_leaves]} {
       }
     }
   }
-  puts "side tree: [llength $below] repair buffers below its leaves taken out: $below"
+  puts "grouped trees: [llength $below] repair buffers below their leaves taken out: $below"
   if {[llength $below]} {
     remove_buffers {*}$below
     detailed_placement
