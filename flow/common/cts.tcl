@@ -249,17 +249,9 @@ detailed_placement
 # die, and sign-off measured up to 277 ps of clock-pin slew at tt on 63 pins, nearly
 # all of them under the side tree (run r24). Every leaf net of the side tree gets a
 # buffer for each group of its registers that lie together, at the group's middle, so
-# that each side register sits one buffer deeper than before, all alike. The trees that
-# clock_grouped_trees names (the side tree alone by default) are treated so, and under
-# the gate tree the clock gates count as its registers. In run r28 a leaf of the gate
-# tree in the read gap east of partition 3 drove bank 7's port-0 gate south of the
-# bank, 900 um away, through two of the repair's buffers, and that gate's registers
-# were clocked 0.67 ns after the port registers' mean at the slow corner.
+# that each side register sits one buffer deeper than before, all alike.
 if {[info exists column_clock] && [info exists clock_side_group_sinks]} {
-  if {![info exists clock_grouped_trees]} {
-    set clock_grouped_trees sides
-  }
-  set side_nets [lmap tree $clock_grouped_trees {string cat ${column_clock}_ $tree}]
+  set side_nets [list ${column_clock}_sides]
   set side_leaves {}
   for {set i 0} {$i < [llength $side_nets]} {incr i} {
     set net [$block findNet [lindex $side_nets $i]]
@@ -268,7 +260,7 @@ if {[info exists column_clock] && [info exists clock_side_group_sinks]} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set output [$inst findITerm X]
-      if {[[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} {
+      if {[[$inst getMaster] isSequential]} {
         set box [$inst getBBox]
         lappend registers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
@@ -301,9 +293,8 @@ if {[info exists column_clock] && [info exists clock_side_group_sinks]} {
       incr side_groups
     }
   }
-  puts "grouped trees ($clock_grouped_trees): [llength $side_leaves] leaf nets, $side_groups register\
-    groups of at most $clock_side_group_sinks within $clock_side_group_span um, each behind a\
-    $clock_side_group_cell"
+  puts "side tree: [llength $side_leaves] leaf nets, $side_groups register groups of at most\
+    $clock_side_group_sinks within $clock_side_group_span um, each behind a $clock_side_group_cell"
   connect_supplies
   detailed_placement
   # the new nets' parasitics, which the clock net repair below expects (EST-0104)
@@ -340,7 +331,7 @@ if {[info exists side_leaves] && [llength $side_leaves]} {
       }
     }
   }
-  puts "grouped trees: [llength $below] repair buffers below their leaves taken out: $below"
+  puts "side tree: [llength $below] repair buffers below its leaves taken out: $below"
   if {[llength $below]} {
     remove_buffers {*}$below
     detailed_placement
