@@ -521,7 +521,7 @@ detailed_placement
 
 # setup, then hold with the shift paths free
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

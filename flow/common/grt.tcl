@@ -104,7 +104,7 @@ global_route -congestion_iterations $global_route_iterations -congestion_report_
 # setup from -0.134 to -2.523 ns (trial p3 of run r14), so there only the nets that
 # legalisation moves are routed again.
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 if {$global_route_after_repair eq "incremental"} {
@@ -123,7 +123,7 @@ if {$global_route_after_repair eq "incremental"} {
 estimate_parasitics -global_routing
 if {$final_route_repair} {
   global_route -start_incremental
-  repair_design
+  repair_design {*}$repair_design_args
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -6,6 +6,16 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
 
+# Slew and load margin (%) of the repairs before detailed routing, and the longest wire
+# that they leave unbuffered (um), which a level may set.
+if {![info exists repair_design_margin]} {
+  set repair_design_margin 0
+}
+set repair_design_args [list -slew_margin $repair_design_margin -cap_margin $repair_design_margin]
+if {[info exists repair_design_max_wire_length]} {
+  lappend repair_design_args -max_wire_length $repair_design_max_wire_length
+}
+
 # Runs must repeat exactly, so each level pins its thread count.
 set_thread_count $flow_threads
 

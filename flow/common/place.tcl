@@ -63,7 +63,7 @@ foreach cell [get_cells -quiet *first_stage_reg] {
 
 # electrical repair, then setup repair on the legal placement
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp

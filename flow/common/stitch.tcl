@@ -3,6 +3,9 @@ source flow/common/reports.tcl
 set out [stage_dir stitch]
 
 open_stage place
+if {![info exists scan_enter_ungated]} {
+  set scan_enter_ungated 0
+}
 set_dont_use [get_lib_cells $dont_use_cells]
 set block [ord::get_db_block]
 
@@ -218,6 +221,32 @@ foreach net [$block getNets] {
   }
 }
 
+# With scan_enter_ungated, a chain enters at the first of its flops that no clock gate
+# drives, moved to the front, so that its scan input's first register hangs on the
+# clock tree like the other port registers. Chain 41 of run r28 entered at
+# host_words[255], behind bank 7's port-0 gate south of the bank, which the gate tree
+# clocked 0.67 ns after the port registers' mean at the slow corner. A synchroniser's
+# stages keep their places.
+proc gated {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc enter_ungated {linked firsts seconds} {
+  for {set i 0} {$i < [llength $linked]} {incr i} {
+    set inst [lindex $linked $i]
+    set name [$inst getName]
+    if {![gated $inst] && ![dict exists $firsts $name] && $name ni $seconds} {
+      return [concat [list $inst] [lreplace $linked $i $i]]
+    }
+  }
+  utl::error FLW 38 "a scan chain of [llength $linked] flops has no ungated flop to enter at"
+}
+
 # stitch each clock's chains
 set report [open $out/chains.rpt w]
 foreach domain $scan_chains {
@@ -248,6 +277,9 @@ foreach domain $scan_chains {
         lappend linked [dict get $firsts [$inst getName]]
       }
     }
+    if {$scan_enter_ungated} {
+      set linked [enter_ungated $linked $firsts $seconds]
+    }
     set previous [scan_input_net "scan_in\[$chain_index\]"]
     foreach inst $linked {
       set scan_data [$inst findITerm SCD]
@@ -270,7 +302,7 @@ connect_supplies
 
 # the new scan nets are repaired and the cells legalised again
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 detailed_placement
 check_placement -verbose -report_file_name $out/check_placement.rpt
 

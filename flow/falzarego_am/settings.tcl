@@ -73,6 +73,8 @@ set scan_enable_tree {{60 sky130_fd_sc_hd__buf_4} {240 sky130_fd_sc_hd__buf_8}}
 set scan_chains {{core_clk 6 40} {HCLK 1 46}}
 set scan_row_um 20.0
 set scan_by_side 1
+# Each chain enters at an ungated flop (stitch stage).
+set scan_enter_ungated 1
 
 # clock tree and repair
 set clock_cluster_size 20
@@ -106,6 +108,13 @@ set clock_side_group_cell sky130_fd_sc_hd__clkbuf_8
 set partition_pin_buffer_distance 150.0
 set partition_pin_buffer_cell sky130_fd_sc_hd__clkbuf_8
 set hold_margin 0.05
+# Repairs before detailed routing keep half the slew and load limits in hand. Their
+# buffering follows straight trees, and r28's routed nets ran 1.5 to 4 times their
+# span round the blocks: after its first ECO stage 331 pins missed the slew limit at
+# the slow corner, most of them on such nets from placement's buffers (net7713, 1,562
+# um of wire for 901 um of span from a buf_4), and 204 of the pins on antenna diodes
+# along them.
+set repair_design_margin 50
 
 # routing
 # At 0.3, 0.2, 0.1 and 0.1 on met1 to met4 the first global route sent 288 nets round
