@@ -16,7 +16,7 @@ if {[info exists ::env(ECO_FROM)]} {
 # Settings of the later stages, which a level's settings may also give to all of its
 # ECO stages.
 foreach {name value} {eco_budgets_after_extraction 0 eco_corridor_wire_delay 0 eco_corridor_clock_slew 0
-    eco_port_clock_offset 0 eco_corridor_margin 20.0 eco_repair_after_hold 0} {
+    eco_port_clock_offset 0 eco_corridor_margin 20.0 eco_repair_after_hold 0 eco_upsize_drivers 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -273,6 +273,96 @@ proc read_budgets {} {
   }
 }
 
+# pins over the slew or load limit
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# the strongest usable cell of a master's kind: the same name up to its drive strength
+proc strongest_master {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem strength]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {[string first $stem $name] != 0 || ![regexp {^\d+$} [string range $name [string length $stem] end] size]} {
+        continue
+      }
+      if {$size <= $strength} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && [llength [get_lib_cells -quiet */$name]]} {
+        set best $other
+        set strength $size
+      }
+    }
+  }
+  return $best
+}
+
+# Repair buffers and sizes by straight trees, and leaves a net whose routed wire runs
+# far round a block over the limit: after the hold repair of r28's second ECO stage
+# it found 173 slew misses and changed nothing. The driver of each net still over the
+# slew or load limit takes the strongest cell of its kind, as placement's buf_4
+# drivers of the bank write nets, with 1,100 to 1,600 um of wire, were (run r28). A
+# larger cell loads the net before it more, so this repeats, at most three times.
+proc upsize_electrical_drivers {} {
+  set upsized {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set changed [upsize_electrical_pass]
+    if {![llength $changed]} {
+      break
+    }
+    lappend upsized {*}$changed
+  }
+  return $upsized
+}
+
+proc upsize_electrical_pass {} {
+  set drivers [dict create]
+  foreach name [electrical_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set net [[sta::sta_to_db_pin $driver] getNet]
+      # the clock trees keep their cells, and a partition or macro its pins
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set upsized {}
+  dict for {name inst} $drivers {
+    set master [strongest_master [$inst getMaster]]
+    if {$master ne ""} {
+      lappend upsized "$name [[$inst getMaster] getName]>[$master getName]"
+      replace_cell [get_cells $name] [get_lib_cells */[$master getName]]
+    }
+  }
+  return $upsized
+}
+
 proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -358,6 +448,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # 1.87 ns of slew at the slow corner (run r25), so slew is repaired once more.
   if {$eco_repair_after_hold} {
     repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  }
+  if {$eco_upsize_drivers} {
+    set upsized [upsize_electrical_drivers]
+    puts "eco round $round: [llength $upsized] drivers of nets over the slew or load limit upsized: $upsized"
+    if {[llength $upsized]} {
+      repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+    }
   }
 
   # Only new and resized cells move. Their neighbours are locked while the rows are

@@ -171,3 +171,9 @@ set open_guide_margin 20.0
 # them again once the parasitics are in. Slew is repaired again after hold repair.
 set eco_budgets_after_extraction 1
 set eco_repair_after_hold 1
+# After repair, the driver of each net still over the slew or load limit takes the
+# strongest cell of its kind, up to three times. On r28's first ECO stage, with
+# sign-off's parasitics at ss, this took the 331 slew misses to 116 and the 3 load
+# misses to none before legalising and routing; the rest lie on 9 nets of 1,600 to
+# 3,500 um, 3 of them driven by partitions.
+set eco_upsize_drivers 1
