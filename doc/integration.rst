@@ -13,24 +13,16 @@ Status
 ------
 
 The block is not signed off. The partition is: its sign-off run r16 ended SIGNOFF
-PASS. The top's best sign-off run is r24, on r16's partition views, which ended
-SIGNOFF OPEN with 26 checks passed. Its routing, DRC and LVS are clean, and slack,
-electrical, antenna and clock checks are open (listed at the end of this document).
-The open items, flat timing and the project's other checks on the final netlists are
-r24's. The port table and the clock means are those of run r23, the run before it
-with the same placement and clock tree, and r24 moves every port figure by at most
-0.13 ns except the two misses named under Port budgets. The hand-off check ran on the
-database of run r19, so its figures are r19's. Each figure names its run.
-
-A third ECO stage (run r25) met setup within 0.020 ns and hold at every corner at the
-top, but its routing failed, and its rerun (r26) was ended before it finished. The
-partition, built again from a clean checkout (run r27), also ended SIGNOFF PASS. Its
-layout differs slightly from r16's, and the top of that run was not built. The views
-that the top reads stay r16's. Run r28 builds the top again with a changed clock tree.
-Sign-off's layout checks alone, on its first ECO stage, find no clock pin over the
-slew limit and one register over the port skew limit, and setup misses by 0.266 ns
-inside the ghost filter. r28 had not been signed off at this writing, so the figures
-below stay r24's and r23's.
+PASS, and run r27 passed again from a clean checkout (its layout differs slightly from
+r16's, and the views that the top reads stay r16's). The top's best sign-off run is
+r28, on r16's partition views, which ended SIGNOFF OPEN with 26 checks passed. Its
+routing, DRC, LVS, hold and clock-pin slew pass, every port path meets its budget,
+and setup inside the ghost filter, port skew on one scan register, slew and antennas
+are open (listed at the end of this document). The port table, clock means, IR drop,
+open items, flat timing and the project's other checks on the final netlists are
+r28's. The hand-off check ran on the database of run r19, so its figures are r19's.
+Each figure names its run. Run r29, which changes the top's scan entry, repair margins
+and ECO sizing, had not ended at this writing.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +36,8 @@ below stay r24's and r23's.
      - 685e79d
      - SIGNOFF PASS
    * - ``falzarego_am``
-     - r24, to GDS and through sign-off, on r16's partition views
-     - 2c885c5
+     - r28, to GDS and through sign-off, on r16's partition views
+     - 0316f42 (second ECO stage)
      - SIGNOFF OPEN, 26 checks passed (routing, DRC and LVS clean)
 
 Views written now would carry every open item listed at the end of this document.
@@ -240,13 +232,13 @@ pins comes on top of them.
      - r16
    * - ``falzarego_am``
      - 2.0%
-     - 0.374% on ``VDD`` (6.73 mV), 0.375% on ``VSS`` (6.75 mV), with the supplies
+     - 0.377% on ``VDD`` (6.78 mV), 0.377% on ``VSS`` (6.78 mV), with the supplies
        at the 70 pin shapes of each rail
-     - r23
+     - r28
    * - both levels (``make ir-share``)
      - 3%
-     - 0.389% on ``VDD``, 0.382% on ``VSS``
-     - r23
+     - 0.392% on ``VDD``, 0.384% on ``VSS``
+     - r28
    * - ``falzarego_am``, by hand
      - 2.0%
      - 0.59% (10.6 mV), or 0.50% (9.0 mV) with the macros at 6 mW
@@ -263,7 +255,7 @@ cut, an analysis of r19's final database gives 10.79 mV (0.60%) on ``VDD``, and 
 each bank's ring sides joined by 1 to 5 ohm, 7.9 to 9.2 mV. The chip should plan for
 up to 0.6% at the top, which still meets the share (Falzarego-AM specification,
 Power). Older runs' figures
-are in their run records. Run r24's sign-off gives 153.1 mW for the block in MBIST. The
+are in their run records. Run r28's sign-off gives 153.9 mW for the block in MBIST. The
 hand estimates use run r07's currents (150.3 mW in all, 83.5 mA a rail), in which the
 macros drew 10.64 mW each in their view against the 6 mW of the requirement.
 
@@ -292,12 +284,12 @@ Clocks and resets
 The two clocks are asynchronous in every mode, and in shift they come from separate
 tester channels. The block is timed with 0.36 ns of setup and 0.05 ns of hold
 uncertainty on both. Every port budget counts from the mean arrival of its clock at
-the block's registers, not from the clock pin. In run r23's sign-off that mean was
-4.756 ns, 2.625 ns and 1.708 ns for ``core_clk`` at ``ss_100C_1v60``,
-``tt_025C_1v80`` and ``ff_n40C_1v95``, and 1.078 ns, 0.601 ns and 0.404 ns for
+the block's registers, not from the clock pin. In run r28's sign-off that mean was
+5.044 ns, 2.776 ns and 1.806 ns for ``core_clk`` at ``ss_100C_1v60``,
+``tt_025C_1v80`` and ``ff_n40C_1v95``, and 1.105 ns, 0.620 ns and 0.416 ns for
 ``HCLK``. The constraints take it from the register clock pin nearest the mean, which
-at ``ss_100C_1v60`` was ``survivor_words[463]_reg/CLK`` for ``core_clk`` and
-``u_pattern_store.bridge_write_reg/CLK`` for ``HCLK``. The timing model includes this
+at ``ss_100C_1v60`` was ``u_survivor_queue.storage[435]_reg/CLK`` for ``core_clk`` and
+``u_pattern_store.bridge_address[6]_reg/CLK`` for ``HCLK``. The timing model includes this
 delay.
 
 ``core_rst_n`` and ``HRESETn`` are active low. Each is asserted asynchronously and
@@ -379,7 +371,7 @@ start to the last compare, then high until the next start or a core reset.
 ``bist_pass`` is valid while ``bist_done`` is high, and ``STATUS.BIST_MACRO_PASS``
 gives the result of each bank. The run must end within 12,000 ``core_clk`` edges,
 and the sign-off bench of 185bd5d measured 10,257 with eight of eight banks passing
-(also in run r23's MBIST result check). The banks
+(also in run r28's MBIST result check). The banks
 hold test data afterwards, so the host must reload them before it sets ``ENABLE``
 again (Falzarego-AM interface, MBIST).
 
@@ -392,8 +384,9 @@ block. The cluster input's 5.4 ns is stated in the Falzarego-AM specification (E
 boundaries and backpressure), and the others are those of the block's constraints and
 locked limits. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output
 loaded with 0.020 pF. No timed path runs from an input straight to an output. Each
-measured figure is the worst over the three corners in ``func`` in run r23's
-sign-off, and the scan figures include the paths to and from the partitions' chains.
+measured figure is the worst over the three corners in ``func`` in run r28's
+sign-off (``bist`` gives the same), and the scan figures include the paths to and
+from the partitions' chains.
 
 .. list-table::
    :header-rows: 1
@@ -402,52 +395,52 @@ sign-off, and the scan figures include the paths to and from the partitions' cha
      - edge
      - clock
      - delay, max / min (ns)
-     - slack, setup / hold (ns), r23
+     - slack, setup / hold (ns), r28
    * - ``cl_valid``, ``cl_data``
      - west
      - ``core_clk``
      - input 5.4 / 0.5
-     - +2.290 (ss) / not reported
+     - +2.295 (ss) / not reported
    * - ``cl_ready``
      - west
      - ``core_clk``
      - output 5.4 / 0.0
-     - +3.496 (ss) / +0.663 (ff)
+     - +3.449 (ss) / +0.667 (ff)
    * - ``road_ready``
      - east
      - ``core_clk``
      - input 6.0 / 0.5
-     - -0.639 (ss, to ``road_data[47]_reg``) / not reported
+     - +0.728 (ss, to ``road_data[5]_reg``) / not reported
    * - ``road_valid``, ``road_data``
      - east
      - ``core_clk``
      - output 6.0 / 0.0
-     - +2.628 (ss) / +0.301 (ff)
+     - +2.030 (ss) / +0.408 (ff)
    * - AHB-Lite inputs
      - north
      - ``HCLK``
      - input 8.0 / 0.5 of 20.0
-     - +8.836 (ss) / +0.657 (tt)
+     - +8.861 (ss) / +0.655 (tt)
    * - ``HRDATA``, ``HREADYOUT``, ``HRESP``
      - north
      - ``HCLK``
      - output 8.0 / 0.0 of 20.0
-     - +9.679 (ss) / +0.317 (ff)
+     - +9.652 (ss) / +0.319 (ff)
    * - ``bist_start``
      - south
      - ``core_clk``
      - input 6.0 / 0.5
-     - +0.603 (ss) / +0.819 (ff)
+     - +1.125 (ss) / +0.716 (ff)
    * - ``bist_done``, ``bist_pass``
      - south
      - ``core_clk``
      - output 6.0 / 0.0
-     - +2.515 (ss) / +0.707 (ff)
+     - +2.732 (ss) / +0.660 (ff)
    * - ``scan_in[45:0]``, ``scan_out[45:0]`` in ``func`` and ``bist``
      - south
      - ``core_clk``
      - 4.0 / 0.5 in, 4.0 / 0.0 out
-     - in +3.764 (ss) / -0.009 (ss, ``scan_in[41]``), out +2.853 (ss) / +0.390 (ff)
+     - in +3.638 (ss) / +0.209 (ss, ``scan_in[41]``), out +1.719 (ss) / +0.512 (ff)
    * - ``scan_in[46]``, ``scan_out[46]`` in ``func`` and ``bist``
      - south
      - ``HCLK``
@@ -457,20 +450,13 @@ sign-off, and the scan figures include the paths to and from the partitions' cha
      - south
      - own chain's clock at 40.0
      - 10.0 / 0.5 in, 10.0 / 0.0 out
-     - in +25.764 (ss) / -0.009 (ss), out +24.853 (ss) / +0.390 (ff)
+     - in +25.638 (ss) / +0.209 (ss), out +23.719 (ss) / +0.512 (ff)
 
 In ``shift`` the functional ports keep their functional budgets against the 40.0 ns
-clocks. Two port paths miss in run r24, both at ``ss_100C_1v60`` (r23's figures in
-the table). ``road_ready`` misses setup by 0.626 ns into ``road_data[55]_reg`` in
-``func`` and ``bist``. Through the queue read it decides whether the road output
-registers load the next road, and it also reaches the ingest's backlog and gap
-registers and ``cl_ready_reg``. 6 of the 7 failing endpoints of the run have their
-worst path from it. Until the block is closed, the chip must therefore deliver
-``road_ready`` within 5.37 ns of the mean clock arrival instead of 6.0 ns.
-``scan_in[41]`` misses hold by 0.058 ns into ``u_pattern_store.host_words[255]_reg``
-in every mode, so the tester must hold that input at least 0.56 ns after the clock
-edge until the block is closed. ``scan_out[19]``, which missed its output budget by
-0.592 ns in run r19, passes. A hold figure is missing where no port path
+clocks. Every port path meets its budget in run r28, so the chip can use the budgets
+as given. In run r24 ``road_ready`` missed setup by 0.626 ns, on two wires that
+global routing took round a partition, and ``scan_in[41]`` missed hold by 0.058 ns,
+since that run's ECO stages read the budgets before the routed parasitics. A hold figure is missing where no port path
 is the worst at its endpoint in the reports. The budgets at the partitions' pins, derived from the floorplan, are
 given in the Road-match partition document (Port budgets).
 
@@ -482,11 +468,11 @@ with a derate of 10% either way. Every path that starts or ends at a macro pin i
 therefore an estimate. These are the port-1 read word, which leaves the macro after
 the falling edge and is captured at the next rising edge, the port-0 read, and the
 address, data and control paths into the macros, so the top's setup and hold on
-those paths and the flat timing of both levels on them (run r24) are estimates. The macro's view also sets a 0.04 ns limit on its
+those paths and the flat timing of both levels on them (run r28) are estimates. The macro's view also sets a 0.04 ns limit on its
 input transition that no standard cell meets, so the constraints' 1.5 ns limit is
 applied at its pins instead. The block's power and IR drop are estimates as well,
 since a macro's power is only what its view and the 6 mW of the requirement state.
-In run r23's sign-off no macro pin's worst path starts at a port and no port's worst
+In run r28's sign-off no macro pin's worst path starts at a port and no port's worst
 path ends at a macro, so the port budgets above do not rest on the macro's view.
 
 Open items
@@ -502,45 +488,43 @@ Every check that still fails is listed below with its latest figure.
      - run
      - meaning for the chip
    * - bench run time
-     - 80 s at the top, and 81 s in run r24's sign-off, against the 40 s meant for all
+     - 80 s at the top, and 74 s in run r28's sign-off, against the 40 s meant for all
        bench runs
-     - bench at 185bd5d, r24
+     - bench at 185bd5d, r28
      - None for the silicon. Only the project's regression is slow.
    * - flat timing
-     - setup -0.675 ns (TNS -1.41 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
-       on the top's own ``road_ready`` path, and hold -0.013 ns at ss from
-       ``scan_in[41]``. Paths that cross a partition's edge pass (setup +0.262 ns,
-       hold +0.139 ns at ff). Every mode at ``ff_n40C_1v95`` passes.
-     - r24
-     - As laid out in run r24, the block does not run at 83.3 MHz at the slow corner.
+     - setup -0.059 ns (TNS -0.099 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
+       the top's own ghost-filter paths. Paths that cross a partition's edge pass
+       (setup +0.320 ns, hold +0.142 ns). Hold passes (+0.037 ns at ff), and every
+       mode at ``ff_n40C_1v95`` passes.
+     - r28
+     - As laid out in run r28, two paths inside the block miss 83.3 MHz at the slow
+       corner by 0.059 ns.
    * - top antennas
-     - 19 nets, the worst ``net7610`` on met4 into bank 5's ``web0`` (side-area ratio
-       18,605 against 3,130)
-     - r24
+     - 5 nets, the furthest over ``net7773`` on met4 into bank 5's ``din0[19]``
+       (side-area ratio 18,887 against 10,090)
+     - r28
      - The layout breaks the antenna rules on these nets.
-   * - top setup and hold
-     - setup -0.626 ns on 7 of 6,571 endpoints (TNS -1.09 ns) at ``ss_100C_1v60``
-       in ``func`` and ``bist``, worst from ``road_ready`` to ``road_data[55]_reg``,
-       and hold -0.058 ns at ss from ``scan_in[41]`` to
-       ``u_pattern_store.host_words[255]_reg/SCD``
-     - r24
-     - The block does not run at 83.3 MHz at the slow corner. 6 of the endpoints are
-       reached from ``road_ready``, and one is a core path in the ghost filter, which
-       misses by 0.087 ns. Until the misses are fixed,
-       the chip must keep the shorter ``road_ready`` delay and the tester the longer
-       ``scan_in[41]`` hold given under Port budgets.
+   * - top setup
+     - setup -0.059 ns on 2 of 6,566 endpoints (TNS -0.099 ns) at ``ss_100C_1v60``
+       in ``func`` and ``bist``, from ``survivor_words[210]_reg`` to
+       ``u_ghost_filter.dropped_by_pair[51]_reg``; hold passes at every corner
+     - r28
+     - The block misses 83.3 MHz at the slow corner on two paths inside the ghost
+       filter. No port path misses its budget.
    * - top clocks
-     - clock-pin slew 277 ps at ``tt_025C_1v80`` on 63 of 2,833 pins (worst
-       ``u_pattern_store.u_collar_7.port0_pending_reg``), port skew 0.924 ns at
-       ``ss_100C_1v60`` on 30 of 131 port registers (``road_data[41]_reg`` clocked at
-       5.679 ns against a mean of 4.755 ns) and 0.508 ns at ``tt_025C_1v80`` on 7
-     - r24
-     - Registers clocked away from the mean arrival shift the real budgets at the
-       block's pins by the difference. ``road_data`` leaves up to 0.93 ns late at the
-       slow corner.
+     - port skew 0.647 ns at ``ss_100C_1v60`` on 1 of 131 port registers,
+       ``u_pattern_store.host_words[255]_reg``, the first register of scan chain 41,
+       clocked at 5.691 ns against a mean of 5.044 ns; clock-pin slew passes
+     - r28
+     - ``scan_in[41]`` is captured 0.65 ns later than the mean arrival at the slow
+       corner, which its hold slack (+0.209 ns at ss) already counts. No functional
+       port is affected.
    * - top electrical
-     - slew over the limit on 175 pins at ``ss_100C_1v60`` (worst 2.084 ns against
-       1.5 ns at bank 5's ``din0[29]``); capacitance passes
-     - r24
-     - Slow edges on these nets at the slow corner. Every pin meets its limits at
-       ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+     - slew over the limit on 178 pins at ``ss_100C_1v60`` (worst 3.569 ns against
+       1.5 ns at an antenna diode on ``net9083``), 36 at ``tt_025C_1v80`` and 12 at
+       ``ff_n40C_1v95``; capacitance passes
+     - r28
+     - Slow edges on these nets, most of them long nets to the banks' write and
+       address pins and to the partitions' scan inputs, which the timing of every
+       path through them already counts.

@@ -364,9 +364,8 @@ its endpoint would have no top figure. In run r23 every group has one.
 
 Every top path through a partition pin meets setup and hold in run r23. The closest
 is the ingest's reservation count ``reserved[5]``, with +0.507 ns from ``cand_done``
-of instance 3 at ``ss_100C_1v60``. In run r19 it missed by 0.820 ns from
-``cand_valid[0]`` of instance 2, and the block's ``scan_out[19]`` missed its output
-budget by 0.592 ns from ``scan_out[9]`` of instance 1. Hold does not depend on the
+of instance 3 at ``ss_100C_1v60``. In run r19 the block's ``scan_out[19]`` missed its
+output budget by 0.592 ns (r19's record). Hold does not depend on the
 period, so the hold figures are the same in both modes. Run r24, the second ECO
 stage on r23, has no miss at a partition pin either. Flat timing of both levels on
 the final netlists of runs r16 and r24 passed every path across a partition's edge

@@ -430,10 +430,18 @@ buffers kept, left the port registers' spread as it was (17 over). The grouped t
 costs 56 buffers and about 0.25 ns more insertion delay. After routing and the first
 ECO stage of run r28, sign-off's layout checks measured clock-pin slew of 124 ps at
 tt with no pin over, and port skew of 0.669 ns at ss on one register,
-``u_pattern_store.host_words[255]_reg``. ``scan_in[41]`` enters its chain there, which
-makes it a port register, and it hangs on bank 7's port-0 clock gate, which the clock
-net repair put two buffers below the gate tree's leaf. The gate tree's repair buffers
-are not yet taken out as the side tree's are.
+``u_pattern_store.host_words[255]_reg``. ``scan_in[41]`` entered its chain there, which
+made it a port register, and it hangs on bank 7's port-0 clock gate south of the bank,
+which the gate tree's leaf in the read gap east of partition 3 reached over about 900
+um of wire through two of the clock net repair's buffers. Grouping the gate tree's
+gates as the side tree's registers and taking those buffers out was tried on r28's
+placement and left the register 0.53 ns after the port registers' mean at global route,
+with the mean 0.44 ns later and setup at -0.68 ns, so it was taken out again. From run
+r29 the top's chains enter at an ungated flop instead (Scan below): on r28's placement
+(scratch trial, 4 threads) all 133 port registers then lie within 4.354 to 4.841 ns
+at ss after global route, none more than 0.5 ns from their mean. The trial counts the
+scan inputs' first registers as sign-off does; sign-off counted 131 on r28's first ECO
+stage, and the two registers between the counts were not traced.
 
 Scan
 ----
@@ -442,7 +450,11 @@ Full scan uses ``sky130_fd_sc_hd__sdfxtp``-class flops, with chains stitched by
 location after placement and one clock domain to a chain. Each clock's flops are cut
 into slabs of equal count by height, one slab to a chain, and a chain walks its slab
 in rows 20 um tall, alternately west to east and back. A synchroniser's second stage
-follows its first in the chain, so the first stage drives nothing else. The partition declares its
+follows its first in the chain, so the first stage drives nothing else. At the top each
+chain enters at the first flop of its walk that no clock gate drives, moved to the
+front, so that its scan input's first register hangs on the clock tree like the other
+port registers (from run r29; chain 41 entered at ``host_words[255]_reg`` behind bank
+7's port-0 gate before, Clocks and resets above). The partition declares its
 ten chains as ports, and the top's ``scan_in`` and ``scan_out`` buses reach every
 partition's chains and the top's own. No chain may exceed 500 flops, and chains are
 planned at no more than 450 so that repair and closure can add flops.
@@ -691,6 +703,47 @@ block (trial p2 of run r19; 16 nets in r18). Over a block met5 is the only layer
 global routing keeps half of its tracks there free for detailed routing, which must
 otherwise jog the wrong way across other nets and the straps to change track (97
 markers on met5 over the partitions in the same route of r15).
+
+Long nets leave the column for the banks and partitions round the blocks, and the
+routed wire of such a net ran 1.5 to 4 times its span in run r28 (``net7713``, a bank
+write net from a ``buf_4`` in the read gap, 1,562 um of wire for 901 um). Repair
+buffers and sizes by straight trees, so after r28's first ECO stage 331 pins missed
+the slew limit at ss, 204 of them antenna diodes along such nets, and repair on the
+routed wires then changed nothing on 173 misses. From run r29 the top's repairs before
+detailed routing keep a margin of 50% on slew and load and buffer every wire longer
+than 600 um, which a ``buf_4`` drives within the limit at twice that length. On r28's
+placement (scratch trials, 4 threads, global-route parasitics at ss):
+
+.. list-table:: Repair margins before detailed routing, on run r28's placement
+   :header-rows: 1
+
+   * - figure
+     - r28's settings
+     - margin 50%
+     - margin 50%, wires to 600 um
+   * - slew and load misses after global route
+     - 562, 19
+     - 197, 4
+     - 5, 0
+   * - antenna diodes after global route, nets left over
+     - 9,602, 193
+     - 8,555, 170
+     - 4,749, 85
+   * - setup at ss after global route
+     - -0.14 ns
+     - -0.16 ns
+     - -0.30 ns
+   * - top cells at global route
+     - 35,870
+     - 36,306
+     - 38,082
+
+Every column has run r29's scan entry. Each ECO stage then gives the
+driver of every net still over the slew or load limit the strongest cell of its kind,
+up to three times. On r28's first ECO stage, with sign-off's parasitics at ss, that
+took the slew misses from 331 to 116 and the load misses from 3 to none before
+legalisation and routing. The rest lay on 9 nets of 1,600 to 3,500 um, 3 of them
+driven by partition pins.
 
 Power
 -----

@@ -385,15 +385,27 @@ typical-only view and are estimates.
    * - r28
      - b286419 to 4fbbe53 (side tree grouped, partition pins buffered, budgets after extraction in every ECO stage), on r16's partition views
      - ``falzarego_am``
-     - first ECO stage, sign-off's layout checks alone (no sign-off): routing, DRC and LVS pass; clock-pin slew passes; slack, electrical, antenna and port skew open; the second stage had not ended when this was written
-     - -0.266
-     - -2.74
-     - +0.035 at ff
+     - first ECO stage, sign-off's layout checks alone (no sign-off): setup -0.266 ns (TNS -2.74 ns), 331 slew pins, 41 antenna nets; then the second ECO stage (0316f42), SIGNOFF OPEN (26 checks passed): setup, port skew on one register, slew on 178 pins and 5 antenna nets open; routing, DRC, LVS, clock-pin slew and hold pass
+     - -0.059
+     - -0.099
+     - +0.037 at ff
      - none
      - 0
      - 14,858
      - not kept
      - 2,702.5 x 1,928.5
+   * - r29
+     - 74d4d2b, then c9edbc5 before the stages that it changes; a clean clone, ``make -k signoff``
+     - both
+     - not finished when this was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
 ``road_match_place.png`` after placement (run r03, before the road array was placed
@@ -410,7 +422,8 @@ down), ``falzarego_am_congestion_r22.png`` at run r22's global route (trial ta),
 ``falzarego_am_route_r25.png`` after run r25's third ECO stage (the met5 wires that
 wander over bank 2, top right, are the shorts), ``road_match_route_r27.png``
 after the partition's ECO in run r27 (both scaled down), and
-``falzarego_am_route_r28_eco.png`` after run r28's first ECO stage (scaled down).
+``falzarego_am_route_r28_eco.png`` after run r28's first ECO stage and
+``falzarego_am_route_r28.png`` after its second (both scaled down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.
@@ -423,6 +436,6 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
 ``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 and r20 in ``r19_top_route.rst``, r21 in
 ``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, r23 in ``r23_top_eco.rst``, r24 in ``r24_top_eco2.rst``, r25 and r26 in
-``r25_top_eco3.rst``, r27 in ``r27_clean_checkout.rst``, r28 in ``r28_top_side_tree.rst``, and the checks of the
+``r25_top_eco3.rst``, r27 in ``r27_clean_checkout.rst``, r28 in ``r28_top_side_tree.rst``, r29 in ``r29_clean_checkout.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

@@ -163,5 +163,70 @@ in the second stage. In a scratch run of the stage on r28's first-stage database
 selected net6229, net5964 and net5966, routed them in corridors, and went on to
 repair with setup at -0.263 ns; that run was stopped there. The stage's run without
 corridors was then stopped too, in its first detailed route, since the committed
-stage now takes the corridors again. The second stage has not yet run to its end on
-r28.
+stage now takes the corridors again.
+
+The second stage was then run to its end with the corridors (flow of 0316f42 for the
+stage, 7,135 s at 12 threads). It routed net6229, net5964 and net5966 in corridors and
+read setup -0.263 ns, hold +0.035 ns, 328 slew and 3 capacitance misses. Repair at a
+30% margin found 505 slew and 28 capacitance misses and resized 246 cells and added 85
+buffers, setup repair resized 22 cells on 42 failing endpoints, and hold repair added
+one buffer. The slew repair after hold repair then found 173 slew and 10 capacitance
+misses and changed nothing. 3,022 nets were routed again (86 new). The antenna rounds
+found 75 nets (396 diodes) and 19 nets (149 diodes), and 5 nets were left.
+
+Sign-off
+--------
+
+The final stage built from the second ECO stage was signed off with ``make -o
+build/falzarego_am/eco/falzarego_am.odb -o build/road_match/final/final.gds -o
+build/signoff/road_match.status build/signoff/falzarego_am.status``, on r16's
+partition views. The ``-o`` flags keep make from building the partition and the
+top's stages again for commits made during the run (the tree stage's shared
+procedure, the repair margins and the scan entry of run r29), which r28's database
+does not have.
+
+::
+
+    SIGNOFF OPEN falzarego_am (not signed off): 26 passed; open: antenna, slack, clocks, electrical
+    slack      setup/func/ss_100C_1v60 -0.058556 ns, survivor_words[210]_reg/Q to
+               u_ghost_filter.dropped_by_pair[51]_reg/D; 2 of 6566 endpoints miss, by 0.09861 ns in all
+    slack      hold/func/ss_100C_1v60 0.20859 ns, scan_in[41] to u_pattern_store.host_words[255]_reg/SCD
+    slack      hold/func/ff_n40C_1v95 0.03654 ns, u_pattern_store.addr0[5]_reg/Q to u_pattern_store.u_bank_0.u_macro/addr0[5]
+    clocks     port_skew/func/ss_100C_1v60/core_clk 0.64661 ns (at most 0.5),
+               u_pattern_store.host_words[255]_reg/CLK at 5.691, mean 5.044; 1 of 131 port registers over
+    electrical slew/func/ss_100C_1v60 178 pins over; worst ANTENNA_2454/DIODE 3.569 ns (at most 1.5)
+    antenna    5 nets break an antenna rule: lookup_words[64] on met1 at _23230_/B (ratio 400.24, at most 400.00), ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r24 (second ECO stage)
+     - r28 (second ECO stage)
+   * - clock-pin slew at tt
+     - 277 ps, 63 of 2,833 pins over
+     - passes
+   * - port skew at ss (``core_clk``)
+     - 0.924 ns, 30 of 131 port registers over
+     - 0.647 ns, 1 over (``host_words[255]_reg``)
+   * - setup at ss
+     - -0.626 ns on 7 endpoints
+     - -0.059 ns on 2 endpoints (TNS -0.099 ns), in the ghost filter
+   * - hold at ss and ff
+     - -0.058 ns at ss
+     - +0.209 ns at ss, +0.037 ns at ff
+   * - slew and capacitance at ss
+     - 175 slew pins
+     - 178 slew pins (36 at tt, 12 at ff), capacitance passes
+   * - antenna nets
+     - 19
+     - 5
+   * - routing, DRC, LVS, IR, power, bench, mutants, coverage, gate-level simulation
+     - pass
+     - pass
+
+r28 is the top's best routed database so far. Its remaining slew misses lie on nets
+whose routed wire runs far round the blocks, which repair, buffering by straight
+trees, does not see: the worst is still ``net9083`` (3.57 ns at its 11 diodes).
+Run r29's repair margins, wire length and driver upsizing answer these, and its scan
+entry the port skew. The picture of this layout is ``falzarego_am_route_r28.png``.

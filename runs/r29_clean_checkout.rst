@@ -1,0 +1,101 @@
+r29: scan entry, repair margins and driver upsizing, from a clean clone
+=======================================================================
+
+Run r28's first ECO stage left four classes open at the top (run r28's record): port
+skew on one register, setup in the ghost filter, 331 slew pins and 41 antenna nets.
+r29 builds both levels with ``make -k signoff`` from a clean clone with an empty build
+folder. It was started at 74d4d2b, and the commits up to c9edbc5 were pulled into the
+clone before any stage that they touch had run. The flow of
+r29 changes three things at the top:
+
+* Each scan chain enters at the first flop of its walk that no clock gate drives
+  (stitch stage). Chain 41 entered at ``u_pattern_store.host_words[255]_reg``, behind
+  bank 7's port-0 gate south of the bank, which the gate tree's leaf in the read gap
+  east of partition 3 reached over about 900 um of wire and two of the clock net
+  repair's buffers. ``scan_in[41]`` made it a port register, clocked 0.669 ns after
+  the port registers' mean at ss (r28's first ECO stage, sign-off's layout checks), and
+  the hold miss of run r24 at ``scan_in[41]`` was on the same register.
+* The repairs before detailed routing keep a 50% margin on slew and load and buffer
+  every wire longer than 600 um. Repair buffers by straight trees, and r28's routed
+  nets ran 1.5 to 4 times their span round the blocks.
+* Each ECO stage gives the driver of every net still over the slew or load limit after
+  repair the strongest cell of its kind, up to three times. Clock nets and partition
+  pins keep their drivers.
+
+Trials
+------
+
+On r28's placement, in a scratch copy of the flow with 4 threads, from the placement
+stage (the margins) or the stitch stage (the scan entry) to global route. Parasitics
+are those of global route, read at ss by a scratch script that reads the flow's SDC
+again after them; its port registers are those that an input other than
+``scan_en`` and ``test_mode`` reaches, or that reach an output (133).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r28's own global route
+     - scan entry
+     - and margin 50%
+     - and wires to 600 um (r29)
+   * - port registers at ss
+     - 4.434 to 5.368 ns, mean 4.732, 1 over 0.5 ns (``host_words[255]_reg``)
+     - 4.354 to 4.841 ns, mean 4.693, none over
+     - 4.288 to 4.694 ns, mean 4.577, none over
+     - 4.783 to 5.260 ns, mean 5.110, none over
+   * - clock pins over 150 ps at tt
+     - none (129 ps)
+     - none (129 ps)
+     - none (129 ps)
+     - none (129 ps)
+   * - setup at ss (WNS, TNS)
+     - -0.29, -0.82 ns
+     - -0.14, -0.20 ns
+     - -0.16, -0.54 ns
+     - -0.30, -1.39 ns
+   * - slew and load misses at ss
+     - not measured
+     - 562, 19
+     - 197, 4
+     - 5, 0
+   * - antenna diodes after global route, nets left over
+     - not read
+     - 9,602, 193
+     - 8,555, 170
+     - 4,749, 85
+   * - top cells
+     - not read
+     - 35,870
+     - 36,306
+     - 38,082
+
+With the wire length the clock tree's heads arrive about 0.5 ns later (5.10 to 5.24 ns
+at ss at the tree stage, against 4.77 to 4.84 ns), balanced by more delay buffers; the
+cause was not traced. The worst setup path at global route moves from the ghost filter
+to ``u_survivor_queue.read_pointer[0]_reg``. Global routing left 3 edges one track over
+capacity (r28: one).
+
+The upsizing was tried on r28's first ECO stage with sign-off's parasitics at ss,
+before legalisation and routing: 77 drivers upsized in three passes (71 in the first,
+mostly ``buf_2`` to ``buf_6`` cells to ``buf_16`` and ``sdfxtp_2`` registers to
+``sdfxtp_4``) took the
+slew misses from 331 to 116 and the load misses from 3 to none. The rest lay on 9 nets
+of 1,600 to 3,500 um: 3 driven by partition pins (``cand_hits[356]``,
+``cand_hits[260]``, ``cand_valid[5]``), ``net9083`` from a ``buf_16`` that a repair put
+at partition 0's ``scan_out[0]`` pin, whose net then took the old net's guides round
+partitions 0 and 2 (3,506 um for 859 um), and 5 more whose drivers were then at their
+strongest cell.
+
+A tree stage that grouped the gate tree's gates like the side tree's registers, with
+the repair's buffers below its leaves taken out, was tried first: at global route it
+left ``host_words[255]_reg`` 0.53 ns after the mean, raised the mean from 4.73 to
+5.17 ns and setup from -0.29 to -0.68 ns, and was taken out again (91b822c).
+
+Run
+---
+
+Started 2026-12-26 at 74d4d2b. The commits to c9edbc5, which change only the ECO
+script and the top's settings, were pulled while the partition was in global and
+detailed routing. Not finished when this record was written: the results follow in this
+record once the run has ended.

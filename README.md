@@ -8,9 +8,9 @@ and sends the surviving roads on a 64-bit stream. An AHB-Lite slave loads the ba
 holds the configuration, and an MBIST controller tests all eight macros. It is built in
 sky130 (sky130_fd_sc_hd) for 83.3 MHz, with full scan.
 
-![the assembled block after routing and its second ECO, run r24](runs/falzarego_am_route.png)
+![the assembled block after routing and its second ECO, run r28](runs/falzarego_am_route_r28.png)
 
-The assembled block after detailed routing and its two ECO stages (run r24, 2,702.5 x
+The assembled block after detailed routing and its two ECO stages (run r28, 2,702.5 x
 1,928.5 um): the eight banks in two stacks at the west and east edges, the four
 `road_match` partitions beside them and the centre column between. The partition
 after its own routing is in `runs/road_match_route.png` (run r16).
@@ -20,54 +20,47 @@ after its own routing is in `runs/road_match_route.png` (run r16).
 The design is not signed off. The `road_match` partition is: its sign-off run r16
 ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps and no
 routing, LVS, DRC, antenna or electrical miss, and run r27 signed it off again from a
-clean clone (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns; 670b6eb brought to dd47a86). The top's last complete
-sign-off is run r24 (flow of 2c885c5, on r16's partition views), which ends SIGNOFF
-OPEN with 26 checks passed. Its routing, DRC and LVS are clean, and IR drop, power,
-the bench, mutants, coverage, gate-level simulation and equivalence pass. Four checks
-stay open: setup -0.626 ns on 7 endpoints at ss and hold -0.058 ns at one scan input
-at ss, slew over the limit on 175 pins, 19 antenna nets, and clock-pin slew of 277 ps
-on 63 pins with port skew of 0.924 ns on the road output registers.
+clean clone (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns; 670b6eb brought to dd47a86).
 
-Run r28, not finished at the last commit, builds the top again with a changed clock tree
-stage and ECO stages, and the committed flow builds r28, not r24. Both clock misses of
-r24 came from the side tree's last level, which drove up to 19 registers from each of
-its 16 leaves and put up to two repair buffers before the far ones. The tree stage now
-groups those registers behind buffers of their own, at most 8 within 80 um, and buffers
-each partition's clock pin beside it. Every ECO stage reads the port budgets after the
-routed parasitics, since read before them they named a reference register 0.42 ns
-later than sign-off's (found in run r25, dd47a86). `signoff` with only its layout checks (so no
-sign-off) on r28's first ECO stage (flow of 4fbbe53) measures clock-pin slew of
-124 ps at tt with no pin over, port skew of 0.669 ns at ss on one register
-(`host_words[255]_reg`, behind a bank collar's clock gate that the clock net repair
-left two buffers late), hold met at every corner, and routing, DRC and LVS clean.
-Setup misses by 0.266 ns on 25 endpoints inside the ghost filter, and the layout has
-331 slew pins, 3 capacitance pins and 41 antenna nets, all more than r24's. The second
-ECO stage, which repairs slew at a 30% margin and antennas in two rounds, has not yet
-run to its end on r28 (run r28's record). The table below keeps r24's figures where r28 has no sign-off of
-its own.
+The top's best sign-off is run r28 (flow of b286419 to 0316f42, on r16's partition
+views), which ends SIGNOFF OPEN with 26 checks passed. Routing, DRC, LVS, IR drop,
+power, hold, clock-pin slew, the bench, mutants, coverage, gate-level simulation and
+equivalence pass. Four checks stay open: setup -0.059 ns on 2 endpoints in the ghost
+filter, port skew of 0.647 ns on one register (`host_words[255]_reg`, where
+`scan_in[41]` enters its chain behind a far clock gate), slew over the limit on 178
+pins at ss, and 5 antenna nets. Against run r24, the sign-off before, setup, port
+skew and antennas are much smaller, and the slew count is about the same (175). The slew
+misses lie on nets whose routed wire runs far round the blocks, which repair, buffering
+by straight trees, does not see.
+
+Run r29, from a clean clone, was not finished at the last commit. Its flow answers the
+rest of r28's misses: the top's chains enter at an ungated flop, the repairs before
+detailed routing keep a 50% margin and buffer every wire longer than 600 um, and the
+ECO stages upsize the drivers of nets still over the slew or load limit. In trials on
+r28's placement these gave no port register over the skew limit and 5 slew misses at
+global route (r28's settings: 562), and upsizing took r28's first-stage slew misses
+from 331 to 116 (run r29's record, and the specification's Clocks and Floorplan
+sections).
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
-feed the final stage. Run r25's third stage closed setup and hold by sign-off's timing
-of the top but failed routing on shorts over bank 2, and its rerun (r26) routed a
-quarter of the die's nets again and was ended in its first detailed route, with no
-database. The project's own checks pass on r24's final netlists (scan trace and shift,
-reset simulation, floorplan targets, IR shares, MBIST result) except flat timing,
-which misses setup at ss in func and bist on r24's `road_ready` path and hold at ss at
-the same scan input; every path across a partition's edge passes. Every miss is listed
-in `signoff/pending`. No release has been declared. The RTL is frozen at commit
-361cb98 with two changes since (below), and the outlines are unchanged.
+feed the final stage. The project's own checks on r28's final netlists pass (scan
+trace and shift, reset simulation, floorplan targets, IR shares, MBIST result) except
+flat timing, which misses setup by the top's own 0.059 ns; every path across a
+partition's edge passes. Every miss is listed in `signoff/pending`. No release has been declared.
+The RTL is frozen at commit 361cb98 with two changes since (below), and the outlines
+are unchanged.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock | 12.0 ns | setup +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
 | hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
-| top setup and hold | 0 ns | setup -0.626 ns on 7 endpoints and hold -0.058 ns at one scan input, at ss; r28's first ECO stage (layout checks alone): setup -0.266 ns on 25 endpoints, hold met (+0.035 ns at ff) | r24, 2c885c5; r28, 4fbbe53 |
+| top setup and hold | 0 ns | setup -0.059 ns on 2 endpoints at ss (TNS -0.099 ns), in the ghost filter; hold +0.037 ns at ff, +0.209 ns at ss (r24: setup -0.626 ns, hold -0.058 ns at ss) | r28, 0316f42 |
 | partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
-| top routing | no violation | none: 0 router violations, DRC and LVS clean; the same on r28's first ECO stage (layout checks alone) | r24, 2c885c5; r28, 4fbbe53 |
-| top slew and capacitance at ss | none over | 175 slew pins (worst 2.084 ns); r28's first ECO stage: 331 slew pins (worst 3.529 ns at an antenna diode) and 3 capacitance pins (layout checks alone) | r24, 2c885c5; r28, 4fbbe53 |
-| top antennas | no net over | 19 nets; r28's first ECO stage: 41 nets (layout checks alone) | r24, 2c885c5; r28, 4fbbe53 |
-| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 124 ps at the top, no pin over (layout checks alone; r24: 277 ps on 63 of 2,833 pins) | r16, 685e79d; r28, 4fbbe53 |
-| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.669 ns at the top on one register, `host_words[255]_reg` (layout checks alone; r24: 0.924 ns on 30) | r16, 685e79d; r28, 4fbbe53 |
+| top routing | no violation | none: 0 router violations, DRC and LVS clean | r28, 0316f42 |
+| top slew and capacitance at ss | none over | 178 slew pins (worst 3.569 ns at an antenna diode); capacitance passes (r24: 175 slew pins) | r28, 0316f42 |
+| top antennas | no net over | 5 nets (r24: 19) | r28, 0316f42 |
+| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 124 ps at the top, no pin over (r24: 277 ps on 63 of 2,833 pins) | r16, 685e79d; r28, 0316f42 |
+| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.647 ns at the top on one register, `host_words[255]_reg` (r24: 0.924 ns on 30) | r16, 685e79d; r28, 0316f42 |
 | synthesised cells, block | about 77,000 | 67,546 (4 x 13,172 + 14,858) | r16 and r19, 685e79d and 6e136cd |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
@@ -76,11 +69,11 @@ in `signoff/pending`. No release has been declared. The RTL is frozen at commit
 | MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 685e79d (`road_match`, in r16) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 685e79d (r16) |
-| bench run time | 40 s for all runs | 80 s at the top (over), 81 s in r24's sign-off | signoff bench, 185bd5d; r24, 2c885c5 |
-| scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r24, 2c885c5 |
+| bench run time | 40 s for all runs | 80 s at the top (over), 74 s in r28's sign-off | signoff bench, 185bd5d; r28, 0316f42 |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r28, 0316f42 |
 | channels between partitions | at most 25 um | 22.46 um | r24, 2c885c5 |
-| static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.374% top (0.389% in all on VDD) | r16 and r24, 685e79d and 2c885c5 |
-| flat timing across levels | closed | setup -0.675 ns at ss in func and bist; paths across a partition's edge pass (+0.262 ns); hold -0.013 ns at ss at `scan_in[41]`; every mode at ff passes | r24, 2c885c5 |
+| static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.377% top | r16 and r28, 685e79d and 0316f42 |
+| flat timing across levels | closed | setup -0.059 ns at ss in func and bist (the top's own ghost-filter paths); paths across a partition's edge pass (setup +0.320 ns, hold +0.142 ns); hold +0.037 ns; every mode at ff passes | r28, 0316f42 |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
 estimates. The surviving control mutant is argued equivalent in the verification
