@@ -20,8 +20,7 @@ routing, DRC, LVS, hold and clock-pin slew pass, every port path meets its budge
 and setup inside the ghost filter, port skew on one scan register, slew and antennas
 are open (listed at the end of this document). The port table, clock means, IR drop,
 open items, flat timing and the project's other checks on the final netlists are
-r28's. The hand-off check ran on the database of run r19, so its figures are r19's.
-Each figure names its run. Run r29, which changes the top's scan entry, repair margins
+r28's, and so is the hand-off check. Each figure names its run. Run r29, which changes the top's scan entry, repair margins
 and ECO sizing, had not ended at this writing.
 
 .. list-table::
@@ -91,11 +90,11 @@ other folders, so that views can be written from saved databases. ``make
 check-handoff`` checks every view against the final DEF files and the netlists, and
 ``make check-handoff-bad`` checks that broken copies of the views fail. With the
 partition's views written through the default paths from run r16 and the top's from
-run r19's saved final database (``HANDOFF_TOP``), ``make check-handoff`` passed all 20
-of its checks, among them the top's SPEF with 18,752 nets at each corner and its
-Liberty views at three corners, each written in a session of its own (run record
-r19). The SPEF holds ten nets fewer than the 18,762 of r19's routing check, and the
-ten have not been identified. The check has not been repeated on the databases of runs r23 and r24.
+run r28's final database, ``make check-handoff`` passed all 20 of its checks, among
+them the top's SPEF with 18,930 nets at each corner and its Liberty views at three
+corners, each written in a session of its own. The SPEF holds ten nets fewer than the
+18,940 signal nets of r28's routing check, as r19's did, and the ten have not been
+identified.
 
 .. list-table:: Views of ``falzarego_am``
    :header-rows: 1
@@ -359,7 +358,7 @@ covered. The block has 47 chains,
 ``scan_in[k]`` to ``scan_out[k]``, none of which inverts. Chains 0 to 45 are clocked by
 ``core_clk`` (chains 0 to 39 run through the partitions), and chain 46 by ``HCLK``. The
 longest holds 456 flops, so a full load takes 456 shift cycles (MBIST and scan pin
-lists, Scan chains, from the final files of runs r16 and r24).
+lists, Scan chains, from the final files of runs r16 and r28).
 
 MBIST runs with ``test_mode`` and ``scan_en`` low and the clocks at their functional
 periods. ``HRESETn`` may stay high, and the host may read the registers while MBIST
