@@ -239,7 +239,7 @@ Measured slack
 The partition's figures come from run r16's sign-off (SIGNOFF PASS): the worst path
 from or to each group of ports at each of the three corners, read in OpenSTA from that
 run's final database, extracted parasitics and the partition's SDC. The top's figures
-come from run r23's sign-off (SIGNOFF OPEN), which was built against the views that
+come from run r28's sign-off (SIGNOFF OPEN), which was built against the views that
 run r16 wrote, and are read from that sign-off's timing reports. The partition built
 again from a clean checkout (run r27) also ended SIGNOFF PASS, with setup +0.178 ns
 and hold +0.087 ns. Its port slacks have not been tabled here.
@@ -249,7 +249,7 @@ of the whole path from the top's register to the partition's register (or back),
 with the partition's share taken from its Liberty view. Each figure is the worst over
 the three corners, and for the top over the four instances. The top's reports give
 the worst path at each endpoint only, so a port none of whose paths is the worst at
-its endpoint would have no top figure. In run r23 every group has one.
+its endpoint would have no top figure. In run r28 every group has one.
 
 .. list-table:: ``func`` mode (12.0 ns)
    :header-rows: 1
@@ -258,44 +258,44 @@ its endpoint would have no top figure. In run r23 every group has one.
      - delay, max / min (ns)
      - driver or load
      - partition, r16, setup / hold (ns)
-     - top, r23, setup / hold (ns)
+     - top, r28, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
      - +4.389 (ss) / +0.449 (ff)
-     - +6.993 (ss, instance 1) / +0.319 (ff, instance 3)
+     - +6.870 (ss, instance 0) / +0.341 (ff, instance 2)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
      - +4.269 (ss) / +0.461 (ff)
-     - +7.164 (ss, instance 3) / +0.333 (ff, instance 0)
+     - +6.926 (ss, instance 3) / +0.322 (ff, instance 0)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
      - +3.317 (ss) / +0.234 (ff)
-     - +0.507 (ss, instance 3, ``cand_done`` to the ingest's ``reserved[5]``) /
-       +0.099 (ff, instance 3, ``cand_hits[42]`` to ``survivor_words[442]``)
+     - +0.409 (ss, instance 2, ``cand_valid[0]`` to the ingest's ``reserved[5]``) /
+       +0.124 (ff, instance 3, ``cand_road[9]`` to ``survivor_words[451]``)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
      - +1.497 (ss) / +0.818 (ff)
-     - +3.065 (ss, instance 3) / +0.869 (ff, instance 1)
+     - +2.998 (ss, instance 3) / +0.838 (ff, instance 1)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
      - recovery +5.028 (ss) / removal +0.671 (ff)
-     - +6.753 (ss, instance 2) / +0.737 (ff, instance 0)
+     - +6.591 (ss, instance 2) / +0.761 (ff, instance 0)
    * - ``scan_in[9:0]``
      - input 7.0 / 0.5
      - ``buf_2``
      - +2.631 (ss) / +0.630 (ff)
-     - +3.764 (ss, instance 0) / +0.732 (ff, instance 2)
+     - +3.638 (ss, instance 0) / +0.754 (ff, instance 2)
    * - ``scan_out[9:0]``
      - output 7.0 / 0.0
      - 0.020 pF
      - +2.517 (ss) / +0.331 (ff)
-     - +2.853 (ss, instance 1) / +0.474 (ff, instance 2)
+     - +1.719 (ss, instance 0) / +0.726 (ff, instance 0)
    * - ``scan_en``
      - none, held at 0
      - ``buf_2``
@@ -314,28 +314,28 @@ its endpoint would have no top figure. In run r23 every group has one.
      - delay, max / min (ns)
      - driver or load
      - partition, r16, setup / hold (ns)
-     - top, r23, setup / hold (ns)
+     - top, r28, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
      - +32.389 (ss) / +0.449 (ff)
-     - +34.993 (ss, instance 1) / +0.319 (ff, instance 3)
+     - +34.870 (ss, instance 0) / +0.341 (ff, instance 2)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
      - +32.269 (ss) / +0.461 (ff)
-     - +35.164 (ss, instance 3) / +0.333 (ff, instance 0)
+     - +34.926 (ss, instance 3) / +0.322 (ff, instance 0)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
      - +31.317 (ss) / +0.234 (ff)
-     - +28.507 (ss, instance 3) / +0.099 (ff, instance 3)
+     - +28.409 (ss, instance 2) / +0.124 (ff, instance 3)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
      - +29.497 (ss) / +0.818 (ff)
-     - +31.065 (ss, instance 3) / +0.869 (ff, instance 1)
+     - +30.998 (ss, instance 3) / +0.838 (ff, instance 1)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
@@ -345,12 +345,12 @@ its endpoint would have no top figure. In run r23 every group has one.
      - input 12.0 / 0.5
      - ``buf_2``
      - +25.631 (ss) / +0.630 (ff)
-     - +25.764 (ss, instance 0) / +0.732 (ff, instance 2)
+     - +25.638 (ss, instance 0) / +0.754 (ff, instance 2)
    * - ``scan_out[9:0]``
      - output 12.0 / 0.0
      - 0.020 pF
      - +25.517 (ss) / +0.331 (ff)
-     - +24.853 (ss, instance 1) / +0.474 (ff, instance 2)
+     - +23.719 (ss, instance 0) / +0.726 (ff, instance 0)
    * - ``scan_en``
      - none, held at 1
      - ``buf_2``
@@ -362,17 +362,19 @@ its endpoint would have no top figure. In run r23 every group has one.
      - not applicable
      - not applicable
 
-Every top path through a partition pin meets setup and hold in run r23. The closest
-is the ingest's reservation count ``reserved[5]``, with +0.507 ns from ``cand_done``
-of instance 3 at ``ss_100C_1v60``. In run r19 the block's ``scan_out[19]`` missed its
+Every top path through a partition pin meets setup and hold in run r28. The closest
+is the ingest's reservation count ``reserved[5]``, with +0.409 ns from ``cand_valid[0]``
+of instance 2 at ``ss_100C_1v60``. In run r23 it was +0.507 ns from ``cand_done`` of
+instance 3. In run r19 the block's ``scan_out[19]`` missed its
 output budget by 0.592 ns (r19's record). Hold does not depend on the
-period, so the hold figures are the same in both modes. Run r24, the second ECO
-stage on r23, has no miss at a partition pin either. Flat timing of both levels on
-the final netlists of runs r16 and r24 passed every path across a partition's edge
-(setup +0.262 ns at ``ss_100C_1v60``, hold +0.139 ns at ``ff_n40C_1v95``). On those
+period, so the hold figures are the same in both modes. Runs r23 and r24 had no
+miss at a partition pin either. Flat timing of both levels on the final netlists of
+runs r16 and r28 passes every path across a partition's edge (setup +0.320 ns at
+``ss_100C_1v60``, hold +0.142 ns at ``ff_n40C_1v95``), as on those of r16 and r24
+(+0.262 ns, +0.139 ns). On those
 of runs r16 and r19 it missed setup by 1.006 ns on a path across a partition's edge
 at ``ss_100C_1v60``, and its worst hold was +0.063 ns there and +0.041 ns at
-``ff_n40C_1v95`` (r19's record). Flat timing has not been run on run r28.
+``ff_n40C_1v95`` (r19's record).
 
 Run r07, the top's earlier sign-off, was built against views from run r06's
 global-routed database and an earlier top RTL. Its one miss at a partition pin was a
@@ -388,8 +390,10 @@ four partitions 0.26 ns after the top's mean. Since run r18 the taps hang on the
 of the port buffer and are balanced with the top's tree heads. Run r19's tree
 stage, whose database runs r22 and r23 were routed from, clocked the partitions 0.03
 to 0.05 ns after the top's mean (2.31 to 2.33 ns at the pin and 2.28 ns inside,
-against 4.56 ns). These figures are on placement parasitics, and the sign-off reports
-of runs r19 and r23 do not give the partitions' clock arrival after routing.
+against 4.56 ns). Run r28's tree stage, with a buffer beside each partition's clock
+pin, clocked them 0.09 to 0.04 ns before it (2.47 to 2.52 ns at the pin and 2.28 ns
+inside, against 4.84 ns). These figures are on placement parasitics, and the sign-off
+reports do not give the partitions' clock arrival after routing.
 
 Inside the partition, run r08 measured a port skew of 0.498 ns at ``ss_100C_1v60`` on
 64 of its 307 port registers, over the limit of 0.3 ns, and run r16 0.187 ns
