@@ -12,8 +12,8 @@ specification.
 Status
 ------
 
-The block is not signed off. The partition is: its sign-off run r16 ended SIGNOFF
-PASS, and run r27 passed again from a clean checkout (its layout differs slightly from
+The block is not signed off. The partition is signed off. Its sign-off run r16 ended
+SIGNOFF PASS, and run r27 passed again from a clean checkout (its layout differs slightly from
 r16's, and the views that the top reads stay r16's). The top's best sign-off run is
 r28, on r16's partition views, which ended SIGNOFF OPEN with 26 checks passed. Its
 routing, DRC, LVS, hold and clock-pin slew pass, every port path meets its budget,
@@ -27,7 +27,7 @@ and ECO sizing, had not ended at this writing.
    :header-rows: 1
 
    * - level
-     - last run
+     - signed-off run
      - commit
      - result
    * - ``road_match``
@@ -145,7 +145,7 @@ its timing and antenna checks at the macro pins will differ from the block's.
 Pins
 ----
 
-.. list-table:: Pin edges in run r19's placement
+.. list-table:: Pin edges in the placement of runs r19 to r28
    :header-rows: 1
 
    * - edge
@@ -524,6 +524,6 @@ Every check that still fails is listed below with its latest figure.
        1.5 ns at an antenna diode on ``net9083``), 36 at ``tt_025C_1v80`` and 12 at
        ``ff_n40C_1v95``; capacitance passes
      - r28
-     - Slow edges on these nets, most of them long nets to the banks' write and
-       address pins and to the partitions' scan inputs, which the timing of every
-       path through them already counts.
+     - These nets have slow edges at the slow corner. Most of them are long nets to
+       the banks' write and address pins and to the partitions' scan inputs, and the
+       timing of every path through them already counts the slow edges.

@@ -170,7 +170,7 @@ Derivation
 Partition p is placed between the stack of banks 2p and 2p+1 and the centre column.
 Its west edge faces the stack across the 50 um side channel, and its east edge faces
 the centre column, which is about 320 um wide. The east partitions are mirrored, so
-the same pins face the same neighbours on both sides. In run r19's layout the partitions' origins lie at x = 773.1 um (west) and
+the same pins face the same neighbours on both sides. In the layouts of runs r19 to r28 the partitions' origins lie at x = 773.1 um (west) and
 1,511.3 um (east, mirrored), and at y = 124.4 um (partitions 2 and 3) and 973.1 um
 (partitions 0 and 1).
 
@@ -221,10 +221,11 @@ partition's own frame and are those of run r16's final layout.
        at y = 122.7 um).
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - the block's scan pins on the south edge
-     - The first and last flop of each chain sit beside the pins, and the top's wiring
-       from the south edge takes most of the cycle: 7.0 ns in ``func``. In ``shift``
-       the block's pins have 10.0 ns outside the block and the top's wiring up to
-       2.0 ns more, which gives 12.0 ns (pins: inputs at y = 1.7 um to
+     - The first and last flop of each chain sit beside the pins. In ``func`` the
+       budget of 7.0 ns is the block's own 4.0 ns outside its pins plus up to 3.0 ns
+       of the top's wiring from the south edge. In ``shift`` the block's pins have
+       10.0 ns outside the block and the top's wiring up to 2.0 ns more, which gives
+       12.0 ns (pins: inputs at y = 1.7 um to
        16.7 um, outputs at y = 370.3 um to 435.5 um).
    * - ``scan_en``
      - the block's ``scan_en`` pin, through its buffer tree
@@ -365,10 +366,10 @@ its endpoint would have no top figure. In run r28 every group has one.
 Every top path through a partition pin meets setup and hold in run r28. The closest
 is the ingest's reservation count ``reserved[5]``, with +0.409 ns from ``cand_valid[0]``
 of instance 2 at ``ss_100C_1v60``. In run r23 it was +0.507 ns from ``cand_done`` of
-instance 3. In run r19 the block's ``scan_out[19]`` missed its
-output budget by 0.592 ns (r19's record). Hold does not depend on the
-period, so the hold figures are the same in both modes. Runs r23 and r24 had no
-miss at a partition pin either. Flat timing of both levels on the final netlists of
+instance 3. Hold does not depend on the period, so the hold figures are the same in
+both modes. Runs r19, r23 and r24 had no miss at a partition pin, and in run r19 the
+block's own ``scan_out[19]`` missed its output budget by 0.592 ns (r19's record).
+Flat timing of both levels on the final netlists of
 runs r16 and r28 passes every path across a partition's edge (setup +0.320 ns at
 ``ss_100C_1v60``, hold +0.142 ns at ``ff_n40C_1v95``), as on those of r16 and r24
 (+0.262 ns, +0.139 ns). On those
@@ -379,7 +380,7 @@ at ``ss_100C_1v60``, and its worst hold was +0.063 ns there and +0.041 ns at
 Run r07, the top's earlier sign-off, was built against views from run r06's
 global-routed database and an earlier top RTL. Its one miss at a partition pin was a
 hold of -0.185 ns from ``cand_mask`` and ``cand_hits`` to ``survivor_words``, which
-runs r19 and r23 no longer show.
+the later sign-offs (r19 to r28) no longer show.
 
 The partitions' clock pins are tapped from the top's tree so that their registers,
 counted with the partition's own insertion delay, are clocked near the mean of the
@@ -391,7 +392,7 @@ of the port buffer and are balanced with the top's tree heads. Run r19's tree
 stage, whose database runs r22 and r23 were routed from, clocked the partitions 0.03
 to 0.05 ns after the top's mean (2.31 to 2.33 ns at the pin and 2.28 ns inside,
 against 4.56 ns). Run r28's tree stage, with a buffer beside each partition's clock
-pin, clocked them 0.09 to 0.04 ns before it (2.47 to 2.52 ns at the pin and 2.28 ns
+pin, clocked them 0.04 to 0.09 ns before it (2.47 to 2.52 ns at the pin and 2.28 ns
 inside, against 4.84 ns). These figures are on placement parasitics, and the sign-off
 reports do not give the partitions' clock arrival after routing.
 

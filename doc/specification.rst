@@ -381,7 +381,7 @@ wire buffers that the clock net repair added to the side tree. The slew comes fr
 leaf clock nets up to 1.06 mm long in the stack gaps. Global routing takes a clock net
 that reaches a register clock pin for a signal net, so these run on met1 and met2,
 round the banks, at up to three times their span (``net8686``, 1,855 um of wire for
-600 um). Neither is fixed yet. Runs r23 and r24, with the same tree and placement,
+600 um). Neither was fixed before run r28 (below). Runs r23 and r24, with the same tree and placement,
 measured a port skew of 0.908 ns and 0.924 ns (r24: ``road_data[41]_reg`` at 5.679 ns
 against a mean of 4.755 ns) and clock-pin slew up to 283 ps on 64 pins and 277 ps on
 63 pins, the worst at ``u_collar_7.port0_pending_reg``. On r23's netlist ``road_data[41]_reg`` and 16 more
@@ -430,18 +430,20 @@ buffers kept, left the port registers' spread as it was (17 over). The grouped t
 costs 56 buffers and about 0.25 ns more insertion delay. After routing and the first
 ECO stage of run r28, sign-off's layout checks measured clock-pin slew of 124 ps at
 tt with no pin over, and port skew of 0.669 ns at ss on one register,
-``u_pattern_store.host_words[255]_reg``. ``scan_in[41]`` entered its chain there, which
+``u_pattern_store.host_words[255]_reg`` (0.647 ns in the sign-off after the second ECO
+stage). ``scan_in[41]`` entered its chain there, which
 made it a port register, and it hangs on bank 7's port-0 clock gate south of the bank,
 which the gate tree's leaf in the read gap east of partition 3 reached over about 900
 um of wire through two of the clock net repair's buffers. Grouping the gate tree's
 gates as the side tree's registers and taking those buffers out was tried on r28's
 placement and left the register 0.53 ns after the port registers' mean at global route,
 with the mean 0.44 ns later and setup at -0.68 ns, so it was taken out again. From run
-r29 the top's chains enter at an ungated flop instead (Scan below): on r28's placement
-(scratch trial, 4 threads) all 133 port registers then lie within 4.354 to 4.841 ns
-at ss after global route, none more than 0.5 ns from their mean. The trial counts the
-scan inputs' first registers as sign-off does; sign-off counted 131 on r28's first ECO
-stage, and the two registers between the counts were not traced.
+r29 the top's chains enter at an ungated flop instead (Scan below). With that change
+alone, on r28's placement (scratch trial, 4 threads), all 133 port registers lie within
+4.354 to 4.841 ns at ss after global route, none more than 0.5 ns from their mean, and
+with all of run r29's settings within 4.783 to 5.260 ns. The trial counts the scan
+inputs' first registers as sign-off does. Sign-off counted 131 on r28, and the two
+registers between the counts were not traced.
 
 Scan
 ----
@@ -450,14 +452,15 @@ Full scan uses ``sky130_fd_sc_hd__sdfxtp``-class flops, with chains stitched by
 location after placement and one clock domain to a chain. Each clock's flops are cut
 into slabs of equal count by height, one slab to a chain, and a chain walks its slab
 in rows 20 um tall, alternately west to east and back. A synchroniser's second stage
-follows its first in the chain, so the first stage drives nothing else. At the top each
-chain enters at the first flop of its walk that no clock gate drives, moved to the
-front, so that its scan input's first register hangs on the clock tree like the other
-port registers (from run r29; chain 41 entered at ``host_words[255]_reg`` behind bank
-7's port-0 gate before, Clocks and resets above). The partition declares its
+follows its first in the chain, so the first stage drives nothing else. From run r29
+each of the top's chains enters at the first flop of its walk that no clock gate
+drives, moved to the front, so that its scan input's first register hangs on the clock
+tree like the other port registers. Before, chain 41 entered at ``host_words[255]_reg``
+behind bank 7's port-0 gate (Clocks and resets). The partition declares its
 ten chains as ports, and the top's ``scan_in`` and ``scan_out`` buses reach every
 partition's chains and the top's own. No chain may exceed 500 flops, and chains are
-planned at no more than 450 so that repair and closure can add flops.
+planned at no more than 450 so that repair and closure can add flops. The top's
+``core_clk`` chains hold 456 flops each on the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -705,20 +708,23 @@ otherwise jog the wrong way across other nets and the straps to change track (97
 markers on met5 over the partitions in the same route of r15).
 
 Long nets leave the column for the banks and partitions round the blocks, and the
-routed wire of such a net ran 1.5 to 4 times its span in run r28 (``net7713``, a bank
-write net from a ``buf_4`` in the read gap, 1,562 um of wire for 901 um). Repair
-buffers and sizes by straight trees, so after r28's first ECO stage 331 pins missed
-the slew limit at ss, 204 of them antenna diodes along such nets, and repair on the
-routed wires then changed nothing on 173 misses. From run r29 the top's repairs before
-detailed routing keep a margin of 50% on slew and load and buffer every wire longer
-than 600 um, which a ``buf_4`` drives within the limit at twice that length. On r28's
-placement (scratch trials, 4 threads, global-route parasitics at ss):
+routed wire of such a net ran 1.5 to 4 times its span in run r28 (``net7713``, from a
+``buf_4`` in the read gap to bank 7's ``din0[28]``, 1,562 um of wire for 901 um at
+the route stage).
+Repair buffers and sizes as if each wire ran straight. After r28's first ECO stage
+331 pins missed the slew limit at ss, 204 of them antenna diodes along such nets, and
+in the second ECO stage repair on the routed wires found 173 misses and changed
+nothing (178 pins at sign-off). From run r29 the top's repairs before detailed
+routing keep a margin of 50% on slew and load and buffer every wire longer than 600
+um, the limit that the tree stage already sets for clock nets. On r28's placement
+(scratch trials, 4 threads, global-route parasitics at ss, each with run r29's scan
+entry):
 
 .. list-table:: Repair margins before detailed routing, on run r28's placement
    :header-rows: 1
 
    * - figure
-     - r28's settings
+     - r28's margins
      - margin 50%
      - margin 50%, wires to 600 um
    * - slew and load misses after global route
@@ -738,7 +744,7 @@ placement (scratch trials, 4 threads, global-route parasitics at ss):
      - 36,306
      - 38,082
 
-Every column has run r29's scan entry. Each ECO stage then gives the
+Each ECO stage then gives the
 driver of every net still over the slew or load limit the strongest cell of its kind,
 up to three times. On r28's first ECO stage, with sign-off's parasitics at ss, that
 took the slew misses from 331 to 116 and the load misses from 3 to none before

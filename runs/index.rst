@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow. Setup is at ``ss_100C_1v60`` and hold at
-``ff_n40C_1v95``, with 5% derates and the specification's uncertainty, ideal clocks and
+Each row is one run of the flow. Setup is at ``ss_100C_1v60`` and hold at the corner
+named in each cell, with 5% derates and the specification's uncertainty, ideal clocks and
 placement parasitics until the clock tree is built. Cells are those of the synthesised
 netlist; placed instances exclude taps. Figures on macro paths rest on the SRAM's
 typical-only view and are estimates.
@@ -388,7 +388,7 @@ typical-only view and are estimates.
      - first ECO stage, sign-off's layout checks alone (no sign-off): setup -0.266 ns (TNS -2.74 ns), 331 slew pins, 41 antenna nets; then the second ECO stage (0316f42), SIGNOFF OPEN (26 checks passed): setup, port skew on one register, slew on 178 pins and 5 antenna nets open; routing, DRC, LVS, clock-pin slew and hold pass
      - -0.059
      - -0.099
-     - +0.037 at ff
+     - +0.034 at tt
      - none
      - 0
      - 14,858

@@ -30,7 +30,8 @@ the figures in the specification (Clocks and resets), and r28's own stages repea
 them exactly at 12 threads: the heads' mean arrivals at ss at 4.77 to 4.84 ns (r24:
 4.53 to 4.61 ns), the partitions clocked at 2.47 to 2.52 ns at the pin plus 2.28 ns
 inside against the top's mean of 4.84 ns, and setup -0.504 ns at global route on the
-stage's own budgets.
+stage's own budgets (-0.29 ns with the budgets read again after the wires, as in the
+specification's trial).
 
 Clock figures on the routed database
 ------------------------------------
@@ -124,7 +125,7 @@ the project's own checks were not run on this database.
      - pass
      - pass
 
-Both clock misses of r24 are gone but one. The one register left over the port skew
+Clock-pin slew is closed, and port skew is left on one register. The one register left over the port skew
 limit is ``host_words[255]_reg``, which counts as a port register because
 ``scan_in[41]`` enters its chain there. It hangs on bank 7's port-0 clock gate
 (``u_collar_7.u_port0_gate``) in the gate tree, and the clock net repair put two
@@ -132,7 +133,7 @@ buffers (``wire8674``, ``wire8673``) between that tree's leaf and the gate, as i
 below the side tree's leaves. It is clocked 0.67 ns after the mean at ss (0.387 ns at
 tt and 0.234 ns at ff, both within the limit). Taking the repair's buffers out below
 the gate tree's leaves too, or a chain that enters at an ungated register, would bring
-it in. Neither has been tried. The setup misses are
+it in. Both were tried later on r28's placement (run r29's record). The setup misses are
 logic paths of the ghost filter (11.3 ns of logic from ``survivor_words`` to
 ``dropped_by_pair``), which the second stage repairs again. The slew misses are led by
 antenna diodes. The worst two, ``ANTENNA_2454`` and ``ANTENNA_2452`` (3.5 ns), are
@@ -196,6 +197,9 @@ does not have.
                u_pattern_store.host_words[255]_reg/CLK at 5.691, mean 5.044; 1 of 131 port registers over
     electrical slew/func/ss_100C_1v60 178 pins over; worst ANTENNA_2454/DIODE 3.569 ns (at most 1.5)
     antenna    5 nets break an antenna rule: lookup_words[64] on met1 at _23230_/B (ratio 400.24, at most 400.00), ...
+    clocks     slew/func/tt_025C_1v80 124.44 ps (at most 150); 0 pins over
+    ir         drop/VDD 0.37678 % (at most 2), 6.78 mV; drop/VSS 0.3765 %, 6.78 mV
+    bench      rtl_simulation_s 74.12
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +209,7 @@ does not have.
      - r28 (second ECO stage)
    * - clock-pin slew at tt
      - 277 ps, 63 of 2,833 pins over
-     - passes
+     - 124 ps, none over
    * - port skew at ss (``core_clk``)
      - 0.924 ns, 30 of 131 port registers over
      - 0.647 ns, 1 over (``host_words[255]_reg``)
@@ -214,7 +218,7 @@ does not have.
      - -0.059 ns on 2 endpoints (TNS -0.099 ns), in the ghost filter
    * - hold at ss and ff
      - -0.058 ns at ss
-     - +0.209 ns at ss, +0.037 ns at ff
+     - met, worst +0.034 ns at tt (+0.209 ns at ss, +0.037 ns at ff)
    * - slew and capacitance at ss
      - 175 slew pins
      - 178 slew pins (36 at tt, 12 at ff), capacitance passes
@@ -226,7 +230,56 @@ does not have.
      - pass
 
 r28 is the top's best routed database so far. Its remaining slew misses lie on nets
-whose routed wire runs far round the blocks, which repair, buffering by straight
-trees, does not see: the worst is still ``net9083`` (3.57 ns at its 11 diodes).
-Run r29's repair margins, wire length and driver upsizing answer these, and its scan
-entry the port skew. The picture of this layout is ``falzarego_am_route_r28.png``.
+whose routed wire runs far round the blocks. Repair does not allow for that, since it
+buffers as if the wire ran straight. The worst is still ``net9083`` (3.57 ns at its
+11 diodes). Run r29's repair margins, wire length and driver upsizing address these,
+and its scan entry the port skew, but not the setup miss in the ghost filter. The
+picture of this layout is ``falzarego_am_route_r28.png``.
+
+Project checks and hand-off
+---------------------------
+
+The project's own checks ran on r28's final netlists and r16's partition (``make -k
+-o ... check-scan check-reset check-targets``, with the same ``-o`` flags). All pass
+but flat timing, which misses by the top's own setup paths.
+
+::
+
+    chains 47, scan flops 19149, on chains 19149, longest 456, shortest 97
+    SCAN CHAINS PASS
+    SCAN SHIFT PASS
+    reset_sim: all runs passed
+    mode   corner         setup_ns  setup_tns   hold_ns   hold_tns cross_setup  cross_hold  status
+    func   ss_100C_1v60     -0.059     -0.099     0.132      0.000       0.320       0.655  negative slack
+    func   ff_n40C_1v95      3.914      0.000     0.037      0.000       5.431       0.142  ok
+    shift  ss_100C_1v60      8.319      0.000     0.132      0.000      23.542       0.655  ok
+    shift  ff_n40C_1v95     10.950      0.000     0.037      0.000      27.431       0.142  ok
+    bist   ss_100C_1v60     -0.059     -0.099     0.132      0.000       0.320       0.655  negative slack
+    bist   ff_n40C_1v95      3.914      0.000     0.037      0.000       5.431       0.142  ok
+    channel u_road_match_0/2 (um)                     22.46   at most 25.0
+    centre column at u_road_match_0 (um)             320.12   about 320.0
+    port-1 capture flops, banks 0/1                      64   64 in the read gap
+    block targets of falzarego_am passed
+    rail    partition %    top %  total %  status
+    VDD           0.015    0.377    0.392  ok
+    VSS           0.007    0.377    0.384  ok
+    build/signoff/falzarego_am/bench/run.test=bist.log: 10257 cycles, 8 of 8 banks pass, ok
+
+The port slacks in the integration notes and the partition document were read from
+this sign-off's timing reports (``sta.tsv`` of each mode and corner) by a scratch
+script that takes the worst path from or to each port group. The clock means are
+sign-off's ``clock_arrival`` figures, and the reference pins those of its effective
+SDC (``u_survivor_queue.storage[435]_reg/CLK`` for ``core_clk`` and
+``u_pattern_store.bridge_address[6]_reg/CLK`` for ``HCLK`` at ss). No macro pin's worst
+path starts at a port, and no port's worst path ends at a macro, in any mode or
+corner.
+
+``make check-handoff`` on r28's final database and r16's partition passed all 20
+checks, and ``make pin-lists`` wrote the pin lists again from them (the pins are
+unchanged).
+
+::
+
+    PASS falzarego_am SPEF: 18930 nets at each corner, ss_100C_1v60 532.3 pF, tt_025C_1v80 489.0 pF, ff_n40C_1v95 438.2 pF
+    PASS falzarego_am Liberty ss_100C_1v60: 292 pins, clocks HCLK, core_clk, 14 with listed exceptions
+    check_views: 20 passed, 0 failed

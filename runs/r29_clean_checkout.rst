@@ -1,8 +1,9 @@
 r29: scan entry, repair margins and driver upsizing, from a clean clone
 =======================================================================
 
-Run r28's first ECO stage left four classes open at the top (run r28's record): port
-skew on one register, setup in the ghost filter, 331 slew pins and 41 antenna nets.
+Run r28's sign-off left four checks open at the top (run r28's record): port skew on
+one register (0.647 ns), setup in the ghost filter (-0.059 ns), 178 slew pins and 5
+antenna nets, after 331 slew pins and 41 antenna nets on its first ECO stage.
 r29 builds both levels with ``make -k signoff`` from a clean clone with an empty build
 folder. It was started at 74d4d2b, and the commits up to c9edbc5 were pulled into the
 clone before any stage that they touch had run. The flow of
@@ -12,8 +13,8 @@ r29 changes three things at the top:
   (stitch stage). Chain 41 entered at ``u_pattern_store.host_words[255]_reg``, behind
   bank 7's port-0 gate south of the bank, which the gate tree's leaf in the read gap
   east of partition 3 reached over about 900 um of wire and two of the clock net
-  repair's buffers. ``scan_in[41]`` made it a port register, clocked 0.669 ns after
-  the port registers' mean at ss (r28's first ECO stage, sign-off's layout checks), and
+  repair's buffers. ``scan_in[41]`` made it a port register, clocked 0.647 ns after
+  the port registers' mean at ss (r28's sign-off), and
   the hold miss of run r24 at ``scan_in[41]`` was on the same register.
 * The repairs before detailed routing keep a 50% margin on slew and load and buffer
   every wire longer than 600 um. Repair buffers by straight trees, and r28's routed
@@ -25,9 +26,9 @@ r29 changes three things at the top:
 Trials
 ------
 
-On r28's placement, in a scratch copy of the flow with 4 threads, from the placement
-stage (the margins) or the stitch stage (the scan entry) to global route. Parasitics
-are those of global route, read at ss by a scratch script that reads the flow's SDC
+The trials ran on r28's placement, in a scratch copy of the flow with 4 threads, from
+the placement stage (the margins) or the stitch stage (the scan entry) to global
+route. Parasitics are those of global route, read at ss by a scratch script that reads the flow's SDC
 again after them; its port registers are those that an input other than
 ``scan_en`` and ``test_mode`` reaches, or that reach an output (133).
 
@@ -71,10 +72,30 @@ again after them; its port registers are those that an input other than
      - 38,082
 
 With the wire length the clock tree's heads arrive about 0.5 ns later (5.10 to 5.24 ns
-at ss at the tree stage, against 4.77 to 4.84 ns), balanced by more delay buffers; the
+at ss at the tree stage, against 4.77 to 4.84 ns), balanced by more delay buffers. The
 cause was not traced. The worst setup path at global route moves from the ghost filter
 to ``u_survivor_queue.read_pointer[0]_reg``. Global routing left 3 edges one track over
 capacity (r28: one).
+
+The long nets were read from r28's first ECO stage (its final database and sign-off's
+slew report at ss) by a scratch script that sums each routed net's wire and compares
+it with its pins' span. Of the 331 pins over the limit, 204 are antenna diodes. Among
+the 174 nets:
+
+::
+
+    net                 pins  wire (um)  span (um)  ratio  diodes  driver
+    cand_hits[356]        24      2,923        669   4.37      22  u_road_match_3
+    net9083               12      3,506        859   4.08      11  wire9083 (buf_16)
+    net8639               12      1,969        745   2.64      11  place8639 (clkbuf_8)
+    net7717                2      1,165        485   2.40       0  place7717 (buf_4)
+    net7713                1      1,558        901   1.73       0  place7713 (buf_4)
+
+``net7713`` runs from ``place7713`` in the read gap between banks 3 and 6 to bank 7's
+``din0[28]``, and ``net9083`` from partition 0's ``scan_out[0]`` round partitions 0
+and 2 to a buffer beside partition 2. The same nets, with about the same
+length (``net7713``: 1,562 um), were in the route stage's database, except
+``net9083``, which the first ECO stage made.
 
 The upsizing was tried on r28's first ECO stage with sign-off's parasitics at ss,
 before legalisation and routing: 77 drivers upsized in three passes (71 in the first,

@@ -17,10 +17,11 @@ after its own routing is in `runs/road_match_route.png` (run r16).
 
 ## Status
 
-The design is not signed off. The `road_match` partition is: its sign-off run r16
-ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps and no
-routing, LVS, DRC, antenna or electrical miss, and run r27 signed it off again from a
-clean clone (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns; 670b6eb brought to dd47a86).
+The design is not signed off. The `road_match` partition is signed off. Its sign-off
+run r16 ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps
+and no routing, LVS, DRC, antenna or electrical miss. Run r27 signed it off again from
+a clean clone (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns), at 670b6eb brought to
+dd47a86.
 
 The top's best sign-off is run r28 (flow of b286419 to 0316f42, on r16's partition
 views), which ends SIGNOFF OPEN with 26 checks passed. Routing, DRC, LVS, IR drop,
@@ -29,32 +30,32 @@ equivalence pass. Four checks stay open: setup -0.059 ns on 2 endpoints in the g
 filter, port skew of 0.647 ns on one register (`host_words[255]_reg`, where
 `scan_in[41]` enters its chain behind a far clock gate), slew over the limit on 178
 pins at ss, and 5 antenna nets. Against run r24, the sign-off before, setup, port
-skew and antennas are much smaller, and the slew count is about the same (175). The slew
-misses lie on nets whose routed wire runs far round the blocks, which repair, buffering
-by straight trees, does not see.
+skew and antennas are much smaller, and the slew count is about the same (175). The
+slew misses lie on nets whose routed wire runs far round the blocks. Repair does not
+allow for that, since it buffers as if each wire ran straight.
 
-Run r29, from a clean clone, was not finished at the last commit. Its flow answers the
-rest of r28's misses: the top's chains enter at an ungated flop, the repairs before
-detailed routing keep a 50% margin and buffer every wire longer than 600 um, and the
-ECO stages upsize the drivers of nets still over the slew or load limit. In trials on
-r28's placement these gave no port register over the skew limit and 5 slew misses at
-global route (r28's settings: 562), and upsizing took r28's first-stage slew misses
-from 331 to 116 (run r29's record, and the specification's Clocks and Floorplan
-sections).
+Run r29, from a clean clone, was not finished when this was written. Its flow
+addresses r28's port skew, slew and antenna misses, not the setup miss. The top's
+chains enter at an ungated flop, the repairs before detailed routing keep a 50% margin
+and buffer every wire longer than 600 um, and the ECO stages upsize the drivers of
+nets still over the slew or load limit. In trials on r28's placement these left no
+port register over the skew limit and 5 slew misses at global route, against 562 with
+r28's margins, and setup at global route went from -0.14 ns to -0.30 ns. Upsizing took
+r28's first-stage slew misses from 331 to 116 (run r29's record, and the
+specification's Clocks and Floorplan sections).
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
 feed the final stage. The project's own checks on r28's final netlists pass (scan
 trace and shift, reset simulation, floorplan targets, IR shares, MBIST result) except
-flat timing, which misses setup by the top's own 0.059 ns; every path across a
-partition's edge passes. Every miss is listed in `signoff/pending`. No release has been declared.
-The RTL is frozen at commit 361cb98 with two changes since (below), and the outlines
-are unchanged.
+flat timing, which misses setup by the top's own 0.059 ns. Every path across a
+partition's edge passes. Every miss is listed in `signoff/pending`, and no release has
+been declared.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 12.0 ns | setup +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
+| partition setup at 12.0 ns | 0 ns at ss | +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
 | hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
-| top setup and hold | 0 ns | setup -0.059 ns on 2 endpoints at ss (TNS -0.099 ns), in the ghost filter; hold +0.037 ns at ff, +0.209 ns at ss (r24: setup -0.626 ns, hold -0.058 ns at ss) | r28, 0316f42 |
+| top setup and hold | 0 ns | setup -0.059 ns on 2 endpoints at ss (TNS -0.099 ns), in the ghost filter; hold met at every corner, worst +0.034 ns at tt (+0.037 ns at ff, +0.209 ns at ss) (r24: setup -0.626 ns, hold -0.058 ns at ss) | r28, 0316f42 |
 | partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
 | top routing | no violation | none: 0 router violations, DRC and LVS clean | r28, 0316f42 |
 | top slew and capacitance at ss | none over | 178 slew pins (worst 3.569 ns at an antenna diode); capacitance passes (r24: 175 slew pins) | r28, 0316f42 |
@@ -71,7 +72,7 @@ are unchanged.
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 685e79d (r16) |
 | bench run time | 40 s for all runs | 80 s at the top (over), 74 s in r28's sign-off | signoff bench, 185bd5d; r28, 0316f42 |
 | scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r28, 0316f42 |
-| channels between partitions | at most 25 um | 22.46 um | r24, 2c885c5 |
+| channels between partitions | at most 25 um | 22.46 um | r28, 0316f42 |
 | static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.377% top | r16 and r28, 685e79d and 0316f42 |
 | flat timing across levels | closed | setup -0.059 ns at ss in func and bist (the top's own ghost-filter paths); paths across a partition's edge pass (setup +0.320 ns, hold +0.142 ns); hold +0.037 ns; every mode at ff passes | r28, 0316f42 |
 
