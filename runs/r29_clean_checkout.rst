@@ -118,5 +118,63 @@ Run
 
 Started 2026-12-26 at 74d4d2b. The commits to c9edbc5, which change only the ECO
 script and the top's settings, were pulled while the partition was in global and
-detailed routing. Not finished when this record was written: the results follow in this
-record once the run has ended.
+detailed routing. Once the partition's final stage had ended, the run was split in
+two so that the partition's sign-off and the top's stages ran side by side (``make -k
+build/signoff/road_match.status build/scan/road_match/shift.log`` and ``make -k
+build/falzarego_am/eco2/falzarego_am.odb``). Sign-off and the project's own checks of
+the top follow with ``make -k signoff``.
+
+The partition ends SIGNOFF PASS again, as in run r27: setup +0.178 ns, hold +0.087 ns,
+clock-pin slew 117 ps, port skew 0.184 ns and IR drop 0.015%, with 27 checks passed,
+and its chains trace and shift. Its route stage took 4,425 s and its ECO 3,210 s at 6
+threads, with three ECO rounds (setup -0.067, -0.533 and +0.178 ns on their
+extractions).
+
+::
+
+    SIGNOFF PASS road_match: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+
+The top's stages to global route took 15 minutes at 12 threads. At 12 threads the
+placement differs from the trials' at 4, and the clock tree came out worse for the
+port registers. The same scratch script on the run's global route (its parasitics at
+ss) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial at 4 threads
+     - r29 at 12 threads
+   * - port registers at ss
+     - 4.783 to 5.260 ns, mean 5.110, none over
+     - 5.406 to 6.472 ns, mean 5.783, 10 over (``road_data`` registers)
+   * - clock pins over 150 ps at tt
+     - none (129 ps)
+     - none (130 ps)
+   * - slew and load misses at ss
+     - 5, 0
+     - 149, 6
+   * - antenna diodes after global route, nets left over
+     - 4,749, 85
+     - 4,708, 82
+
+The late ``road_data`` registers lie in the east stack gap between banks 6 and 7
+(about y = 490 um). Their groups hang on the side tree's leaf
+``clkbuf_4_11__f_core_clk_sides``, which stands in the centre column at (1,384, 615)
+um, pushed off partition 3, and drives its groups 1,000 to 1,200 um away. Two
+changes of the tree stage were tried on the run's own stitch database at 12 threads,
+which repeats the run's tree stage exactly (same heads and partition arrivals):
+
+* cloning each side leaf whose groups lie more than 300 um apart, one copy at the
+  middle of each cluster: the clock net repair then put two buffers on the long wire
+  to the east clone, and the port registers lay within 4.331 to 5.716 ns (mean 4.800),
+  7 over;
+* ``-distance_between_buffers 300`` for the tree builder: 4.854 to 6.412 ns (mean
+  5.528), 47 over, 20 clock pins over 150 ps at tt and 248 slew misses.
+
+Neither was kept, and the run goes on with its own tree. Its port skew is expected to
+fail. The side tree needs branches that reach the stack gaps with equal buffering,
+which the next change of the tree stage must give.
+
+Not finished when this record was written: the top was in detailed routing (744
+markers at pass 9).

@@ -41,8 +41,11 @@ and buffer every wire longer than 600 um, and the ECO stages upsize the drivers 
 nets still over the slew or load limit. In trials on r28's placement these left no
 port register over the skew limit and 5 slew misses at global route, against 562 with
 r28's margins, and setup at global route went from -0.14 ns to -0.30 ns. Upsizing took
-r28's first-stage slew misses from 331 to 116 (run r29's record, and the
-specification's Clocks and Floorplan sections).
+r28's first-stage slew misses from 331 to 116. The run's own placement at 12 threads
+came out worse at global route: 149 slew misses, and 10 road output registers over
+the skew limit behind a side-tree leaf that drives groups 1,000 um away, so its port
+skew is expected to fail (run r29's record, and the specification's Clocks and
+Floorplan sections).
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
 feed the final stage. The project's own checks on r28's final netlists pass (scan
