@@ -161,7 +161,7 @@ ss) reads:
 The late ``road_data`` registers lie in the east stack gap between banks 6 and 7
 (about y = 490 um). Their groups hang on the side tree's leaf
 ``clkbuf_4_11__f_core_clk_sides``, which stands in the centre column at (1,384, 615)
-um, pushed off partition 3, and drives its groups 1,000 to 1,200 um away. Two
+um, pushed off partition 3, and drives its groups 1,000 to 1,200 um away. Three
 changes of the tree stage were tried on the run's own stitch database at 12 threads,
 which repeats the run's tree stage exactly (same heads and partition arrivals):
 
@@ -170,9 +170,12 @@ which repeats the run's tree stage exactly (same heads and partition arrivals):
   to the east clone, and the port registers lay within 4.331 to 5.716 ns (mean 4.800),
   7 over;
 * ``-distance_between_buffers 300`` for the tree builder: 4.854 to 6.412 ns (mean
-  5.528), 47 over, 20 clock pins over 150 ps at tt and 248 slew misses.
+  5.528), 47 over, 20 clock pins over 150 ps at tt and 248 slew misses;
+* the side registers split into regions of at most 400 um, each on a root of its own:
+  33 regions, and the head balancing ran out of its 12 steps with the regions'
+  means at 3.41 to 5.19 ns against the column's 6.01 ns (stopped at the tree stage).
 
-Neither was kept, and the run goes on with its own tree. Its port skew is expected to
+None was kept, and the run goes on with its own tree. Its port skew is expected to
 fail. The side tree needs branches that reach the stack gaps with equal buffering,
 which the next change of the tree stage must give.
 
