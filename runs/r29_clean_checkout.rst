@@ -161,7 +161,7 @@ ss) reads:
 The late ``road_data`` registers lie in the east stack gap between banks 6 and 7
 (about y = 490 um). Their groups hang on the side tree's leaf
 ``clkbuf_4_11__f_core_clk_sides``, which stands in the centre column at (1,384, 615)
-um, pushed off partition 3, and drives its groups 1,000 to 1,200 um away. Three
+um, pushed off partition 3, and drives its groups 1,000 to 1,200 um away. Four
 changes of the tree stage were tried on the run's own stitch database at 12 threads,
 which repeats the run's tree stage exactly (same heads and partition arrivals):
 
@@ -171,6 +171,9 @@ which repeats the run's tree stage exactly (same heads and partition arrivals):
   7 over;
 * ``-distance_between_buffers 300`` for the tree builder: 4.854 to 6.412 ns (mean
   5.528), 47 over, 20 clock pins over 150 ps at tt and 248 slew misses;
+* the same clones with the repair's buffers on the wires to them taken out: the road
+  output registers then lay up to 7.54 ns (mean 5.605), 74 over, since each clone
+  hung on an unbuffered wire of up to 1,000 um;
 * the side registers split into regions of at most 400 um, each on a root of its own:
   33 regions, and the head balancing ran out of its 12 steps with the regions'
   means at 3.41 to 5.19 ns against the column's 6.01 ns (stopped at the tree stage).
