@@ -81,8 +81,7 @@ been declared.
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
 estimates. The surviving control mutant is argued equivalent in the verification
-document. Run records are in `runs/`, and every failing check with its figure is in
-`signoff/pending`.
+document. Run records are in `runs/`.
 
 ## RTL freeze
 
