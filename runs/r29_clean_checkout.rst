@@ -182,5 +182,25 @@ None was kept, and the run goes on with its own tree. Its port skew is expected 
 fail. The side tree needs branches that reach the stack gaps with equal buffering,
 which the next change of the tree stage must give.
 
-Not finished when this record was written: the top was in detailed routing (744
-markers at pass 9).
+The top's detailed route converged (no marker after pass 28), and its antenna repair
+found 246 nets (r28: 277) and added 864 diodes (r28: 1,639). The reroute converged
+at pass 21, and 52 nets were left over the rule (r28: 86). The stage took 5,132 s.
+
+The first ECO stage then stopped in its setup repair, at the first pin swap of its
+first iteration, with setup at -1.013 ns (333 endpoints) on its extraction:
+
+::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# odb::dbITerm::disconnect() in /usr/local/bin/openroad.bin
+     4# rsz::SwapPinsMove::swapPins(sta::Instance*, sta::LibertyPort*, sta::LibertyPort*) in /usr/local/bin/openroad.bin
+
+The ECO stages now take their setup repair's arguments from a setting, and the top's
+setup repair swaps no pins (7ffe787). That commit was pulled into the clone, whose
+partition ECO, final stage, views and sign-off, and whose top stages up to detailed
+routing, were then dated again in build order, since the commit changes only the ECO
+script's setup repair, for which the partition's setting is empty, and the top's ECO
+settings. ``make -k signoff`` then resumed with the top's first ECO stage. The clone
+therefore is no longer a clean build of a single commit. Not finished when this
+record was written.
