@@ -202,5 +202,25 @@ partition ECO, final stage, views and sign-off, and whose top stages up to detai
 routing, were then dated again in build order, since the commit changes only the ECO
 script's setup repair, for which the partition's setting is empty, and the top's ECO
 settings. ``make -k signoff`` then resumed with the top's first ECO stage. The clone
-therefore is no longer a clean build of a single commit. Not finished when this
-record was written.
+therefore is no longer a clean build of a single commit.
+
+On its extraction the first ECO stage read setup -2.965 ns, hold -0.039 ns, 185 slew
+and 8 capacitance misses, against r28's -1.065 ns, +0.028 ns, 1,906 and 103 at the
+same point. The repairs before routing thus removed nine tenths of the slew misses,
+and setup is worse. Its slew repair resized 12 cells, and setup repair, now without
+pin swaps, stopped again in its first iteration, in a buffering move:
+
+::
+
+     2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*) in /usr/local/bin/openroad.bin
+     6# rsz::BufferMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+A scratch copy of the stage on the run's route database, with buffering moves left
+out as well (``-skip_buffering``), stopped at the same point in a buffer removal move,
+again in ``makeBufferedNetGroute`` and ``getPinGridPositions``. Both stops come from
+the global router's state for a net that setup repair looks at, not from one kind of
+move, so the pin-swap setting was taken out again. r28's ECO stages had inserted
+buffers and swapped pins in their setup repair without a stop, so the cause lies in
+what differs between the two databases, which was not found. The run stands there,
+with no ECO database.
