@@ -16,8 +16,7 @@ if {[info exists ::env(ECO_FROM)]} {
 # Settings of the later stages, which a level's settings may also give to all of its
 # ECO stages.
 foreach {name value} {eco_budgets_after_extraction 0 eco_corridor_wire_delay 0 eco_corridor_clock_slew 0
-    eco_port_clock_offset 0 eco_corridor_margin 20.0 eco_repair_after_hold 0 eco_upsize_drivers 0
-    eco_setup_repair_args {}} {
+    eco_port_clock_offset 0 eco_corridor_margin 20.0 eco_repair_after_hold 0 eco_upsize_drivers 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -443,7 +442,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set old_nets [$net getName] 1
   }
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-  repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin {*}$eco_setup_repair_args
+  repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   # Hold repair comes after the slew repair, and one of its buffers drove 126 fF with
   # 1.87 ns of slew at the slow corner (run r25), so slew is repaired once more.

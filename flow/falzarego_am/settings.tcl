@@ -182,6 +182,3 @@ set eco_repair_after_hold 1
 # misses to none before legalising and routing; the rest lie on 9 nets of 1,600 to
 # 3,500 um, 3 of them driven by partitions.
 set eco_upsize_drivers 1
-# Setup repair swaps no pins. In run r29's first ECO stage its first pin swap stopped
-# OpenROAD (signal 11 in GlobalRouter::addDirtyNet, from dbITerm::disconnect).
-set eco_setup_repair_args -skip_pin_swap
