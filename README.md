@@ -44,8 +44,11 @@ r28's margins, and setup at global route went from -0.14 ns to -0.30 ns. Upsizin
 r28's first-stage slew misses from 331 to 116. The run's own placement at 12 threads
 came out worse at global route: 149 slew misses, and 10 road output registers over
 the skew limit behind a side-tree leaf that drives groups 1,000 um away, so its port
-skew is expected to fail (run r29's record, and the specification's Clocks and
-Floorplan sections).
+skew is expected to fail. After detailed routing, its first ECO stage read 185 slew
+misses on its extraction (r28: 1,906) but setup at -2.965 ns (r28: -1.065 ns), and it
+stopped in setup repair (signal 11 in the global router), so the run has no ECO
+database yet (run r29's record, and the specification's Clocks and Floorplan
+sections).
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
 feed the final stage. The project's own checks on r28's final netlists pass (scan
