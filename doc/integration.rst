@@ -20,8 +20,9 @@ routing, DRC, LVS, hold and clock-pin slew pass, every port path meets its budge
 and setup inside the ghost filter, port skew on one scan register, slew and antennas
 are open (listed at the end of this document). The port table, clock means, IR drop,
 open items, flat timing and the project's other checks on the final netlists are
-r28's, and so is the hand-off check. Each figure names its run. Run r29, which changes the top's scan entry, repair margins
-and ECO sizing, had not ended at this writing.
+r28's, and so is the hand-off check. Each figure names its run. Run r29, which
+changes the top's scan entry, repair margins and ECO sizing, has no top database
+past detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -524,6 +525,6 @@ Every check that still fails is listed below with its latest figure.
        1.5 ns at an antenna diode on ``net9083``), 36 at ``tt_025C_1v80`` and 12 at
        ``ff_n40C_1v95``; capacitance passes
      - r28
-     - These nets have slow edges at the slow corner. Most of them are long nets to
-       the banks' write and address pins and to the partitions' scan inputs, and the
-       timing of every path through them already counts the slow edges.
+     - These nets have slow edges at the slow corner. Among them are long nets to the
+       banks' write and address pins and to the partitions' pins, and the timing of
+       every path through them already counts the slow edges.

@@ -367,8 +367,8 @@ Every top path through a partition pin meets setup and hold in run r28. The clos
 is the ingest's reservation count ``reserved[5]``, with +0.409 ns from ``cand_valid[0]``
 of instance 2 at ``ss_100C_1v60``. In run r23 it was +0.507 ns from ``cand_done`` of
 instance 3. Hold does not depend on the period, so the hold figures are the same in
-both modes. Runs r19, r23 and r24 had no miss at a partition pin, and in run r19 the
-block's own ``scan_out[19]`` missed its output budget by 0.592 ns (r19's record).
+both modes. Runs r23 and r24 had no miss at a partition pin. In run r19 the block's
+own ``scan_out[19]`` missed its output budget by 0.592 ns (r19's record).
 Flat timing of both levels on the final netlists of
 runs r16 and r28 passes every path across a partition's edge (setup +0.320 ns at
 ``ss_100C_1v60``, hold +0.142 ns at ``ff_n40C_1v95``), as on those of r16 and r24

@@ -441,7 +441,10 @@ with the mean 0.44 ns later and setup at -0.68 ns, so it was taken out again. Fr
 r29 the top's chains enter at an ungated flop instead (Scan below). With that change
 alone, on r28's placement (scratch trial, 4 threads), all 133 port registers lie within
 4.354 to 4.841 ns at ss after global route, none more than 0.5 ns from their mean, and
-with all of run r29's settings within 4.783 to 5.260 ns. The trial counts the scan
+with all of run r29's settings within 4.783 to 5.260 ns. Run r29's own placement, at
+the flow's 12 threads, put 10 road output registers over the limit at global route
+(run r29's record), so the side tree's reach into the stack gaps is still open. The
+trial counts the scan
 inputs' first registers as sign-off does. Sign-off counted 131 on r28, and the two
 registers between the counts were not traced.
 
@@ -749,7 +752,9 @@ driver of every net still over the slew or load limit the strongest cell of its 
 up to three times. On r28's first ECO stage, with sign-off's parasitics at ss, that
 took the slew misses from 331 to 116 and the load misses from 3 to none before
 legalisation and routing. The rest lay on 9 nets of 1,600 to 3,500 um, 3 of them
-driven by partition pins.
+driven by partition pins. Run r29's own placement at 12 threads left 149 slew misses
+at global route, and 185 at its first ECO stage's extraction, against r28's 1,906
+there (run r29's record).
 
 Power
 -----

@@ -397,15 +397,15 @@ typical-only view and are estimates.
    * - r29
      - 74d4d2b, then c9edbc5 before the stages that it changes; a clean clone, ``make -k signoff``
      - both
-     - not finished when this was written
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - ``road_match`` SIGNOFF PASS (27 checks passed); the top's detailed route converged (52 antenna nets left), and its first ECO stage stopped in setup repair (signal 11 in the global router), with no database
+     - +0.178 (``road_match``); -2.965 at the top's ECO extraction, before repair
+     - 0 (``road_match``)
+     - +0.087 at ff (``road_match``); -0.039 at the top's ECO extraction
+     - 2 edges one track over at the top
+     - 0 after the top's route stage
+     - 13,172 and 14,858
+     - not kept
+     - 418.1 x 826.2 and 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
 ``road_match_place.png`` after placement (run r03, before the road array was placed

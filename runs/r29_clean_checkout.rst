@@ -187,7 +187,7 @@ found 246 nets (r28: 277) and added 864 diodes (r28: 1,639). The reroute converg
 at pass 21, and 52 nets were left over the rule (r28: 86). The stage took 5,132 s.
 
 The first ECO stage then stopped in its setup repair, at the first pin swap of its
-first iteration, with setup at -1.013 ns (333 endpoints) on its extraction:
+first iteration, where setup repair read -1.013 ns on 333 endpoints:
 
 ::
 
@@ -206,8 +206,13 @@ therefore is no longer a clean build of a single commit.
 
 On its extraction the first ECO stage read setup -2.965 ns, hold -0.039 ns, 185 slew
 and 8 capacitance misses, against r28's -1.065 ns, +0.028 ns, 1,906 and 103 at the
-same point. The repairs before routing thus removed nine tenths of the slew misses,
-and setup is worse. Its slew repair resized 12 cells, and setup repair, now without
+same point, so the slew misses fell to a tenth. The setup figure was read again in a
+scratch session from the stage's extraction at ss, with the constraints read after
+the parasitics: -2.96 ns at ``u_ghost_filter.dropped_by_pair[7]_reg``, on a path that
+starts at ``survivor_words[491]_reg``, whose output drives 0.56 pF with 4.29 ns of
+slew (2.99 ns of the path's delay, and 3.10 ns more in the ``buf_4`` after it). That
+load is one of the stage's capacitance misses, which its repair takes before setup,
+so the figure says little of setup after repair. Its slew repair resized 12 cells, and setup repair, now without
 pin swaps, stopped again in its first iteration, in a buffering move:
 
 ::

@@ -34,7 +34,7 @@ skew and antennas are much smaller, and the slew count is about the same (175). 
 slew misses lie on nets whose routed wire runs far round the blocks. Repair does not
 allow for that, since it buffers as if each wire ran straight.
 
-Run r29, from a clean clone, was not finished when this was written. Its flow
+Run r29, from a clean clone, did not reach its end. Its flow
 addresses r28's port skew, slew and antenna misses, not the setup miss. The top's
 chains enter at an ungated flop, the repairs before detailed routing keep a 50% margin
 and buffer every wire longer than 600 um, and the ECO stages upsize the drivers of
@@ -44,10 +44,11 @@ r28's margins, and setup at global route went from -0.14 ns to -0.30 ns. Upsizin
 r28's first-stage slew misses from 331 to 116. The run's own placement at 12 threads
 came out worse at global route: 149 slew misses, and 10 road output registers over
 the skew limit behind a side-tree leaf that drives groups 1,000 um away, so its port
-skew is expected to fail. After detailed routing, its first ECO stage read 185 slew
-misses on its extraction (r28: 1,906) but setup at -2.965 ns (r28: -1.065 ns), and it
-stopped in setup repair (signal 11 in the global router), so the run has no ECO
-database yet (run r29's record, and the specification's Clocks and Floorplan
+skew is expected to fail. The partition signed off again (SIGNOFF PASS). After the
+top's detailed routing, its first ECO stage read 185 slew misses on its extraction
+(r28: 1,906) and setup at -2.965 ns before repair (r28: -1.065 ns), led by a register
+output that drove 0.56 pF. It then stopped in setup repair (signal 11 in the global
+router), so the run has no ECO database (run r29's record, and the specification's Clocks and Floorplan
 sections).
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
