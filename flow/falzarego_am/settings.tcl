@@ -113,8 +113,8 @@ set hold_margin 0.05
 # r28's routed nets ran 1.5 to 4 times their span round the blocks: after its first ECO
 # stage 331 pins missed the slew limit at the slow corner, most of them on such nets
 # from placement's buffers (net7713, 1,562 um of wire for 901 um of span from a buf_4),
-# and 204 of the pins on antenna diodes along them. 600 um of straight tree, routed at
-# twice its length, stays within the limit from a buf_4 at this margin. On r28's
+# and 204 of the pins on antenna diodes along them. 600 um is the clock nets' own
+# limit at the tree stage. On r28's
 # placement (scratch trials, global-route parasitics at ss) the margin alone took the
 # slew misses from 562 to 197, and with the wire length to 5, with 4,749 antenna diodes
 # after global route instead of 8,555 and setup at -0.30 ns instead of -0.16 ns.
