@@ -423,7 +423,8 @@ down), ``falzarego_am_congestion_r22.png`` at run r22's global route (trial ta),
 wander over bank 2, top right, are the shorts), ``road_match_route_r27.png``
 after the partition's ECO in run r27 (both scaled down), and
 ``falzarego_am_route_r28_eco.png`` after run r28's first ECO stage and
-``falzarego_am_route_r28.png`` after its second (both scaled down).
+``falzarego_am_route_r28.png`` after its second (both scaled down), and
+``falzarego_am_route_r29.png`` after run r29's route stage (scaled down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

@@ -185,6 +185,8 @@ which the next change of the tree stage must give.
 The top's detailed route converged (no marker after pass 28), and its antenna repair
 found 246 nets (r28: 277) and added 864 diodes (r28: 1,639). The reroute converged
 at pass 21, and 52 nets were left over the rule (r28: 86). The stage took 5,132 s.
+The picture of the routed top is ``falzarego_am_route_r29.png`` (route stage, made by
+the flow's image script from the stage's database, scaled down).
 
 The first ECO stage then stopped in its setup repair, at the first pin swap of its
 first iteration, where setup repair read -1.013 ns on 333 endpoints:

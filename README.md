@@ -34,7 +34,7 @@ skew and antennas are much smaller, and the slew count is about the same (175). 
 slew misses lie on nets whose routed wire runs far round the blocks. Repair does not
 allow for that, since it buffers as if each wire ran straight.
 
-Run r29, from a clean clone, did not reach its end. Its flow
+Run r29 (flow of 74d4d2b to c9edbc5), from a clean clone, did not reach its end. Its flow
 addresses r28's port skew, slew and antenna misses, not the setup miss. The top's
 chains enter at an ungated flop, the repairs before detailed routing keep a 50% margin
 and buffer every wire longer than 600 um, and the ECO stages upsize the drivers of
