@@ -84,21 +84,28 @@ build/road_match/final/final.odb: export FINAL_FROM := $(LAST_ECO_road_match)
 build/falzarego_am/final/final.odb: export FINAL_FROM := $(LAST_ECO_falzarego_am)
 
 build/falzarego_am/eco2/falzarego_am.odb: build/falzarego_am/eco/falzarego_am.odb flow/common/eco.tcl \
-  flow/common/eco2.tcl flow/common/corridors.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl
+  flow/common/eco2.tcl flow/common/corridors.tcl flow/common/extract.tcl \
+  flow/common/routes.tcl flow/falzarego_am/settings.tcl
 	$(call run_stage,falzarego_am,eco2,flow/common/eco2.tcl)
+
+# The top's ECO stages keep the route stage's guides, and repair on global routes of a
+# copy without wires (routes.tcl).
+build/falzarego_am/eco/falzarego_am.odb: flow/common/routes.tcl
 
 eco2-falzarego_am: build/falzarego_am/eco2/falzarego_am.odb
 .PHONY: eco2-falzarego_am
 
 build/falzarego_am/eco3/falzarego_am.odb: build/falzarego_am/eco2/falzarego_am.odb flow/common/eco.tcl \
-  flow/common/eco3.tcl flow/common/corridors.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl
+  flow/common/eco3.tcl flow/common/corridors.tcl flow/common/extract.tcl \
+  flow/common/routes.tcl flow/falzarego_am/settings.tcl
 	$(call run_stage,falzarego_am,eco3,flow/common/eco3.tcl)
 
 eco3-falzarego_am: build/falzarego_am/eco3/falzarego_am.odb
 .PHONY: eco3-falzarego_am
 
 build/falzarego_am/eco4/falzarego_am.odb: build/falzarego_am/eco3/falzarego_am.odb flow/common/eco.tcl \
-  flow/common/eco4.tcl flow/common/corridors.tcl flow/common/extract.tcl flow/falzarego_am/settings.tcl
+  flow/common/eco4.tcl flow/common/corridors.tcl flow/common/extract.tcl \
+  flow/common/routes.tcl flow/falzarego_am/settings.tcl
 	$(call run_stage,falzarego_am,eco4,flow/common/eco4.tcl)
 
 eco4-falzarego_am: build/falzarego_am/eco4/falzarego_am.odb

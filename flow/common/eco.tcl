@@ -57,6 +57,41 @@ proc extract_routed {name} {
   }
 }
 
+# Repair builds the nets that it changes from the global router's routes. On a routed
+# database the router routes no net that has wires, and otherwise takes its routes from
+# the guides at its first request. In run r29's first ECO stage, setup repair's first
+# move came before any such request: OpenROAD stopped with signal 11 in
+# GlobalRouter::addDirtyNet (a pin swap) and in getPinGridPositions (a buffering move).
+# Loaded from the guides, the routes did not reach every pin of a net that repair at
+# global route had changed (RSZ-0074, net8001: 11 of 12 pins); with the router started
+# incrementally, repair found no route (RSZ-0075) and then stopped (signal 11). A stage
+# that keeps the guides therefore routes a copy of the design without its wires
+# globally, in a session of its own (routes.tcl), and gives repair those routes. The
+# guides in the database stay those of the route stage, inside which changed nets are
+# routed.
+proc route_copy {name} {
+  global out
+  write_db $out/$name.odb
+  file delete $out/$name.segments
+  if {[catch {exec env ROUTES_DB=$out/$name.odb ROUTES_FILE=$out/$name.segments \
+      openroad -exit -no_init flow/common/routes.tcl > $out/${name}_routes.log 2>@1}]} {
+    utl::error FLW 39 "global routing of a copy without wires failed, see $out/${name}_routes.log"
+  }
+  file delete $out/$name.odb
+  if {![file exists $out/$name.segments]} {
+    utl::error FLW 40 "no global routes in $out/$name.segments, see $out/${name}_routes.log"
+  }
+  return $out/$name.segments
+}
+
+proc guide_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    incr count [llength [$net getGuides]]
+  }
+  return $count
+}
+
 proc read_routed {name} {
   global out slow_corner fast_corner
   foreach corner [list $slow_corner $fast_corner] {
@@ -357,7 +392,8 @@ proc upsize_electrical_pass {} {
     set master [strongest_master [$inst getMaster]]
     if {$master ne ""} {
       lappend upsized "$name [[$inst getMaster] getName]>[$master getName]"
-      replace_cell [get_cells $name] [get_lib_cells */[$master getName]]
+      # The master is in every corner's library: one of them names it.
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
     }
   }
   return $upsized
@@ -375,6 +411,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # started leaves the parasitics inconsistent (EST-0104).
   remove_fillers
   extract_routed round_$round
+  if {$keep_guides} {
+    set segments [route_copy round_${round}_routes]
+    set guides [guide_count]
+    grt::read_segments $segments
+    if {[guide_count] != $guides} {
+      utl::error FLW 41 "reading the global routes changed the guides ($guides to [guide_count])"
+    }
+    if {![grt::have_routes]} {
+      utl::error FLW 42 "the global router holds no routes after reading $segments"
+    }
+    puts "eco round $round: repair estimates changed nets on global routes of a copy without wires"
+  }
   # Nets that repair changes take placement estimates until the next extraction. The
   # global-route estimates failed on nets that the previous round had routed again
   # (RSZ-0074), since their guides no longer reached every pin.
