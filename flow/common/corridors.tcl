@@ -71,43 +71,7 @@ proc slow_clock_nets {threshold} {
 # out with their nets in corridors brought both groups to the mean in a trial on r24's
 # eco2 database.
 proc late_port_clock_nets {offset} {
-  set inputs {}
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name ni $::test_ports && ![sta::is_clock_src [sta::get_port_pin $port]]} {
-      lappend inputs $port
-    }
-  }
-  set registers [dict create]
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    dict set registers [get_full_name [$pin instance]] 1
-  }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    dict set registers [get_full_name [$pin instance]] 1
-  }
-  set late {}
-  foreach clock [all_clocks] {
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      if {![dict exists $registers [get_full_name [$pin instance]]]} continue
-      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival]} {
-        lappend arrivals [list $pin $arrival]
-      }
-    }
-    if {![llength $arrivals]} continue
-    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
-    set count 0
-    foreach item $arrivals {
-      if {[lindex $item 1] - $mean > $offset} {
-        lappend late [lindex $item 0]
-        incr count
-      }
-    }
-    puts [format "eco: %d port registers of %s, mean clock arrival %.3f ns, %d later by %.2f ns" \
-      [llength $arrivals] [get_name $clock] $mean $count $offset]
-  }
+  set late [late_port_registers $offset]
   set buffers [dict create]
   set roots [dict create]
   foreach pin $late {

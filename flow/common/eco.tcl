@@ -16,7 +16,8 @@ if {[info exists ::env(ECO_FROM)]} {
 # Settings of the later stages, which a level's settings may also give to all of its
 # ECO stages.
 foreach {name value} {eco_budgets_after_extraction 0 eco_corridor_wire_delay 0 eco_corridor_clock_slew 0
-    eco_port_clock_offset 0 eco_corridor_margin 20.0 eco_repair_after_hold 0 eco_upsize_drivers 0} {
+    eco_port_clock_offset 0 eco_corridor_margin 20.0 eco_repair_after_hold 0 eco_upsize_drivers 0
+    eco_split_port_offset 0 eco_split_port_distance 400.0 eco_split_port_cell sky130_fd_sc_hd__clkbuf_16} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -399,6 +400,150 @@ proc upsize_electrical_pass {} {
   return $upsized
 }
 
+# Clock pins of the registers on port paths (the test ports aside) that are clocked
+# later than the mean of such registers by more than the given offset, at the slow
+# corner, clock by clock.
+proc late_port_registers {offset} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $::test_ports && ![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  set late {}
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![dict exists $registers [get_full_name [$pin instance]]]} continue
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        lappend arrivals [list $pin $arrival]
+      }
+    }
+    if {![llength $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+    set count 0
+    foreach item $arrivals {
+      if {[lindex $item 1] - $mean > $offset} {
+        lappend late [lindex $item 0]
+        incr count
+      }
+    }
+    puts [format "eco: %d port registers of %s, mean clock arrival %.3f ns, %d later by %.2f ns" \
+      [llength $arrivals] [get_name $clock] $mean $count $offset]
+  }
+  return $late
+}
+
+# The side tree's leaf buffers stand in the centre column, and some drive their
+# registers' groups in the east stack gap 500 to 1,300 um away. In run r29 the
+# road_data registers behind two such leaves (clkbuf_4_10__f and clkbuf_4_11__f, 11
+# and 12 sinks) were clocked 0.6 to 0.8 ns after the mean of the port registers, and a
+# third leaf's 0.29 ns, on the route stage's extraction: 29 of 133 port registers
+# beyond sign-off's 0.5 ns. Each late port register's clock path is followed up to the
+# first net whose driver stands farther than the given distance from the load on the
+# path. That net's loads beyond the distance from its driver move to a new clock buffer
+# at their centroid, whose input joins the driver's input net, one level up the tree.
+# In a trial on r29's route stage with its extraction (slow corner, new nets estimated
+# from placement), three leaves so split left no port register over: 4.960 to 5.626 ns
+# against a mean of 5.213 ns. The driver's input net takes the split net's guides
+# too, so that it can be routed to the new buffer.
+proc connected_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc split_late_port_leaves {offset distance cell} {
+  global eco_stage
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 43 "no cell $cell for the split clock nets"
+  }
+  set nets [dict create]
+  foreach pin [late_port_registers $offset] {
+    set load [sta::sta_to_db_pin $pin]
+    while {1} {
+      set net [$load getNet]
+      if {$net eq "NULL"} break
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} break
+      lassign [[$driver getInst] getLocation] x0 y0
+      lassign [[$load getInst] getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu $distance]} {
+        dict set nets [$net getName] $net
+        break
+      }
+      set inputs [connected_inputs [$driver getInst]]
+      if {[llength $inputs] != 1} break
+      set load [lindex $inputs 0]
+    }
+  }
+  set count 0
+  set split {}
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set inputs [connected_inputs [$driver getInst]]
+    if {[llength $inputs] != 1} continue
+    set tap [[lindex $inputs 0] getNet]
+    lassign [[$driver getInst] getLocation] x0 y0
+    set far {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu $distance]} {
+        lappend far $iterm
+        incr sx $x
+        incr sy $y
+      }
+    }
+    if {![llength $far]} continue
+    set inst [odb::dbInst_create $block $master ${eco_stage}_port_clock_$count]
+    $inst setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${eco_stage}_port_clock_net_$count]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $tap
+    [$inst findITerm X] connect $out
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_create $tap [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+    }
+    lappend split "$name: [llength $far] loads to [$inst getName] on [$tap getName]"
+    incr count
+  }
+  return $split
+}
+
 proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -488,6 +633,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set old_nets [dict create]
   foreach net [$block getNets] {
     dict set old_nets [$net getName] 1
+  }
+  if {$round == 1 && $eco_split_port_offset > 0} {
+    set split [split_late_port_leaves $eco_split_port_offset $eco_split_port_distance $eco_split_port_cell]
+    puts "eco round 1: [llength $split] clock nets split for late port registers: $split"
+    if {[llength $split]} {
+      read_budgets
+      late_port_registers $eco_split_port_offset
+    }
   }
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin

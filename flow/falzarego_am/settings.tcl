@@ -182,3 +182,10 @@ set eco_repair_after_hold 1
 # misses to none before legalising and routing; the rest lie on 9 nets of 1,600 to
 # 3,500 um, 3 of them driven by partitions.
 set eco_upsize_drivers 1
+# In the first round of each ECO stage, the clock nets that reach port registers
+# clocked more than 0.25 ns after the mean of the port registers over a hop longer
+# than 400 um are split: the loads beyond 400 um get a clkbuf_16 of their own, one
+# level up the tree (eco.tcl, split_late_port_leaves). Sign-off allows 0.5 ns either
+# way of the mean; half of it leaves room for the routed wires.
+set eco_split_port_offset 0.25
+set eco_split_port_distance 400.0
