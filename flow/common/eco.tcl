@@ -455,8 +455,10 @@ proc late_port_registers {offset} {
 # at their centroid, whose input joins the driver's input net, one level up the tree.
 # In a trial on r29's route stage with its extraction (slow corner, new nets estimated
 # from placement), three leaves so split left no port register over: 4.960 to 5.626 ns
-# against a mean of 5.213 ns. The driver's input net takes the split net's guides
-# too, so that it can be routed to the new buffer.
+# against a mean of 5.260 ns. The driver's input net takes the split net's guides
+# too, so that it can be routed to the new buffer. Made by odb calls, the change left
+# the parasitics inconsistent (EST-0104 at the next repair), so the resizer inserts
+# the buffer and OpenSTA moves its input.
 proc connected_inputs {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -524,17 +526,26 @@ proc split_late_port_leaves {offset distance cell} {
       }
     }
     if {![llength $far]} continue
-    set inst [odb::dbInst_create $block $master ${eco_stage}_port_clock_$count]
-    $inst setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-    $inst setPlacementStatus PLACED
-    set out [odb::dbNet_create $block ${eco_stage}_port_clock_net_$count]
-    $out setSigType CLOCK
-    [$inst findITerm A] connect $tap
-    [$inst findITerm X] connect $out
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $out
+    set name_base ${eco_stage}_port_clock
+    set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -load_pins $pins -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+      -location [list [ord::dbu_to_microns [expr {$sx / [llength $far]}]] \
+        [ord::dbu_to_microns [expr {$sy / [llength $far]}]]] \
+      -buffer_name $name_base -net_name ${name_base}_net
+    set out [[lindex $far 0] getNet]
+    set inst ""
+    foreach iterm [$out getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
     }
+    if {$inst eq "" || [$inst getName] eq [[$driver getInst] getName]} {
+      utl::error FLW 44 "no buffer inserted before the far loads of $name"
+    }
+    set input [$inst getName]/A
+    disconnect_pin [[[$inst findITerm A] getNet] getName] $input
+    connect_pin [$tap getName] $input
+    $out setSigType CLOCK
     foreach guide [$net getGuides] {
       odb::dbGuide_create $tap [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
     }
