@@ -452,10 +452,14 @@ proc late_port_registers {offset} {
 # beyond sign-off's 0.5 ns. Each late port register's clock path is followed up to the
 # first net whose driver stands farther than the given distance from the load on the
 # path. That net's loads beyond the distance from its driver move to a new clock buffer
-# at their centroid, whose input joins the driver's input net, one level up the tree.
-# In a trial on r29's route stage with its extraction (slow corner, new nets estimated
-# from placement), three leaves so split left no port register over: 4.960 to 5.626 ns
-# against a mean of 5.260 ns. The driver's input net takes the split net's guides
+# at their centroid, whose input joins the driver's input net, one level up the tree;
+# where all of its loads lie so far, the driver itself moves to their centroid (left
+# without loads, it stopped the routing of r29's second ECO stage, DRT-0222). The
+# changed nets lose their wires, and the stage extracts again, so that they take
+# placement estimates until routed.
+# In a trial on r29's route stage with its extraction (slow corner, changed nets
+# estimated from placement), one leaf so split and two drivers so moved left no port
+# register over: 4.930 to 5.547 ns against a mean of 5.152 ns. The driver's input net takes the split net's guides
 # too, so that it can be routed to the new buffer. Made by odb calls, the change left
 # the parasitics inconsistent (EST-0104 at the next repair), so the resizer inserts
 # the buffer and OpenSTA moves its input.
@@ -500,8 +504,8 @@ proc split_late_port_leaves {offset distance cell} {
       set load [lindex $inputs 0]
     }
   }
-  set count 0
   set split {}
+  set changed {}
   dict for {name net} $nets {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -516,8 +520,10 @@ proc split_late_port_leaves {offset distance cell} {
     set far {}
     set sx 0
     set sy 0
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
+      incr loads
       lassign [[$iterm getInst] getLocation] x y
       if {abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu $distance]} {
         lappend far $iterm
@@ -526,11 +532,21 @@ proc split_late_port_leaves {offset distance cell} {
       }
     }
     if {![llength $far]} continue
+    set x [expr {$sx / [llength $far]}]
+    set y [expr {$sy / [llength $far]}]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_create $tap [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+    }
+    lappend changed $net $tap
+    if {[llength $far] == $loads} {
+      [$driver getInst] setLocation $x $y
+      lappend split "$name: driver [[$driver getInst] getName] moved to its [llength $far] loads"
+      continue
+    }
     set name_base ${eco_stage}_port_clock
     set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -load_pins $pins -buffer_cell [lindex [get_lib_cells */$cell] 0] \
-      -location [list [ord::dbu_to_microns [expr {$sx / [llength $far]}]] \
-        [ord::dbu_to_microns [expr {$sy / [llength $far]}]]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $name_base -net_name ${name_base}_net
     set out [[lindex $far 0] getNet]
     set inst ""
@@ -546,13 +562,10 @@ proc split_late_port_leaves {offset distance cell} {
     disconnect_pin [[[$inst findITerm A] getNet] getName] $input
     connect_pin [$tap getName] $input
     $out setSigType CLOCK
-    foreach guide [$net getGuides] {
-      odb::dbGuide_create $tap [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
-    }
     lappend split "$name: [llength $far] loads to [$inst getName] on [$tap getName]"
-    incr count
+    lappend changed $out
   }
-  return $split
+  return [list $split $changed]
 }
 
 proc violations {} {
@@ -646,9 +659,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set old_nets [$net getName] 1
   }
   if {$round == 1 && $eco_split_port_offset > 0} {
-    set split [split_late_port_leaves $eco_split_port_offset $eco_split_port_distance $eco_split_port_cell]
+    lassign [split_late_port_leaves $eco_split_port_offset $eco_split_port_distance $eco_split_port_cell] \
+      split split_nets
     puts "eco round 1: [llength $split] clock nets split for late port registers: $split"
     if {[llength $split]} {
+      foreach net $split_nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      extract_routed round_1_split
+      estimate_parasitics -placement
+      read_routed round_1_split
       read_budgets
       late_port_registers $eco_split_port_offset
     }
