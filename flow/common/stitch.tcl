@@ -295,6 +295,39 @@ foreach domain $scan_chains {
 close $report
 puts [exec cat $out/chains.rpt]
 
+# A buffer that placement's repair put before a scan input drives nothing once the
+# chains are stitched: run r29's stitch stage left place8153 (a buf_2 on
+# survivor_words[304]) so, with its one-pin net, through to its final layout. Such
+# buffers go, as long as removing one leaves another so.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set output [$inst findITerm X]
+      set net [$output getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+        lappend found $inst
+      }
+    }
+    if {![llength $found]} {
+      return $removed
+    }
+    foreach inst $found {
+      lappend removed [$inst getName]
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+set removed [remove_unloaded_buffers]
+puts "[llength $removed] buffers that drove nothing removed: $removed"
+
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
