@@ -231,3 +231,107 @@ move, so the pin-swap setting was taken out again. r28's ECO stages had inserted
 buffers and swapped pins in their setup repair without a stop, so the cause lies in
 what differs between the two databases, which was not found. The run stands there,
 with no ECO database.
+
+The stop's cause
+----------------
+
+The stop was traced in scratch copies of the ECO stage on the run's route database, at
+12 threads, where it repeats at the same point within a minute of setup repair's
+start. Setup repair's moves build the nets that they change from the global router's
+routes, and the router had none:
+
+* On a database whose nets all have wires, the global router routes no net: a scratch
+  ``global_route`` on the route database reported 0 nets routed, and 20,941 once the
+  wires of a copy were taken out.
+* With the router's state never loaded, the first move stops OpenROAD (signal 11): a
+  pin swap in ``GlobalRouter::addDirtyNet``, or a buffering or buffer-removal move in
+  ``getPinGridPositions``. Taking every guide out of the database, or the parasitics
+  source set to placement, did not change that.
+* Loaded from the database's guides (``grt::have_routes``), the routes of ``net8001``
+  reach 11 of its 12 loads, and repair stops with RSZ-0074.
+* With the router started incrementally, repair found no route for a net it looked at
+  (RSZ-0075, ``place6727/X``) and then stopped (signal 11, in a recursion).
+
+Why r28's ECO stages, with the same script and program, did not stop was not
+established. Their slew repair had inserted 79 buffers before setup repair began,
+and r29's inserted none, so its first move may have been the first request to the
+router. That was not tested.
+
+The ECO stages that keep the route stage's guides (the top's) now route a copy of the
+database without its wires globally, in a session of their own (``routes.tcl``), and
+read those routes into the router before repair (5594828). In a scratch check on the
+route database, setup repair then ran to its end. The guides in the database stay
+those of the route stage. The same commit makes the upsizing pass name one corner's
+cell: on r28's route database it stopped with STA-0116, since each cell is in all
+three corners' libraries.
+
+The scratch reads also found ``place8153``, a ``buf_2`` from placement's repair on
+``survivor_words[304]``, that drives nothing: its one-pin net lost its load when the
+stitch stage connected the scan inputs. Taking it out did not change the stop. It
+stays in this run's layout, and the stitch stage now removes such buffers (3cbacef;
+on this run's stitch database it finds ``place8153`` alone).
+
+ECO stages after the fix
+------------------------
+
+The first ECO stage was run in a scratch copy of the flow at 5594828 on the clone's
+route database (12 threads, 3,039 s), and its folder was then copied into the clone,
+whose stages up to it were dated again with ``make -t``. Setup repair read -1.013 ns on
+333 endpoints after slew repair and ended at +0.115 ns on its estimates; hold repair
+added 20 buffers and the upsizing pass upsized 3 drivers. 35 cells were added and 850
+nets routed again. On the stage's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r29, first ECO stage
+     - r28, first ECO stage
+   * - setup at ss
+     - -0.947 ns (TNS -10.0 ns), from ``survivor_words[491]_reg``, whose output
+       drives 0.53 pF
+     - -0.266 ns
+   * - hold
+     - +0.055 ns at ff, -0.005 ns at ss
+     - met
+   * - slew and load violation lines at ss
+     - 94 and 2
+     - 331 slew pins (sign-off's count)
+   * - antenna nets
+     - 8
+     - 41
+
+The register ``survivor_words[491]_reg`` is already the strongest of its kind, and
+slew repair, which buffers by straight trees, left its routed net as it was.
+
+Port registers behind the side tree's far leaves
+------------------------------------------------
+
+A scratch script read each port register's clock arrival (the mean of early and late
+at ss, as sign-off's SDC helper gives it) on the route stage's extraction: 4.960 to
+6.284 ns against a mean of 5.484 ns, 29 of 133 over 0.5 ns. All 29 are ``road_data``
+registers in the east stack gap, on the side tree's leaves ``clkbuf_4_10__f`` and
+``clkbuf_4_11__f`` (6.07 to 6.28 ns). Every side-tree buffer stands in the centre
+column, and these two leaves drive 11 and 12 group buffers 1,000 to 1,300 um away.
+Traced on ``road_data[19]_reg``, the leaf ``clkbuf_16`` takes 0.97 ns, the wire to the
+group buffer 0.17 ns more, the group buffer's input slew is 1.08 ns, and the group
+buffer takes 0.63 ns. A third leaf, ``clkbuf_4_9__f``, drives 12 port registers'
+groups 500 um away, at 5.77 ns.
+
+The ECO stages now split such nets (be1e750 to f6a2da4, setting
+``eco_split_port_offset`` 0.25 ns at the top). In the scratch reads on the route
+stage's extraction:
+
+* a ``clkbuf_16`` at the far loads' centroid, on the leaf's own net, made them later
+  (39 over);
+* the same buffer one level up the tree (on the leaf's input net), for the two east
+  leaves: 12 over, at 5.77 ns on ``clkbuf_4_9__f``'s groups;
+* one level up for all three leaves: none over, 4.960 to 5.626 ns against 5.213 ns.
+
+Made by odb calls, the change left the parasitics inconsistent, and the second ECO
+stage's slew repair stopped on it (EST-0104). The resizer now inserts the buffer, and
+OpenSTA moves its input. Two of the three leaves then had no load left, and routing
+stopped on their drivers (DRT-0222). Such a driver now moves to its loads' centroid
+instead, and the changed nets lose their wires and are extracted again, so that they
+take placement estimates. In the last scratch read, one leaf split and two drivers
+moved left no port register over: 4.930 to 5.547 ns against a mean of 5.152 ns.
