@@ -335,3 +335,68 @@ stopped on their drivers (DRT-0222). Such a driver now moves to its loads' centr
 instead, and the changed nets lose their wires and are extracted again, so that they
 take placement estimates. In the last scratch read, one leaf split and two drivers
 moved left no port register over: 4.930 to 5.547 ns against a mean of 5.152 ns.
+
+The clone pulled the commits to f6a2da4 (the top's split setting on), its stages up to
+the first ECO stage were dated again, and ``make build/signoff/falzarego_am.status``
+ran the second ECO stage, the final stage and sign-off (record r29b below). The second
+ECO stage took 1,370 s. It routed ``survivor_words[491]`` again in a corridor (setup
+-0.947 to -0.250 ns on the next extraction), split ``clkbuf_4_11__f``'s net (11 loads
+to a new ``clkbuf_16`` on ``clknet_3_5_0_core_clk_sides``) and moved the drivers
+``clkbuf_4_9__f`` and ``clkbuf_4_10__f`` to their loads. Setup repair ended at +0.108
+ns on its estimates, hold repair added 3 buffers, 5 cells were added and 140 nets
+routed again, and the two antenna rounds left 13, 2 and then 1 net.
+
+Sign-off of r29b:
+
+::
+
+    SIGNOFF OPEN falzarego_am (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r29b (split on)
+     - r28
+   * - setup at ss
+     - -0.050 ns on 8 endpoints (TNS -0.179 ns),
+       ``u_ghost_filter.candidate_valid[0]_reg`` to
+       ``u_survivor_queue.storage[866]_reg``
+     - -0.059 ns on 2 endpoints
+   * - hold
+     - -0.128 ns at tt and -0.074 ns at ff (``lookup_words[204]_reg`` to
+       ``road_data[62]_reg/SCD``), -0.071 ns at ss (``scan_in[41]`` to
+       ``u_collar_7.port0_pending_reg/SCD``)
+     - met, worst +0.034 ns at tt
+   * - port skew at ss
+     - 1.526 ns on 48 of 131 registers (``road_data[19]_reg`` at 6.823 ns against
+       a mean of 5.297 ns); 0.831 ns on 36 at tt, 0.512 ns on 5 at ff
+     - 0.647 ns on 1
+   * - clock-pin slew at tt
+     - 124.6 ps, none over
+     - 124 ps, none over
+   * - slew at ss
+     - 90 pins (worst 3.139 ns at ``ANTENNA_3096/DIODE``), 62 at tt
+     - 178 pins, 36 at tt
+   * - capacitance at ss
+     - 1 pin (``_13643_/Y``, 73.9 fF against 65.0 fF)
+     - passes
+   * - antenna
+     - 1 net (``net10027`` on met4 at bank 7's ``din0[9]``, ratio 11,495 against
+       11,320)
+     - 5 nets
+   * - IR drop
+     - 0.383% on VDD, 0.387% on VSS
+     - 0.377%
+
+The split made port skew worse. Traced on the final database with sign-off's
+parasitics at ss, ``clkbuf_3_5_0_core_clk_sides`` (a ``clkbuf_8`` in the centre
+column), which now drives the two hops to the east stack gap, took 1.13 ns (4.375 to
+5.510 ns), the far ends saw 1.35 ns of slew, and the new ``clkbuf_16`` took 0.98 ns:
+``road_data[19]_reg`` was clocked at 7.16 ns (late arrival), against 6.60 ns on the
+route stage's extraction. The scratch reads had estimated the changed nets from
+placement, which counts neither the routed hops' length nor their slew. The hold
+misses are on scan paths: into ``road_data[62]_reg``, whose clock the split made
+later, and from ``scan_in[41]``, whose budget follows the port registers' mean. The
+split was turned off for the top (5ae2979), and the second ECO stage was run again
+without it (r29c).

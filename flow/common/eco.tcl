@@ -456,7 +456,9 @@ proc late_port_registers {offset} {
 # where all of its loads lie so far, the driver itself moves to their centroid (left
 # without loads, it stopped the routing of r29's second ECO stage, DRT-0222). The
 # changed nets lose their wires, and the stage extracts again, so that they take
-# placement estimates until routed.
+# placement estimates until routed. Hung on the tap net directly, the hops made the
+# tap net's clkbuf_8 take 1.13 ns at sign-off (r29b), so each hop has a driver of its
+# own beside it.
 # In a trial on r29's route stage with its extraction (slow corner, changed nets
 # estimated from placement), one leaf so split and two drivers so moved left no port
 # register over: 4.930 to 5.547 ns against a mean of 5.152 ns. The driver's input net takes the split net's guides
@@ -471,6 +473,31 @@ proc connected_inputs {inst} {
     }
   }
   return $inputs
+}
+
+# The hop to a split or moved buffer gets a driver of its own beside the tap net's
+# driver, so that the tap net's driver sees no long wire. It returns the hop's net.
+proc hop_driver {inst tap cell} {
+  global eco_stage
+  set tap_driver ""
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_driver [$iterm getInst]
+    }
+  }
+  if {$tap_driver eq ""} {
+    utl::error FLW 45 "[$tap getName] has no driver for the hop to [$inst getName]"
+  }
+  lassign [$tap_driver getLocation] x y
+  insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${eco_stage}_port_hop -net_name ${eco_stage}_port_hop_net
+  set hop [[$inst findITerm A] getNet]
+  if {[$hop getName] eq [$tap getName]} {
+    utl::error FLW 46 "no hop driver inserted before [$inst getName]"
+  }
+  $hop setSigType CLOCK
+  return $hop
 }
 
 proc split_late_port_leaves {offset distance cell} {
@@ -541,6 +568,7 @@ proc split_late_port_leaves {offset distance cell} {
     if {[llength $far] == $loads} {
       [$driver getInst] setLocation $x $y
       lappend split "$name: driver [[$driver getInst] getName] moved to its [llength $far] loads"
+      lappend changed [hop_driver [$driver getInst] $tap $cell]
       continue
     }
     set name_base ${eco_stage}_port_clock
@@ -563,7 +591,7 @@ proc split_late_port_leaves {offset distance cell} {
     connect_pin [$tap getName] $input
     $out setSigType CLOCK
     lappend split "$name: [llength $far] loads to [$inst getName] on [$tap getName]"
-    lappend changed $out
+    lappend changed $out [hop_driver $inst $tap $cell]
   }
   return [list $split $changed]
 }
