@@ -400,3 +400,55 @@ misses are on scan paths: into ``road_data[62]_reg``, whose clock the split made
 later, and from ``scan_in[41]``, whose budget follows the port registers' mean. The
 split was turned off for the top (5ae2979), and the second ECO stage was run again
 without it (r29c).
+
+r29c: the second ECO stage without the split
+--------------------------------------------
+
+The clone pulled the commits to 5ae2979, its stages up to the first ECO stage were
+dated again, and the second ECO stage, the final stage and sign-off ran again
+(1,409 s for the stage). It routed ``survivor_words[491]`` in a corridor as before;
+setup repair ended at +0.107 ns on its estimates, hold repair added 1 buffer, 1 cell
+was added in all and 105 nets were routed again. The stage's own extraction read setup -0.046 ns (TNS -0.128 ns) and hold
++0.057 ns at ff and +0.139 ns at ss.
+
+::
+
+    SIGNOFF OPEN falzarego_am (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r29c
+     - r28
+   * - setup at ss
+     - -0.046 ns on 6 endpoints (TNS -0.128 ns),
+       ``u_ghost_filter.candidate_valid[0]_reg`` to
+       ``u_survivor_queue.storage[866]_reg``
+     - -0.059 ns on 2 endpoints
+   * - hold
+     - met at every corner, worst +0.057 ns at ff
+     - met, worst +0.034 ns at tt
+   * - port skew
+     - 0.959 ns on 28 of 131 registers at ss (``road_data[19]_reg`` at 6.248 ns
+       against a mean of 5.290 ns), 0.537 ns on 10 at tt, passes at ff
+     - 0.647 ns on 1 at ss
+   * - clock-pin slew at tt
+     - 124.5 ps, none over
+     - 124 ps, none over
+   * - slew
+     - 90 pins at ss (worst 3.137 ns at ``ANTENNA_3096/DIODE``), 62 at tt
+     - 178 at ss, 36 at tt
+   * - capacitance at ss
+     - 1 pin (``_13643_/Y``, 71.6 fF against 65.0 fF)
+     - passes
+   * - antenna
+     - 1 net (``net10027`` on met4 at bank 7's ``din0[9]``, ratio 11,495 against
+       11,320)
+     - 5 nets
+
+Routing, DRC, LVS, IR drop, power, the bench, mutants, coverage, gate-level
+simulation and equivalence pass. Against r28, setup, slew and antennas are smaller and
+hold still passes, but port skew fails on 28 registers, all ``road_data`` registers in
+the east stack gap behind the side tree's far leaves, and one pin misses the load
+limit.

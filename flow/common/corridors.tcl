@@ -36,6 +36,70 @@ proc slow_wire_nets {threshold} {
   return [dict values $nets]
 }
 
+# the routed length of a net's wires, in um
+proc routed_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {[llength $previous]} {
+        incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return [ord::dbu_to_microns $length]
+}
+
+# Signal nets with a pin over the slew limit at the slow corner whose routed wire runs
+# more than the given times their pins' half perimeter. On run r29's final database
+# (second ECO stage, without the split) the worst such nets ran 5 to 9 times their
+# span: net8668, from wire8668 in the centre column to _18456_ 452 um east, took
+# 3,774 um of wire and 22 antenna diodes round partition 3, and its load saw 3.0 ns of
+# slew.
+proc detoured_slew_nets {ratio} {
+  set nets [dict create]
+  foreach pin [electrical_violators] {
+    set pin [get_pins -quiet $pin]
+    if {[llength $pin] != 1} continue
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span > 0 && [routed_length $net] > $ratio * $span} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
 # Leaf clock nets with a register clock pin slower than the given slew at the slow
 # corner. In run r24 the clock-pin slew at tt passed 150 ps on 63 pins, all on leaf
 # nets, most of them behind repair's wire buffers (wire8691, wire8689 and others), which

@@ -17,7 +17,8 @@ if {[info exists ::env(ECO_FROM)]} {
 # ECO stages.
 foreach {name value} {eco_budgets_after_extraction 0 eco_corridor_wire_delay 0 eco_corridor_clock_slew 0
     eco_port_clock_offset 0 eco_corridor_margin 20.0 eco_repair_after_hold 0 eco_upsize_drivers 0
-    eco_split_port_offset 0 eco_split_port_distance 400.0 eco_split_port_cell sky130_fd_sc_hd__clkbuf_16} {
+    eco_split_port_offset 0 eco_split_port_distance 400.0 eco_split_port_cell sky130_fd_sc_hd__clkbuf_16
+    eco_corridor_slew_ratio 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -643,6 +644,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       puts "eco round 1: [llength $port_nets] clock nets of late port registers routed again in\
         corridors: [lmap net $port_nets {$net getName}]"
       set slow_nets [concat $slow_nets $port_nets]
+    }
+    if {$eco_corridor_slew_ratio > 0} {
+      set detoured [detoured_slew_nets $eco_corridor_slew_ratio]
+      puts "eco round 1: [llength $detoured] nets over the slew limit with more than\
+        $eco_corridor_slew_ratio times their span of wire routed again in corridors: [lmap net $detoured {$net getName}]"
+      set slow_nets [concat $slow_nets $detoured]
     }
     if {$eco_corridor_clock_slew > 0} {
       set clock_nets [slow_clock_nets $eco_corridor_clock_slew]

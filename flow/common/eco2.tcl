@@ -5,9 +5,13 @@
 # partition 1 on met1 and met2, took 0.82 and 0.58 ns of wire, and routed alone in such
 # corridors they took 0.055 and 0.117 ns. The second stage of r24 left 175 pins over the
 # slew limit at a margin of 20%, and one antenna round left 19 nets.
+# Nets over the slew limit whose routed wire runs more than three times their span are
+# routed again in corridors too: on run r29's final database the worst ran 5 to 9 times
+# their span round the partitions, with up to 22 antenna diodes each.
 set ::env(ECO_STAGE) eco2
 set eco_stage_settings {
   eco_corridor_wire_delay 0.15
+  eco_corridor_slew_ratio 3.0
   eco_electrical_margin 30
   antenna_route_rounds 2
 }
