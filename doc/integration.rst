@@ -21,8 +21,10 @@ and setup inside the ghost filter, port skew on one scan register, slew and ante
 are open (listed at the end of this document). The port table, clock means, IR drop,
 open items, flat timing and the project's other checks on the final netlists are
 r28's, and so is the hand-off check. Each figure names its run. Run r29, which
-changes the top's scan entry, repair margins and ECO sizing, has no top database
-past detailed routing.
+changes the top's scan entry, repair margins and ECO stages, ended SIGNOFF OPEN with
+25 checks passed (record r29e): setup -0.042 ns, hold met, 4 slew pins, 1 load pin
+and 1 antenna net, but port skew of 0.962 ns on 28 road output registers, so its
+views were not taken for hand-off.
 
 .. list-table::
    :header-rows: 1

@@ -442,9 +442,14 @@ r29 the top's chains enter at an ungated flop instead (Scan below). With that ch
 alone, on r28's placement (scratch trial, 4 threads), all 133 port registers lie within
 4.354 to 4.841 ns at ss after global route, none more than 0.5 ns from their mean, and
 with all of run r29's settings within 4.783 to 5.260 ns. Run r29's own placement, at
-the flow's 12 threads, put 10 road output registers over the limit at global route
-(run r29's record), so the side tree's reach into the stack gaps is still open. The
-trial counts the scan
+the flow's 12 threads, put 10 road output registers over the limit at global route,
+and at sign-off 28 (0.959 ns at ss, record r29c): they hang on side-tree leaves in the
+centre column that drive their groups in the east stack gap 1,000 to 1,300 um away.
+Splitting those leaves' nets in an ECO stage, with a new buffer at the far groups one
+level up the tree, made it worse (1.526 ns, and 1.421 ns with a driver for each hop),
+since every added buffer drives a long routed net (run r29's record). The side tree's
+reach into the stack gaps is still open; it needs branches that the tree stage builds
+with their buffers in the gaps. The trial counts the scan
 inputs' first registers as sign-off does. Sign-off counted 131 on r28, and the two
 registers between the counts were not traced.
 
@@ -754,7 +759,15 @@ took the slew misses from 331 to 116 and the load misses from 3 to none before
 legalisation and routing. The rest lay on 9 nets of 1,600 to 3,500 um, 3 of them
 driven by partition pins. Run r29's own placement at 12 threads left 149 slew misses
 at global route, and 185 at its first ECO stage's extraction, against r28's 1,906
-there (run r29's record).
+there. At sign-off after its second ECO stage (record r29c) 90 pins missed the slew
+limit at ss, against r28's 178. 74 of them lie on six nets whose routed wire runs 5
+to 9 times their span round the partitions, with up to 22 antenna diodes each
+(``net8668``: 3,774 um of wire for a load 452 um east of its driver, across
+partition 3). The second ECO stage now routes again in corridors the nets over the
+slew limit whose routed wire runs more than three times their span, and with it
+sign-off found 4 pins over the slew limit at ss and none at tt (record r29e). Two of
+them are bank 0's clock pins, on a clock net that the ECO stages' repairs leave
+alone.
 
 Power
 -----

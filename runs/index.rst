@@ -395,14 +395,14 @@ typical-only view and are estimates.
      - not kept
      - 2,702.5 x 1,928.5
    * - r29
-     - 74d4d2b, then c9edbc5 before the stages that it changes; a clean clone, ``make -k signoff``
+     - 74d4d2b, then c9edbc5 before the stages that it changes; a clean clone, ``make -k signoff``; the top's ECO stages with 5594828 and, for the second stage, f6a2da4 (r29b), 5ae2979 (r29c), 98c8017 (r29d) and b7b251d (r29e)
      - both
-     - ``road_match`` SIGNOFF PASS (27 checks passed); the top's detailed route converged (52 antenna nets left), and its first ECO stage stopped in setup repair (signal 11 in the global router), with no database
-     - +0.178 (``road_match``); -2.965 at the top's ECO extraction, before repair
-     - 0 (``road_match``)
-     - +0.087 at ff (``road_match``); -0.039 at the top's ECO extraction
+     - ``road_match`` SIGNOFF PASS (27 checks passed); the top's first ECO stage stopped in setup repair (signal 11 in the global router) until 5594828; r29e SIGNOFF OPEN (25 checks passed): setup, port skew on 28 registers, slew on 4 pins, load on 1 pin and 1 antenna net open; routing, DRC, LVS, clock-pin slew and hold pass; r29b and r29d (clock splits) made port skew worse, and r29c left 90 slew pins
+     - +0.178 (``road_match``); -0.042 at the top (r29e)
+     - 0 (``road_match``); -0.103 at the top (r29e)
+     - +0.087 at ff (``road_match``); +0.060 at ff at the top (r29e)
      - 2 edges one track over at the top
-     - 0 after the top's route stage
+     - 0
      - 13,172 and 14,858
      - not kept
      - 418.1 x 826.2 and 2,702.5 x 1,928.5
@@ -424,7 +424,8 @@ wander over bank 2, top right, are the shorts), ``road_match_route_r27.png``
 after the partition's ECO in run r27 (both scaled down), and
 ``falzarego_am_route_r28_eco.png`` after run r28's first ECO stage and
 ``falzarego_am_route_r28.png`` after its second (both scaled down), and
-``falzarego_am_route_r29.png`` after run r29's route stage (scaled down).
+``falzarego_am_route_r29.png`` after run r29's route stage and
+``falzarego_am_final_r29e.png`` after its final stage in r29e (both scaled down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

@@ -452,3 +452,93 @@ simulation and equivalence pass. Against r28, setup, slew and antennas are small
 hold still passes, but port skew fails on 28 registers, all ``road_data`` registers in
 the east stack gap behind the side tree's far leaves, and one pin misses the load
 limit.
+
+r29d: the split with a driver for each hop
+------------------------------------------
+
+From r29b's trace, each hop got a ``clkbuf_16`` of its own beside the tap net's driver
+(98c8017), and the second ECO stage, the final stage and sign-off ran again on the
+first ECO stage's database. Sign-off was stopped after its timing, clock, electrical
+and antenna checks had reported, since these decided the change; its layout checks
+did not run. Port skew at ss was 1.421 ns on 40 of 131 port registers
+(``road_data[0]_reg`` at 6.713 ns against a mean of 5.293 ns), 0.812 ns on 28 at tt
+and 0.507 ns on 4 at ff. Hold failed again on the same scan path (-0.102 ns at tt,
+-0.066 ns at ff), and setup read -0.050 ns on 6 endpoints. Slew (90 pins at ss), load
+(1 pin) and antennas (1 net) were as in r29c.
+
+Traced with sign-off's parasitics at ss, the level-3 buffer now took 0.44 ns (4.376 to
+4.812 ns), but the hop's ``clkbuf_16`` took 0.67 ns, the routed hop 0.27 ns more (0.88
+ns of slew at its end), the far ``clkbuf_16`` 0.84 ns for its 12 loads, and the group
+buffer 0.40 ns: ``road_data[0]_reg`` at 7.05 ns (late arrival), against 6.60 ns before
+any split. Each buffer added on the way costs more than the wire that it takes off,
+since each drives a long routed net. The split was turned off again (b7b251d). The
+side tree's reach into the stack gaps needs branches built by the tree stage, with
+their buffers placed in the gaps, rather than patches on the routed tree.
+
+r29e: detoured nets routed again in corridors
+---------------------------------------------
+
+On r29c's final database with sign-off's parasitics at ss, 74 of the 90 pins over the
+slew limit lay on six nets whose routed wire ran 5 to 9 times their pins' half
+perimeter, with up to 22 antenna diodes each:
+
+::
+
+    net             wire (um)  span (um)  ratio  diodes  driver
+    net10940            2,881        306   9.41       3  wire10940 (buf_16)
+    net8668             3,774        464   8.13      22  wire8668 (clkbuf_16)
+    cand_hits[364]      2,805        400   7.01      10  u_road_match_3
+    net8679             3,659        528   6.94      22  wire8679 (clkbuf_16)
+    net9497             2,590        381   6.80      22  wire9497 (buf_16)
+    net9920             2,502        470   5.33       0  max_length9920 (buf_16)
+
+``net8668`` runs from ``wire8668`` in the centre column to ``_18456_``, 452 um east
+across partition 3, and its 22 diodes stand round that one load. The second ECO stage
+now also routes again in corridors the nets over the slew limit whose routed wire runs
+more than three times their span (e086c29, ``eco_corridor_slew_ratio``). With that
+and the split off (b7b251d), the second ECO stage, the final stage and sign-off ran
+again (1,425 s for the stage). It took the six nets and ``survivor_words[491]`` into
+corridors, after which its extraction read 4 slew and 1 capacitance misses, and its two
+antenna rounds left 9, then 1 net.
+
+::
+
+    SIGNOFF OPEN falzarego_am (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r29e
+     - r29c
+   * - setup at ss
+     - -0.042 ns on 5 endpoints (TNS -0.103 ns), same path
+     - -0.046 ns on 6 endpoints
+   * - hold
+     - met, worst +0.060 ns at ff
+     - met, worst +0.057 ns at ff
+   * - port skew at ss
+     - 0.962 ns on 28 (``road_data[19]_reg`` at 6.220 ns, mean 5.258 ns); 0.538 ns
+       on 10 at tt
+     - 0.959 ns on 28; 0.537 ns on 10 at tt
+   * - slew at ss
+     - 4 pins: bank 0's ``clk0`` and ``clk1`` (1.742 and 1.736 ns), ``_13643_/Y``
+       and ``place6727/A`` (1.52 ns); none at tt
+     - 90 pins; 62 at tt
+   * - capacitance at ss
+     - 1 pin (``_13643_/Y``, 68.3 fF against 65.0 fF)
+     - 1 pin (71.6 fF)
+   * - antenna
+     - 1 net (``net10027``, as before)
+     - 1 net
+   * - clock-pin slew at tt, IR drop
+     - 124.6 ps, 0.387%
+     - 124.5 ps, 0.387%
+
+Routing, DRC, LVS, power, the bench, mutants, coverage, gate-level simulation and
+equivalence pass. The picture of the final layout is ``falzarego_am_final_r29e.png``
+(made by the flow's image script at the final stage, scaled down). Bank 0's clock pins
+hang on a clock net, which the ECO stages' electrical repair and upsizing leave alone,
+and ``_13643_`` is a ``nor4_4``, already the strongest of its kind. The project's own
+checks (scan trace and shift, flat timing, reset simulation) were not run on r29's
+final netlists.

@@ -34,41 +34,52 @@ skew and antennas are much smaller, and the slew count is about the same (175). 
 slew misses lie on nets whose routed wire runs far round the blocks. Repair does not
 allow for that, since it buffers as if each wire ran straight.
 
-Run r29 (flow of 74d4d2b to c9edbc5), from a clean clone, did not reach its end. Its flow
-addresses r28's port skew, slew and antenna misses, not the setup miss. The top's
-chains enter at an ungated flop, the repairs before detailed routing keep a 50% margin
-and buffer every wire longer than 600 um, and the ECO stages upsize the drivers of
-nets still over the slew or load limit. In trials on r28's placement these left no
-port register over the skew limit and 5 slew misses at global route, against 562 with
-r28's margins, and setup at global route went from -0.14 ns to -0.30 ns. Upsizing took
-r28's first-stage slew misses from 331 to 116. The run's own placement at 12 threads
-came out worse at global route: 149 slew misses, and 10 road output registers over
-the skew limit behind a side-tree leaf that drives groups 1,000 um away, so its port
-skew is expected to fail. The partition signed off again (SIGNOFF PASS). After the
-top's detailed routing, its first ECO stage read 185 slew misses on its extraction
-(r28: 1,906) and setup at -2.965 ns before repair (r28: -1.065 ns), led by a register
-output that drove 0.56 pF. It then stopped in setup repair (signal 11 in the global
-router), so the run has no ECO database (run r29's record, and the specification's Clocks and Floorplan
-sections).
+Run r29 was started from a clean clone (flow of 74d4d2b to c9edbc5 up to detailed
+routing). Its flow addresses r28's port skew, slew and antenna misses, not the setup
+miss: the top's chains enter at an ungated flop, the repairs before detailed routing
+keep a 50% margin and buffer every wire longer than 600 um, and the ECO stages upsize
+the drivers of nets still over the slew or load limit. The partition signed off again
+(SIGNOFF PASS). The top's first ECO stage stopped in setup repair (signal 11). On a
+routed database the global router holds no routes, and repair builds the nets that it
+changes from them. The top's ECO stages now route a copy without wires globally for
+repair (5594828), and r29's ECO stages then ran to their end. The second ECO stage now
+also routes in corridors the nets over the slew limit whose routed wire runs more than
+three times their span (e086c29). With that stage (record r29e, flow of b7b251d),
+sign-off ends SIGNOFF OPEN with 25 checks passed:
+
+- setup -0.042 ns on 5 endpoints (r28: -0.059 ns on 2);
+- hold met at every corner, worst +0.060 ns at ff;
+- slew over the limit on 4 pins at ss (r28: 178, r29 without the corridors: 90), and
+  one pin over the load limit;
+- one antenna net (r28: 5);
+- port skew of 0.962 ns on 28 road output registers (r28: 0.647 ns on one).
+
+Those registers hang on side-tree leaves in the centre column that drive their
+groups in the east stack gap 1,000 to 1,300 um away. Two ways of splitting those
+leaves' nets in the second ECO stage made port skew worse (1.526 and 1.421 ns, records
+r29b and r29d) and were turned off. The side tree needs branches into the stack gaps
+built by the tree stage. r28 therefore stays the top's best sign-off on port skew, and
+r29e on setup, slew and antennas (run r29's record, and the specification's Clocks and
+Floorplan sections).
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
 feed the final stage. The project's own checks on r28's final netlists pass (scan
 trace and shift, reset simulation, floorplan targets, IR shares, MBIST result) except
 flat timing, which misses setup by the top's own 0.059 ns. Every path across a
-partition's edge passes. Every miss is listed in `signoff/pending`, and no release has
-been declared.
+partition's edge passes. They were not run on r29's final netlists. Every miss is
+listed in `signoff/pending`, and no release has been declared.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition setup at 12.0 ns | 0 ns at ss | +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
 | hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
-| top setup and hold | 0 ns | setup -0.059 ns on 2 endpoints at ss (TNS -0.099 ns), in the ghost filter; hold met at every corner, worst +0.034 ns at tt (+0.037 ns at ff, +0.209 ns at ss) (r24: setup -0.626 ns, hold -0.058 ns at ss) | r28, 0316f42 |
+| top setup and hold | 0 ns | setup -0.059 ns on 2 endpoints at ss (TNS -0.099 ns), in the ghost filter, hold met at every corner, worst +0.034 ns at tt (r24: setup -0.626 ns, hold -0.058 ns at ss); setup -0.042 ns on 5 endpoints (TNS -0.103 ns), hold met, worst +0.060 ns at ff | r28, 0316f42; r29e, b7b251d |
 | partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
-| top routing | no violation | none: 0 router violations, DRC and LVS clean | r28, 0316f42 |
-| top slew and capacitance at ss | none over | 178 slew pins (worst 3.569 ns at an antenna diode); capacitance passes (r24: 175 slew pins) | r28, 0316f42 |
-| top antennas | no net over | 5 nets (r24: 19) | r28, 0316f42 |
-| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 124 ps at the top, no pin over (r24: 277 ps on 63 of 2,833 pins) | r16, 685e79d; r28, 0316f42 |
-| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.647 ns at the top on one register, `host_words[255]_reg` (r24: 0.924 ns on 30) | r16, 685e79d; r28, 0316f42 |
+| top routing | no violation | none: 0 router violations, DRC and LVS clean | r28, 0316f42; r29e, b7b251d |
+| top slew and capacitance at ss | none over | 178 slew pins (worst 3.569 ns at an antenna diode), capacitance passes (r24: 175 slew pins); 4 slew pins (worst 1.742 ns at bank 0's `clk0`), 1 pin over the load limit (68.3 fF against 65.0 fF) | r28, 0316f42; r29e, b7b251d |
+| top antennas | no net over | 5 nets (r24: 19); 1 net | r28, 0316f42; r29e, b7b251d |
+| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 124 ps at the top, no pin over (r24: 277 ps on 63 of 2,833 pins); 124.6 ps at the top | r16, 685e79d; r28, 0316f42; r29e, b7b251d |
+| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.647 ns at the top on one register, `host_words[255]_reg` (r24: 0.924 ns on 30); 0.962 ns on 28 road output registers | r16, 685e79d; r28, 0316f42; r29e, b7b251d |
 | synthesised cells, block | about 77,000 | 67,546 (4 x 13,172 + 14,858) | r16 and r19, 685e79d and 6e136cd |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
