@@ -266,8 +266,8 @@ cell: on r28's route database it stopped with STA-0116, since each cell is in al
 three corners' libraries.
 
 The scratch reads also found ``place8153``, a ``buf_2`` from placement's repair on
-``survivor_words[304]``, that drives nothing: its one-pin net lost its load when the
-stitch stage connected the scan inputs. Taking it out did not change the stop. It
+``survivor_words[304]``, that drives nothing. At placement it drove
+``survivor_words[304]_reg/SCD``, which the stitch stage connected to its chain. Taking it out did not change the stop. It
 stays in this run's layout, and the stitch stage now removes such buffers (3cbacef;
 on this run's stitch database it finds ``place8153`` alone).
 
@@ -309,17 +309,19 @@ Port registers behind the side tree's far leaves
 
 A scratch script read each port register's clock arrival (the mean of early and late
 at ss, as sign-off's SDC helper gives it) on the route stage's extraction: 4.960 to
-6.284 ns against a mean of 5.484 ns, 29 of 133 over 0.5 ns. All 29 are ``road_data``
-registers in the east stack gap, on the side tree's leaves ``clkbuf_4_10__f`` and
-``clkbuf_4_11__f`` (6.07 to 6.28 ns). Every side-tree buffer stands in the centre
-column, and these two leaves drive 11 and 12 group buffers 1,000 to 1,300 um away.
+6.284 ns against a mean of 5.484 ns, 29 of 133 over 0.5 ns. 28 of them are
+``road_data`` registers in the east stack gap, on the side tree's leaves
+``clkbuf_4_10__f`` and ``clkbuf_4_11__f`` (6.07 to 6.28 ns), and one is early
+(``cfg_offset[7]_reg``, 4.960 ns). Nearly every side-tree buffer stands in or beside
+the centre column, and these two leaves drive 11 and 12 group buffers 1,000 to 1,300
+um away.
 Traced on ``road_data[19]_reg``, the leaf ``clkbuf_16`` takes 0.97 ns, the wire to the
 group buffer 0.17 ns more, the group buffer's input slew is 1.08 ns, and the group
 buffer takes 0.63 ns. A third leaf, ``clkbuf_4_9__f``, drives 12 port registers'
 groups 500 um away, at 5.77 ns.
 
-The ECO stages now split such nets (be1e750 to f6a2da4, setting
-``eco_split_port_offset`` 0.25 ns at the top). In the scratch reads on the route
+The ECO stages were given a split of such nets (be1e750 to f6a2da4, setting
+``eco_split_port_offset``, 0.25 ns at the top). In the scratch reads on the route
 stage's extraction:
 
 * a ``clkbuf_16`` at the far loads' centroid, on the leaf's own net, made them later
