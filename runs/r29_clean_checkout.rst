@@ -541,6 +541,18 @@ Routing, DRC, LVS, power, the bench, mutants, coverage, gate-level simulation an
 equivalence pass. The picture of the final layout is ``falzarego_am_final_r29e.png``
 (made by the flow's image script at the final stage, scaled down). Bank 0's clock pins
 hang on a clock net, which the ECO stages' electrical repair and upsizing leave alone,
-and ``_13643_`` is a ``nor4_4``, already the strongest of its kind. The project's own
-checks (scan trace and shift, flat timing, reset simulation) were not run on r29's
-final netlists.
+and ``_13643_`` is a ``nor4_4``, already the strongest of its kind.
+
+The project's own checks ran on r29e's final netlists, with r29's partition (``make -k
+check-scan check-reset check-targets`` in the clone). Scan trace and shift pass at both
+levels (10 chains in the partition, 47 at the top, no bit in error), reset simulation
+passes, the block targets, IR shares (0.399% on VDD, 0.394% on VSS in all) and the MBIST
+result pass. Flat timing fails only by the top's own setup miss:
+
+::
+
+    mode   corner         setup_ns  setup_tns   hold_ns   hold_tns cross_setup  cross_hold  status
+    func   ss_100C_1v60     -0.042     -0.103     0.372      0.000       0.113       0.670  negative slack
+    func   ff_n40C_1v95      3.693      0.000     0.060      0.000       6.074       0.147  ok
+
+The hand-off check was not run on r29.

@@ -66,7 +66,9 @@ The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and d
 feed the final stage. The project's own checks on r28's final netlists pass (scan
 trace and shift, reset simulation, floorplan targets, IR shares, MBIST result) except
 flat timing, which misses setup by the top's own 0.059 ns. Every path across a
-partition's edge passes. They were not run on r29's final netlists. Every miss is
+partition's edge passes. On r29e's final netlists (with r29's partition) they pass
+too except flat timing, which misses setup by the top's own 0.042 ns, and paths
+across a partition's edge pass there (setup +0.113 ns, hold +0.147 ns). Every miss is
 listed in `signoff/pending`, and no release has been declared.
 
 | target | limit | measured | run, commit |
