@@ -65,7 +65,7 @@ proc routed_length {net} {
 
 # Signal nets with a pin over the slew limit at the slow corner whose routed wire runs
 # more than the given times their pins' half perimeter. On run r29's final database
-# (second ECO stage, without the split) the worst such nets ran 5 to 9 times their
+# (second ECO stage, record r29c) the worst such nets ran 5 to 9 times their
 # span: net8668, from wire8668 in the centre column to _18456_ 452 um east, took
 # 3,774 um of wire and 22 antenna diodes round partition 3, and its load saw 3.0 ns of
 # slew.
@@ -135,7 +135,43 @@ proc slow_clock_nets {threshold} {
 # out with their nets in corridors brought both groups to the mean in a trial on r24's
 # eco2 database.
 proc late_port_clock_nets {offset} {
-  set late [late_port_registers $offset]
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $::test_ports && ![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  set late {}
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![dict exists $registers [get_full_name [$pin instance]]]} continue
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        lappend arrivals [list $pin $arrival]
+      }
+    }
+    if {![llength $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+    set count 0
+    foreach item $arrivals {
+      if {[lindex $item 1] - $mean > $offset} {
+        lappend late [lindex $item 0]
+        incr count
+      }
+    }
+    puts [format "eco: %d port registers of %s, mean clock arrival %.3f ns, %d later by %.2f ns" \
+      [llength $arrivals] [get_name $clock] $mean $count $offset]
+  }
   set buffers [dict create]
   set roots [dict create]
   foreach pin $late {

@@ -182,12 +182,3 @@ set eco_repair_after_hold 1
 # misses to none before legalising and routing; the rest lie on 9 nets of 1,600 to
 # 3,500 um, 3 of them driven by partitions.
 set eco_upsize_drivers 1
-# The ECO stages can split the clock nets that reach late port registers over a long
-# hop (eco.tcl, split_late_port_leaves), but the top does not. In run r29's second ECO
-# stage (0.25 ns after the mean, hops over 400 um) the scratch reads on placement
-# estimates left no port register over, and sign-off then measured 1.526 ns of port
-# skew on 48 of 131 at ss (record r29b), and with a driver of its own for each hop
-# 1.421 ns on 40 (r29d), against 0.959 ns on 28 without the split (r29c); hold at the
-# moved registers' scan inputs failed by up to 0.128 ns. The tree's level-3 clkbuf_8
-# took 1.13 ns driving two routed hops to the east stack gap in r29b.
-set eco_split_port_offset 0
