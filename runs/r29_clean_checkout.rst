@@ -308,7 +308,7 @@ Port registers behind the side tree's far leaves
 ------------------------------------------------
 
 A scratch script read each port register's clock arrival (the mean of early and late
-at ss, as sign-off's SDC helper gives it) on the route stage's extraction: 4.960 to
+at ss, as sign-off's SDC procedures give it) on the route stage's extraction: 4.960 to
 6.284 ns against a mean of 5.484 ns, 29 of 133 over 0.5 ns. 28 of them are
 ``road_data`` registers in the east stack gap, on the side tree's leaves
 ``clkbuf_4_10__f`` and ``clkbuf_4_11__f`` (6.07 to 6.28 ns), and one is early
@@ -473,9 +473,10 @@ Traced with sign-off's parasitics at ss, the level-3 buffer now took 0.44 ns (4.
 ns of slew at its end), the far ``clkbuf_16`` 0.84 ns for its 12 loads, and the group
 buffer 0.40 ns: ``road_data[0]_reg`` at 7.05 ns (late arrival), against 6.60 ns before
 any split. Each buffer added on the way costs more than the wire that it takes off,
-since each drives a long routed net. The split was turned off again (b7b251d). The
-side tree's reach into the stack gaps needs branches built by the tree stage, with
-their buffers placed in the gaps, rather than patches on the routed tree.
+since each drives a long routed net. The split was turned off again (b7b251d), and
+later taken out of the flow (caec5f9). The side tree's reach into the stack gaps needs
+branches built by the tree stage, with their buffers placed in the gaps, rather than
+patches on the routed tree.
 
 r29e: detoured nets routed again in corridors
 ---------------------------------------------

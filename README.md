@@ -49,18 +49,18 @@ sign-off ends SIGNOFF OPEN with 25 checks passed:
 
 - setup -0.042 ns on 5 endpoints (r28: -0.059 ns on 2);
 - hold met at every corner, worst +0.060 ns at ff;
-- slew over the limit on 4 pins at ss (r28: 178, r29 without the corridors: 90), and
-  one pin over the load limit;
+- slew over the limit on 4 pins at ss (r28: 178, r29c at 5ae2979 without the
+  corridors: 90), and one pin over the load limit;
 - one antenna net (r28: 5);
 - port skew of 0.962 ns on 28 road output registers (r28: 0.647 ns on one).
 
-Those registers hang on side-tree leaves in the centre column that drive their
-groups in the east stack gap 1,000 to 1,300 um away. Two ways of splitting those
-leaves' nets in the second ECO stage made port skew worse (1.526 and 1.421 ns, records
-r29b and r29d) and were turned off. The side tree needs branches into the stack gaps
-built by the tree stage. r28 therefore stays the top's best sign-off on port skew, and
-r29e on setup, slew and antennas (run r29's record, and the specification's Clocks and
-Floorplan sections).
+Those registers hang on side-tree leaves in the centre column that drive their groups
+in the east stack gap 1,000 to 1,300 um away. Two ways of splitting those leaves' nets
+in the second ECO stage made port skew worse (1.526 and 1.421 ns, records r29b at
+f6a2da4 and r29d at 98c8017), and the split was taken out of the flow (caec5f9). The
+side tree needs branches into the stack gaps built by the tree stage. r28 therefore
+stays the top's best sign-off on port skew, and r29e on setup, slew and antennas (run
+r29's record, and the specification's Clocks and Floorplan sections).
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
 feed the final stage. The project's own checks on r28's final netlists pass (scan
