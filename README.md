@@ -185,5 +185,5 @@ worst macro paths, as in the specification's table.
 This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it. From a clean clone with an
-empty HOME it took 15 min 12 s at commit abc1067 and passed, and the commit after it
+empty HOME it took 15 min 11 s at commit 8e0f5d9 and passed, and the commit after it
 changes only this line.
