@@ -222,6 +222,149 @@ if {[info exists column_clock]} {
   }
   connect_supplies
 }
+# The side registers (the road outputs, the side read words, the collars' status) lie in
+# the stack gaps, the side channels and the strips, up to 1,300 um beyond the centre
+# column. Built by the tree builder, the side tree's buffers all stood in or near the
+# column, and its leaves there drove groups of side registers over up to 3,232 um of
+# routed wire, with 1.06 ns of slew at the slow corner, and 28 road output registers
+# missed the port skew check (run r29e). Given only the branches below, the tree
+# builder made two levels over them, and the long-wire repair then put zero to two
+# buffers above each (a trial on r29's placement). The side tree is therefore built by
+# hand from the floorplan, every register the same number of buffers below the side
+# root:
+#   spine, clock_side_spine_levels levels in the column's middle, each halving the
+#     branches' height, its buffers at the middles of their parts;
+#   branch, at the centre column's edge level with its region;
+#   hop, in the side channel, across the partition from the branch (met5 over it);
+#   region, at the middle of up to clock_side_region_sinks groups within
+#     clock_side_region_span um;
+#   group, at the middle of up to clock_side_group_sinks registers within
+#     clock_side_group_span um.
+set side_chain_nets {}
+set side_region_of {}
+if {[info exists column_clock] && [info exists clock_side_region_span] && [dict exists $part_sinks sides]} {
+  set side_net [$block findNet ${column_clock}_sides]
+  set west_edge [[$block getDieArea] xMax]
+  set east_edge 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    set west_edge [expr {min($west_edge, [$box xMin])}]
+    set east_edge [expr {max($east_edge, [$box xMax])}]
+  }
+  set half_channel [ord::microns_to_dbu [expr {$side_channel / 2.0}]]
+  set branch_inset [ord::microns_to_dbu $clock_side_branch_inset]
+  set core [$block getCoreArea]
+
+  # a buffer of master cell, named name, at {x y}, driving a new clock net of the same name
+  proc side_buffer {cell name location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[lmap value $location {expr {round($value)}}]
+    $buffer setPlacementStatus PLACED
+    lappend ::side_chain_nets $net
+    return $buffer
+  }
+
+  set registers {}
+  foreach iterm [$side_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend registers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set group_inputs {}
+  set groups [split_loads $registers $clock_side_group_sinks $clock_side_group_span]
+  for {set group 0} {$group < [llength $groups]} {incr group} {
+    set members [lindex $groups $group]
+    set location [group_middle $members]
+    set buffer [side_buffer $clock_side_group_cell ${column_clock}_side_group_$group $location]
+    foreach member $members {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect [[$buffer findITerm X] getNet]
+    }
+    lappend group_inputs [list [$buffer findITerm A] {*}$location]
+  }
+  set regions [split_loads $group_inputs $clock_side_region_sinks $clock_side_region_span]
+  set branches {}
+  for {set region 0} {$region < [llength $regions]} {incr region} {
+    set members [lindex $regions $region]
+    lassign [group_middle $members] x y
+    set buffer [side_buffer $clock_side_region_cell ${column_clock}_side_region_$region [list $x $y]]
+    foreach member $members {
+      [lindex $member 0] connect [[$buffer findITerm X] getNet]
+      dict set side_region_of [[[[[lindex $member 0] getInst] findITerm X] getNet] getName] $buffer
+    }
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    if {$x < $die_middle} {
+      set hop_x [expr {$west_edge - $half_channel}]
+      set branch_x [expr {$column_west + $branch_inset}]
+    } else {
+      set hop_x [expr {$east_edge + $half_channel}]
+      set branch_x [expr {$column_east - $branch_inset}]
+    }
+    set hop [side_buffer $clock_side_branch_cell ${column_clock}_side_hop_$region [list $hop_x $y]]
+    [$buffer findITerm A] connect [[$hop findITerm X] getNet]
+    set branch [side_buffer $clock_side_branch_cell ${column_clock}_side_branch_$region [list $branch_x $y]]
+    [$hop findITerm A] connect [[$branch findITerm X] getNet]
+    lappend branches [list [$branch findITerm A] $branch_x $y]
+  }
+
+  # the spine: a buffer at the middle of the part {low high} of the column's height,
+  # driving the branches in it at the last level, or the two halves' buffers above it
+  proc side_spine {branches low high level} {
+    global column_clock clock_side_spine_levels clock_side_branch_cell spine_x spine_parts
+    if {![llength $branches]} {
+      return {}
+    }
+    set middle [expr {($low + $high) / 2}]
+    set buffer [side_buffer $clock_side_branch_cell ${column_clock}_side_spine_${level}_[incr spine_parts] \
+      [list $spine_x $middle]]
+    set net [[$buffer findITerm X] getNet]
+    if {$level == $clock_side_spine_levels} {
+      foreach branch $branches {
+        [lindex $branch 0] connect $net
+      }
+      return $buffer
+    }
+    set south {}
+    set north {}
+    foreach branch $branches {
+      if {[lindex $branch 2] < $middle} {
+        lappend south $branch
+      } else {
+        lappend north $branch
+      }
+    }
+    foreach {part part_low part_high} [list $south $low $middle $north $middle $high] {
+      set child [side_spine $part $part_low $part_high [expr {$level + 1}]]
+      if {$child ne ""} {
+        [$child findITerm A] connect $net
+      }
+    }
+    return $buffer
+  }
+  set spine_x [expr {($column_west + $column_east) / 2}]
+  set spine_parts 0
+  set ys [lmap branch $branches {lindex $branch 2}]
+  set spine [side_spine $branches [tcl::mathfunc::min {*}$ys] [expr {[tcl::mathfunc::max {*}$ys] + 1}] 1]
+  [$spine findITerm A] connect $side_net
+  set tree_nets [lsearch -all -inline -not -exact $tree_nets [$side_net getName]]
+  puts "side tree: [llength $registers] registers in [llength $groups] groups of at most\
+    $clock_side_group_sinks within $clock_side_group_span um, in [llength $regions] regions of at\
+    most $clock_side_region_sinks groups within $clock_side_region_span um, each behind a hop and a branch,\
+    and $spine_parts spine buffers in $clock_side_spine_levels levels"
+  connect_supplies
+  detailed_placement
+  # The chains' buffers keep their places, and their nets take no repair buffer, which
+  # would put one chain a buffer deeper than the others.
+  foreach net $side_chain_nets {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
 puts "clock tree nets: $tree_nets"
 
 set tree_options {}
@@ -243,100 +386,13 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
-# The tree builder groups a net's registers into leaf clusters only on a large net:
-# the column's 2,087 sinks were clustered, the side tree's 137 were not. Each of that
-# tree's 16 leaf buffers then drove up to 19 registers spread over its region of the
-# die, and sign-off measured up to 277 ps of clock-pin slew at tt on 63 pins, nearly
-# all of them under the side tree (run r24). Every leaf net of the side tree gets a
-# buffer for each group of its registers that lie together, at the group's middle, so
-# that each side register sits one buffer deeper than before, all alike.
-if {[info exists column_clock] && [info exists clock_side_group_sinks]} {
-  set side_nets [list ${column_clock}_sides]
-  set side_leaves {}
-  for {set i 0} {$i < [llength $side_nets]} {incr i} {
-    set net [$block findNet [lindex $side_nets $i]]
-    set registers {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set output [$inst findITerm X]
-      if {[[$inst getMaster] isSequential]} {
-        set box [$inst getBBox]
-        lappend registers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend side_nets [[$output getNet] getName]
-      }
-    }
-    if {[llength $registers]} {
-      lappend side_leaves [list $net $registers]
-    }
-  }
-  set side_groups 0
-  foreach leaf $side_leaves {
-    lassign $leaf net registers
-    set groups [split_loads $registers $clock_side_group_sinks $clock_side_group_span]
-    for {set group 0} {$group < [llength $groups]} {incr group} {
-      set members [lindex $groups $group]
-      set name "[$net getName]_group_$group"
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_side_group_cell] ${name}_buffer]
-      set grouped [odb::dbNet_create $block $name]
-      $grouped setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $grouped
-      foreach member $members {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $grouped
-      }
-      $buffer setLocation {*}[group_middle $members]
-      $buffer setPlacementStatus PLACED
-      incr side_groups
-    }
-  }
-  puts "side tree: [llength $side_leaves] leaf nets, $side_groups register groups of at most\
-    $clock_side_group_sinks within $clock_side_group_span um, each behind a $clock_side_group_cell"
-  connect_supplies
-  detailed_placement
-  # the new nets' parasitics, which the clock net repair below expects (EST-0104)
-  estimate_parasitics -placement
-}
-
-# The side tree's last level drove up to 1.7 mm of wire to lone registers in the stack
-# gaps, with up to 845 ps of clock slew at tt. Its long nets are buffered here, before
-# the trees are balanced, since the repair after the partition taps shifts arrivals.
+# Long clock nets are buffered here, before the trees are balanced, since the repair
+# after the partition taps shifts arrivals (once the side tree's last level drove up to
+# 1.7 mm of wire to lone registers in the stack gaps, with up to 845 ps of clock slew at
+# tt). The side tree's hand-built chains are left alone.
 if {[info exists clock_max_wire_length]} {
   repair_clock_nets -max_wire_length $clock_max_wire_length
   detailed_placement
-}
-
-# Below a grouped leaf, that repair put none, one or two buffers between the leaf and
-# its groups, so that the side registers' arrivals spread over about 1 ns at the slow
-# corner on placement estimates (a trial on run r24's placement). Those wires now join
-# only buffers, not clock pins, and take the clock layers, so the repair's buffers
-# there are taken out again, and every side register is two buffers below its leaf.
-if {[info exists side_leaves] && [llength $side_leaves]} {
-  set below {}
-  foreach leaf $side_leaves {
-    set queue [list [lindex $leaf 0]]
-    while {[llength $queue]} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set output [$inst findITerm X]
-        if {[string match *_group_*_buffer [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-        lappend below [$inst getName]
-        lappend queue [$output getNet]
-      }
-    }
-  }
-  puts "side tree: [llength $below] repair buffers below its leaves taken out: $below"
-  if {[llength $below]} {
-    remove_buffers {*}$below
-    detailed_placement
-    estimate_parasitics -placement
-  }
 }
 
 # The partitions take their clock from a branch of their own off the port buffer's net,
@@ -456,6 +512,52 @@ proc part_arrivals {parts inside} {
 if {[info exists column_clock]} {
   set_propagated_clock [get_clocks $column_clock]
   estimate_parasitics -placement
+
+  # A side region whose registers' mean arrival lies more than clock_side_trim ns before
+  # the side registers' mean is delayed by a clock_delay_cell ahead of its region
+  # buffer, round after round. On r29's placement the one register that region 2 holds,
+  # south of the column's spine, was clocked 0.50 ns before the port registers' mean
+  # at global route (a trial without this step).
+  if {[dict size $side_region_of] && [info exists clock_side_trim]} {
+    set trims 0
+    for {set step 0} {$step < $clock_balance_steps} {incr step} {
+      set sums {}
+      dict for {pin corners} [dict get [::clock_arrival::latencies] $column_clock] {
+        set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+        if {![dict exists $side_region_of $net]} continue
+        dict lappend sums [dict get $side_region_of $net] [dict get $corners $slow_corner]
+      }
+      set all [concat {*}[dict values $sums]]
+      set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+      set early 0
+      dict for {region arrivals} $sums {
+        set region_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {1e9 * ($mean - $region_mean) <= $clock_side_trim} continue
+        set input [$region findITerm A]
+        set source [$input getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] "[$region getName]_trim_$trims"]
+        set delayed [odb::dbNet_create $block "[$region getName]_trimmed_$trims"]
+        $delayed setSigType CLOCK
+        unset_dont_touch [get_nets [$source getName]]
+        [$delay findITerm A] connect $source
+        [$delay findITerm X] connect $delayed
+        $input disconnect
+        $input connect $delayed
+        set_dont_touch [get_nets [list [$source getName] [$delayed getName]]]
+        lappend side_chain_nets $delayed
+        $delay setLocation {*}[$region getLocation]
+        $delay setPlacementStatus PLACED
+        incr trims
+        incr early
+      }
+      if {!$early} break
+      connect_supplies
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    puts "side tree: $trims trim buffers ahead of early regions"
+  }
+
   set inside [expr {[llength $partition_clocks] ? [partition_insertion $slow_corner] : 0.0}]
   set arrivals [part_arrivals $clock_heads $inside]
   set delays [dict map {part heads} $clock_heads {expr 0}]
@@ -487,10 +589,47 @@ if {[info exists column_clock]} {
   puts "clock arrivals: [join [lmap {part arrival} $arrivals {format "%s %.2f ns, %d delay buffers" $part $arrival [dict get $delays $part]}] {; }]"
 }
 
+# A macro clock pin more than macro_clock_buffer_distance um from its net's driver gets
+# a buffer of its own beside that driver, which drives the long wire to the pin. Bank
+# 0's port-0 clock pin, on the bank's outer edge about 730 um from its gate tree leaf,
+# reached 1.74 ns of slew at the slow corner after routing (run r29e), against the 1.5
+# ns that the constraints allow at the macros' pins. A buffer beside the pin instead
+# left the long wires on the gate tree's leaves, which then clocked the gates behind
+# them up to 0.8 ns late (a trial on r29's placement: hold -0.41 ns at global route on
+# scan paths into registers behind bank 6's port-1 gate).
+set macro_buffers 0
 foreach iterm $macro_clocks {
   set capture [capture_clock_net [$iterm getInst]]
-  $iterm connect $capture
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$capture getName]"
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set distance 0
+  set driver_location {}
+  foreach driver [$capture getITerms] {
+    if {![$driver isOutputSignal]} continue
+    lassign [$driver getAvgXY] found x y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set driver_location [[$driver getInst] getLocation]
+  }
+  if {[info exists macro_clock_buffer_distance] && $distance > $macro_clock_buffer_distance} {
+    set pin_name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer_cell] ${pin_name}_buffer]
+    set pin_net [odb::dbNet_create $block $pin_name]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $capture
+    [$buffer findITerm X] connect $pin_net
+    $iterm connect $pin_net
+    $buffer setLocation {*}$driver_location
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+    puts [format "%s on %s, %.0f um from its driver, through %s beside it" $name [$capture getName] $distance [$buffer getName]]
+  } else {
+    $iterm connect $capture
+    puts [format "%s on %s, %.0f um from its driver" $name [$capture getName] $distance]
+  }
+}
+if {$macro_buffers} {
+  connect_supplies
+  detailed_placement
 }
 
 # From here the clocks are propagated, and the port budgets stand against the tree's
@@ -528,6 +667,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $out/check_placement.rpt
 
+foreach net $side_chain_nets {
+  unset_dont_touch [get_nets [$net getName]]
+}
 write_db [stage_db cts]
 report_clock_skew > $out/clock_skew.rpt
 report_clock_latency > $out/clock_latency.rpt

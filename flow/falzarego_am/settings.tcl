@@ -99,14 +99,30 @@ set clock_balance_steps 12
 # where it has more, which keeps the gate's slew at tt near that of a road slot's gate.
 set clock_gate_sinks 8
 set clock_gate_span 80.0
-# The side tree's registers are grouped alike, each group behind a buffer of its own
-# below the tree's leaf, and a partition's clock pin more than 150 um from its tap gets
-# a buffer beside it.
+# The side tree is built by hand (cts stage): its registers in groups of at most 8
+# within 80 um, each behind a clkbuf_8, the groups in regions of at most 8 within
+# 400 um, each behind a clkbuf_16, and each region behind a hop in the side channel and
+# a branch 10 um inside the centre column's edge, and the branches on a spine of three
+# levels of clkbuf_16 in the column's middle. A partition's clock pin more than
+# 150 um from its tap gets a buffer beside it.
 set clock_side_group_sinks 8
 set clock_side_group_span 80.0
 set clock_side_group_cell sky130_fd_sc_hd__clkbuf_8
+set clock_side_region_sinks 8
+set clock_side_region_span 400.0
+set clock_side_region_cell sky130_fd_sc_hd__clkbuf_16
+set clock_side_branch_cell sky130_fd_sc_hd__clkbuf_16
+set clock_side_branch_inset 10.0
+set clock_side_spine_levels 3
+# A side region clocked more than 0.15 ns before the side registers' mean at the tree
+# stage is delayed by clkbuf_2 steps.
+set clock_side_trim 0.15
 set partition_pin_buffer_distance 150.0
 set partition_pin_buffer_cell sky130_fd_sc_hd__clkbuf_8
+# A macro's clock pin more than 300 um from its net's driver gets a clkbuf_16 beside the
+# driver.
+set macro_clock_buffer_distance 300.0
+set macro_clock_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set hold_margin 0.05
 # Repairs before detailed routing keep half the slew and load limits in hand, and
 # buffer every wire longer than 600 um. Their buffering follows straight trees, and
