@@ -320,7 +320,9 @@ buffer. The layout flow makes three changes to reach that shape:
   seven flops can lie a few hundred microns apart.
 * The macros' clock pins leave the tree while it is built and then join the leaf
   that clocks the gate of their port-1 capture flops. The macro must see every
-  edge, so it never takes the gated clock itself.
+  edge, so it never takes the gated clock itself. From commit 33152ef a macro clock
+  pin more than 300 um from that leaf's driver gets a ``clkbuf_16`` of its own beside
+  the driver, which drives the long wire to the pin (below).
 
 The partitions' clock pins also leave the tree while it is built. Up to run r15,
 each then got a ``clkbuf_16`` of its own, beside the driver of the core tree whose
@@ -447,11 +449,84 @@ and at sign-off 28 (0.959 ns at ss, record r29c): they hang on side-tree leaves 
 centre column that drive their groups in the east stack gap 1,000 to 1,300 um away.
 Splitting those leaves' nets in an ECO stage, with a new buffer at the far groups one
 level up the tree, made it worse (1.526 ns, and 1.421 ns with a driver for each hop),
-since every added buffer drives a long routed net (run r29's record). The side tree's
-reach into the stack gaps is still open; it needs branches that the tree stage builds
-with their buffers in the gaps. The trial counts the scan
+since every added buffer drives a long routed net (run r29's record). The trial counts the scan
 inputs' first registers as sign-off does. Sign-off counted 131 on r28, and the two
 registers between the counts were not traced.
+
+From commit 33152ef the tree stage builds the side tree by hand from the floorplan,
+and the tree builder no longer sees it. The 137 side registers (the road outputs,
+the side read words and the collars' status) lie in the stack gaps, the side
+channels and the strips. Each of them sits the same seven buffers below the side
+tree's root:
+
+* a group buffer (``clkbuf_8``) at the middle of at most 8 registers within 80 um;
+* a region buffer (``clkbuf_16``) at the middle of at most 8 groups within 400 um;
+* a hop (``clkbuf_16``) in the side channel, level with its region, which drives
+  the region's wire into the stack gap;
+* a branch (``clkbuf_16``) 10 um inside the centre column's edge, level with its
+  region, which drives the wire across the partition on met5 to the hop;
+* three spine levels (``clkbuf_16``) in the middle of the column, each of which
+  halves the branches' height, with each buffer at the middle of its part.
+
+The nets of these chains take no buffer from the long-wire repair, which would put
+one chain deeper than the others. A region whose registers' mean arrival at the slow
+corner lies more than 0.15 ns before the side registers' mean, on placement
+parasitics, gets ``clkbuf_2`` steps ahead of its region buffer. The side root is then
+balanced against the other heads as before. On r29's placement there were 64 groups,
+22 regions and 7 spine buffers. Before that, two other shapes were tried. In the
+first, the tree builder built the side root's tree over the branches. It made two
+levels, and the long-wire repair then put zero to two buffers above each branch. In
+the second, the spine had no trim, and the single register of the region south of the
+spine's first buffer was clocked 0.50 ns before the port registers' mean at global
+route.
+
+Macro clock pins on the gate tree's leaves miss the slew limit of 1.5 ns that the
+constraints set at the macros' pins. Bank 0's ``clk0`` and ``clk1`` measured 1.74 ns
+at sign-off in record r29e. On r29's placement with the hand-built side tree, the
+port-1 pins of banks 6 and 7 reached 2.09 ns at global route. A ``clkbuf_16`` beside
+the leaf's driver, for each pin more than 300 um away, takes the long wire off the
+leaf. Putting the buffer beside the pin instead was tried first. It left the long
+wires on the leaves, and the gates behind them were clocked up to 0.8 ns late: scan
+paths into registers behind bank 6's port-1 gate missed hold by 0.41 ns at global
+route.
+
+.. list-table:: Side tree and macro clock pins, trials of the tree and global-route stages on run r29's placement (8 threads), at ss unless stated
+   :header-rows: 1
+
+   * - figure
+     - r29 (tree builder, 12 threads)
+     - spine, no trim or macro buffers
+     - spine, trim and macro buffers (33152ef)
+   * - port registers more than 0.5 ns from their mean, global route
+     - 10
+     - 1 (``u_collar_7.port0_pending_reg``, 0.50 ns early)
+     - none (4.323 to 5.059 ns, mean 4.703 ns)
+   * - the same at the tree stage (placement parasitics)
+     - not measured
+     - none (4.332 to 4.862 ns)
+     - none (4.507 to 4.862 ns)
+   * - worst macro clock pin slew, global route
+     - not measured
+     - 2.091 ns (banks 6 and 7, ``clk1``)
+     - 0.847 ns (bank 4, ``clk0``)
+   * - clock-pin slew at tt over 150 ps, global route
+     - none, worst 130 ps
+     - none, worst 128 ps
+     - 20, worst 157 ps (one leaf net of the column's tree)
+   * - pins over the slew limit, global route
+     - 149
+     - 30
+     - 121
+   * - setup and hold after the global-route stage's repair (the stage's own report)
+     - -1.604 ns, -0.003 ns
+     - -0.865 ns, -0.022 ns
+     - -0.884 ns, -0.149 ns
+
+The column's tree is the tree builder's in all three. Its leaf net
+``clknet_leaf_70_core_clk_column`` drives the same 21 registers from the same place
+in the last two trials, with 0.06 pF of wire in the first and 0.10 pF in the second,
+so global routing took it a longer way. Run r30, started from a clean clone at
+33152ef, routes this flow in full; its figures are not in this document yet.
 
 Scan
 ----
@@ -767,7 +842,8 @@ partition 3). The second ECO stage now routes again in corridors the nets over t
 slew limit whose routed wire runs more than three times their span, and with it
 sign-off found 4 pins over the slew limit at ss and none at tt (record r29e). Two of
 them are bank 0's clock pins, on a clock net that the ECO stages' repairs leave
-alone.
+alone. From commit 33152ef the tree stage gives each macro clock pin more than 300 um
+from its leaf's driver a ``clkbuf_16`` beside that driver (Clocks and resets).
 
 Power
 -----

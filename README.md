@@ -57,10 +57,16 @@ sign-off ends SIGNOFF OPEN with 25 checks passed:
 Those registers hang on side-tree leaves in the centre column that drive their groups
 in the east stack gap 1,000 to 1,300 um away. Two ways of splitting those leaves' nets
 in the second ECO stage made port skew worse (1.526 and 1.421 ns, records r29b at
-f6a2da4 and r29d at 98c8017), and the split was taken out of the flow (caec5f9). The
-side tree needs branches into the stack gaps built by the tree stage. r28 therefore
-stays the top's best sign-off on port skew, and r29e on setup, slew and antennas (run
-r29's record, and the specification's Clocks and Floorplan sections).
+f6a2da4 and r29d at 98c8017), and the split was taken out of the flow (caec5f9). From
+33152ef the tree stage builds the side tree by hand from the floorplan, with its
+buffers in the centre column, the side channels and the stack gaps, and gives each
+macro clock pin far from its leaf a buffer of its own. Trials of the tree and
+global-route stages on r29's placement put every port register within 0.5 ns of their
+mean and every macro clock pin under 0.85 ns of slew at ss (the specification's Clocks
+and resets section). Run r30 routes that flow from a clean clone and has no sign-off
+figure yet. r28 therefore stays the top's best sign-off on port skew, and r29e on
+setup, slew and antennas (run r29's record, and the specification's Clocks and
+Floorplan sections).
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
 feed the final stage. The project's own checks on r28's final netlists pass (scan
