@@ -400,6 +400,43 @@ proc upsize_electrical_pass {} {
   return $upsized
 }
 
+# A logic gate that is already the strongest of its kind and still drives more than
+# its load or slew limit gets a buffer beside it that takes all its loads. r29e's
+# second ECO stage left _13643_, a nor4_4, at 68.3 fF against its 65.0 fF limit, since
+# repair, buffering by a straight tree, saw no miss there. Buffers and inverters are
+# left to repair.
+proc buffer_strongest_drivers {} {
+  set drivers [dict create]
+  foreach name [electrical_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set db_pin [sta::sta_to_db_pin $driver]
+      set net [$db_pin getNet]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch] || [$net getSigType] eq "CLOCK"
+          || [regexp {__(clk)?(buf|inv|dlygate|dlymetal)} [$master getName]] || [strongest_master $master] ne ""} {
+        continue
+      }
+      dict set drivers [$inst getName] [list $inst [get_nets -of_objects $driver]]
+    }
+  }
+  set buffered {}
+  dict for {name pair} $drivers {
+    lassign $pair inst net
+    set count [llength $buffered]
+    insert_buffer -net $net \
+      -buffer_cell [lindex [get_lib_cells */$::eco_split_buffer_cell] 0] \
+      -location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] \
+      -buffer_name eco_split_${::eco_stage}_$count -net_name eco_split_${::eco_stage}_net_$count
+    lappend buffered "$name [[$inst getMaster] getName]"
+  }
+  return $buffered
+}
+
 proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -509,6 +546,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco round $round: [llength $upsized] drivers of nets over the slew or load limit upsized: $upsized"
     if {[llength $upsized]} {
       repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+    }
+    if {[info exists eco_split_buffer_cell]} {
+      set buffered [buffer_strongest_drivers]
+      puts "eco round $round: [llength $buffered] of the strongest gates over the slew or load limit buffered: $buffered"
     }
   }
 

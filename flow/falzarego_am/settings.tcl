@@ -82,6 +82,14 @@ set clock_cluster_diameter 60
 # A leaf buffer drives its 20 flops over up to 150 um in the centre column, which gave
 # 150 to 190 ps of clock slew at tt from a clkbuf_8.
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
+# The tree builder's inner levels take clkbuf_8 and clkbuf_16, not the kit's clkbuf_4
+# and clkbuf_8. With the kit's, the column's inner clkbuf_8 drove about 190 fF with
+# 0.5 ns of slew at ss, and its registers' arrivals spread over 0.52 ns at global
+# route; a setup miss of r29e (-0.042 ns) had its capture clocked 0.56 ns before its
+# launch. With these (a trial of the tree and global-route stages on r29's placement),
+# the column's registers lay within 0.21 ns and setup after the global-route stage's
+# repair was -0.288 ns against -0.884 ns.
+set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # The tree builder takes the clock gates for macros, and by itself grouped them by four
 # over up to 1,652 um, with 1.9 ns of slew at the slow corner on the nets above them.
 set clock_gate_cluster_size 20
@@ -198,3 +206,6 @@ set eco_repair_after_hold 1
 # misses to none before legalising and routing; the rest lie on 9 nets of 1,600 to
 # 3,500 um, 3 of them driven by partitions.
 set eco_upsize_drivers 1
+# A logic gate still over the limit at the strongest of its kind gets a buf_16 beside
+# it that takes its loads (r29e left a nor4_4 at 68.3 fF against 65.0 fF).
+set eco_split_buffer_cell sky130_fd_sc_hd__buf_16
