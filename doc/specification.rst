@@ -497,36 +497,58 @@ route.
      - r29 (tree builder, 12 threads)
      - spine, no trim or macro buffers
      - spine, trim and macro buffers (33152ef)
+     - the same, tree builder with ``clkbuf_8`` and ``clkbuf_16`` (657280c)
    * - port registers more than 0.5 ns from their mean, global route
      - 10
      - 1 (``u_collar_7.port0_pending_reg``, 0.50 ns early)
      - none (4.323 to 5.059 ns, mean 4.703 ns)
+     - none (3.976 to 4.579 ns, mean 4.414 ns)
    * - the same at the tree stage (placement parasitics)
      - not measured
      - none (4.332 to 4.862 ns)
      - none (4.507 to 4.862 ns)
+     - none (4.351 to 4.677 ns)
+   * - the column's registers, global route
+     - not measured
+     - not measured
+     - 4.553 to 5.068 ns
+     - 4.435 to 4.641 ns
    * - worst macro clock pin slew, global route
      - not measured
      - 2.091 ns (banks 6 and 7, ``clk1``)
      - 0.847 ns (bank 4, ``clk0``)
+     - not measured (bank 0's ``clk0`` 0.434 ns)
    * - clock-pin slew at tt over 150 ps, global route
      - none, worst 130 ps
      - none, worst 128 ps
      - 20, worst 157 ps (one leaf net of the column's tree)
+     - none, worst 128 ps
    * - pins over the slew limit, global route
      - 149
      - 30
      - 121
+     - 113
    * - setup and hold after the global-route stage's repair (the stage's own report)
      - -1.604 ns, -0.003 ns
      - -0.865 ns, -0.022 ns
      - -0.884 ns, -0.149 ns
+     - -0.288 ns, -0.055 ns
 
-The column's tree is the tree builder's in all three. Its leaf net
+The column's and the gates' trees are the tree builder's in all four. Its leaf net
 ``clknet_leaf_70_core_clk_column`` drives the same 21 registers from the same place
-in the last two trials, with 0.06 pF of wire in the first and 0.10 pF in the second,
-so global routing took it a longer way. Run r30, started from a clean clone at
-33152ef, routes this flow in full; its figures are not in this document yet.
+in the second and third trials, with 0.06 pF of wire in the first and 0.10 pF in the
+second, so global routing took it a longer way. The tree builder's inner levels drew on
+the kit's ``clkbuf_4`` and ``clkbuf_8`` until 657280c. The column's inner ``clkbuf_8``
+then drove about 190 fF with 0.5 ns of slew at ss. r29e's setup miss (-0.042 ns,
+``u_ghost_filter.candidate_valid[0]_reg`` to ``u_survivor_queue.storage[866]_reg``)
+had its capture register clocked 0.56 ns before its launch register by two branches of
+that tree. From 657280c the inner levels take ``clkbuf_8`` and ``clkbuf_16``, which
+halves the column's spread at global route (last column). The heads are balanced at
+the tree stage on placement parasitics. There, the side tree's long wires on met5 over
+the partitions read slower than global routing makes them, so at global route the side
+registers' mean lay 0.30 ns before the column's, and the earliest port register lay
+0.44 ns before the port registers' mean. Run r30, started from a clean clone at
+657280c, routes this flow in full; its figures are not in this document yet.
 
 Scan
 ----

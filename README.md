@@ -63,7 +63,8 @@ buffers in the centre column, the side channels and the stack gaps, and gives ea
 macro clock pin far from its leaf a buffer of its own. Trials of the tree and
 global-route stages on r29's placement put every port register within 0.5 ns of their
 mean and every macro clock pin under 0.85 ns of slew at ss (the specification's Clocks
-and resets section). Run r30 routes that flow from a clean clone and has no sign-off
+and resets section). Run r30 routes that flow from a clean clone, with the tree
+builder's inner levels on `clkbuf_8` and `clkbuf_16` (657280c), and has no sign-off
 figure yet. r28 therefore stays the top's best sign-off on port skew, and r29e on
 setup, slew and antennas (run r29's record, and the specification's Clocks and
 Floorplan sections).
