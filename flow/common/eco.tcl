@@ -371,7 +371,10 @@ proc upsize_electrical_drivers {} {
   return $upsized
 }
 
-proc upsize_electrical_pass {} {
+# The drivers of nets with a pin over the slew or load limit, each name with {inst
+# pin}, but not the clock trees' cells, which keep their cells, nor a partition's or a
+# macro's pins, nor cells marked don't touch.
+proc electrical_drivers {} {
   set drivers [dict create]
   foreach name [electrical_violators] {
     set pin [get_pins -quiet $name]
@@ -381,15 +384,19 @@ proc upsize_electrical_pass {} {
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
       set inst [sta::sta_to_db_inst [$driver instance]]
       set net [[sta::sta_to_db_pin $driver] getNet]
-      # the clock trees keep their cells, and a partition or macro its pins
       if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
         continue
       }
-      dict set drivers [$inst getName] $inst
+      dict set drivers [$inst getName] [list $inst $driver]
     }
   }
+  return $drivers
+}
+
+proc upsize_electrical_pass {} {
   set upsized {}
-  dict for {name inst} $drivers {
+  dict for {name pair} [electrical_drivers] {
+    set inst [lindex $pair 0]
     set master [strongest_master [$inst getMaster]]
     if {$master ne ""} {
       lappend upsized "$name [[$inst getMaster] getName]>[$master getName]"
@@ -406,33 +413,19 @@ proc upsize_electrical_pass {} {
 # repair, buffering by a straight tree, saw no miss there. Buffers and inverters are
 # left to repair.
 proc buffer_strongest_drivers {} {
-  set drivers [dict create]
-  foreach name [electrical_violators] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
+  set buffered {}
+  dict for {name pair} [electrical_drivers] {
+    lassign $pair inst driver
+    set master [$inst getMaster]
+    if {[regexp {__(clk)?(buf|inv|dlygate|dlymetal)} [$master getName]] || [strongest_master $master] ne ""} {
       continue
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
-      set inst [sta::sta_to_db_inst [$driver instance]]
-      set db_pin [sta::sta_to_db_pin $driver]
-      set net [$db_pin getNet]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$inst isDoNotTouch] || [$net getSigType] eq "CLOCK"
-          || [regexp {__(clk)?(buf|inv|dlygate|dlymetal)} [$master getName]] || [strongest_master $master] ne ""} {
-        continue
-      }
-      dict set drivers [$inst getName] [list $inst [get_nets -of_objects $driver]]
-    }
-  }
-  set buffered {}
-  dict for {name pair} $drivers {
-    lassign $pair inst net
     set count [llength $buffered]
-    insert_buffer -net $net \
+    insert_buffer -net [get_nets -of_objects $driver] \
       -buffer_cell [lindex [get_lib_cells */$::eco_split_buffer_cell] 0] \
       -location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] \
       -buffer_name eco_split_${::eco_stage}_$count -net_name eco_split_${::eco_stage}_net_$count
-    lappend buffered "$name [[$inst getMaster] getName]"
+    lappend buffered "$name [$master getName]"
   }
   return $buffered
 }
