@@ -547,8 +547,13 @@ halves the column's spread at global route (last column). The heads are balanced
 the tree stage on placement parasitics. There, the side tree's long wires on met5 over
 the partitions read slower than global routing makes them, so at global route the side
 registers' mean lay 0.30 ns before the column's, and the earliest port register lay
-0.44 ns before the port registers' mean. Run r30, started from a clean clone at
-657280c, routes this flow in full; its figures are not in this document yet.
+0.44 ns before the port registers' mean. A trial routed 33152ef's tree on r29's
+placement (record r29f, with the kit's ``clkbuf_4`` and ``clkbuf_8``). On the route
+stage's extraction at ss, every port register lies within 0.5 ns of the mean (4.502
+to 5.304 ns, mean 4.897 ns). r29 at the same stage had 29 of 133 over. The side
+registers' mean of 4.894 ns matches the column's 4.898 ns. Run r30, started from a
+clean clone at 657280c, routes this flow in full; its figures are not in this
+document yet.
 
 Scan
 ----

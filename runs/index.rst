@@ -406,6 +406,18 @@ typical-only view and are estimates.
      - 13,172 and 14,858
      - not kept
      - 418.1 x 826.2 and 2,702.5 x 1,928.5
+   * - r29f
+     - r29's partition and placement; the tree stage of 33152ef, then bfff7bb with 657280c's buffering of the strongest gates, at 8 threads; a trial in a scratch clone
+     - ``falzarego_am``
+     - first ECO stage: port registers within 0.5 ns of their mean on the route stage's extraction (r29: 29 over); 77 slew pins, 15 antenna nets and 2 shorts left; no sign-off
+     - -0.842 (input-port paths)
+     - -32.4
+     - +0.047 at ff
+     - not reported
+     - 2 shorts
+     - as r29
+     - not kept
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
 ``road_match_place.png`` after placement (run r03, before the road array was placed

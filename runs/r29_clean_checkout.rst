@@ -557,3 +557,61 @@ result pass. Flat timing fails only by the top's own setup miss:
     func   ff_n40C_1v95      3.693      0.000     0.060      0.000       6.074       0.147  ok
 
 The hand-off check was not run on r29.
+
+r29f: the hand-built side tree on r29's placement (trial)
+---------------------------------------------------------
+
+A trial in a scratch clone, not a clean build. It takes r29's partition and the top's
+stages up to stitching from r29's clone. The tree stage is that of 33152ef: at 8
+threads its report matches the committed flow's. The global-route, route and ECO
+stages follow at 8 threads, with the flow of bfff7bb and the ECO stages' buffering of
+the strongest gates of 657280c (``eco_split_buffer_cell``). The tree builder still
+takes the kit's ``clkbuf_4`` and ``clkbuf_8`` here, as before 657280c. The route stage
+took 7,659 s.
+
+On the route stage's extraction at ss (the first ECO stage's ``round_1``
+parasitics), the port registers' clock arrivals are as follows. r29's figures are
+from the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r29f
+     - r29
+   * - port registers more than 0.5 ns from their mean
+     - none: 4.502 to 5.304 ns, mean 4.897 ns
+     - 29 of 133: mean 5.484 ns, latest 6.284 ns
+   * - side registers (137)
+     - 4.502 to 5.304 ns, mean 4.894 ns
+     - not measured
+   * - the column's registers (2,087)
+     - 4.642 to 5.211 ns, mean 4.898 ns
+     - not measured
+   * - gated registers (528)
+     - 3.753 to 5.923 ns, mean 4.995 ns
+     - not measured
+   * - setup, budgets read with the parasitics in
+     - -0.672 ns
+     - -0.947 ns
+   * - pins over the slew and load limits
+     - 161 and 5
+     - 185 slew pins
+
+The first ECO stage upsized 4 wire buffers. It also gave ``road_data[4]_reg``, an
+``sdfxtp_4`` already the strongest of its kind and over the limit, a ``buf_16`` that
+takes its loads.
+
+The first ECO stage took 5,039 s and ended with these figures from its own extraction:
+
+- setup -0.842 ns at ss (TNS -32.4 ns) on paths from input ports: the recovery
+  check from ``test_mode`` into the collars' ``port0_pending`` registers, and
+  ``road_ready`` into the ``road_data`` registers;
+- hold met, worst +0.047 ns at ff;
+- 77 pins over the slew limit, most of them antenna diodes on two ``survivor_words``
+  nets (2.59 ns);
+- 15 antenna nets and 2 shorts left (``net177`` against the grid on met5).
+
+The second ECO stage routes the slow wires of failing paths again in corridors, as
+it did for r24's ``road_ready`` nets. Here it was still running when this record was
+written. r29f has no sign-off figure.

@@ -63,7 +63,9 @@ buffers in the centre column, the side channels and the stack gaps, and gives ea
 macro clock pin far from its leaf a buffer of its own. Trials of the tree and
 global-route stages on r29's placement put every port register within 0.5 ns of their
 mean and every macro clock pin under 0.85 ns of slew at ss (the specification's Clocks
-and resets section). Run r30 routes that flow from a clean clone, with the tree
+and resets section). Routed on r29's placement in a trial (record r29f, to its first
+ECO stage), the tree put every port register within 0.5 ns of their mean on the route
+stage's extraction, against 29 over in r29. Run r30 routes that flow from a clean clone, with the tree
 builder's inner levels on `clkbuf_8` and `clkbuf_16` (657280c), and has no sign-off
 figure yet. r28 therefore stays the top's best sign-off on port skew, and r29e on
 setup, slew and antennas (run r29's record, and the specification's Clocks and
@@ -192,5 +194,6 @@ worst macro paths, as in the specification's table.
 This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it. From a clean clone with an
-empty HOME it took 15 min 11 s at commit 8e0f5d9 and passed, and the commit after it
-changes only this line.
+empty HOME it took 19 min 1 s at commit a340abd, with layout runs going on the
+machine, and passed; the commits after it change the ECO stages' driver search
+(6523e01), documents and run records.
