@@ -610,7 +610,9 @@ The first ECO stage took 5,039 s and ended with these figures from its own extra
 - hold met, worst +0.047 ns at ff;
 - 77 pins over the slew limit, most of them antenna diodes on two ``survivor_words``
   nets (2.59 ns);
-- 15 antenna nets and 2 shorts left (``net177`` against the grid on met5).
+- 15 antenna nets and 2 shorts left (``net177`` against the grid on met5);
+- port registers still all within 0.5 ns of their mean (4.499 to 5.308 ns, mean
+  4.898 ns), read on the stage's final extraction as sign-off reads them.
 
 The second ECO stage routes the slow wires of failing paths again in corridors, as
 it did for r24's ``road_ready`` nets. Here it was still running when this record was

@@ -194,6 +194,5 @@ worst macro paths, as in the specification's table.
 This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it. From a clean clone with an
-empty HOME it took 19 min 1 s at commit a340abd, with layout runs going on the
-machine, and passed; the commits after it change the ECO stages' driver search
-(6523e01), documents and run records.
+empty HOME it took 18 min 56 s at commit ad1eb14, with layout runs going on the
+machine, and passed; the commit after it changes only a run record and this line.
