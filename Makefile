@@ -280,7 +280,9 @@ check-scan: build/scan/road_match/shift.log build/scan/falzarego_am/shift.log
 
 build/scan/road_match/chains.txt: build/signoff/road_match.status
 build/scan/falzarego_am/chains.txt: build/signoff/falzarego_am.status
-build/scan/%/chains.txt: scripts/scan_chains.tcl
+# The chains are read with the SRAM's view, which a clean clone otherwise builds only
+# for the top's stages: run r30's make stopped here after the partition's sign-off.
+build/scan/%/chains.txt: scripts/scan_chains.tcl $(SRAM_LIB)
 	mkdir -p $(@D)
 	TOP=$* NETLIST=$(FINAL_$*) PARTITION_NETLISTS="$(PARTITIONS_$*)" LIBS="$(SCAN_LIBS)" \
 	  CHAINS_FILE=$@ sta -no_init -exit scripts/scan_chains.tcl | tee $(@D)/chains.log
