@@ -66,8 +66,9 @@ mean and every macro clock pin under 0.85 ns of slew at ss (the specification's 
 and resets section). Routed on r29's placement in a trial (record r29f, to its first
 ECO stage), the tree put every port register within 0.5 ns of their mean on the route
 stage's extraction, against 29 over in r29. Run r30 routes that flow from a clean clone, with the tree
-builder's inner levels on `clkbuf_8` and `clkbuf_16` (657280c), and has no sign-off
-figure yet. r28 therefore stays the top's best sign-off on port skew, and r29e on
+builder's inner levels on `clkbuf_8` and `clkbuf_16` (657280c). Its partition signed
+off again (SIGNOFF PASS, 27 checks passed, setup +0.178 ns, hold +0.087 ns, clock-pin
+slew 117 ps); its top has no sign-off figure yet. r28 therefore stays the top's best sign-off on port skew, and r29e on
 setup, slew and antennas (run r29's record, and the specification's Clocks and
 Floorplan sections).
 
@@ -195,4 +196,6 @@ This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it. From a clean clone with an
 empty HOME it took 18 min 56 s at commit ad1eb14, with layout runs going on the
-machine, and passed; the commit after it changes only a run record and this line.
+machine, and passed. The commits after it change a run record, this section and the
+scan chain trace's prerequisites in the Makefile (8fce772), which CI does not run
+(`make -n ci` reads the Makefile cleanly).
