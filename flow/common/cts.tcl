@@ -240,6 +240,19 @@ if {[info exists column_clock]} {
 #     clock_side_region_span um;
 #   group, at the middle of up to clock_side_group_sinks registers within
 #     clock_side_group_span um.
+# A placed buffer of master cell, named inst_name, at {x y}, driving a new clock net
+# called net_name; its input is left for the caller to connect.
+proc clock_buffer {cell inst_name net_name location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[lmap value $location {expr {round($value)}}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set side_chain_nets {}
 set side_region_of {}
 if {[info exists column_clock] && [info exists clock_side_region_span] && [dict exists $part_sinks sides]} {
@@ -256,16 +269,10 @@ if {[info exists column_clock] && [info exists clock_side_region_span] && [dict 
   set branch_inset [ord::microns_to_dbu $clock_side_branch_inset]
   set core [$block getCoreArea]
 
-  # a buffer of master cell, named name, at {x y}, driving a new clock net of the same name
+  # a clock_buffer named name_buffer on a net called name, one of the side chains' nets
   proc side_buffer {cell name location} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    $buffer setLocation {*}[lmap value $location {expr {round($value)}}]
-    $buffer setPlacementStatus PLACED
-    lappend ::side_chain_nets $net
+    set buffer [clock_buffer $cell ${name}_buffer $name $location]
+    lappend ::side_chain_nets [[$buffer findITerm X] getNet]
     return $buffer
   }
 
@@ -535,18 +542,15 @@ if {[info exists column_clock]} {
         if {1e9 * ($mean - $region_mean) <= $clock_side_trim} continue
         set input [$region findITerm A]
         set source [$input getNet]
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] "[$region getName]_trim_$trims"]
-        set delayed [odb::dbNet_create $block "[$region getName]_trimmed_$trims"]
-        $delayed setSigType CLOCK
+        set delay [clock_buffer $clock_delay_cell "[$region getName]_trim_$trims" \
+          "[$region getName]_trimmed_$trims" [$region getLocation]]
+        set delayed [[$delay findITerm X] getNet]
         unset_dont_touch [get_nets [$source getName]]
         [$delay findITerm A] connect $source
-        [$delay findITerm X] connect $delayed
         $input disconnect
         $input connect $delayed
         set_dont_touch [get_nets [list [$source getName] [$delayed getName]]]
         lappend side_chain_nets $delayed
-        $delay setLocation {*}[$region getLocation]
-        $delay setPlacementStatus PLACED
         incr trims
         incr early
       }
@@ -603,23 +607,18 @@ foreach iterm $macro_clocks {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set distance 0
   set driver_location {}
+  lassign [$iterm getAvgXY] found pin_x pin_y
   foreach driver [$capture getITerms] {
     if {![$driver isOutputSignal]} continue
     lassign [$driver getAvgXY] found x y
-    lassign [$iterm getAvgXY] found pin_x pin_y
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     set driver_location [[$driver getInst] getLocation]
   }
   if {[info exists macro_clock_buffer_distance] && $distance > $macro_clock_buffer_distance} {
     set pin_name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer_cell] ${pin_name}_buffer]
-    set pin_net [odb::dbNet_create $block $pin_name]
-    $pin_net setSigType CLOCK
+    set buffer [clock_buffer $macro_clock_buffer_cell ${pin_name}_buffer $pin_name $driver_location]
     [$buffer findITerm A] connect $capture
-    [$buffer findITerm X] connect $pin_net
-    $iterm connect $pin_net
-    $buffer setLocation {*}$driver_location
-    $buffer setPlacementStatus PLACED
+    $iterm connect [[$buffer findITerm X] getNet]
     incr macro_buffers
     puts [format "%s on %s, %.0f um from its driver, through %s beside it" $name [$capture getName] $distance [$buffer getName]]
   } else {

@@ -407,8 +407,9 @@ proc upsize_electrical_pass {} {
   return $upsized
 }
 
-# A logic gate that is already the strongest of its kind and still drives more than
-# its load or slew limit gets a buffer beside it that takes all its loads. r29e's
+# A cell other than a buffer or an inverter (a gate or a register) that is already the
+# strongest of its kind and still drives more than its load or slew limit gets a
+# buffer beside it that takes all its loads. r29e's
 # second ECO stage left _13643_, a nor4_4, at 68.3 fF against its 65.0 fF limit, since
 # repair, buffering by a straight tree, saw no miss there. Buffers and inverters are
 # left to repair.

@@ -206,6 +206,6 @@ set eco_repair_after_hold 1
 # misses to none before legalising and routing; the rest lie on 9 nets of 1,600 to
 # 3,500 um, 3 of them driven by partitions.
 set eco_upsize_drivers 1
-# A logic gate still over the limit at the strongest of its kind gets a buf_16 beside
-# it that takes its loads (r29e left a nor4_4 at 68.3 fF against 65.0 fF).
+# A gate or register still over the limit at the strongest of its kind gets a buf_16
+# beside it that takes its loads (r29e left a nor4_4 at 68.3 fF against 65.0 fF).
 set eco_split_buffer_cell sky130_fd_sc_hd__buf_16
