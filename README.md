@@ -195,7 +195,5 @@ worst macro paths, as in the specification's table.
 This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it. From a clean clone with an
-empty HOME it took 18 min 56 s at commit ad1eb14, with layout runs going on the
-machine, and passed. The commits after it change a run record, this section and the
-scan chain trace's prerequisites in the Makefile (8fce772), which CI does not run
-(`make -n ci` reads the Makefile cleanly).
+empty HOME it took 15 min 39 s at commit 25cfa3e, with layout runs going on the
+machine, and passed, and the commit after it changes only this line.
