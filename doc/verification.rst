@@ -62,7 +62,12 @@ partition judged as ``u_road_match_0``.
    * - ``reset_both``
      - a random start state, both resets together and overlapping both ways
    * - ``reset_sweep``
-     - each reset swept across a bank write (word old or new, neighbours unchanged)
+     - each reset swept across a bank write (word old or new, neighbours unchanged),
+       ``core_rst_n`` falling in each ``HCLK`` half cycle of a ``LAYERn`` write, a bank
+       read and a bank write (ERROR unless ``HREADYOUT`` is already high with OKAY,
+       ``LAYERn`` back at its reset value, a word answered OKAY holding the new value),
+       and ``HRESETn`` falling in each half cycle of a ``LAYERn`` write (the transfer at
+       the third edge taken, ``LAYERn`` old or new)
    * - ``disable``
      - disable in mid-event, right after an end-of-event, and with an end-of-event
        cluster waiting for room; configuration writes while enabled or not idle

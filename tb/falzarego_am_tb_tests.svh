@@ -52,15 +52,15 @@
   endtask
 
   // reads in the first cycles after a core reset until the slave sees the release
-  task automatic first_access_after_core_reset();
-    bit [31:0] value;
+  task automatic first_access_after_core_reset(bit [15:0] addr = CTRL_ADDR, bit compare = 1);
     wait (core_rst_n === 1'b1 && HRESETn === 1'b1);
     clear_of_edges();
-    ahb_list.delete();
-    ahb_list.push_back(word_access(CTRL_ADDR, 0, 32'h0, EXPECT_EITHER));
-    ahb_sequence(1);
-    for (int i = 0; i < 40 && ahb_done[0].resp != RESP_OKAY; i++)
-      reg_read(CTRL_ADDR, value, EXPECT_EITHER);
+    for (int i = 0; i <= 40 && (i == 0 || ahb_done[0].resp != RESP_OKAY); i++) begin
+      ahb_list.delete();
+      ahb_list.push_back(word_access(addr, 0, 32'h0, EXPECT_EITHER));
+      ahb_list[0].compare = compare;
+      ahb_sequence(i == 0);
+    end
     if (ahb_done[0].resp != RESP_OKAY) fail("the slave still answers ERROR long after the core reset ended");
   endtask
 
@@ -1053,6 +1053,197 @@
     model.known[bank][word] = 1;
   endtask
 
+  // resets placed in each HCLK half cycle of one transfer
+  typedef enum { FALL_LAYER_WRITE, FALL_BANK_READ, FALL_BANK_WRITE } fall_target_t;
+
+  localparam real FALL_MARGIN = 1.25;
+
+  int falls_waiting [4];
+  int falls_ending [4];
+
+  function automatic real edge_distance(realtime at, realtime rise, real spacing);
+    real phase;
+    phase = at - rise;
+    phase = phase - spacing * $floor(phase / spacing);
+    return phase < spacing - phase ? phase : spacing - phase;
+  endfunction
+
+  // a fall is kept FALL_MARGIN away from every edge of both clocks, because at an edge
+  // its outcome would rest on the simulator's event order and 1 ns after a rising edge
+  // the bench drives the bus. The release must also miss the rising edges, or
+  // clear_of_edges would lengthen the pulse past RESET_MIN.
+  function automatic realtime fall_time(realtime start, real span);
+    for (int i = 0; i < int'(span / 0.1); i++) begin
+      realtime at;
+      at = start + span / 2.0 + 0.1 * real'(i % 2 ? (i + 1) / 2 : -(i / 2));
+      if (edge_distance(at, hclk_rise_time, hclk_period / 2.0) >= FALL_MARGIN &&
+          edge_distance(at, core_rise_time, core_period / 2.0) >= FALL_MARGIN &&
+          edge_distance(at + RESET_MIN, hclk_rise_time, hclk_period) >= 2.0 * EDGE_MARGIN &&
+          edge_distance(at + RESET_MIN, core_rise_time, core_period) >= 2.0 * EDGE_MARGIN)
+        return at;
+    end
+    fail("bench: no fall time clear of the clock edges");
+    return start;
+  endfunction
+
+  // one transfer with a reset of RESET_MIN falling in the given half cycle, counted from the address phase
+  task automatic fall_in_transfer(bit core_side, int half, transfer_t t, output realtime address_edge,
+                                  output realtime fall, output bit ready, output bit error);
+    @(posedge HCLK);
+    address_edge = $realtime + hclk_period;
+    fall = fall_time(address_edge - hclk_period + hclk_period / 2.0 * real'(half), hclk_period / 2.0);
+    #(DRIVE_DELAY);
+    ahb_list.delete();
+    ahb_list.push_back(t);
+    fork
+      ahb_sequence(1);
+      begin
+        #(fall - $realtime);
+        ready = HREADYOUT === 1'b1;
+        error = HRESP === 1'b1;
+        if (core_side) core_reset_pulse(RESET_MIN);
+        else ahb_reset_pulse(RESET_MIN);
+      end
+    join
+    if (core_side ? core_reset_rise > fall + RESET_MIN + 0.01 : hclk_reset_fall > fall + 0.01)
+      fail("bench: a swept reset was moved off its planned time");
+  endtask
+
+  task automatic core_fall_step(fall_target_t target, int half);
+    int layer;
+    int bank;
+    int word;
+    bit [15:0] addr;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] rdata;
+    bit [31:0] value;
+    realtime address_edge;
+    realtime fall;
+    bit ready;
+    bit error;
+    bit must_end;
+    transfer_t t;
+    response_t response;
+    int waits;
+    string line;
+
+    layer = half % LAYERS;
+    bank = half % BANKS;
+    word = 201 + half % 12;
+    addr = target == FALL_LAYER_WRITE ? LAYER_ADDR + 16'(4 * layer) : bank_address(bank, word);
+    old_value = target == FALL_LAYER_WRITE ? model.layer_value(layer) : model.bank[bank][word];
+    new_value = target == FALL_LAYER_WRITE ? {12'b0, 4'(half % 15 + 1), 4'b0, 12'(rng.range(1, 4095))}
+                                           : old_value ^ 32'h5A3C_C3A5 ^ 32'(half << 8);
+    t = word_access(addr, target != FALL_BANK_READ, new_value, EXPECT_EITHER);
+    t.compare = 0;
+    fall_in_transfer(1, half, t, address_edge, fall, ready, error);
+    response = ahb_done[0].resp;
+    rdata = ahb_done[0].rdata;
+    waits = ahb_done[0].waits;
+
+    // the fall clears every register, also a write applied to the model after it
+    model.reset_core();
+    first_access_after_core_reset(addr, 0);
+    value = ahb_done[0].rdata;
+
+    // only a data phase that HREADYOUT is already ending with OKAY escapes the ERROR
+    must_end = fall > address_edge && ready && !error;
+    if (fall > address_edge && !ready) falls_waiting[target]++;
+    if (must_end) falls_ending[target]++;
+    line = $sformatf("%s %h, core_rst_n falling %0.2f ns after the address edge with HREADYOUT %b HRESP %b: %s after %0d wait states%s, reads back %h",
+                     target == FALL_LAYER_WRITE ? "LAYER write" : target == FALL_BANK_READ ? "bank read" : "bank write",
+                     addr, fall - address_edge, ready, error, response.name(), waits,
+                     target == FALL_BANK_READ ? $sformatf(" with %h", rdata) : "", value);
+    if (trace) note(line);
+    if (response != (must_end ? RESP_OKAY : RESP_ERROR))
+      fail($sformatf("%s; expected %s", line, must_end ? "OKAY" : "ERROR"));
+    case (target)
+      FALL_LAYER_WRITE:
+        if (value != LAYER_RESET) fail($sformatf("%s; expected the reset value %h", line, LAYER_RESET));
+      FALL_BANK_READ: begin
+        if (response == RESP_OKAY && rdata != old_value)
+          fail($sformatf("%s; the read answered OKAY should return %h", line, old_value));
+        if (value != old_value) fail($sformatf("%s; expected %h", line, old_value));
+      end
+      FALL_BANK_WRITE: begin
+        if (value != old_value && value != new_value)
+          fail($sformatf("%s; expected the old %h or the new %h", line, old_value, new_value));
+        if (response == RESP_OKAY && value != new_value)
+          fail($sformatf("%s; the write answered OKAY should leave %h", line, new_value));
+        if (fall < address_edge && value != old_value)
+          fail($sformatf("%s; a write issued under reset should leave %h", line, old_value));
+        model.bank[bank][word] = value;
+      end
+    endcase
+  endtask
+
+  task automatic ahb_fall_step(int half);
+    int layer;
+    bit [15:0] addr;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] value;
+    realtime address_edge;
+    realtime fall;
+    bit ready;
+    bit error;
+    response_t response;
+    string line;
+
+    layer = half % LAYERS;
+    addr = LAYER_ADDR + 16'(4 * layer);
+    old_value = model.layer_value(layer);
+    new_value = {12'b0, 4'(rng.next()), 4'b0, 12'(rng.next())};
+    if (new_value == old_value) new_value ^= 32'h1;
+    fall_in_transfer(0, half, word_access(addr, 1, new_value, EXPECT_OKAY), address_edge, fall, ready, error);
+    response = ahb_done[0].resp;
+
+    // the first transfer that the slave may take after its reset
+    wait_ahb_release();
+    ahb_list.delete();
+    ahb_list.push_back(word_access(addr, 0, 32'h0, EXPECT_OKAY));
+    ahb_list[0].compare = 0;
+    ahb_sequence(1);
+    value = ahb_done[0].rdata;
+
+    if (fall > address_edge && !ready) falls_waiting[3]++;
+    if (response == RESP_OKAY) falls_ending[3]++;
+    line = $sformatf("LAYER write %h of %h over %h, HRESETn falling %0.2f ns after the address edge with HREADYOUT %b: %s, reads back %h",
+                     addr, new_value, old_value, fall - address_edge, ready, response.name(), value);
+    if (trace) note(line);
+    if (value != old_value && value != new_value) fail($sformatf("%s; expected the old or the new value", line));
+    if (response == RESP_OKAY && value != new_value) fail($sformatf("%s; the write answered OKAY is lost", line));
+    if (fall < address_edge && value != old_value) fail($sformatf("%s; the slave took a write under reset", line));
+    model.offset[layer] = value[11:0];
+    model.shift[layer] = value[19:16];
+  endtask
+
+  task automatic fall_sweeps();
+    int waits [3];
+    bit [31:0] value;
+    string sweep_names [4] = '{"a LAYER write", "a bank read", "a bank write", "a LAYER write under HRESETn"};
+
+    // undisturbed transfers set each sweep's length
+    reg_write(LAYER_ADDR, 32'h0003_0123, EXPECT_OKAY);
+    waits[FALL_LAYER_WRITE] = ahb_done[0].waits;
+    reg_read(bank_address(0, 210), value, EXPECT_OKAY);
+    waits[FALL_BANK_READ] = ahb_done[0].waits;
+    reg_write(bank_address(0, 300), 32'h2468_ACE0, EXPECT_OKAY);
+    waits[FALL_BANK_WRITE] = ahb_done[0].waits;
+    note($sformatf("wait states: LAYER write %0d, bank read %0d, bank write %0d",
+                   waits[FALL_LAYER_WRITE], waits[FALL_BANK_READ], waits[FALL_BANK_WRITE]));
+
+    // from the address phase to one cycle past the response
+    for (int target = 0; target < 3; target++)
+      for (int half = 0; half < 2 * (waits[target] + 3); half++) core_fall_step(fall_target_t'(target), half);
+    for (int half = 0; half < 2 * (waits[FALL_LAYER_WRITE] + 3); half++) ahb_fall_step(half);
+
+    foreach (sweep_names[i])
+      require(falls_waiting[i] > 0 && falls_ending[i] > 0,
+              $sformatf("falls both in the wait states and after OKAY of %s", sweep_names[i]));
+  endtask
+
   task automatic test_reset_sweep();
     int length;
     int steps;
@@ -1111,6 +1302,8 @@
       model.majority7 = value[0];
       model.ghost_layers = value[11:8];
     end
+
+    fall_sweeps();
 
     // the filter still works
     restore_config();
