@@ -296,13 +296,15 @@ delay.
 
 ``core_rst_n`` and ``HRESETn`` are active low. Each is asserted asynchronously and
 released through a two-stage synchroniser in the domain that it clears (``core_clk``
-and ``HCLK``), and the slave sees the release of ``core_rst_n`` through a synchroniser
-of its own up to three ``HCLK`` cycles later. Each must be held low for at least
+and ``HCLK``). The slave sees the release of ``core_rst_n`` through a synchroniser of
+its own up to three ``HCLK`` cycles later, and the core takes ``HRESETn`` through one
+in the ``core_clk`` domain. Each must be held low for at least
 100 ns, which covers three cycles of both clocks (Falzarego-AM interface, Resets). The reset pins have no clock, and their paths are bounded at
 12.0 ns with no hold check, so the chip can drive them from any domain.
 
-After ``core_rst_n`` rises, ``bist_start`` must be sampled low once before a start is
-taken, so a pin held high through the reset starts nothing. After ``HRESETn`` rises,
+After ``core_rst_n`` rises, ``bist_start`` must be sampled low at an edge after the two
+edges of the release before a start is taken, so a pin held high through the reset
+starts nothing. After ``HRESETn`` rises,
 the master may start its first transfer at the third rising edge of ``HCLK``. With
 ``test_mode`` high both resets are held inactive.
 
@@ -365,11 +367,12 @@ lists, Scan chains, from the final files of runs r16 and r28).
 
 MBIST runs with ``test_mode`` and ``scan_en`` low and the clocks at their functional
 periods. ``HRESETn`` may stay high, and the host may read the registers while MBIST
-runs, but its bank accesses get ERROR (Falzarego-AM interface, MBIST). It starts at an edge at which ``bist_start`` is sampled high after being
-sampled low, or by a write of 1 to ``CTRL.BIST_START``. A start clears
-``CTRL.ENABLE`` and runs the disable sequence first (Falzarego-AM interface,
-Disable). ``bist_done`` is low from the
-start to the last compare, then high until the next start or a core reset.
+runs, but its bank accesses get ERROR. It starts at an edge at which ``bist_start``
+is sampled high after being sampled low, or by a write of 1 to ``CTRL.BIST_START``,
+unless MBIST is already starting or running (Falzarego-AM interface, MBIST). A start
+clears ``CTRL.ENABLE`` and runs the disable sequence first (Falzarego-AM interface,
+Disable). ``bist_done`` is low from the start to the last compare, then high until the
+next start or a core reset.
 ``bist_pass`` is valid while ``bist_done`` is high, and ``STATUS.BIST_MACRO_PASS``
 gives the result of each bank. The run must end within 12,000 ``core_clk`` edges,
 and the sign-off bench of 185bd5d measured 10,257 with eight of eight banks passing

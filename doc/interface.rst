@@ -5,8 +5,8 @@ Falzarego-AM receives the clusters of one trigger tower on a 24-bit valid/ready 
 looks each one up in eight pattern banks, keeps for each of 256 roads the layers that
 were hit and the first hit index on each, and at the end of every event sends the
 surviving roads, after ghost removal, on a 64-bit valid/ready stream. A 32-bit AHB-Lite
-slave on its own clock loads the banks and holds the configuration and status
-registers. This document states what is seen at the ports and registers. Cycle numbers
+slave on its own clock loads the banks and gives access to the configuration and
+status registers. This document states what is seen at the ports and registers. Cycle numbers
 count rising edges of ``core_clk``.
 
 Sizes
@@ -193,7 +193,9 @@ Ready
 
 ``cl_ready`` is high only while ``ENABLE`` is set, the core reset is neither applied
 nor being released, MBIST is neither starting nor running, and the end-of-event hold
-described below has ended. ``HRESETn`` has no effect on it.
+described below has ended. ``HRESETn`` has no effect on it. Setting ``ENABLE`` raises
+``cl_ready`` within two edges of the write taking effect in the core or, while
+``IDLE`` is clear, of ``IDLE`` setting.
 
 After an end-of-event cluster is accepted at edge t0, ``cl_ready`` is low at edges t1,
 t2 and t3 at least. It can stay low longer for two reasons:
@@ -203,7 +205,9 @@ t2 and t3 at least. It can stay low longer for two reasons:
   distinct layers (6 or 7, in range or not) can fire roads, and its end-of-event
   cluster needs ``GHOST_CANDIDATES`` free entries in the survivor queue, counting
   entries held for events still in the filter. It waits in the input register until
-  they are free. With ``road_ready`` high the wait lasts at most one cycle.
+  they are free. With ``road_ready`` high the wait lasts at most one cycle. The queue
+  and the entries held are counted as they stand before the edge, so a road that
+  leaves the queue at an edge makes room from the next edge.
 * Roads still to leave ahead of the next event would delay the next event's first
   road past 14 cycles after its end-of-event. ``cl_ready`` is then held low for up to
   six cycles (edges t1 to t6), no more.
@@ -321,7 +325,8 @@ Registers
 ---------
 
 The slave decodes ``HADDR[15:0]``. It takes only word transfers (``HSIZE`` 2,
-``HADDR[1:0]`` zero). ``IDLE`` and ``BUSY`` transfers, and transfers with ``HSEL`` low,
+``HADDR[1:0]`` zero). Any other ``HSIZE``, or ``HADDR[1:0]`` not zero, gets ERROR with
+no effect. ``IDLE`` and ``BUSY`` transfers, and transfers with ``HSEL`` low,
 get a zero-wait OKAY. Every other transfer to the slave is answered after wait states,
 whose number is not fixed, with OKAY or with the two-cycle ERROR response.
 A ``SEQ`` transfer is taken like a ``NONSEQ`` one, so bursts are served as single
@@ -372,7 +377,11 @@ Unused fields read 0 and ignore writes. Every other address gets ERROR.
 ``IDLE`` is set when no accepted cluster is pending, no event is in progress (from
 its first accepted cluster, in range or not, to its end-of-event cluster), and no event
 is between the end-of-event cluster and the survivor queue. Roads
-in the survivor queue and the output register do not clear ``IDLE``.
+in the survivor queue and the output register do not clear ``IDLE``. After an
+end-of-event cluster leaves the input register at edge L, ``IDLE`` sets at edge L + 10
+unless a later cluster has been accepted, whether or not the event fires. After a
+disable or an MBIST start it sets at most 11 edges after the write or the start takes
+effect.
 
 Access rules and outcomes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,8 +392,9 @@ Access rules and outcomes
    * - case
      - outcome
    * - any transfer to the slave while ``core_rst_n`` is low or its release is not yet
-       seen by the slave (at most three ``HCLK`` cycles after the release), and a
-       transfer in progress when ``core_rst_n`` falls
+       seen by the slave (a transfer whose address phase comes at most three ``HCLK``
+       cycles after ``core_rst_n`` rises), and a transfer whose response has not begun
+       when ``core_rst_n`` falls (``HREADYOUT`` still low)
      - ERROR; no effect, except that a write the core had already taken may complete
    * - write to ``MATCH``, ``LAYERn`` or a bank word, or read of a bank word, while
        ``ENABLE`` is set, ``IDLE`` is clear, or MBIST is starting or running
@@ -394,10 +404,10 @@ Access rules and outcomes
    * - write to ``CTRL`` with ``ENABLE`` set while MBIST is starting or running,
        whatever ``BIST_START`` holds
      - ERROR, no effect
-   * - write to ``CTRL`` with ``BIST_START`` set while MBIST is running
+   * - write to ``CTRL`` with ``BIST_START`` set while MBIST is starting or running
      - OKAY, the start is ignored, ``ENABLE`` is written 0
    * - write to ``CTRL`` with both ``ENABLE`` and ``BIST_START`` set while MBIST is
-       not running
+       neither starting nor running
      - OKAY, MBIST starts and ``ENABLE`` stays 0
    * - write of ``ENABLE`` from 1 to 0
      - the disable below
@@ -406,15 +416,18 @@ Access rules and outcomes
    * - a lookup against a bank write
      - cannot meet: bank writes are refused while enabled or not idle
 
-A read returns the register's value at one core edge between the request and the
-response. Two transfers complete in issue order.
+A transfer that ``HREADYOUT`` is already ending with OKAY when ``core_rst_n`` falls
+ends OKAY, and a register write answered so is then cleared by the reset. A read
+returns the register's value at one core edge between the request and the response.
+Two transfers complete in issue order.
 
 Disable
 ~~~~~~~
 
 Clearing ``ENABLE`` drops ``cl_ready`` within two edges of the write taking effect in
 the core. An event whose end-of-event cluster has left the input register completes
-normally, and its survivors are sent. Every other accepted cluster, including an
+normally, and its survivors are sent. An end-of-event cluster that leaves at the edge
+at which the disable or the start takes effect has left, and its event completes. Every other accepted cluster, including an
 end-of-event cluster still waiting for queue room, is discarded with its event: the
 lookups already issued finish, then the road state of every partition is cleared, and
 no road of that event is sent. ``IDLE`` is then set. The next accepted cluster starts a
@@ -425,7 +438,9 @@ MBIST
 
 MBIST starts at an edge at which ``bist_start`` is sampled high after being sampled
 low at the edge before, or by a write of 1 to ``CTRL.BIST_START``, unless MBIST is
-already running. After a core reset ``bist_start`` must be sampled low once before a
+already starting or running (``BIST_BUSY`` set), when the start is ignored. After a
+core reset ``bist_start`` must be sampled low at an edge after the two edges of the
+release before a
 start is taken, so a pin held high through the reset starts nothing. A start clears
 ``ENABLE``, runs the disable above, and then tests all eight macros in parallel with
 March C- (``w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0``), first with a solid
@@ -451,7 +466,9 @@ Each reset is applied asynchronously and released through a two-stage synchronis
 the domain that it clears: ``core_rst_n`` in the ``core_clk`` domain and ``HRESETn`` in
 the ``HCLK`` domain. The slave also takes ``core_rst_n`` through a synchroniser and a
 second stage of its own in the ``HCLK`` domain, so it sees the core's release up to
-three ``HCLK`` cycles later. A reset's minimum length is 100 ns, which covers three
+three ``HCLK`` cycles later. The core takes ``HRESETn`` through a synchroniser in the
+``core_clk`` domain, and a request that it has not yet taken when ``HRESETn`` falls
+has no effect. A reset's minimum length is 100 ns, which covers three
 cycles of both clocks.
 
 .. list-table::
@@ -461,14 +478,17 @@ cycles of both clocks.
      - what it clears
      - what it leaves
    * - ``core_rst_n``
-     - every core register, so ``ENABLE`` is 0, the road state, queues and output are
-       empty, ``road_valid``, ``cl_ready`` and ``bist_done`` are low, and MBIST stops
+     - every register of the map (``CTRL``, ``MATCH``, ``LAYERn`` and the MBIST
+       results) and every other core register, so ``ENABLE`` is 0, the road state,
+       queues and output are empty, ``road_valid``, ``cl_ready`` and ``bist_done`` are
+       low, and MBIST stops
      - bank contents; a bank write in progress completes in full or not at all, and no
        other word changes
    * - ``HRESETn``
      - the slave: ``HREADYOUT`` is high and ``HRESP`` OKAY
-     - every core register and the banks; a transfer that the core has already taken
-       completes in the core, and its response is lost
+     - every register of the map, every other core register and the banks; a
+       transfer that the core has already taken completes in the core, and its
+       response is lost
 
 While ``core_rst_n`` is low and for the two edges of its release, ``cl_ready`` and
 ``road_valid`` are low. A cluster offered at the first edge at which ``cl_ready`` is

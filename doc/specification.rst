@@ -301,6 +301,10 @@ Clocks and resets
 logic. ``HCLK`` drives only the AHB-Lite slave and its half of the bridge. The only
 crossings are the bridge (request and acknowledge through two-stage synchronisers,
 with the data held stable), the two resets, and each side's view of the other's reset.
+Each side's view of the other's reset also clears the synchroniser of the handshake
+that comes from the other side. A fall of ``core_rst_n`` so drops an acknowledge in
+flight to the slave, which then answers ERROR, and a fall of ``HRESETn`` drops a
+request in flight to the core, which then never starts it.
 
 Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` cells. The largest group is the road
 state, with one gate for each of the 512 layer slots of a partition. The gates' test

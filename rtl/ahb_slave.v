@@ -55,9 +55,13 @@ bit_synchronizer u_core_ready_sync (
   .q(core_ready)
 );
 
+// A core reset drops an acknowledge still in flight, so a transfer that it cuts ends
+// with ERROR once core_ready falls, never with OKAY for a write that the reset undid.
+wire acknowledge_reset_n = reset_n & core_released;
+
 bit_synchronizer u_acknowledge_sync (
   .clk(HCLK),
-  .rst_n(reset_n),
+  .rst_n(acknowledge_reset_n),
   .d(bridge_acknowledge),
   .q(acknowledge)
 );

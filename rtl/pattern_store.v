@@ -106,6 +106,8 @@ ahb_slave u_ahb_slave (
 register_file u_register_file (
   .core_clk(core_clk),
   .core_reset_n(core_reset_n),
+  .HRESETn(HRESETn),
+  .test_mode(test_mode),
   .bridge_request(bridge_request),
   .bridge_address(bridge_address),
   .bridge_write(bridge_write),

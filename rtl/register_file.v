@@ -1,6 +1,8 @@
 module register_file (
   input core_clk,
   input core_reset_n,
+  input HRESETn,
+  input test_mode,
   input bridge_request,
   input [13:0] bridge_address,
   input bridge_write,
@@ -34,11 +36,22 @@ localparam [1:0] STATE_DECODE = 2'd1;
 localparam [1:0] STATE_READ = 2'd2;
 localparam [1:0] STATE_DONE = 2'd3;
 
+// The slave's reset drops a request still in flight, so the core never starts a
+// transfer whose sender is in reset.
+wire host_released;
+wire request_reset_n = core_reset_n & host_released;
 wire request;
+
+reset_synchronizer u_host_reset_sync (
+  .clk(core_clk),
+  .rst_n(HRESETn),
+  .test_mode(test_mode),
+  .rst_sync_n(host_released)
+);
 
 bit_synchronizer u_request_sync (
   .clk(core_clk),
-  .rst_n(core_reset_n),
+  .rst_n(request_reset_n),
   .d(bridge_request),
   .q(request)
 );
