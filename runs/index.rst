@@ -421,7 +421,7 @@ typical-only view and are estimates.
    * - r30
      - 657280c, a clean clone, ``make signoff`` (the SRAM's view built by its own target after the make stopped at the scan chain trace)
      - both
-     - ``road_match`` SIGNOFF PASS (27 checks passed), layout byte-identical to r29's; the top's stages were running, no result
+     - ``road_match`` SIGNOFF PASS (27 checks passed), layout byte-identical to r29's; the run ended in the top's stages, before routing, with no top result
      - +0.178 (``road_match``)
      - 0 (``road_match``)
      - +0.087 at ff (``road_match``)

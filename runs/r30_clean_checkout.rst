@@ -39,5 +39,6 @@ that view only for the top's stages:
     make: *** [Makefile:285: build/scan/road_match/chains.txt] Error 1
 
 In the same clone and at the same commit, that view's own make target was built and
-``make signoff`` went on. 8fce772 names the view as a prerequisite. The top's stages
-had started and had no result when this record was written.
+``make signoff`` went on. 8fce772 names the view as a prerequisite. The run then
+ended in the top's stages, before routing, and its builds were not kept, so r30 has
+no top result. Run r31 builds the top on the same flow with the repaired bridge.

@@ -17,69 +17,47 @@ after its own routing is in `runs/road_match_route.png` (run r16).
 
 ## Status
 
-The design is not signed off. The `road_match` partition is signed off. Its sign-off
-run r16 ends SIGNOFF PASS, with setup +0.197 ns, hold +0.085 ns, clock-pin slew 118 ps
-and no routing, LVS, DRC, antenna or electrical miss. Run r27 signed it off again from
-a clean clone (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns), at 670b6eb brought to
-dd47a86.
+The design is not signed off, and no release has been declared. The `road_match`
+partition is signed off: run r16 ends SIGNOFF PASS with setup +0.197 ns, hold
++0.085 ns, clock-pin slew 118 ps and no routing, LVS, DRC, antenna or electrical
+miss, and runs r27, r29 and r30 signed it off again from clean clones (SIGNOFF PASS,
+setup +0.178 ns, hold +0.087 ns).
 
-The top's best sign-off is run r28 (flow of b286419 to 0316f42, on r16's partition
-views), which ends SIGNOFF OPEN with 26 checks passed. Routing, DRC, LVS, IR drop,
-power, hold, clock-pin slew, the bench, mutants, coverage, gate-level simulation and
-equivalence pass. Four checks stay open: setup -0.059 ns on 2 endpoints in the ghost
-filter, port skew of 0.647 ns on one register (`host_words[255]_reg`, where
-`scan_in[41]` enters its chain behind a far clock gate), slew over the limit on 178
-pins at ss, and 5 antenna nets. Against run r24, the sign-off before, setup, port
-skew and antennas are much smaller, and the slew count is about the same (175). The
-slew misses lie on nets whose routed wire runs far round the blocks. Repair does not
-allow for that, since it buffers as if each wire ran straight.
+Commit 1c4572c changes the top's RTL after the layout runs below. A fall of
+`core_rst_n` could let the AHB-Lite slave answer OKAY to a transfer whose register
+write the reset had cleared, because the core's acknowledge and the core reset reached
+the slave through two synchronisers with no order between them. Each side of the
+bridge now clears the synchroniser of the handshake from the other side with its view
+of the other side's reset (the specification's Clocks and resets section). The
+`reset_sweep` run fails on the RTL before it and passes after. The partition's RTL
+is unchanged. Run r31 builds the repaired top from a clean clone and has no top
+figure yet, so every top figure below is from the RTL before that commit.
 
-Run r29 was started from a clean clone (flow of 74d4d2b to c9edbc5 up to detailed
-routing). Its flow addresses r28's port skew, slew and antenna misses, not the setup
-miss: the top's chains enter at an ungated flop, the repairs before detailed routing
-keep a 50% margin and buffer every wire longer than 600 um, and the ECO stages upsize
-the drivers of nets still over the slew or load limit. The partition signed off again
-(SIGNOFF PASS). The top's first ECO stage stopped in setup repair (signal 11). On a
-routed database the global router holds no routes, and repair builds the nets that it
-changes from them. The top's ECO stages now route a copy without wires globally for
-repair (5594828), and r29's ECO stages then ran to their end. The second ECO stage now
-also routes in corridors the nets over the slew limit whose routed wire runs more than
-three times their span (e086c29). With that stage (record r29e, flow of b7b251d),
-sign-off ends SIGNOFF OPEN with 25 checks passed:
+The top's best sign-offs are run r28 (flow of b286419 to 0316f42, SIGNOFF OPEN, 26
+checks passed, port skew 0.647 ns on one register) and run r29e (flow of b7b251d,
+SIGNOFF OPEN, 25 checks passed), which misses:
 
-- setup -0.042 ns on 5 endpoints (r28: -0.059 ns on 2);
-- hold met at every corner, worst +0.060 ns at ff;
-- slew over the limit on 4 pins at ss (r28: 178, r29c at 5ae2979 without the
-  corridors: 90), and one pin over the load limit;
-- one antenna net (r28: 5);
-- port skew of 0.962 ns on 28 road output registers (r28: 0.647 ns on one).
+- setup by 0.042 ns on 5 endpoints, with hold met at every corner (worst +0.060 ns
+  at ff);
+- slew on 4 pins at ss, and the load limit on one pin;
+- the antenna rule on one net;
+- port skew, 0.962 ns on 28 road output registers.
 
-Those registers hang on side-tree leaves in the centre column that drive their groups
-in the east stack gap 1,000 to 1,300 um away. Two ways of splitting those leaves' nets
-in the second ECO stage made port skew worse (1.526 and 1.421 ns, records r29b at
-f6a2da4 and r29d at 98c8017), and the split was taken out of the flow (caec5f9). From
-33152ef the tree stage builds the side tree by hand from the floorplan, with its
-buffers in the centre column, the side channels and the stack gaps, and gives each
-macro clock pin far from its leaf a buffer of its own. Trials of the tree and
-global-route stages on r29's placement put every port register within 0.5 ns of their
-mean and every macro clock pin under 0.85 ns of slew at ss (the specification's Clocks
-and resets section). Routed on r29's placement in a trial (record r29f, to its first
-ECO stage), the tree put every port register within 0.5 ns of their mean on the route
-stage's extraction, against 29 over in r29. Run r30 routes that flow from a clean clone, with the tree
-builder's inner levels on `clkbuf_8` and `clkbuf_16` (657280c). Its partition signed
-off again (SIGNOFF PASS, 27 checks passed, setup +0.178 ns, hold +0.087 ns, clock-pin
-slew 117 ps); its top has no sign-off figure yet. r28 therefore stays the top's best sign-off on port skew, and r29e on
-setup, slew and antennas (run r29's record, and the specification's Clocks and
-Floorplan sections).
+Those registers hung on side-tree leaves in the centre column that drove their groups
+in the east stack gap 1,000 to 1,300 um away. From 33152ef the tree stage builds the
+side tree by hand from the floorplan, and from 657280c its inner levels use
+`clkbuf_8` and `clkbuf_16`. On r29's placement, trials put every port register within
+0.5 ns of the mean at global route and, in run r29f, on the route stage's extraction.
+No run of that flow has reached sign-off at the top yet, since run r30 ended before
+its top was routed. The specification's Clocks and Floorplan sections
+and the run records give the figures.
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
-feed the final stage. The project's own checks on r28's final netlists pass (scan
+feed the final stage. The project's own checks on r29e's final netlists pass (scan
 trace and shift, reset simulation, floorplan targets, IR shares, MBIST result) except
-flat timing, which misses setup by the top's own 0.059 ns. Every path across a
-partition's edge passes. On r29e's final netlists (with r29's partition) they pass
-too except flat timing, which misses setup by the top's own 0.042 ns, and paths
-across a partition's edge pass there (setup +0.113 ns, hold +0.147 ns). Every miss is
-listed in `signoff/pending`, and no release has been declared.
+flat timing, which misses setup by the top's own 0.042 ns. Paths across a partition's
+edge pass there (setup +0.113 ns, hold +0.147 ns). Every miss is listed in
+`signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -113,14 +91,16 @@ document. Run records are in `runs/`.
 ## RTL freeze
 
 The RTL is frozen at commit 361cb98. From here it changes only for a reason from a
-report, a review or a failing test, and each change names it. Two changes have been
+report, a review or a failing test, and each change names it. Three changes have been
 made since. At 3cd3a4e the partition's drain was split into road groups, because run
 r06 found each slot's flops spread over 185 um by the flat drain tree (design review
 D1 and D2, run r08). At 185bd5d the top's bank read word was registered on each side
 of the die and each collar was given one MBIST flag a port, because run r09's global
 route left the channels between the partitions over capacity (design review D3 and
-D4, run r11). A bank read takes one core cycle more. Ports and function are otherwise
-unchanged. The outlines are:
+D4, run r11). A bank read takes one core cycle more. At 1c4572c each reset clears
+the bridge synchroniser of the handshake from the domain that it resets, because
+`reset_sweep` found transfers cut by `core_rst_n` answered OKAY. Ports and function
+are otherwise unchanged. The outlines are:
 
 | level | outline (um) | from |
 |---|---|---|
