@@ -466,9 +466,9 @@ Each reset is applied asynchronously and released through a two-stage synchronis
 the domain that it clears: ``core_rst_n`` in the ``core_clk`` domain and ``HRESETn`` in
 the ``HCLK`` domain. The slave also takes ``core_rst_n`` through a synchroniser and a
 second stage of its own in the ``HCLK`` domain, so it sees the core's release up to
-three ``HCLK`` cycles later. The core takes ``HRESETn`` through a synchroniser in the
-``core_clk`` domain, and a request that it has not yet taken when ``HRESETn`` falls
-has no effect. A reset's minimum length is 100 ns, which covers three
+three ``HCLK`` cycles later. The core also takes ``HRESETn`` through a synchroniser,
+so a transfer has no effect when ``HRESETn`` falls less than one and a half ``HCLK``
+cycles after the edge that samples its address phase. A reset's minimum length is 100 ns, which covers three
 cycles of both clocks.
 
 .. list-table::

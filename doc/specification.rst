@@ -304,7 +304,14 @@ with the data held stable), the two resets, and each side's view of the other's 
 Each side's view of the other's reset also clears the synchroniser of the handshake
 that comes from the other side. A fall of ``core_rst_n`` so drops an acknowledge in
 flight to the slave, which then answers ERROR, and a fall of ``HRESETn`` drops a
-request in flight to the core, which then never starts it.
+request in flight to the core, which then never starts it. The slave raises the
+request at the first ``HCLK`` edge after the address phase at the earliest, and the
+core takes it at its third ``core_clk`` edge after that, at least 24 ns later. A
+fall of ``HRESETn`` up to 30 ns (one and a half ``HCLK`` cycles) after the edge that
+samples the address phase therefore leaves 14 ns for the reset to clear the request
+synchroniser. The constraints bound its path to the synchroniser of ``HRESETn`` at
+12.0 ns. The path on from that synchroniser, through one AND gate to the request
+synchroniser's clear, has no bound of its own and must be read off the layout.
 
 Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` cells. The largest group is the road
 state, with one gate for each of the 512 layer slots of a partition. The gates' test
