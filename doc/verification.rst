@@ -67,7 +67,9 @@ partition judged as ``u_road_match_0``.
        read and a bank write (ERROR unless ``HREADYOUT`` is already high with OKAY,
        ``LAYERn`` back at its reset value, a word answered OKAY holding the new value),
        and ``HRESETn`` falling in each half cycle of a ``LAYERn`` write (the transfer at
-       the third edge taken, ``LAYERn`` old or new)
+       the third edge taken, ``LAYERn`` old or new) and in each gap between the clock
+       edges of its first 1.5 ``HCLK`` cycles, with ``core_clk`` in each third of its
+       period (``LAYERn`` old)
    * - ``disable``
      - disable in mid-event, right after an end-of-event, and with an end-of-event
        cluster waiting for room; configuration writes while enabled or not idle

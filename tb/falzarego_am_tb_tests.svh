@@ -1057,9 +1057,13 @@
   typedef enum { FALL_LAYER_WRITE, FALL_BANK_READ, FALL_BANK_WRITE } fall_target_t;
 
   localparam real FALL_MARGIN = 1.25;
+  localparam int PHASE_BINS = 3;
 
   int falls_waiting [4];
   int falls_ending [4];
+  int window_falls [PHASE_BINS];
+  real window_phase_low [PHASE_BINS] = '{default: 99.0};
+  real window_phase_high [PHASE_BINS] = '{default: -1.0};
 
   function automatic real edge_distance(realtime at, realtime rise, real spacing);
     real phase;
@@ -1072,18 +1076,77 @@
   // its outcome would rest on the simulator's event order and 1 ns after a rising edge
   // the bench drives the bus. The release must also miss the rising edges, or
   // clear_of_edges would lengthen the pulse past RESET_MIN.
-  function automatic realtime fall_time(realtime start, real span);
+  function automatic bit clear_fall(realtime start, real span, output realtime at);
     for (int i = 0; i < int'(span / 0.1); i++) begin
-      realtime at;
       at = start + span / 2.0 + 0.1 * real'(i % 2 ? (i + 1) / 2 : -(i / 2));
       if (edge_distance(at, hclk_rise_time, hclk_period / 2.0) >= FALL_MARGIN &&
           edge_distance(at, core_rise_time, core_period / 2.0) >= FALL_MARGIN &&
           edge_distance(at + RESET_MIN, hclk_rise_time, hclk_period) >= 2.0 * EDGE_MARGIN &&
           edge_distance(at + RESET_MIN, core_rise_time, core_period) >= 2.0 * EDGE_MARGIN)
-        return at;
+        return 1;
     end
-    fail("bench: no fall time clear of the clock edges");
-    return start;
+    return 0;
+  endfunction
+
+  function automatic realtime fall_time(realtime start, real span);
+    realtime at;
+    if (!clear_fall(start, span, at)) fail("bench: no fall time clear of the clock edges");
+    return at;
+  endfunction
+
+  // time from the last core_clk rise
+  function automatic real core_phase(realtime at);
+    real phase;
+    phase = at - core_rise_time;
+    return phase - core_period * $floor(phase / core_period);
+  endfunction
+
+  function automatic int phase_bin(realtime at);
+    return int'($floor(core_phase(at) * real'(PHASE_BINS) / core_period));
+  endfunction
+
+  // The two clocks are at 20 and 12 ns, so three HCLK cycles in a row put core_clk at
+  // three phases 4 ns apart. Each bin holds one of them.
+  task automatic align_to_phase(int bin, output realtime address_edge);
+    for (int tries = 0; tries < 30; tries++) begin
+      @(posedge HCLK);
+      address_edge = $realtime + hclk_period;
+      if (phase_bin(address_edge) == bin) return;
+    end
+    fail($sformatf("bench: no HCLK edge found in core_clk phase bin %0d", bin));
+  endtask
+
+  typedef struct {
+    realtime at;
+    string   name;
+  } clock_edge_t;
+
+  bit window_tried [string];
+
+  // A fall goes in each gap between the clock edges of the first 1.5 HCLK cycles, once
+  // for each order of the edges before it in a phase bin. HCLK is not exactly 20 ns, so
+  // the phase slides from one transfer to the next and the gaps are found again each time.
+  function automatic bit window_fall(int bin, realtime address_edge, output realtime fall);
+    clock_edge_t edges[$];
+    realtime window_end;
+    realtime at;
+    string order;
+    window_end = address_edge + 1.5 * hclk_period;
+    for (int k = 0; k <= 3; k++)
+      edges.push_back('{address_edge + hclk_period / 2.0 * real'(k), k % 2 ? "h-" : "h+"});
+    for (int k = 0; core_rise_time + core_period / 2.0 * real'(k) < window_end; k++) begin
+      at = core_rise_time + core_period / 2.0 * real'(k);
+      if (at > address_edge) edges.push_back('{at, k % 2 ? "c-" : "c+"});
+    end
+    edges.sort() with (item.at);
+    order = $sformatf("%0d", bin);
+    for (int i = 1; i < edges.size(); i++) begin
+      order = {order, " ", edges[i - 1].name};
+      if (!clear_fall(edges[i - 1].at, edges[i].at - edges[i - 1].at, fall) || window_tried.exists(order)) continue;
+      window_tried[order] = 1;
+      return 1;
+    end
+    return 0;
   endfunction
 
   // one transfer with a reset of RESET_MIN falling in the given half cycle, counted from the address phase
@@ -1092,6 +1155,11 @@
     @(posedge HCLK);
     address_edge = $realtime + hclk_period;
     fall = fall_time(address_edge - hclk_period + hclk_period / 2.0 * real'(half), hclk_period / 2.0);
+    transfer_with_fall(core_side, t, fall, ready, error);
+  endtask
+
+  // called at the HCLK edge before the address edge
+  task automatic transfer_with_fall(bit core_side, transfer_t t, realtime fall, output bit ready, output bit error);
     #(DRIVE_DELAY);
     ahb_list.delete();
     ahb_list.push_back(t);
@@ -1178,7 +1246,8 @@
     endcase
   endtask
 
-  task automatic ahb_fall_step(int half);
+  // with a phase bin, the fall comes from window_fall, and placed is cleared once no gap is left
+  task automatic ahb_fall_step(int half, int bin, output bit placed);
     int layer;
     bit [15:0] addr;
     bit [31:0] old_value;
@@ -1186,8 +1255,11 @@
     bit [31:0] value;
     realtime address_edge;
     realtime fall;
+    real phase;
+    bit in_window;
     bit ready;
     bit error;
+    transfer_t t;
     response_t response;
     string line;
 
@@ -1196,8 +1268,17 @@
     old_value = model.layer_value(layer);
     new_value = {12'b0, 4'(rng.next()), 4'b0, 12'(rng.next())};
     if (new_value == old_value) new_value ^= 32'h1;
-    fall_in_transfer(0, half, word_access(addr, 1, new_value, EXPECT_OKAY), address_edge, fall, ready, error);
+    t = word_access(addr, 1, new_value, EXPECT_OKAY);
+    placed = 1;
+    if (bin < 0) fall_in_transfer(0, half, t, address_edge, fall, ready, error);
+    else begin
+      align_to_phase(bin, address_edge);
+      placed = window_fall(bin, address_edge, fall);
+      if (!placed) return;
+      transfer_with_fall(0, t, fall, ready, error);
+    end
     response = ahb_done[0].resp;
+    phase = core_phase(address_edge);
 
     // the first transfer that the slave may take after its reset
     wait_ahb_release();
@@ -1207,11 +1288,21 @@
     ahb_sequence(1);
     value = ahb_done[0].rdata;
 
+    in_window = fall > address_edge && fall < address_edge + 1.5 * hclk_period;
     if (fall > address_edge && !ready) falls_waiting[3]++;
     if (response == RESP_OKAY) falls_ending[3]++;
-    line = $sformatf("LAYER write %h of %h over %h, HRESETn falling %0.2f ns after the address edge with HREADYOUT %b: %s, reads back %h",
-                     addr, new_value, old_value, fall - address_edge, ready, response.name(), value);
+    if (in_window) begin
+      int b;
+      b = phase_bin(address_edge);
+      window_falls[b]++;
+      if (phase < window_phase_low[b]) window_phase_low[b] = phase;
+      if (phase > window_phase_high[b]) window_phase_high[b] = phase;
+    end
+    line = $sformatf("LAYER write %h of %h over %h, HRESETn falling %0.2f ns after the address edge (core_clk rising %0.2f ns before it) with HREADYOUT %b: %s, reads back %h",
+                     addr, new_value, old_value, fall - address_edge, phase, ready, response.name(), value);
     if (trace) note(line);
+    if (in_window && value != old_value)
+      fail($sformatf("%s; a fall less than 1.5 HCLK cycles after the address edge should leave %h", line, old_value));
     if (value != old_value && value != new_value) fail($sformatf("%s; expected the old or the new value", line));
     if (response == RESP_OKAY && value != new_value) fail($sformatf("%s; the write answered OKAY is lost", line));
     if (fall < address_edge && value != old_value) fail($sformatf("%s; the slave took a write under reset", line));
@@ -1222,6 +1313,7 @@
   task automatic fall_sweeps();
     int waits [3];
     bit [31:0] value;
+    bit placed;
     string sweep_names [4] = '{"a LAYER write", "a bank read", "a bank write", "a LAYER write under HRESETn"};
 
     // undisturbed transfers set each sweep's length
@@ -1237,11 +1329,23 @@
     // from the address phase to one cycle past the response
     for (int target = 0; target < 3; target++)
       for (int half = 0; half < 2 * (waits[target] + 3); half++) core_fall_step(fall_target_t'(target), half);
-    for (int half = 0; half < 2 * (waits[FALL_LAYER_WRITE] + 3); half++) ahb_fall_step(half);
+    for (int half = 0; half < 2 * (waits[FALL_LAYER_WRITE] + 3); half++) ahb_fall_step(half, -1, placed);
+
+    // HRESETn in the first 1.5 HCLK cycles of the data phase, at each core_clk phase
+    for (int bin = 0; bin < PHASE_BINS; bin++) begin
+      int slot;
+      slot = 0;
+      do ahb_fall_step(slot++, bin, placed); while (placed);
+    end
 
     foreach (sweep_names[i])
       require(falls_waiting[i] > 0 && falls_ending[i] > 0,
               $sformatf("falls both in the wait states and after OKAY of %s", sweep_names[i]));
+    for (int bin = 0; bin < PHASE_BINS; bin++) begin
+      note($sformatf("%0d HRESETn falls within 1.5 HCLK cycles of a LAYER write's address edge, core_clk rising %0.2f to %0.2f ns before it",
+                     window_falls[bin], window_phase_low[bin], window_phase_high[bin]));
+      require(window_falls[bin] >= 4, $sformatf("four HRESETn falls in the LAYER write window in core_clk phase bin %0d", bin));
+    end
   endtask
 
   task automatic test_reset_sweep();
