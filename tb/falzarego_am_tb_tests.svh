@@ -1326,10 +1326,11 @@
     note($sformatf("wait states: LAYER write %0d, bank read %0d, bank write %0d",
                    waits[FALL_LAYER_WRITE], waits[FALL_BANK_READ], waits[FALL_BANK_WRITE]));
 
-    // from the address phase to one cycle past the response
+    // From the address phase to one cycle past the response. A transfer can take one
+    // wait state more than the one measured above, at another phase of the clocks.
     for (int target = 0; target < 3; target++)
-      for (int half = 0; half < 2 * (waits[target] + 3); half++) core_fall_step(fall_target_t'(target), half);
-    for (int half = 0; half < 2 * (waits[FALL_LAYER_WRITE] + 3); half++) ahb_fall_step(half, -1, placed);
+      for (int half = 0; half < 2 * (waits[target] + 4); half++) core_fall_step(fall_target_t'(target), half);
+    for (int half = 0; half < 2 * (waits[FALL_LAYER_WRITE] + 4); half++) ahb_fall_step(half, -1, placed);
 
     // HRESETn in the first 1.5 HCLK cycles of the data phase, at each core_clk phase
     for (int bin = 0; bin < PHASE_BINS; bin++) begin
