@@ -82,10 +82,11 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage check reaches 100% of lines and branches at both levels: 538
-lines and 205 branches at the top (run r19's sign-off) and 105 lines and 10 branches
-in ``road_match`` (run r16's sign-off). ``make ci`` runs the same check. Of sign-off's
-drawn mutants, every one at ``road_match`` is caught (30 of 30, control 20 of 20, run
-r16), and at the top 30 of 30 with 19 of 20 control mutants (run r19). Sign-off proved
+lines and 205 branches at the top (sign-off's function checks at c00d727) and 105
+lines and 10 branches in ``road_match`` (run r16's sign-off). ``make ci`` runs the same
+check. Of sign-off's drawn mutants, every one at ``road_match`` is caught (30 of 30,
+control 20 of 20, run r16), and at the top 30 of 30 with 19 of 20 control mutants (at
+c00d727). Sign-off proved
 one further mutant equivalent in the top's full draw, one in its control draw and one
 in the partition's control draw, and leaves them out of these counts.
 

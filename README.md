@@ -76,9 +76,9 @@ edge pass there (setup +0.113 ns, hold +0.147 ns). Every miss is listed in
 | idle cycles between events | at most 6 | 4 | signoff bench, 185bd5d |
 | end-of-event to first road | at most 14 cycles | 13 | signoff bench, 185bd5d |
 | MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, 185bd5d (top) and 685e79d (`road_match`, in r16) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, 185bd5d and 685e79d (r16) |
-| bench run time | 40 s for all runs | 80 s at the top (over), 74 s in r28's sign-off | signoff bench, 185bd5d; r28, 0316f42 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, c00d727 (top) and 685e79d (`road_match`, in r16) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, c00d727 and 685e79d (r16) |
+| bench run time | 40 s for all runs | 78 s at the top (over) | signoff bench, c00d727 |
 | scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r28, 0316f42 |
 | channels between partitions | at most 25 um | 22.46 um | r28, 0316f42 |
 | static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.377% top | r16 and r28, 685e79d and 0316f42 |
