@@ -156,3 +156,9 @@ and MBIST result scripts.
 
 The reset simulation uses unit delays, tries one release phase against the clocks,
 and asserts both resets together only. The bench's reset runs cover each reset alone.
+
+The bench runs the RTL without delays. In the layout a reset takes effect some time
+after it falls at its pin, so a fall just before an ``HCLK`` edge can act after that
+edge, and the window in which ``HRESETn`` has no effect holds while the reset reaches
+the core's request synchroniser within 14 ns (the specification's Clocks and resets
+section). No check reads those delays off the layout yet.
