@@ -396,9 +396,29 @@ detailed_placement
 # Long clock nets are buffered here, before the trees are balanced, since the repair
 # after the partition taps shifts arrivals (once the side tree's last level drove up to
 # 1.7 mm of wire to lone registers in the stack gaps, with up to 845 ps of clock slew at
-# tt). The side tree's hand-built chains are left alone.
+# tt). The side tree's hand-built chains are left alone. The repair stops on a
+# dont_touch net over the length (RSZ-3006), and three hops of run r31 drove 616 to 725
+# um, so the chains' loads leave their nets while it runs. The parasitics are estimated
+# again after that, or the repair stops on their state (EST-0104).
 if {[info exists clock_max_wire_length]} {
+  set chain_loads {}
+  foreach net $side_chain_nets {
+    unset_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend chain_loads $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
+  estimate_parasitics -placement
   repair_clock_nets -max_wire_length $clock_max_wire_length
+  foreach {iterm net} $chain_loads {
+    $iterm connect $net
+  }
+  foreach net $side_chain_nets {
+    set_dont_touch [get_nets [$net getName]]
+  }
   detailed_placement
 }
 
