@@ -480,7 +480,9 @@ tree's root:
   halves the branches' height, with each buffer at the middle of its part.
 
 The nets of these chains take no buffer from the long-wire repair, which would put
-one chain deeper than the others. A region whose registers' mean arrival at the slow
+one chain deeper than the others. Their loads are taken off them while the repair
+runs, so a hop may drive more than its 600 um (up to 725 um on run r31's placement).
+A region whose registers' mean arrival at the slow
 corner lies more than 0.15 ns before the side registers' mean, on placement
 parasitics, gets ``clkbuf_2`` steps ahead of its region buffer. The side root is then
 balanced against the other heads as before. On r29's placement there were 64 groups,

@@ -430,6 +430,30 @@ typical-only view and are estimates.
      - 13,172 (``road_match``)
      - not kept
      - 418.1 x 826.2
+   * - r31
+     - a clean clone, the partition at b96a767, the top at 36cd708 (the bridge repair)
+     - ``road_match``
+     - SIGNOFF PASS (27 checks passed)
+     - +0.178
+     - 0
+     - +0.087 at ff
+     - not reported
+     - 0
+     - 13,172
+     - not read
+     - 418.1 x 826.2
+   * - r31
+     - 36cd708, the same clone
+     - ``falzarego_am``
+     - TOPSTAGE
+     - TOPWNS
+     - TOPTNS
+     - TOPHOLD
+     - TOPOVERFLOW
+     - not routed
+     - TOPCELLS
+     - TOPPLACED
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
 ``road_match_place.png`` after placement (run r03, before the road array was placed
@@ -450,7 +474,8 @@ after the partition's ECO in run r27 (both scaled down), and
 ``falzarego_am_route_r28.png`` after its second (both scaled down), and
 ``falzarego_am_route_r29.png`` after run r29's route stage and
 ``falzarego_am_final_r29e.png`` after its final stage in r29e (both scaled down). ``road_match_final_r30.png`` shows the partition
-after run r30's final stage (scaled down).
+after run r30's final stage, and ``falzarego_am_place_r31.png`` the top after run r31's
+placement (both scaled down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.
@@ -463,6 +488,6 @@ Records: r01 and r02 in ``r02_cell_count.rst``, r03 in ``r03_top_paths.rst``, r0
 ``r14_top_placement.rst``, r15 in ``r15_top_route.rst``, r16 in ``r16_partition_eco.rst``, r17 in
 ``r17_top_clock_trials.rst``, r18 in ``r18_top_route.rst``, r19 and r20 in ``r19_top_route.rst``, r21 in
 ``r21_top_eco.rst``, r22 in ``r22_top_route.rst``, r23 in ``r23_top_eco.rst``, r24 in ``r24_top_eco2.rst``, r25 and r26 in
-``r25_top_eco3.rst``, r27 in ``r27_clean_checkout.rst``, r28 in ``r28_top_side_tree.rst``, r29 in ``r29_clean_checkout.rst``, r30 in ``r30_clean_checkout.rst``, and the checks of the
+``r25_top_eco3.rst``, r27 in ``r27_clean_checkout.rst``, r28 in ``r28_top_side_tree.rst``, r29 in ``r29_clean_checkout.rst``, r30 in ``r30_clean_checkout.rst``, r31 in ``r31_bridge_repair.rst``, and the checks of the
 project's own scripts in ``checks.rst``. ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote.

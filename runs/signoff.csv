@@ -19,15 +19,15 @@ falzarego_am,wire_length_um,2.65329e+06
 road_match,bench_eoe_to_road_cycles,13
 road_match,bench_event_gap_cycles,4
 road_match,bench_stall_cycles,0
-road_match,cell_area_um2,190184
+road_match,cell_area_um2,190171
 road_match,core_area_um2,331835
 road_match,die_area_um2,345420
 road_match,excepted_endpoints,0
 road_match,exceptions,2
-road_match,hold_slack_ns,0.08533
+road_match,hold_slack_ns,0.086516
 road_match,period_ns,12
-road_match,power_mw,9.2369
-road_match,setup_slack_ns,0.197278
+road_match,power_mw,9.23593
+road_match,setup_slack_ns,0.177524
 road_match,synth_cells,13172
 road_match,timed_endpoints,17710
-road_match,wire_length_um,950664
+road_match,wire_length_um,949854

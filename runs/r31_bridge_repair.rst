@@ -1,0 +1,73 @@
+r31: the bridge repair, from a clean clone
+==========================================
+
+r31 builds both levels from a clean clone on a new machine, with no build kept from
+earlier runs. The partition was started at b96a767, since its RTL and flow do not
+change after that commit. The clone was brought to 0becb23 once the partition's
+final stage had ended, and the top's stages started from there, so the top carries
+the bridge repair of 1c4572c. Against r30 the flow is the same. The partition's
+sign-off and the top's stages ran side by side (``make SIGNOFF_JOBS=6
+build/signoff/road_match.status`` and ``make build/falzarego_am/final/final.gds``).
+
+The repair
+----------
+
+With ``core_rst_n`` falling in each ``HCLK`` half cycle of a transfer's wait states,
+the slave answered OKAY to transfers that the reset had cut. The core's acknowledge
+was already in the first stage of the slave's synchroniser, which only ``HRESETn``
+cleared, while ``core_ready``, two stages behind the slave's view of the core reset,
+still read high for one more edge. On b96a767 ``reset_sweep`` fails at its first such
+fall::
+
+    BENCH FAIL reset_sweep: 71266.4 ns: LAYER write 0018, core_rst_n falling 85.69 ns after the address edge with HREADYOUT 0 HRESP 0: RESP_OKAY after 6 wait states, reads back 00000000; expected ERROR
+
+Run to its end with reports in place of failures, the same sweep found 14 such
+transfers: 4 ``LAYERn`` writes whose value was lost, 4 bank reads and 6 bank writes.
+From 1c4572c the slave's acknowledge synchroniser is also cleared by its view of
+``core_rst_n``, and the core's request synchroniser by a view of ``HRESETn`` of its
+own, so neither side completes a handshake from logic that a reset has cleared.
+Every fall of the sweep then ends as the interface states, and the run passes at
+seeds 1 to 30. Sign-off's mutants at 1c4572c left one survivor in the new logic (the
+core's view of ``HRESETn`` held released). The ``HRESETn`` window check of
+``reset_sweep`` (df560ad) catches it at every seed tried, and the top's draw at
+c00d727 catches 30 of 30. The RTL adds two flops and two AND gates to the top.
+
+Partition
+---------
+
+The partition's route stage took 9,001 s and its ECO stage 6,235 s at 6 threads (r30:
+6,287 and 4,697 s). The three ECO rounds read setup -0.067, -0.533 and +0.178 ns, as
+in runs r29 and r30, and the partition signed off again with ``SIGNOFF_JOBS=6``
+beside the top's stages::
+
+    eco round 3: setup 0.178 ns, hold 0.087 ns, 0 slew and 0 capacitance misses
+    PASS  slack        42 of 42 items passed, 186 s
+    PASS  clocks       10 of 10 items passed, 244 s
+    PASS  lvs          8 of 8 items passed, 473 s
+    PASS  drc          3 of 3 items passed, 543 s
+    SIGNOFF PASS road_match: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+
+Setup +0.178 ns, hold +0.087 ns at ff, clock-pin slew 117 ps, port skew 0.184 ns and
+IR drop 0.015%, from sign-off's ``report.json``. Its figures replace r16's in
+``signoff.csv``.
+
+Top
+---
+
+The top's tree stage stopped at its first attempt::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net core_clk_side_hop_19
+    Error: cts.tcl, 403 RSZ-3006
+
+The long-wire repair after the tree builder found three side hops over its 600 um
+(616, 686 and 725 um from the side channel to their region buffers, read in a scratch
+copy of the stage), and it stops on a net that is dont_touch instead of passing it
+by. On r29's placement no hop was that long. From 36cd708 the side chains' loads leave
+their nets while the repair runs, so the chains stay as built, and the stage ends with
+the heads within 0.07 ns of each other on placement parasitics::
+
+    side tree: 3 trim buffers ahead of early regions
+    clock arrivals: gates 4.34 ns, 3 delay buffers; column 4.41 ns, 8 delay buffers; sides 4.40 ns, 1 delay buffers; partitions 4.37 ns, 1 delay buffers
+
+The clone was brought to 36cd708 and the top's stages were started again from the
+tree stage. The placement (``falzarego_am_place_r31.png``, scaled down) took 429 s.

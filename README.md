@@ -20,8 +20,8 @@ after its own routing is in `runs/road_match_route.png` (run r16).
 The design is not signed off, and no release has been declared. The `road_match`
 partition is signed off: run r16 ends SIGNOFF PASS with setup +0.197 ns, hold
 +0.085 ns, clock-pin slew 118 ps and no routing, LVS, DRC, antenna or electrical
-miss, and runs r27, r29 and r30 signed it off again from clean clones (SIGNOFF PASS,
-setup +0.178 ns, hold +0.087 ns).
+miss, and runs r27, r29, r30 and r31 signed it off again from clean clones (SIGNOFF
+PASS, setup +0.178 ns, hold +0.087 ns).
 
 Commit 1c4572c changes the top's RTL after the layout runs below. A fall of
 `core_rst_n` could let the AHB-Lite slave answer OKAY to a transfer whose register
@@ -30,8 +30,10 @@ the slave through two synchronisers with no order between them. Each side of the
 bridge now clears the synchroniser of the handshake from the other side with its view
 of the other side's reset (the specification's Clocks and resets section). The
 `reset_sweep` run fails on the RTL before it and passes after. The partition's RTL
-is unchanged. Run r31 builds the repaired top from a clean clone and has no top
-figure yet, so every top figure below is from the RTL before that commit.
+is unchanged. Run r31 builds the repaired top from a clean clone. Its tree stage
+first stopped on the side tree's long hops, which 36cd708 mends, and the top has no
+routed figure yet (run r31's record). Every top figure below is from the RTL before
+1c4572c.
 
 The top's best sign-offs are run r28 (flow of b286419 to 0316f42, SIGNOFF OPEN, 26
 checks passed, port skew 0.647 ns on one register) and run r29e (flow of b7b251d,
