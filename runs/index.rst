@@ -445,14 +445,14 @@ typical-only view and are estimates.
    * - r31
      - 36cd708, the same clone
      - ``falzarego_am``
-     - TOPSTAGE
-     - TOPWNS
-     - TOPTNS
-     - TOPHOLD
-     - TOPOVERFLOW
+     - global route stage, still in its first repair at the stop (the tree stage stopped once, RSZ-3006, mended by 36cd708)
+     - not reached
+     - not reached
+     - not reached
+     - 27 edges one track over after the first route, before repair
      - not routed
-     - TOPCELLS
-     - TOPPLACED
+     - 14,909
+     - not read
      - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),

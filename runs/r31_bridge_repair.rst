@@ -70,4 +70,12 @@ the heads within 0.07 ns of each other on placement parasitics::
     clock arrivals: gates 4.34 ns, 3 delay buffers; column 4.41 ns, 8 delay buffers; sides 4.40 ns, 1 delay buffers; partitions 4.37 ns, 1 delay buffers
 
 The clone was brought to 36cd708 and the top's stages were started again from the
-tree stage. The placement (``falzarego_am_place_r31.png``, scaled down) took 429 s.
+tree stage. The placement (``falzarego_am_place_r31.png``, scaled down) took 429 s,
+and the tree stage 105 s. The global-route stage's first route left 27 edges one
+track over, all vertical: 25 in the gcells along bank 6's lower edge and the north
+end of partition 3 (x 1,884 to 2,201 um, y 518 to 566 um) and 2 in the centre column.
+Its repair on global-route parasitics had run over 25 minutes on one thread, with no
+line of progress, when the run was stopped. The top therefore has no figure after its
+placement yet. Route, ECO, sign-off and the project's own checks of the repaired top
+are still to be run, and the congestion at bank 6 and the slow repair are to be read
+on that run's global route.
