@@ -74,8 +74,12 @@ tree stage. The placement (``falzarego_am_place_r31.png``, scaled down) took 429
 and the tree stage 105 s. The global-route stage's first route left 27 edges one
 track over, all vertical: 25 in the gcells along bank 6's lower edge and the north
 end of partition 3 (x 1,884 to 2,201 um, y 518 to 566 um) and 2 in the centre column.
-Its repair on global-route parasitics had run over 25 minutes on one thread, with no
-line of progress, when the run was stopped. The top therefore has no figure after its
+The overflowed edges carry nets that cross bank 6 from the gap between the stacks
+to the east stack's read gap, such as ``net8336`` (``place8336`` at y 940 um to
+``wire9787`` at y 464 um) and ``net10196`` (``wire10196`` at y 502 um to the east
+port buffer ``output225`` at y 679 um). Its repair on global-route parasitics had
+run over 25 minutes on one thread, with no line of progress, when the run was
+stopped. The top therefore has no figure after its
 placement yet. Route, ECO, sign-off and the project's own checks of the repaired top
 are still to be run, and the congestion at bank 6 and the slow repair are to be read
 on that run's global route.
