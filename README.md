@@ -50,9 +50,9 @@ in the east stack gap 1,000 to 1,300 um away. From 33152ef the tree stage builds
 side tree by hand from the floorplan, and from 657280c its inner levels use
 `clkbuf_8` and `clkbuf_16`. On r29's placement, trials put every port register within
 0.5 ns of the mean at global route and, in run r29f, on the route stage's extraction.
-No run of that flow has reached sign-off at the top yet, since run r30 ended before
-its top was routed. The specification's Clocks and Floorplan sections
-and the run records give the figures.
+No run of that flow has reached sign-off at the top yet, since runs r30 and r31 ended
+before their tops were routed. The specification's Clocks and Floorplan sections and
+the run records give the figures.
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
 feed the final stage. The project's own checks on r29e's final netlists pass (scan
