@@ -445,11 +445,11 @@ typical-only view and are estimates.
    * - r31
      - 36cd708, the same clone
      - ``falzarego_am``
-     - global route stage, still in its first repair at the stop (the tree stage stopped once, RSZ-3006, mended by 36cd708)
-     - not reached
-     - not reached
-     - not reached
-     - 27 edges one track over after the first route, before repair
+     - global route (the tree stage stopped once, RSZ-3006, mended by 36cd708); detailed routing started, no result
+     - -0.500 at the global-route stage
+     - -10.937
+     - -0.154 at ff
+     - 12 edges one track over (27 before repair)
      - not routed
      - 14,909
      - not read

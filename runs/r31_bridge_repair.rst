@@ -71,15 +71,23 @@ the heads within 0.07 ns of each other on placement parasitics::
 
 The clone was brought to 36cd708 and the top's stages were started again from the
 tree stage. The placement (``falzarego_am_place_r31.png``, scaled down) took 429 s,
-and the tree stage 105 s. The global-route stage's first route left 27 edges one
-track over, all vertical: 25 in the gcells along bank 6's lower edge and the north
-end of partition 3 (x 1,884 to 2,201 um, y 518 to 566 um) and 2 in the centre column.
-The overflowed edges carry nets that cross bank 6 from the gap between the stacks
-to the east stack's read gap, such as ``net8336`` (``place8336`` at y 940 um to
+and the tree stage 105 s. The global-route stage took 1,708 s. Its first route left 27
+edges one track over, all vertical: 25 in the gcells along bank 6's lower edge and
+the north end of partition 3 (x 1,884 to 2,201 um, y 518 to 566 um) and 2 in the
+centre column. They carry nets that cross bank 6 from the gap between the stacks to
+the east stack's read gap, such as ``net8336`` (``place8336`` at y 940 um to
 ``wire9787`` at y 464 um) and ``net10196`` (``wire10196`` at y 502 um to the east
-port buffer ``output225`` at y 679 um). Its repair on global-route parasitics had
-run over 25 minutes on one thread, with no line of progress, when the run was
-stopped. The top therefore has no figure after its
-placement yet. Route, ECO, sign-off and the project's own checks of the repaired top
-are still to be run, and the congestion at bank 6 and the slow repair are to be read
-on that run's global route.
+port buffer ``output225`` at y 679 um). The repair on global-route parasitics then
+ran about 22 minutes on one thread, with no line of progress, before its setup and
+hold steps. After the repair and its incremental route, 12 edges were still one
+track over, and the stage read::
+
+    setup ss_100C_1v60 wns -0.500 tns -10.937
+    hold ff_n40C_1v95 wns -0.154 tns -0.254
+
+The worst setup paths run from the input port ``road_ready`` to
+``u_cluster_ingest.backlog`` registers. The trial of 657280c on r29's placement read
+-0.288 ns and -0.055 ns at the same stage. The route stage had started when the run
+was stopped, so the top has no routed figure. Route, ECO, sign-off and the project's
+own checks of the repaired top are still to be run, and the overflow at bank 6 is
+still to be traced to its cause in the placement.
