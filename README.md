@@ -20,8 +20,9 @@ after its own routing is in `runs/road_match_route.png` (run r16).
 The design is not signed off, and no release has been declared. The `road_match`
 partition is signed off: run r16 ends SIGNOFF PASS with setup +0.197 ns, hold
 +0.085 ns, clock-pin slew 118 ps and no routing, LVS, DRC, antenna or electrical
-miss, and runs r27, r29, r30 and r31 signed it off again from clean clones (SIGNOFF
-PASS, setup +0.178 ns, hold +0.087 ns).
+miss. Runs r27 (670b6eb to dd47a86), r29 (74d4d2b to c9edbc5), r30 (657280c) and
+r31 (b96a767, the partition's flow unchanged since r29) signed it off again from clean
+clones (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns).
 
 Commit 1c4572c changes the top's RTL after the layout runs below. A fall of
 `core_rst_n` could let the AHB-Lite slave answer OKAY to a transfer whose register
