@@ -300,7 +300,11 @@ and ``HCLK``). The slave sees the release of ``core_rst_n`` through a synchronis
 its own up to three ``HCLK`` cycles later, and the core takes ``HRESETn`` through one
 in the ``core_clk`` domain. Each must be held low for at least
 100 ns, which covers three cycles of both clocks (Falzarego-AM interface, Resets). The reset pins have no clock, and their paths are bounded at
-12.0 ns with no hold check, so the chip can drive them from any domain.
+12.0 ns with no hold check, so the chip can drive them from any domain. A transfer
+whose response begins at an ``HCLK`` edge less than 10 ns after ``core_rst_n`` falls
+may still end OKAY, and one whose address phase was sampled less than one and a half
+``HCLK`` cycles before ``HRESETn`` falls has no effect (Falzarego-AM interface,
+Registers and Resets).
 
 After ``core_rst_n`` rises, ``bist_start`` must be sampled low at an edge after the two
 edges of the release before a start is taken, so a pin held high through the reset

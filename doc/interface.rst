@@ -417,7 +417,9 @@ Access rules and outcomes
      - cannot meet: bank writes are refused while enabled or not idle
 
 A transfer that ``HREADYOUT`` is already ending with OKAY when ``core_rst_n`` falls
-ends OKAY, and a register write answered so is then cleared by the reset. A read
+ends OKAY, and a register write answered so is then cleared by the reset. So may a
+transfer whose response begins at a rising edge of ``HCLK`` less than 10 ns after
+``core_rst_n`` falls, since the reset takes that long to reach the slave. A read
 returns the register's value at one core edge between the request and the response.
 Two transfers complete in issue order.
 

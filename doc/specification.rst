@@ -309,9 +309,17 @@ request at the first ``HCLK`` edge after the address phase at the earliest, and 
 core takes it at its third ``core_clk`` edge after that, at least 24 ns later. A
 fall of ``HRESETn`` up to 30 ns (one and a half ``HCLK`` cycles) after the edge that
 samples the address phase therefore leaves 14 ns for the reset to clear the request
-synchroniser. The constraints bound its path to the synchroniser of ``HRESETn`` at
-12.0 ns. The path on from that synchroniser, through one AND gate to the request
-synchroniser's clear, has no bound of its own and must be read off the layout.
+synchroniser, and the cleared request must reach every core register that it feeds
+within that time. The constraints bound the path to the synchroniser of ``HRESETn`` at
+12.0 ns, and the path on from it, through one AND gate to the request synchroniser's
+clear and its output, has no bound of its own. On the other side, an acknowledge
+already in the second stage of the slave's synchroniser when ``core_rst_n`` falls is
+dropped only once the reset has passed the slave's view of it, the AND gate and the
+clear, and reached the slave's state and response registers. The interface therefore
+lets a response that begins at an ``HCLK`` edge less than 10 ns after the fall end
+OKAY. Flat timing reads both paths off the final layout at each corner in functional
+mode: from the pin, through the clear and the output of the synchroniser's second
+stage, to the registers' inputs with their setup time, within 14 ns and 10 ns.
 
 Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` cells. The largest group is the road
 state, with one gate for each of the 512 layer slots of a partition. The gates' test

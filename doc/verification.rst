@@ -114,7 +114,11 @@ simulation failed on a rewired scan input and on an ``HCLK`` flop spliced into a
 chain when they were added, and the reset simulation on a control flop with its reset
 tied off. Every reset simulation also runs once with the reset never asserted, which
 must fail and did in run r19's checks. Flat timing has failed on the real netlists of
-runs r07 and r19. No run on a bad input is recorded for the block targets, IR share
+runs r07 and r19. Its reset paths failed on the top's netlist of run r31 from global
+route (with placement parasitics) once the acknowledge synchroniser's second stage was
+cleared by the slave's own reset, as before the bridge repair: no path from
+``core_rst_n`` through it. On the same netlist unchanged they pass (7.278 ns and
+2.411 ns of slack at ss). No run on a bad input is recorded for the block targets, IR share
 and MBIST result scripts.
 
 .. list-table::
@@ -145,7 +149,8 @@ and MBIST result scripts.
        their value; a run with the reset never asserted must fail
    * - ``scripts/flat_timing.tcl``
      - setup and hold across both levels from the final netlists and extracted
-       parasitics, every mode, slow and fast corner
+       parasitics, every mode, slow and fast corner; in functional mode the bridge's
+       two reset paths within 14 ns and 10 ns
    * - ``scripts/block_targets.tcl``, ``scripts/ir_share.py``,
        ``scripts/mbist_result.py``
      - on the final layouts: both outlines, the partition's utilisation, the channels
@@ -159,6 +164,10 @@ and asserts both resets together only. The bench's reset runs cover each reset a
 
 The bench runs the RTL without delays. In the layout a reset takes effect some time
 after it falls at its pin, so a fall just before an ``HCLK`` edge can act after that
-edge, and the window in which ``HRESETn`` has no effect holds while the reset reaches
-the core's request synchroniser within 14 ns (the specification's Clocks and resets
-section). No check reads those delays off the layout yet.
+edge. Flat timing reads the two paths behind the bridge's reset rules off the final
+layout in functional mode (the specification's Clocks and resets section): from
+``HRESETn`` through the request synchroniser within 14 ns, and from ``core_rst_n``
+through the acknowledge synchroniser to the slave's state and response registers within
+the interface's 10 ns. The bench's falls of ``core_rst_n`` keep 1.25 ns from every
+clock edge and require ERROR there, which the RTL gives and the layout does not
+promise within 10 ns of the edge.

@@ -24,7 +24,8 @@ if {![info exists ::env(FLAT_MODE)]} {
     }
   }
 
-  puts [format "%-6s %-13s %9s %10s %9s %10s %11s %11s  %s" mode corner setup_ns setup_tns hold_ns hold_tns cross_setup cross_hold status]
+  puts [format "%-6s %-13s %9s %10s %9s %10s %11s %11s %10s %10s  %s" mode corner setup_ns setup_tns hold_ns hold_tns \
+    cross_setup cross_hold reset_host reset_core status]
   foreach mode $modes {
     foreach corner [list $slow_corner $fast_corner] {
       set dir $out_dir/${mode}_$corner
@@ -49,8 +50,10 @@ if {![info exists ::env(FLAT_MODE)]} {
         continue
       }
       set status ok
-      foreach key {setup_wns hold_wns crossing_setup crossing_hold} {
-        if {$result($key) ne "none" && $result($key) < 0.0} {
+      foreach key {setup_wns hold_wns crossing_setup crossing_hold reset_host reset_core} {
+        if {![info exists result($key)]} {
+          set status "no figure $key"
+        } elseif {$result($key) ne "none" && $result($key) < 0.0} {
           set status "negative slack"
         }
       }
@@ -60,8 +63,14 @@ if {![info exists ::env(FLAT_MODE)]} {
       if {$status ne "ok"} {
         incr failures
       }
-      puts [format "%-6s %-13s %9s %10s %9s %10s %11s %11s  %s" $mode $corner $result(setup_wns) $result(setup_tns) \
-        $result(hold_wns) $result(hold_tns) $result(crossing_setup) $result(crossing_hold) $status]
+      foreach key {reset_host reset_core} {
+        if {![info exists result($key)]} {
+          set result($key) ?
+        }
+      }
+      puts [format "%-6s %-13s %9s %10s %9s %10s %11s %11s %10s %10s  %s" $mode $corner $result(setup_wns) \
+        $result(setup_tns) $result(hold_wns) $result(hold_tns) $result(crossing_setup) $result(crossing_hold) \
+        $result(reset_host) $result(reset_core) $status]
     }
   }
   puts "paths and clock latencies: $out_dir/MODE_CORNER/*.rpt"
@@ -274,6 +283,58 @@ foreach clock [lsort [dict keys $latencies]] {
 }
 close $channel
 
+# The bridge's reset paths in functional mode (the specification's Clocks and resets
+# section). A fall of HRESETn must reach, through the core's view of it and the request
+# synchroniser's clear, every core register that the request feeds within 14 ns. A
+# fall of core_rst_n must reach, through the slave's view of it and the acknowledge
+# synchroniser's clear, the slave's state and response registers within the window
+# that the interface gives, 10 ns before an HCLK edge. Each budget counts from the
+# fall at the pin, includes the capturing register's setup time and leaves out the
+# capturing clock's latency. The timer follows a register's clear to its output only
+# for these paths, after every other figure of the session has been taken.
+set result(reset_host) none
+set result(reset_core) none
+if {$mode eq "func"} {
+  sta::set_preset_clr_arcs_enabled 1
+  set slave u_pattern_store.u_ahb_slave
+  set reset_paths [list \
+    reset_host HRESETn u_pattern_store.u_register_file.request_reg {} 14.0 \
+    reset_core core_rst_n $slave.acknowledge_reg [list HREADYOUT_reg HRESP_reg $slave.state*_reg] 10.0]
+  set summary {}
+  set reports {}
+  foreach {key port stage ends budget} $reset_paths {
+    set stage_pin [get_pins -quiet $stage/Q]
+    if {[llength $stage_pin] != 1} {
+      fail "reset paths: no register $stage with an output Q"
+    }
+    set to {}
+    if {$ends ne ""} {
+      set end_pins [get_pins -quiet [lmap cell $ends {string cat $cell /D}]]
+      if {[llength $end_pins] < [llength $ends]} {
+        fail "reset paths: [llength $end_pins] D pins for [join $ends {, }]"
+      }
+      set to [list -to $end_pins]
+    }
+    set_max_delay $budget -ignore_clock_latency -from [get_ports $port] -through $stage_pin {*}$to
+    set paths [find_timing_paths -path_delay max -from [get_ports $port] -through $stage_pin {*}$to -group_path_count 1]
+    if {[llength $paths] == 0} {
+      fail "reset paths: no path from $port through $stage/Q"
+    }
+    set worst [lindex $paths 0]
+    set result($key) [format %.3f [expr {[$worst slack] * 1e9}]]
+    lappend summary [format "%s: %s through %s/Q within %.1f ns, slack %s ns at %s" $key $port $stage $budget \
+      $result($key) [get_full_name [get_property $worst endpoint]]]
+    lappend reports [list -from [get_ports $port] -through $stage_pin {*}$to]
+  }
+  set channel [open $dir/reset_paths.rpt w]
+  puts $channel [join $summary \n]
+  close $channel
+  foreach report $reports {
+    report_checks -path_delay max {*}$report -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+      >> $dir/reset_paths.rpt
+  }
+}
+
 set result(unannotated) [llength $unannotated]
 set channel [open $dir/result.txt w]
 foreach key [lsort [array names result]] {
@@ -281,9 +342,10 @@ foreach key [lsort [array names result]] {
 }
 puts $channel "complete 1"
 close $channel
-puts [format "setup %s ns (TNS %s), hold %s ns (TNS %s), across partition pins %s / %s ns, %d drivers without parasitics" \
-  $result(setup_wns) $result(setup_tns) $result(hold_wns) $result(hold_tns) $result(crossing_setup) $result(crossing_hold) $result(unannotated)]
-foreach key {setup_wns hold_wns crossing_setup crossing_hold} {
+puts [format "setup %s ns (TNS %s), hold %s ns (TNS %s), across partition pins %s / %s ns, reset paths %s / %s ns, %d drivers without parasitics" \
+  $result(setup_wns) $result(setup_tns) $result(hold_wns) $result(hold_tns) $result(crossing_setup) $result(crossing_hold) \
+  $result(reset_host) $result(reset_core) $result(unannotated)]
+foreach key {setup_wns hold_wns crossing_setup crossing_hold reset_host reset_core} {
   if {$result($key) ne "none" && $result($key) < 0.0} {
     exit 1
   }
