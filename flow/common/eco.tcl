@@ -197,15 +197,18 @@ proc previous_stage_report {} {
 }
 
 # A new net takes the guides of the nets that its old cells' pins were on before the
-# repair, or, with only new cells on it, of the old nets on those cells.
+# repair, or, where those nets are gone or only new cells are on it, of the old nets on
+# the new cells. In run r31 repair removed a buffer with its net and put the loads on
+# new buffers.
 proc copy_parent_guides {net old_nets before} {
+  set block [ord::get_db_block]
   set parents [dict create]
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
     if {![dict exists $before $name]} continue
     set pins [lindex [dict get $before $name] 3]
     set pin [[$iterm getMTerm] getName]
-    if {[dict exists $pins $pin]} {
+    if {[dict exists $pins $pin] && [$block findNet [dict get $pins $pin]] ne "NULL"} {
       dict set parents [dict get $pins $pin] 1
     }
   }
@@ -232,8 +235,7 @@ proc copy_parent_guides {net old_nets before} {
   }
   set count 0
   foreach name [dict keys $parents] {
-    set parent [[ord::get_db_block] findNet $name]
-    if {$parent eq "NULL"} continue
+    set parent [$block findNet $name]
     foreach guide [$parent getGuides] {
       odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
       incr count
