@@ -445,12 +445,24 @@ typical-only view and are estimates.
    * - r31
      - 36cd708, the same clone
      - ``falzarego_am``
-     - global route (the tree stage stopped once, RSZ-3006, mended by 36cd708); detailed routing started, no result
+     - global route (the tree stage stopped once, RSZ-3006, mended by 36cd708)
      - -0.500 at the global-route stage
      - -10.937
      - -0.154 at ff
      - 12 edges one track over (27 before repair)
      - not routed
+     - 14,909
+     - not read
+     - 2,702.5 x 1,928.5
+   * - r31
+     - 36cd708, the same clone, then d754d11 for the ECO stages
+     - ``falzarego_am``
+     - route (0 markers, 38 nets over the antenna rule); the first ECO stage stopped once (FLW-0037, mended by d754d11) and was started again
+     - -1.066 on the first ECO stage's extraction
+     - not read
+     - -0.233 at ff
+     - not reported
+     - 0
      - 14,909
      - not read
      - 2,702.5 x 1,928.5
@@ -474,8 +486,8 @@ after the partition's ECO in run r27 (both scaled down), and
 ``falzarego_am_route_r28.png`` after its second (both scaled down), and
 ``falzarego_am_route_r29.png`` after run r29's route stage and
 ``falzarego_am_final_r29e.png`` after its final stage in r29e (both scaled down). ``road_match_final_r30.png`` shows the partition
-after run r30's final stage, and ``falzarego_am_place_r31.png`` the top after run r31's
-placement (both scaled down).
+after run r30's final stage, ``falzarego_am_place_r31.png`` the top after run r31's
+placement and ``falzarego_am_route_r31.png`` after its route stage (all scaled down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

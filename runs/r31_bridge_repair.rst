@@ -87,7 +87,75 @@ track over, and the stage read::
 
 The worst setup paths run from the input port ``road_ready`` to
 ``u_cluster_ingest.backlog`` registers. The trial of 657280c on r29's placement read
--0.288 ns and -0.055 ns at the same stage. The route stage had started when the run
-was stopped, so the top has no routed figure. Route, ECO, sign-off and the project's
-own checks of the repaired top are still to be run, and the overflow at bank 6 is
-still to be traced to its cause in the placement.
+-0.288 ns and -0.055 ns at the same stage. The route stage had started when that session ended, and it was run again from the
+global-route database in the next (``make build/falzarego_am/final/final.gds`` in the
+same clone).
+
+The route stage took 12,708 s at 12 threads. The first detailed route ended with no
+marker after 2 h, so the 12 overflowed edges at bank 6 did not stop it. Antenna repair
+then found 274 nets and put in 1,010 diodes (r29: 246 and 864), the second route again
+ended with no marker after 1.5 h, and 38 nets stayed over the antenna rule (r29: 52)::
+
+    [INFO ANT-0002] Found 274 net violations.
+    [INFO GRT-0015] Inserted 1010 diodes.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 38 net violations.
+
+The picture of the routed top is ``falzarego_am_route_r31.png`` (route stage, made by
+the flow's image script from the stage's database, scaled down). The first ECO stage
+stopped 231 s in, in its first round::
+
+    eco round 1: 27 cells added, 530 nets routed again, 35 of them new
+    [ERROR FLW-0037] eco round 1: no guides for 3 new nets: net12324 net12323 net12332
+
+Each of the three nets runs from a new ``rebuffer`` cell to loads that had been on a
+net that repair then removed with its buffer (``net11240`` and ``net7435``). The
+stage's guide copy looked for guides only on those removed nets, and so never turned to
+the old net on the new buffer's input. From d754d11 it does, and the stage was run
+again from the route database. The change copies the same guides in every round that
+passed before it, so the partition's ECO, final and view stages were dated again
+(``make -t``) rather than run again.
+
+Before the route stage, on the global-route netlist with placement parasitics at ss,
+the top's 119 ``core_clk`` port registers had clock arrivals of 4.48 to 5.01 ns
+against a mean of 4.66 ns, and the mean over every ``core_clk`` register was 4.44 ns.
+Sign-off holds the port registers to 0.5 ns of the second figure, so
+``road_data[1]_reg`` (5.01 ns) would miss it by about 0.07 ns on those parasitics.
+On the route stage's database with the first ECO stage's extraction at ss, read by
+the same scratch script, the mean over every ``core_clk`` register is 5.27 ns and the
+port registers lie at 5.21 to 6.27 ns. 34 ``road_data`` registers are more than 0.5 ns
+late, up to 1.00 ns (``road_data[7]_reg``), so port skew is expected to fail again
+(r29e: 0.962 ns on 28). The hand-built side tree is balanced on placement parasitics,
+and its routed branches differ. From the shared spine buffer
+``core_clk_side_spine_1_1_buffer`` to the register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``road_data[7]_reg`` (late)
+     - ``road_data[35]_reg`` (early)
+   * - second spine buffer
+     - 0.821 ns
+     - 0.633 ns
+   * - third spine buffer, its load
+     - 0.796 ns, 0.559 pF on 11 pins
+     - 0.577 ns, 0.344 pF on 10 pins
+   * - branch buffer, its load
+     - 0.728 ns, 0.234 pF
+     - 0.492 ns, 0.090 pF
+   * - hop buffer, its load
+     - 0.528 ns, 0.177 pF
+     - 0.241 ns, 0.010 pF
+   * - region and group buffers
+     - 0.507 ns
+     - 0.480 ns
+   * - clock pin, as the capture clock of a setup check
+     - 5.67 ns after the edge
+     - 4.72 ns
+
+The late registers' branch, hop and third-level spine nets carry 1.6 to 18 times
+the load of the early ones', and that difference is in the routed wire, which
+the tree stage's estimate did not show. The tree stage needs to balance the side tree
+by the wire that its branches will get, and the ECO stages cannot retime it. The
+overflow at bank 6 is still to be traced to its cause in the placement.

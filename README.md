@@ -32,9 +32,14 @@ bridge now clears the synchroniser of the handshake from the other side with its
 of the other side's reset (the specification's Clocks and resets section). The
 `reset_sweep` run fails on the RTL before it and passes after. The partition's RTL
 is unchanged. Run r31 builds the repaired top from a clean clone. Its tree stage
-first stopped on the side tree's long hops, which 36cd708 mends, and the top has no
-routed figure yet (run r31's record). Every top figure below is from the RTL before
-1c4572c.
+first stopped on the side tree's long hops, which 36cd708 mends. Its route stage ended
+with no router marker and 38 nets over the antenna rule, and its first ECO stage
+stopped once on new nets without guides (FLW-0037), which d754d11 mends. That stage
+read setup -1.066 ns and hold -0.233 ns on its first extraction and is running again,
+so the repaired top has no sign-off figure yet. On that extraction 34 `road_data`
+registers are clocked more than 0.5 ns after the mean, up to 1.00 ns, so port skew
+is expected to fail again (run r31's record). Every top figure below is from the RTL
+before 1c4572c.
 
 The top's best sign-offs are run r28 (flow of b286419 to 0316f42, SIGNOFF OPEN, 26
 checks passed, port skew 0.647 ns on one register) and run r29e (flow of b7b251d,
@@ -85,6 +90,7 @@ edge pass there (setup +0.113 ns, hold +0.147 ns). Every miss is listed in
 | scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r28, 0316f42 |
 | channels between partitions | at most 25 um | 22.46 um | r28, 0316f42 |
 | static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.377% top | r16 and r28, 685e79d and 0316f42 |
+| bridge reset paths in func at ss (flat timing) | `HRESETn` through the request synchroniser within 14 ns, `core_rst_n` through the acknowledge synchroniser within 10 ns | no final layout read yet; slack 7.278 ns and 2.411 ns on the global-route netlist with placement parasitics | r31, 9581604 |
 | flat timing across levels | closed | setup -0.059 ns at ss in func and bist (the top's own ghost-filter paths); paths across a partition's edge pass (setup +0.320 ns, hold +0.142 ns); hold +0.037 ns; every mode at ff passes | r28, 0316f42 |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
