@@ -156,6 +156,20 @@ and its routed branches differ. From the shared spine buffer
 
 The late registers' branch, hop and third-level spine nets carry 1.6 to 18 times
 the load of the early ones', and that difference is in the routed wire, which
-the tree stage's estimate did not show. The tree stage needs to balance the side tree
+the tree stage's estimate did not show. The routed lengths (``report_wire_length
+-detailed_route`` on the route stage's database) against the pins' span:
+
+::
+
+    net                        pins   wire (um)   span (um)
+    core_clk_side_branch_22       3       1,242         452
+    core_clk_side_spine_3_4      12       1,899         760
+    core_clk_side_hop_22          2         706         686
+    core_clk_side_branch_16       2         452         449
+    core_clk_side_spine_3_6      11       1,022         596
+
+``core_clk_side_branch_22`` runs east from the centre column at y = 506 um, across
+partition 3, where only met5 passes, and its route is 2.75 times its span. The
+early side's branch at y = 1,262 um, across partition 1, is routed straight. The tree stage needs to balance the side tree
 by the wire that its branches will get, and the ECO stages cannot retime it. The
 overflow at bank 6 is still to be traced to its cause in the placement.
