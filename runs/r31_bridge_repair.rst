@@ -170,6 +170,11 @@ the tree stage's estimate did not show. The routed lengths (``report_wire_length
 
 ``core_clk_side_branch_22`` runs east from the centre column at y = 506 um, across
 partition 3, where only met5 passes, and its route is 2.75 times its span. The
-early side's branch at y = 1,262 um, across partition 1, is routed straight. The tree stage needs to balance the side tree
+early side's branch at y = 1,262 um, across partition 1, is routed straight. The
+detour is already in the global route: the stage's guides take the net down on met4
+beside the column to y = 124 um, across partition 3 on met5 there, and up met4 again
+at x = 1,939 um, while ``core_clk_side_branch_16`` has one met5 guide at its own
+height. The straight met5 tracks at y = 506 um lie beside the band of overflowed
+edges at the partition's north end. The tree stage needs to balance the side tree
 by the wire that its branches will get, and the ECO stages cannot retime it. The
 overflow at bank 6 is still to be traced to its cause in the placement.
