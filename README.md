@@ -35,8 +35,8 @@ is unchanged. Run r31 builds the repaired top from a clean clone. Its tree stage
 first stopped on the side tree's long hops, which 36cd708 mends. Its route stage ended
 with no router marker and 38 nets over the antenna rule, and its first ECO stage
 stopped once on new nets without guides (FLW-0037), which d754d11 mends. That stage
-read setup -1.066 ns and hold -0.233 ns on its first extraction and is running again,
-so the repaired top has no sign-off figure yet. On that extraction 34 `road_data`
+read setup -1.066 ns and hold -0.233 ns on its first extraction. It was started again
+from the route stage and has no result yet, so the repaired top has no sign-off figure. On that extraction 34 `road_data`
 registers are clocked more than 0.5 ns after the mean, up to 1.00 ns, so port skew
 is expected to fail again (run r31's record). Every top figure below is from the RTL
 before 1c4572c.
@@ -185,4 +185,4 @@ This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it. From a clean clone with an
 empty HOME it took 19 min 47 s at commit 874d7a4, with a layout run going on the
-machine, and passed. The commits after it change only this line and a run record.
+machine, and passed. The commits after it change only the README and a run record.
