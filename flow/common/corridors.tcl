@@ -100,6 +100,42 @@ proc detoured_slew_nets {ratio} {
   return [dict values $nets]
 }
 
+# Clock nets whose pins span at least min_span um and whose routed wire runs more than
+# ratio times that span. The trees are balanced at the tree stage on straight-wire
+# estimates, and global routing sent some of their long nets round the partitions and
+# the congested centre column. On run r31's route stage 14 clock nets of 450 to 930 um
+# ran 2.1 to 4.7 times their span: 9 of the side tree's branch, hop and spine nets, two
+# of the gate tree's, a column net and the taps of partitions 2 and 3 (u_road_match_3's
+# 2,678 um for 565 um). The two of the gate tree cross a bank from below to above and
+# keep their wires (route_in_corridor). With the extracted parasitics of the other 12
+# scaled to a straight run (a scratch trial at ss), the 119 core_clk port registers lay
+# at 4.54 to 4.92 ns against a mean of 4.60 ns over every core_clk register, where the
+# routed wires put them at 5.21 to 6.27 ns against 5.27 ns, 34 of them more than 0.5 ns
+# late. The side tree's nets alone taken straight left 51 registers more than 0.5 ns
+# early, since the column net's detour had moved the mean as well.
+proc detoured_clock_nets {ratio min_span} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span >= $min_span && [routed_length $net] > $ratio * $span} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Leaf clock nets with a register clock pin slower than the given slew at the slow
 # corner. In run r24 the clock-pin slew at tt passed 150 ps on 63 pins, all on leaf
 # nets, most of them behind repair's wire buffers (wire8691, wire8689 and others), which

@@ -17,7 +17,7 @@ if {[info exists ::env(ECO_FROM)]} {
 # ECO stages.
 foreach {name value} {eco_budgets_after_extraction 0 eco_corridor_wire_delay 0 eco_corridor_clock_slew 0
     eco_port_clock_offset 0 eco_corridor_margin 20.0 eco_repair_after_hold 0 eco_upsize_drivers 0
-    eco_corridor_slew_ratio 0} {
+    eco_corridor_slew_ratio 0 eco_corridor_clock_ratio 0 eco_corridor_clock_span 300.0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -493,11 +493,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         routed again in corridors: [lmap net $clock_nets {$net getName}]"
       set slow_nets [concat $slow_nets $clock_nets]
     }
+    if {$eco_corridor_clock_ratio > 0} {
+      set detoured_clocks [detoured_clock_nets $eco_corridor_clock_ratio $eco_corridor_clock_span]
+      puts "eco round 1: [llength $detoured_clocks] clock nets over $eco_corridor_clock_span um with more than\
+        $eco_corridor_clock_ratio times their span of wire routed again in corridors: [lmap net $detoured_clocks {$net getName}]"
+      set slow_nets [concat $slow_nets $detoured_clocks]
+    }
+    set slow_nets [lsort -unique $slow_nets]
     if {[llength $slow_nets]} {
       route_in_corridor $slow_nets
       extract_routed round_${round}_corridor
       estimate_parasitics -placement
       read_routed round_${round}_corridor
+      # Reading a SPEF file drops the estimates of the nets that it lacks, so the nets
+      # without wires would count no wire at all until repair changed them. On run r31's
+      # route database the earliest core_clk port registers then read 3.55 ns at ss
+      # with the side tree's detoured nets taken out of the extraction, and 4.54 ns
+      # with those nets' parasitics scaled to a straight run (scratch trials).
+      foreach net $slow_nets {
+        if {[$net getWire] ne "NULL"} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} {
+          utl::error FLW 43 "eco round 1: no timing net for [$net getName] to estimate"
+        }
+        est::estimate_parasitic_net $sta_net
+      }
       read_budgets
     }
   }

@@ -8,10 +8,14 @@
 # Nets over the slew limit whose routed wire runs more than three times their span are
 # routed again in corridors too: on run r29's final database the worst ran 5 to 9 times
 # their span round the partitions, with up to 22 antenna diodes each.
+# Clock nets of 300 um and more whose routed wire runs more than twice their span are
+# routed again in corridors as well, so that the trees come back to the balance that
+# the tree stage gave them on straight wires (corridors.tcl, detoured_clock_nets).
 set ::env(ECO_STAGE) eco2
 set eco_stage_settings {
   eco_corridor_wire_delay 0.15
   eco_corridor_slew_ratio 3.0
+  eco_corridor_clock_ratio 2.0
   eco_electrical_margin 30
   antenna_route_rounds 2
 }
