@@ -175,6 +175,59 @@ detour is already in the global route: the stage's guides take the net down on m
 beside the column to y = 124 um, across partition 3 on met5 there, and up met4 again
 at x = 1,939 um, while ``core_clk_side_branch_16`` has one met5 guide at its own
 height. The straight met5 tracks at y = 506 um lie beside the band of overflowed
-edges at the partition's north end. The tree stage needs to balance the side tree
-by the wire that its branches will get, and the ECO stages cannot retime it. The
-overflow at bank 6 is still to be traced to its cause in the placement.
+edges at the partition's north end. The overflow at bank 6 is still to be traced to
+its cause in the placement.
+
+ECO stages and sign-off
+-----------------------
+
+The first ECO stage, started again from the route stage, took 5,387 s and ended with
+setup -0.619 ns at ss on its own extraction, hold +0.049 ns at ff and 15 antenna nets.
+From b7dacd3 the second ECO stage routes again in corridors every clock net of 300 um
+or more whose routed wire runs over twice its span. The clone was brought to b7dacd3
+after the first ECO stage, whose inputs and those of every stage before it change
+only by a setting that is off outside the second stage, so they were dated again
+(``make -t``). The second stage took 5,366 s::
+
+    eco round 1: 14 clock nets over 300.0 um with more than 2.0 times their span of wire routed again in corridors
+    eco round 1: setup -0.085 ns, hold 0.060 ns, 0 slew and 0 capacitance misses
+    setup ss_100C_1v60 wns -0.168 tns -0.983
+
+Two nets of the gate tree cross a bank and kept their wires. Sign-off (``make -k
+signoff``) then read:
+
+::
+
+    SIGNOFF FAIL falzarego_am (not signed off): 25 passed; failed: electrical; open: antenna, slack, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r29e
+     - r31
+   * - setup at ss
+     - -0.042 ns on 5 endpoints
+     - -0.168 ns on 10 endpoints (TNS -0.983 ns)
+   * - hold, worst corner
+     - +0.060 ns
+     - +0.053 ns at tt
+   * - port skew at ss
+     - 0.962 ns on 28 registers
+     - 0.313 ns, passes
+   * - clock-pin slew at tt
+     - 124.6 ps
+     - 151.38 ps on one pin (``u_pattern_store.host_address[6]_reg``)
+   * - slew and load pins over the limits
+     - 4 and 1
+     - none
+   * - antenna nets
+     - 1
+     - 2
+
+``electrical`` failed only because its pending row had no miss left to cover, and
+the row was removed. The project's own checks pass on the final netlists except flat
+timing, which misses setup by the top's own 0.168 ns. The bridge's reset paths read
++7.397 ns and +2.352 ns of slack at ss. The setup paths and the slow clock pin were
+not traced in this run. The picture of the final layout is
+``falzarego_am_final_r31.png`` (final stage, scaled down).

@@ -8,9 +8,9 @@ and sends the surviving roads on a 64-bit stream. An AHB-Lite slave loads the ba
 holds the configuration, and an MBIST controller tests all eight macros. It is built in
 sky130 (sky130_fd_sc_hd) for 83.3 MHz, with full scan.
 
-![the assembled block after routing and its second ECO, run r28](runs/falzarego_am_route_r28.png)
+![the assembled block after its second ECO stage, run r31](runs/falzarego_am_final_r31.png)
 
-The assembled block after detailed routing and its two ECO stages (run r28, 2,702.5 x
+The assembled block after detailed routing and its two ECO stages (run r31, 2,702.5 x
 1,928.5 um): the eight banks in two stacks at the west and east edges, the four
 `road_match` partitions beside them and the centre column between. The partition
 after its own routing is in `runs/road_match_route.png` (run r16).
@@ -24,61 +24,49 @@ miss. Runs r27 (670b6eb to dd47a86), r29 (74d4d2b to c9edbc5), r30 (657280c) and
 r31 (b96a767, the partition's flow unchanged since r29) signed it off again from clean
 clones (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns).
 
-Commit 1c4572c changes the top's RTL after the layout runs below. A fall of
+Commit 1c4572c changed the top's RTL after the earlier layout runs. A fall of
 `core_rst_n` could let the AHB-Lite slave answer OKAY to a transfer whose register
 write the reset had cleared, because the core's acknowledge and the core reset reached
 the slave through two synchronisers with no order between them. Each side of the
 bridge now clears the synchroniser of the handshake from the other side with its view
 of the other side's reset (the specification's Clocks and resets section). The
-`reset_sweep` run fails on the RTL before it and passes after. The partition's RTL
-is unchanged. Run r31 builds the repaired top from a clean clone. Its tree stage
-first stopped on the side tree's long hops, which 36cd708 mends. Its route stage ended
-with no router marker and 38 nets over the antenna rule, and its first ECO stage
-stopped once on new nets without guides (FLW-0037), which d754d11 mends. That stage
-read setup -1.066 ns and hold -0.233 ns on its first extraction. It was started again
-from the route stage and has no result yet, so the repaired top has no sign-off figure. On that extraction 34 `road_data`
-registers are clocked more than 0.5 ns after the mean, up to 1.00 ns, so port skew
-is expected to fail again (run r31's record). Every top figure below is from the RTL
-before 1c4572c.
+`reset_sweep` run fails on the RTL before it and passes after, and flat timing holds
+the two reset paths that the repair depends on (see the table). The partition's RTL is
+unchanged.
 
-The top's best sign-offs are run r28 (flow of b286419 to 0316f42, SIGNOFF OPEN, 26
-checks passed, port skew 0.647 ns on one register) and run r29e (flow of b7b251d,
-SIGNOFF OPEN, 25 checks passed), which misses:
+Run r31 builds the repaired design from a clean clone, with the flow up to b7dacd3
+(run r31's record). Its top ends SIGNOFF FAIL with 25 checks passed. The one failed
+check, `electrical`, fails only because its pending row no longer has a miss to
+cover, and the row has been removed. Open are:
 
-- setup by 0.042 ns on 5 endpoints, with hold met at every corner (worst +0.060 ns
-  at ff);
-- slew on 4 pins at ss, and the load limit on one pin;
-- the antenna rule on one net;
-- port skew, 0.962 ns on 28 road output registers.
+- setup by 0.168 ns on 10 endpoints at ss (TNS -0.983 ns), from `survivor_words`
+  registers into the ghost filter, with hold met at every corner (worst +0.053 ns at
+  tt);
+- the antenna rule on 2 nets;
+- clock-pin slew at tt on one pin, 151.38 ps against 150 ps.
 
-Those registers hung on side-tree leaves in the centre column that drove their groups
-in the east stack gap 1,000 to 1,300 um away. From 33152ef the tree stage builds the
-side tree by hand from the floorplan, and from 657280c its inner levels use
-`clkbuf_8` and `clkbuf_16`. On r29's placement, trials put every port register within
-0.5 ns of the mean at global route and, in run r29f, on the route stage's extraction.
-No run of that flow has reached sign-off at the top yet, since runs r30 and r31 ended
-before their tops were routed. The specification's Clocks and Floorplan sections and
-the run records give the figures.
+Port skew passes (0.313 ns against 0.5 ns), where run r29e had missed it by 0.462 ns,
+since the second ECO stage now routes clock nets that global routing had sent round
+the partitions again in corridors. The project's own checks on r31's final netlists
+pass (scan trace and shift on all 47 chains, reset simulation, floorplan targets, IR
+shares, MBIST result) except flat timing, which misses setup by the top's own
+0.168 ns. Every miss is listed in `signoff/pending`.
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
-feed the final stage. The project's own checks on r29e's final netlists pass (scan
-trace and shift, reset simulation, floorplan targets, IR shares, MBIST result) except
-flat timing, which misses setup by the top's own 0.042 ns. Paths across a partition's
-edge pass there (setup +0.113 ns, hold +0.147 ns). Every miss is listed in
-`signoff/pending`.
+feed the final stage.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition setup at 12.0 ns | 0 ns at ss | +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
 | hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
-| top setup and hold | 0 ns | setup -0.059 ns on 2 endpoints at ss (TNS -0.099 ns), in the ghost filter, hold met at every corner, worst +0.034 ns at tt (r24: setup -0.626 ns, hold -0.058 ns at ss); setup -0.042 ns on 5 endpoints (TNS -0.103 ns), hold met, worst +0.060 ns at ff | r28, 0316f42; r29e, b7b251d |
+| top setup and hold | 0 ns | setup -0.168 ns on 10 endpoints at ss (TNS -0.983 ns), from `survivor_words` registers into the ghost filter, hold met at every corner, worst +0.053 ns at tt (r29e: setup -0.042 ns on 5 endpoints) | r31, b7dacd3 |
 | partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
-| top routing | no violation | none: 0 router violations, DRC and LVS clean | r28, 0316f42; r29e, b7b251d |
-| top slew and capacitance at ss | none over | 178 slew pins (worst 3.569 ns at an antenna diode), capacitance passes (r24: 175 slew pins); 4 slew pins (worst 1.742 ns at bank 0's `clk0`), 1 pin over the load limit (68.3 fF against 65.0 fF) | r28, 0316f42; r29e, b7b251d |
-| top antennas | no net over | 5 nets (r24: 19); 1 net | r28, 0316f42; r29e, b7b251d |
-| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 124 ps at the top, no pin over (r24: 277 ps on 63 of 2,833 pins); 124.6 ps at the top | r16, 685e79d; r28, 0316f42; r29e, b7b251d |
-| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.647 ns at the top on one register, `host_words[255]_reg` (r24: 0.924 ns on 30); 0.962 ns on 28 road output registers | r16, 685e79d; r28, 0316f42; r29e, b7b251d |
-| synthesised cells, block | about 77,000 | 67,546 (4 x 13,172 + 14,858) | r16 and r19, 685e79d and 6e136cd |
+| top routing | no violation | none: 0 router violations, DRC and LVS clean | r31, b7dacd3 |
+| top slew and capacitance at ss | none over | none over at any corner (r29e: 4 slew pins, 1 load pin) | r31, b7dacd3 |
+| top antennas | no net over | 2 nets (r29e: 1) | r31, b7dacd3 |
+| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 151.38 ps at the top on 1 of 2,835 pins, `u_pattern_store.host_address[6]_reg` (r29e: 124.6 ps) | r16, 685e79d; r31, b7dacd3 |
+| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.313 ns at the top (r29e: 0.962 ns on 28 road output registers) | r16, 685e79d; r31, b7dacd3 |
+| synthesised cells, block | about 77,000 | 67,585 (4 x 13,172 + 14,897) | r16 and r31, 685e79d and b7dacd3 |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
 | stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
 | idle cycles between events | at most 6 | 4 | signoff bench, 185bd5d |
@@ -87,11 +75,11 @@ edge pass there (setup +0.113 ns, hold +0.147 ns). Every miss is listed in
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, c00d727 (top) and 685e79d (`road_match`, in r16) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, c00d727 and 685e79d (r16) |
 | bench run time | 40 s for all runs | 78 s at the top (over) | signoff bench, c00d727 |
-| scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 and 97 at the top; all 47 chains traced and shifted on the final netlists | r28, 0316f42 |
-| channels between partitions | at most 25 um | 22.46 um | r28, 0316f42 |
-| static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.377% top | r16 and r28, 685e79d and 0316f42 |
-| bridge reset paths in func at ss (flat timing) | `HRESETn` through the request synchroniser within 14 ns, `core_rst_n` through the acknowledge synchroniser within 10 ns | no final layout read yet; slack 7.278 ns and 2.411 ns on the global-route netlist with placement parasitics | r31, 9581604 |
-| flat timing across levels | closed | setup -0.059 ns at ss in func and bist (the top's own ghost-filter paths); paths across a partition's edge pass (setup +0.320 ns, hold +0.142 ns); hold +0.037 ns; every mode at ff passes | r28, 0316f42 |
+| scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 to 458 and 97 at the top; all 47 chains traced and shifted on the final netlists | r31, b7dacd3 |
+| channels between partitions | at most 25 um | 22.46 um | r31, b7dacd3 |
+| static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.388% top | r31, b7dacd3 |
+| bridge reset paths in func at ss (flat timing) | `HRESETn` through the request synchroniser within 14 ns, `core_rst_n` through the acknowledge synchroniser within 10 ns | slack +7.397 ns and +2.352 ns (+11.923 ns and +7.639 ns at ff) | r31, b7dacd3 |
+| flat timing across levels | closed | setup -0.168 ns at ss in func and bist (the top's own ghost-filter paths); paths across a partition's edge pass (setup +0.880 ns at ss, hold +0.085 ns at ff); hold +0.057 ns; every mode at ff passes | r31, b7dacd3 |
 
 Figures on macro paths rest on the SRAM's typical-only view with a 10% derate and are
 estimates. The surviving control mutant is argued equivalent in the verification
@@ -159,8 +147,9 @@ of rounds. At the top it routes the changed nets in the guides that the route st
 left (a new net takes those of the nets it was cut from), gives a net still in
 violation an open guide over its pins, and then runs a second such stage, `eco2`, on
 the first one's database. Every top stage reads the port budgets again once the
-routed parasitics are in, and the second also routes the slow wires of failing paths
-in corridors on met2 and above. Two more stages have targets of their own and do not
+routed parasitics are in, and the second also routes again in corridors on met2 and
+above the slow wires of failing paths and the clock nets of 300 um or more whose
+routed wire runs over twice their span. Two more stages have targets of their own and do not
 feed the final stage: `make eco3-falzarego_am` repairs slew at twice the first stage's
 margin, and `make eco4-falzarego_am` also takes repair's buffers off the clock paths of
 late port registers. The partition's abstract and Liberty views (one corner a session) are
