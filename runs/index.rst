@@ -466,6 +466,18 @@ typical-only view and are estimates.
      - 14,909
      - not read
      - 2,702.5 x 1,928.5
+   * - r31
+     - b7dacd3, the same clone
+     - ``falzarego_am``
+     - both ECO stages and sign-off (SIGNOFF FAIL, 25 passed; open: setup, 2 antenna nets, 1 clock pin at 151.38 ps; port skew 0.313 ns passes)
+     - -0.168 at sign-off
+     - -0.983
+     - +0.053 at tt
+     - not reported
+     - 0
+     - 14,909
+     - not read
+     - 2,702.5 x 1,928.5
 
 Layout pictures: ``falzarego_am_place.png`` after the top's placement (run r19),
 ``road_match_place.png`` after placement (run r03, before the road array was placed
@@ -487,7 +499,7 @@ after the partition's ECO in run r27 (both scaled down), and
 ``falzarego_am_route_r29.png`` after run r29's route stage and
 ``falzarego_am_final_r29e.png`` after its final stage in r29e (both scaled down). ``road_match_final_r30.png`` shows the partition
 after run r30's final stage, ``falzarego_am_place_r31.png`` the top after run r31's
-placement and ``falzarego_am_route_r31.png`` after its route stage (all scaled down).
+placement and ``falzarego_am_route_r31.png`` after its route stage and ``falzarego_am_final_r31.png`` after its final stage (all scaled down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.
