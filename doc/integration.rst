@@ -12,19 +12,18 @@ specification.
 Status
 ------
 
-The block is not signed off. The partition is signed off. Its sign-off run r16 ended
-SIGNOFF PASS, and run r27 passed again from a clean checkout (its layout differs slightly from
-r16's, and the views that the top reads stay r16's). The top's best sign-off run is
-r28, on r16's partition views, which ended SIGNOFF OPEN with 26 checks passed. Its
-routing, DRC, LVS, hold and clock-pin slew pass, every port path meets its budget,
-and setup inside the ghost filter, port skew on one scan register, slew and antennas
-are open (listed at the end of this document). The port table, clock means, IR drop,
-open items, flat timing and the project's other checks on the final netlists are
-r28's, and so is the hand-off check. Each figure names its run. Run r29, which
-changes the top's scan entry, repair margins and ECO stages, ended SIGNOFF OPEN with
-25 checks passed (record r29e): setup -0.042 ns, hold met, 4 slew pins, 1 load pin
-and 1 antenna net, but port skew of 0.962 ns on 28 road output registers, so its
-views were not taken for hand-off.
+The block is not signed off. The layout handed over is run r31, which lays out the RTL
+with the bridge repair of 1c4572c (Falzarego-AM specification, Clocks and resets). Its
+partition ended SIGNOFF PASS. Its top ended SIGNOFF FAIL with 25 checks passed:
+routing, DRC, LVS, hold, port skew, slew and capacitance pass, and every port path
+meets its budget. Setup inside the ghost filter, the antenna rule on two nets and the
+clock-pin slew of one register are open (listed at the end of this document). The
+sign-off's one failed check, ``electrical``, failed only on a pending entry that no
+longer had a miss to cover, and that entry has been removed. The views, pin lists,
+port table, clock means, IR drop, open items, flat timing and the project's other
+checks below are r31's. Earlier runs lay out the RTL before 1c4572c, under which the
+slave can answer OKAY to a transfer cut by ``core_rst_n`` after the reset has cleared
+its register write, and no view of theirs is handed over.
 
 .. list-table::
    :header-rows: 1
@@ -34,15 +33,16 @@ views were not taken for hand-off.
      - commit
      - result
    * - ``road_match``
-     - r16, to GDS and through sign-off
-     - 685e79d
+     - r31, to GDS and through sign-off
+     - b96a767
      - SIGNOFF PASS
    * - ``falzarego_am``
-     - r28, to GDS and through sign-off, on r16's partition views
-     - 0316f42 (second ECO stage)
-     - SIGNOFF OPEN, 26 checks passed (routing, DRC and LVS clean)
+     - r31, to GDS and through sign-off, on r31's partition views
+     - b7dacd3 (second ECO stage)
+     - SIGNOFF FAIL, 25 checks passed (routing, DRC and LVS clean), setup, antenna and
+       clock-pin slew open
 
-Views written now would carry every open item listed at the end of this document.
+The views of r31 carry every open item listed at the end of this document.
 
 Instantiation
 -------------
@@ -91,13 +91,15 @@ partition views that the top was built against (``build/road_match/views``). The
 variables ``HANDOFF_TOP``, ``HANDOFF_PARTITION`` and ``HANDOFF_PARTITION_VIEWS`` name
 other folders, so that views can be written from saved databases. ``make
 check-handoff`` checks every view against the final DEF files and the netlists, and
-``make check-handoff-bad`` checks that broken copies of the views fail. With the
-partition's views written through the default paths from run r16 and the top's from
-run r28's final database, ``make check-handoff`` passed all 20 of its checks, among
-them the top's SPEF with 18,930 nets at each corner and its Liberty views at three
-corners, each written in a session of its own. The SPEF holds ten nets fewer than the
-18,940 signal nets of r28's routing check, as r19's did, and the ten have not been
-identified.
+``make check-handoff-bad`` checks that broken copies of the views fail. The views of
+run r31 are written with the three folders set to r31's final databases of both levels
+and to the partition views that r31's top was built against. On them ``make
+check-handoff`` passed all 20 of its checks, among them the top's SPEF with 21,634
+nets at each corner and its Liberty views at three corners, each written in a session
+of its own, and each of the 9 broken copies of ``make check-handoff-bad`` failed as it
+should. The SPEF holds ten nets fewer than the 21,644 signal nets of r31's routing
+check. The ten are the unread inputs (``HBURST``, ``HPROT``, ``HTRANS[0]``,
+``cl_data[21]`` and ``cl_data[22]``), whose nets end at their pins and have no wire.
 
 .. list-table:: Views of ``falzarego_am``
    :header-rows: 1
@@ -148,7 +150,7 @@ its timing and antenna checks at the macro pins will differ from the block's.
 Pins
 ----
 
-.. list-table:: Pin edges in the placement of runs r19 to r28
+.. list-table:: Pin edges in run r31's layout
    :header-rows: 1
 
    * - edge
@@ -166,7 +168,7 @@ Pins
    * - north
      - ``HCLK``, ``HRESETn`` and the AHB-Lite signals
      - met2
-     - x = 1,191.6 to 1,510.9, over the centre column
+     - x = 1,262.9 to 1,510.9, over the centre column
    * - south
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``, ``bist_start``, ``bist_done``, ``bist_pass``
@@ -230,17 +232,17 @@ pins comes on top of them.
      - run
    * - ``road_match``
      - 1.0%
-     - 0.015% on ``VDD`` (0.267 mV), 0.007% on ``VSS`` (0.133 mV)
-     - r16
+     - 0.015% on ``VDD`` (0.268 mV), 0.007% on ``VSS`` (0.133 mV)
+     - r31
    * - ``falzarego_am``
      - 2.0%
-     - 0.377% on ``VDD`` (6.78 mV), 0.377% on ``VSS`` (6.78 mV), with the supplies
+     - 0.388% on ``VDD`` (6.98 mV), 0.388% on ``VSS`` (6.98 mV), with the supplies
        at the 70 pin shapes of each rail
-     - r28
+     - r31
    * - both levels (``make ir-share``)
      - 3%
-     - 0.392% on ``VDD``, 0.384% on ``VSS``
-     - r28
+     - 0.403% on ``VDD``, 0.395% on ``VSS``
+     - r31
    * - ``falzarego_am``, by hand
      - 2.0%
      - 0.59% (10.6 mV), or 0.50% (9.0 mV) with the macros at 6 mW
@@ -257,7 +259,7 @@ cut, an analysis of r19's final database gives 10.79 mV (0.60%) on ``VDD``, and 
 each bank's ring sides joined by 1 to 5 ohm, 7.9 to 9.2 mV. The chip should plan for
 up to 0.6% at the top, which still meets the share (Falzarego-AM specification,
 Power). Older runs' figures
-are in their run records. Run r28's sign-off gives 153.9 mW for the block in MBIST. The
+are in their run records. Run r31's sign-off gives 161.2 mW for the block in MBIST. The
 hand estimates use run r07's currents (150.3 mW in all, 83.5 mA a rail), in which the
 macros drew 10.64 mW each in their view against the 6 mW of the requirement.
 
@@ -286,12 +288,12 @@ Clocks and resets
 The two clocks are asynchronous in every mode, and in shift they come from separate
 tester channels. The block is timed with 0.36 ns of setup and 0.05 ns of hold
 uncertainty on both. Every port budget counts from the mean arrival of its clock at
-the block's registers, not from the clock pin. In run r28's sign-off that mean was
-5.044 ns, 2.776 ns and 1.806 ns for ``core_clk`` at ``ss_100C_1v60``,
-``tt_025C_1v80`` and ``ff_n40C_1v95``, and 1.105 ns, 0.620 ns and 0.416 ns for
+the block's registers, not from the clock pin. In run r31's sign-off that mean was
+4.591 ns, 2.554 ns and 1.685 ns for ``core_clk`` at ``ss_100C_1v60``,
+``tt_025C_1v80`` and ``ff_n40C_1v95``, and 1.126 ns, 0.631 ns and 0.423 ns for
 ``HCLK``. The constraints take it from the register clock pin nearest the mean, which
-at ``ss_100C_1v60`` was ``u_survivor_queue.storage[435]_reg/CLK`` for ``core_clk`` and
-``u_pattern_store.bridge_address[6]_reg/CLK`` for ``HCLK``. The timing model includes this
+at ``ss_100C_1v60`` was ``u_survivor_queue.storage[879]_reg/CLK`` for ``core_clk`` and
+``HRDATA[23]_reg/CLK`` for ``HCLK``. The timing model includes this
 delay.
 
 ``core_rst_n`` and ``HRESETn`` are active low. Each is asserted asynchronously and
@@ -366,8 +368,8 @@ with ``test_mode`` low. A capture edge at the ``func`` periods or slower is ther
 covered. The block has 47 chains,
 ``scan_in[k]`` to ``scan_out[k]``, none of which inverts. Chains 0 to 45 are clocked by
 ``core_clk`` (chains 0 to 39 run through the partitions), and chain 46 by ``HCLK``. The
-longest holds 456 flops, so a full load takes 456 shift cycles (MBIST and scan pin
-lists, Scan chains, from the final files of runs r16 and r28).
+longest holds 458 flops, so a full load takes 458 shift cycles (MBIST and scan pin
+lists, Scan chains, from the final files of run r31).
 
 MBIST runs with ``test_mode`` and ``scan_en`` low and the clocks at their functional
 periods. ``HRESETn`` may stay high, and the host may read the registers while MBIST
@@ -379,8 +381,8 @@ Disable). ``bist_done`` is low from the start to the last compare, then high unt
 next start or a core reset.
 ``bist_pass`` is valid while ``bist_done`` is high, and ``STATUS.BIST_MACRO_PASS``
 gives the result of each bank. The run must end within 12,000 ``core_clk`` edges,
-and the sign-off bench of 185bd5d measured 10,257 with eight of eight banks passing
-(also in run r28's MBIST result check). The banks
+and run r31's sign-off bench measured 10,257 with eight of eight banks passing (also
+in r31's MBIST result check). The banks
 hold test data afterwards, so the host must reload them before it sets ``ENABLE``
 again (Falzarego-AM interface, MBIST).
 
@@ -393,7 +395,7 @@ block. The cluster input's 5.4 ns is stated in the Falzarego-AM specification (E
 boundaries and backpressure), and the others are those of the block's constraints and
 locked limits. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output
 loaded with 0.020 pF. No timed path runs from an input straight to an output. Each
-measured figure is the worst over the three corners in ``func`` in run r28's
+measured figure is the worst over the three corners in ``func`` in run r31's
 sign-off (``bist`` gives the same), and the scan figures include the paths to and
 from the partitions' chains.
 
@@ -404,52 +406,52 @@ from the partitions' chains.
      - edge
      - clock
      - delay, max / min (ns)
-     - slack, setup / hold (ns), r28
+     - slack, setup / hold (ns), r31
    * - ``cl_valid``, ``cl_data``
      - west
      - ``core_clk``
      - input 5.4 / 0.5
-     - +2.295 (ss) / not reported
+     - +1.593 (ss) / +2.193 (ss)
    * - ``cl_ready``
      - west
      - ``core_clk``
      - output 5.4 / 0.0
-     - +3.449 (ss) / +0.667 (ff)
+     - +3.197 (ss) / +0.838 (ff)
    * - ``road_ready``
      - east
      - ``core_clk``
      - input 6.0 / 0.5
-     - +0.728 (ss, to ``road_data[5]_reg``) / not reported
+     - +0.392 (ss, to ``road_data[26]_reg``) / not reported
    * - ``road_valid``, ``road_data``
      - east
      - ``core_clk``
      - output 6.0 / 0.0
-     - +2.030 (ss) / +0.408 (ff)
+     - +0.230 (ss) / +0.269 (ff)
    * - AHB-Lite inputs
      - north
      - ``HCLK``
      - input 8.0 / 0.5 of 20.0
-     - +8.861 (ss) / +0.655 (tt)
+     - +9.296 (ss) / +0.659 (tt)
    * - ``HRDATA``, ``HREADYOUT``, ``HRESP``
      - north
      - ``HCLK``
      - output 8.0 / 0.0 of 20.0
-     - +9.652 (ss) / +0.319 (ff)
+     - +9.819 (ss) / +0.293 (ff)
    * - ``bist_start``
      - south
      - ``core_clk``
      - input 6.0 / 0.5
-     - +1.125 (ss) / +0.716 (ff)
+     - +0.595 (ss) / +1.051 (ff)
    * - ``bist_done``, ``bist_pass``
      - south
      - ``core_clk``
      - output 6.0 / 0.0
-     - +2.732 (ss) / +0.660 (ff)
+     - +2.199 (ss) / +0.844 (ff)
    * - ``scan_in[45:0]``, ``scan_out[45:0]`` in ``func`` and ``bist``
      - south
      - ``core_clk``
      - 4.0 / 0.5 in, 4.0 / 0.0 out
-     - in +3.638 (ss) / +0.209 (ss, ``scan_in[41]``), out +1.719 (ss) / +0.512 (ff)
+     - in +2.597 (ss) / +0.483 (ff), out +2.392 (ss) / +0.390 (ff)
    * - ``scan_in[46]``, ``scan_out[46]`` in ``func`` and ``bist``
      - south
      - ``HCLK``
@@ -459,14 +461,13 @@ from the partitions' chains.
      - south
      - own chain's clock at 40.0
      - 10.0 / 0.5 in, 10.0 / 0.0 out
-     - in +25.638 (ss) / +0.209 (ss), out +23.719 (ss) / +0.512 (ff)
+     - in +24.597 (ss) / +0.483 (ff), out +24.392 (ss) / +0.390 (ff)
 
 In ``shift`` the functional ports keep their functional budgets against the 40.0 ns
-clocks. Every port path meets its budget in run r28, so the chip can use the budgets
-as given. In run r24 ``road_ready`` missed setup by 0.626 ns, on two wires that
-global routing took round a partition, and ``scan_in[41]`` missed hold by 0.058 ns,
-since that run's ECO stages read the budgets before the routed parasitics. A hold figure is missing where no port path
-is the worst at its endpoint in the reports. The budgets at the partitions' pins, derived from the floorplan, are
+clocks. Every port path meets its budget in run r31, so the chip can use the budgets
+as given. The narrowest margins are on the road stream, +0.230 ns on ``road_data[4]``
+and +0.392 ns from ``road_ready``, both at the slow corner. A hold figure is missing
+where no port path is the worst at its endpoint in the reports. The budgets at the partitions' pins, derived from the floorplan, are
 given in the Road-match partition document (Port budgets).
 
 Estimates
@@ -477,12 +478,12 @@ with a derate of 10% either way. Every path that starts or ends at a macro pin i
 therefore an estimate. These are the port-1 read word, which leaves the macro after
 the falling edge and is captured at the next rising edge, the port-0 read, and the
 address, data and control paths into the macros, so the top's setup and hold on
-those paths and the flat timing of both levels on them (run r28) are estimates. The macro's view also sets a 0.04 ns limit on its
+those paths and the flat timing of both levels on them (run r31) are estimates. The macro's view also sets a 0.04 ns limit on its
 input transition that no standard cell meets, so the constraints' 1.5 ns limit is
 applied at its pins instead. The block's power and IR drop are estimates as well,
 since a macro's power is only what its view and the 6 mW of the requirement state.
-In run r28's sign-off no macro pin's worst path starts at a port and no port's worst
-path ends at a macro, so the port budgets above do not rest on the macro's view.
+In run r31's sign-off no macro pin's worst path starts at a port and no port's worst
+path starts or ends at a macro, so the port budgets above do not rest on the macro's view.
 
 Open items
 ----------
@@ -497,43 +498,37 @@ Every check that still fails is listed below with its latest figure.
      - run
      - meaning for the chip
    * - bench run time
-     - 80 s at the top, and 74 s in run r28's sign-off, against the 40 s meant for all
-       bench runs
-     - bench at 185bd5d, r28
+     - 109 s at the top in run r31's sign-off, with the other checks running beside
+       it, against the 40 s meant for all bench runs
+     - r31
      - None for the silicon. Only the project's regression is slow.
    * - flat timing
-     - setup -0.059 ns (TNS -0.099 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
-       the top's own ghost-filter paths. Paths that cross a partition's edge pass
-       (setup +0.320 ns, hold +0.142 ns). Hold passes (+0.037 ns at ff), and every
-       mode at ``ff_n40C_1v95`` passes.
-     - r28
-     - As laid out in run r28, two paths inside the block miss 83.3 MHz at the slow
-       corner by 0.059 ns.
+     - setup -0.168 ns (TNS -0.983 ns) at ``ss_100C_1v60`` in ``func`` and ``bist``,
+       the top's own paths into the ghost filter. Paths that cross a partition's edge
+       pass (setup +0.880 ns, hold +0.085 ns), and so do the bridge's reset paths
+       (``HRESETn`` +7.397 ns and ``core_rst_n`` +2.352 ns at ``ss_100C_1v60``). Hold
+       passes (+0.057 ns at ff), and every mode at ``ff_n40C_1v95`` passes.
+     - r31
+     - As laid out in run r31, ten paths inside the block miss 83.3 MHz at the slow
+       corner, by up to 0.168 ns.
    * - top antennas
-     - 5 nets, the furthest over ``net7773`` on met4 into bank 5's ``din0[19]``
-       (side-area ratio 18,887 against 10,090)
-     - r28
+     - 2 nets on met3, ``net7744`` into ``u_road_match_3/lookup_mask[38]`` (side-area
+       ratio 13,040 against 10,607) and ``net12034`` into
+       ``u_road_match_1/scan_in[1]`` (7,286 against 4,008)
+     - r31
      - The layout breaks the antenna rules on these nets.
    * - top setup
-     - setup -0.059 ns on 2 of 6,566 endpoints (TNS -0.099 ns) at ``ss_100C_1v60``
-       in ``func`` and ``bist``, from ``survivor_words[210]_reg`` to
-       ``u_ghost_filter.dropped_by_pair[51]_reg``; hold passes at every corner
-     - r28
-     - The block misses 83.3 MHz at the slow corner on two paths inside the ghost
+     - setup -0.168 ns on 10 of 6,569 endpoints (TNS -0.983 ns) at ``ss_100C_1v60``
+       in ``func`` and ``bist``, from ``survivor_words[83]_reg`` to
+       ``u_ghost_filter.dropped_by_pair[8]_reg``; hold passes at every corner (worst
+       +0.053 ns at ``tt_025C_1v80``)
+     - r31
+     - The block misses 83.3 MHz at the slow corner on ten paths inside the ghost
        filter. No port path misses its budget.
    * - top clocks
-     - port skew 0.647 ns at ``ss_100C_1v60`` on 1 of 131 port registers,
-       ``u_pattern_store.host_words[255]_reg``, the first register of scan chain 41,
-       clocked at 5.691 ns against a mean of 5.044 ns; clock-pin slew passes
-     - r28
-     - ``scan_in[41]`` is captured 0.65 ns later than the mean arrival at the slow
-       corner, which its hold slack (+0.209 ns at ss) already counts. No functional
-       port is affected.
-   * - top electrical
-     - slew over the limit on 178 pins at ``ss_100C_1v60`` (worst 3.569 ns against
-       1.5 ns at an antenna diode on ``net9083``), 36 at ``tt_025C_1v80`` and 12 at
-       ``ff_n40C_1v95``; capacitance passes
-     - r28
-     - These nets have slow edges at the slow corner. Among them are long nets to the
-       banks' write and address pins and to the partitions' pins, and the timing of
-       every path through them already counts the slow edges.
+     - clock-pin slew 151.38 ps at ``tt_025C_1v80`` in every mode on 1 of 2,835
+       clock pins, ``u_pattern_store.host_address[6]_reg/CLK``, against 150 ps; port
+       skew passes (0.313 ns at ``ss_100C_1v60`` against 0.5 ns)
+     - r31
+     - One ``core_clk`` register of the host's bank address gets a clock edge 1.4 ps
+       slower than the limit. Its timing counts the slow edge, and its paths pass.

@@ -129,10 +129,10 @@ The partition is signed off on its own, against a budget at each of its pins, an
 the top times the same paths through the partition's Liberty view. Every budget of
 either level counts from the mean arrival of ``core_clk`` at that level's registers.
 The SDC takes its reference from the sign-off installation's ``at_mean_arrival``,
-which names, at each corner, the register clock pin nearest the mean. In run r16's
-sign-off the mean arrival was 2.725 ns at ``ss_100C_1v60``, 1.483 ns at
-``tt_025C_1v80`` and 0.953 ns at ``ff_n40C_1v95``, and the reference pin at
-``ss_100C_1v60`` was ``g_road[16].g_slot[7].u_slot.hit[4]_reg/CLK``. A maximum delay
+which names, at each corner, the register clock pin nearest the mean. In run r31's
+sign-off the mean arrival was 2.721 ns at ``ss_100C_1v60``, 1.481 ns at
+``tt_025C_1v80`` and 0.952 ns at ``ff_n40C_1v95``, and the reference pin at
+``ss_100C_1v60`` was ``g_road[52].g_slot[6].u_slot.hit[4]_reg/CLK``. A maximum delay
 of 6.0 ns therefore leaves 6.0 ns of the 12.0 ns cycle to the top and the other
 6.0 ns, less the uncertainty, to the partition.
 
@@ -170,15 +170,16 @@ Derivation
 Partition p is placed between the stack of banks 2p and 2p+1 and the centre column.
 Its west edge faces the stack across the 50 um side channel, and its east edge faces
 the centre column, which is about 320 um wide. The east partitions are mirrored, so
-the same pins face the same neighbours on both sides. In the layouts of runs r19 to r28 the partitions' origins lie at x = 773.1 um (west) and
-1,511.3 um (east, mirrored), and at y = 124.4 um (partitions 2 and 3) and 973.1 um
-(partitions 0 and 1).
+the same pins face the same neighbours on both sides. In run r31's layout the
+partitions' origins lie at x = 773.1 um (west) and 1,511.3 um (east, mirrored), and at
+y = 124.4 um (partitions 2 and 3) and 973.1 um (partitions 0 and 1).
 
 The mask pins are placed by the floorplan script on the west edge, bits 31:0 upwards
 and bits 63:32 downwards from the middle of the edge, over 75% of its height. Every
 other pin is placed on the east edge by the pin placer after placement, so its
-position follows the cells and changed between runs. Positions below are in the
-partition's own frame and are those of run r16's final layout.
+position follows the cells and can move whenever the partition is built again.
+Positions below are in the partition's own frame and are those of run r31's final
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +238,25 @@ partition's own frame and are those of run r16's final layout.
 Measured slack
 ~~~~~~~~~~~~~~
 
-The partition's figures come from run r16's sign-off (SIGNOFF PASS): the worst path
-from or to each group of ports at each of the three corners, read in OpenSTA from that
-run's final database, extracted parasitics and the partition's SDC. The top's figures
-come from run r28's sign-off (SIGNOFF OPEN), which was built against the views that
-run r16 wrote, and are read from that sign-off's timing reports. The partition built
-again from a clean checkout (run r27) also ended SIGNOFF PASS, with setup +0.178 ns
-and hold +0.087 ns. Its port slacks have not been tabled here.
+The partition's figures come from run r31's sign-off of the partition (SIGNOFF
+PASS): the worst path from or to each group of ports at each of the three corners, read
+from the timing reports that sign-off wrote from the final database, its extracted
+parasitics and the partition's SDC. The top's figures come from run r31's sign-off of
+the top (SIGNOFF FAIL), which was built against the views written by run r31's
+partition, and are read from that sign-off's timing reports.
 
 A partition figure is the slack against the budget above. A top figure is the slack
 of the whole path from the top's register to the partition's register (or back),
 with the partition's share taken from its Liberty view. Each figure is the worst over
-the three corners, and for the top over the four instances. The top's reports give
-the worst path at each endpoint only, so a port none of whose paths is the worst at
-its endpoint would have no top figure. In run r28 every group has one.
+the three corners, and for the top over the four instances. The reports of both levels
+give the worst path at each endpoint only, so a port none of whose paths is the worst
+at its endpoint has no figure there. At the top every group has a figure in run r31,
+although ``cand_done`` has no setup figure from instances 0 and 1 and no hold figure
+from instances 0, 2 and 3. Inside the partition, ``cfg_majority7`` reaches registers
+that internal paths also reach. Its setup figure is the worst over the 80 endpoints
+at each corner where its path is the worst one. Its path is the worst hold path at
+only three endpoints, all at ``ss_100C_1v60`` (+2.135 ns), so its hold slack over the
+three corners was not measured on r31.
 
 .. list-table:: ``func`` mode (12.0 ns)
    :header-rows: 1
@@ -258,45 +264,45 @@ its endpoint would have no top figure. In run r28 every group has one.
    * - ports
      - delay, max / min (ns)
      - driver or load
-     - partition, r16, setup / hold (ns)
-     - top, r28, setup / hold (ns)
+     - partition, r31, setup / hold (ns)
+     - top, r31, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
-     - +4.389 (ss) / +0.449 (ff)
-     - +6.870 (ss, instance 0) / +0.341 (ff, instance 2)
+     - +4.390 (ss) / +0.449 (ff)
+     - +7.510 (ss, instance 0) / +0.417 (ff, instance 2)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
-     - +4.269 (ss) / +0.461 (ff)
-     - +6.926 (ss, instance 3) / +0.322 (ff, instance 0)
+     - +4.270 (ss) / +0.460 (ff)
+     - +6.630 (ss, instance 3) / +0.343 (ff, instance 1)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
-     - +3.317 (ss) / +0.234 (ff)
-     - +0.409 (ss, instance 2, ``cand_valid[0]`` to the ingest's ``reserved[5]``) /
-       +0.124 (ff, instance 3, ``cand_road[9]`` to ``survivor_words[451]``)
+     - +3.315 (ss) / +0.234 (ff)
+     - +0.972 (ss, instance 0, ``cand_valid[0]`` to the ingest's ``reserved[5]``) /
+       +0.067 (ff, instance 3, ``cand_road[7]`` to ``survivor_words[449]``)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
-     - +1.497 (ss) / +0.818 (ff)
-     - +2.998 (ss, instance 3) / +0.838 (ff, instance 1)
+     - +1.491 (ss) / not measured on r31
+     - +1.691 (ss, instance 3) / +1.157 (ff, instance 1)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
-     - recovery +5.028 (ss) / removal +0.671 (ff)
-     - +6.591 (ss, instance 2) / +0.761 (ff, instance 0)
+     - recovery +5.030 (ss) / removal +0.671 (ff)
+     - +6.204 (ss, instance 3) / +1.150 (ff, instance 1)
    * - ``scan_in[9:0]``
      - input 7.0 / 0.5
      - ``buf_2``
-     - +2.631 (ss) / +0.630 (ff)
-     - +3.638 (ss, instance 0) / +0.754 (ff, instance 2)
+     - +2.621 (ss) / +0.632 (ff)
+     - +2.597 (ss, instance 1) / +0.795 (ff, instance 2)
    * - ``scan_out[9:0]``
      - output 7.0 / 0.0
      - 0.020 pF
-     - +2.517 (ss) / +0.331 (ff)
-     - +1.719 (ss, instance 0) / +0.726 (ff, instance 0)
+     - +2.515 (ss) / +0.328 (ff)
+     - +2.750 (ss, instance 0) / +0.390 (ff, instance 3)
    * - ``scan_en``
      - none, held at 0
      - ``buf_2``
@@ -314,44 +320,44 @@ its endpoint would have no top figure. In run r28 every group has one.
    * - ports
      - delay, max / min (ns)
      - driver or load
-     - partition, r16, setup / hold (ns)
-     - top, r28, setup / hold (ns)
+     - partition, r31, setup / hold (ns)
+     - top, r31, setup / hold (ns)
    * - ``lookup_mask[63:0]``
      - input 6.0 / 0.5
      - ``buf_2``
-     - +32.389 (ss) / +0.449 (ff)
-     - +34.870 (ss, instance 0) / +0.341 (ff, instance 2)
+     - +32.390 (ss) / +0.449 (ff)
+     - +35.510 (ss, instance 0) / +0.417 (ff, instance 2)
    * - ``lookup_valid``, ``lookup_eoe``, ``lookup_flush``, ``lookup_layer``,
        ``lookup_hit``
      - input 6.0 / 0.5
      - ``buf_2``
-     - +32.269 (ss) / +0.461 (ff)
-     - +34.926 (ss, instance 3) / +0.322 (ff, instance 0)
+     - +32.270 (ss) / +0.460 (ff)
+     - +34.630 (ss, instance 3) / +0.343 (ff, instance 1)
    * - ``cand_done``, ``cand_valid``, ``cand_road``, ``cand_mask``, ``cand_hits``
      - output 6.0 / 0.0
      - 0.020 pF
-     - +31.317 (ss) / +0.234 (ff)
-     - +28.409 (ss, instance 2) / +0.124 (ff, instance 3)
+     - +31.315 (ss) / +0.234 (ff)
+     - +28.972 (ss, instance 0) / +0.067 (ff, instance 3)
    * - ``cfg_majority7``
      - input 4.0 / 0.5
      - ``buf_2``
-     - +29.497 (ss) / +0.818 (ff)
-     - +30.998 (ss, instance 3) / +0.838 (ff, instance 1)
+     - +29.491 (ss) / not measured on r31
+     - +29.691 (ss, instance 3) / +1.157 (ff, instance 1)
    * - ``rst_n``
      - input 5.0 / 0.5
      - ``buf_2``
-     - recovery +33.028 (ss) / removal +0.671 (ff)
+     - recovery +33.030 (ss) / removal +0.671 (ff)
      - not timed, since ``test_mode`` holds the reset synchroniser
    * - ``scan_in[9:0]``
      - input 12.0 / 0.5
      - ``buf_2``
-     - +25.631 (ss) / +0.630 (ff)
-     - +25.638 (ss, instance 0) / +0.754 (ff, instance 2)
+     - +25.621 (ss) / +0.632 (ff)
+     - +24.597 (ss, instance 1) / +0.795 (ff, instance 2)
    * - ``scan_out[9:0]``
      - output 12.0 / 0.0
      - 0.020 pF
-     - +25.517 (ss) / +0.331 (ff)
-     - +23.719 (ss, instance 0) / +0.726 (ff, instance 0)
+     - +25.515 (ss) / +0.328 (ff)
+     - +24.750 (ss, instance 0) / +0.390 (ff, instance 3)
    * - ``scan_en``
      - none, held at 1
      - ``buf_2``
@@ -363,40 +369,30 @@ its endpoint would have no top figure. In run r28 every group has one.
      - not applicable
      - not applicable
 
-Every top path through a partition pin meets setup and hold in run r28. The closest
-is the ingest's reservation count ``reserved[5]``, with +0.409 ns from ``cand_valid[0]``
-of instance 2 at ``ss_100C_1v60``. In run r23 it was +0.507 ns from ``cand_done`` of
-instance 3. Hold does not depend on the period, so the hold figures are the same in
-both modes. Runs r23 and r24 had no miss at a partition pin. In run r19 the block's
-own ``scan_out[19]`` missed its output budget by 0.592 ns (r19's record).
-Flat timing of both levels on the final netlists of
-runs r16 and r28 passes every path across a partition's edge (setup +0.320 ns at
-``ss_100C_1v60``, hold +0.142 ns at ``ff_n40C_1v95``), as on those of r16 and r24
-(+0.262 ns, +0.139 ns). On those
-of runs r16 and r19 it missed setup by 1.006 ns on a path across a partition's edge
-at ``ss_100C_1v60``, and its worst hold was +0.063 ns there and +0.041 ns at
-``ff_n40C_1v95`` (r19's record).
-
-Run r07, the top's earlier sign-off, was built against views from run r06's
-global-routed database and an earlier top RTL. Its one miss at a partition pin was a
-hold of -0.185 ns from ``cand_mask`` and ``cand_hits`` to ``survivor_words``, which
-the later sign-offs (r19 to r28) no longer show.
+Every top path through a partition pin meets setup and hold in run r31. The closest
+in setup, in ``func`` mode, is the ingest's reservation count ``reserved[5]``, with
++0.972 ns from ``cand_valid[0]`` of instance 0 at ``ss_100C_1v60``, and the closest in
+hold is ``survivor_words[449]``, with +0.067 ns from ``cand_road[7]`` of instance 3 at
+``ff_n40C_1v95``. Hold does not depend on the period, so the hold figures are the same
+in both modes. The top's own setup misses, of up to 0.168 ns on ten of the ghost
+filter's ``dropped_by_pair`` registers at ``ss_100C_1v60``, lie on no path through a
+partition pin. Flat timing of both levels on run r31's final netlists passes every
+path across a partition's edge, with setup +0.880 ns at ``ss_100C_1v60`` and hold
++0.085 ns at ``ff_n40C_1v95``, on the same two paths as above.
 
 The partitions' clock pins are tapped from the top's tree so that their registers,
 counted with the partition's own insertion delay, are clocked near the mean of the
-top's registers. Run r07 clocked partitions 2 and 3 0.94 ns after that mean, and run
-r09's clock tree 1.20 ns and 0.78 ns after it, since no earlier net of the tree lay
-within 400 um of their clock pins. With buffered taps, runs r12 and r15 clocked all
-four partitions 0.26 ns after the top's mean. Since run r18 the taps hang on the net
-of the port buffer and are balanced with the top's tree heads. Run r19's tree
-stage, whose database runs r22 and r23 were routed from, clocked the partitions 0.03
-to 0.05 ns after the top's mean (2.31 to 2.33 ns at the pin and 2.28 ns inside,
-against 4.56 ns). Run r28's tree stage, with a buffer beside each partition's clock
-pin, clocked them 0.04 to 0.09 ns before it (2.47 to 2.52 ns at the pin and 2.28 ns
-inside, against 4.84 ns). These figures are on placement parasitics, and the sign-off
-reports do not give the partitions' clock arrival after routing.
+top's registers. The taps hang on the net of the top's port buffer, through one delay
+buffer shared by the four partitions, a clock buffer for each partition and a buffer
+beside each partition's clock pin, and are balanced with the top's tree heads. Run
+r31's tree stage clocked the pins at 2.08 to 2.12 ns, which with 2.28 ns inside puts
+the partitions' registers between 0.03 ns before and 0.01 ns after the top's mean of
+4.39 ns. These figures are at ``ss_100C_1v60`` on placement parasitics. After routing,
+the sign-off reports give a partition's clock arrival on one path only: at
+``ff_n40C_1v95``, ``u_road_match_3/core_clk`` is reached 0.763 ns after the clock edge
+on the launch side of the hold path from ``cand_road[7]`` to ``survivor_words[449]``.
+The routed arrivals of the other instances and at the other corners are not given.
 
-Inside the partition, run r08 measured a port skew of 0.498 ns at ``ss_100C_1v60`` on
-64 of its 307 port registers, over the limit of 0.3 ns, and run r16 0.187 ns
-(``u_select.ranked_q[134]_reg`` at 2.538 ns against the mean of 2.725 ns), with none
-over.
+Inside the partition, run r31 measured a port skew of 0.184 ns at ``ss_100C_1v60``
+(``u_select.ranked_q[134]_reg`` at 2.537 ns against the mean of 2.721 ns), and none of
+the 307 port registers is over the limit of 0.3 ns.

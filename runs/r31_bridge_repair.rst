@@ -231,3 +231,22 @@ timing, which misses setup by the top's own 0.168 ns. The bridge's reset paths r
 +7.397 ns and +2.352 ns of slack at ss. The setup paths and the slow clock pin were
 not traced in this run. The picture of the final layout is
 ``falzarego_am_final_r31.png`` (final stage, scaled down).
+
+Hand-off
+--------
+
+The views were written from r31's final databases of both levels, with the partition
+views that the top was built against, in a checkout of 96aed0b with ``make -j6
+check-handoff`` and ``make check-handoff-bad`` (``HANDOFF_TOP``, ``HANDOFF_PARTITION``
+and ``HANDOFF_PARTITION_VIEWS`` set to r31's folders). Writing and checking them took
+2 min 28 s::
+
+    PASS falzarego_am SPEF: 21634 nets at each corner, ss_100C_1v60 594.0 pF, tt_025C_1v80 547.3 pF, ff_n40C_1v95 489.9 pF
+    check_views: 20 passed, 0 failed
+    check_bad_views: 9 passed, 0 failed
+
+The ten signal nets of the routing check that the SPEF leaves out are the unread
+inputs, which have no wire. The MBIST and scan pin lists were generated again from
+r31's final files and sign-off bench (``make pin-lists``). The longest top chain now
+holds 458 flops, against 456 in r28's lists, and 31 of the 103 listed pins, all on
+the north and south edges, moved by up to 135 um (``test_mode``).
