@@ -17,27 +17,19 @@ after its own routing is in `runs/road_match_route.png` (run r16).
 
 ## Status
 
-The design is not signed off, and no release has been declared. The `road_match`
-partition is signed off: run r16 ends SIGNOFF PASS with setup +0.197 ns, hold
-+0.085 ns, clock-pin slew 118 ps and no routing, LVS, DRC, antenna or electrical
-miss. Runs r27 (670b6eb to dd47a86), r29 (74d4d2b to c9edbc5), r30 (657280c) and
-r31 (b96a767, the partition's flow unchanged since r29) signed it off again from clean
-clones (SIGNOFF PASS, setup +0.178 ns, hold +0.087 ns).
+The design is not signed off, and no release has been declared. The layout handed
+over is run r31, of the RTL with the bridge repair of 1c4572c (the specification's
+Clocks and resets section), built from a clean clone with the partition at b96a767 and
+the top at b7dacd3 (run r31's record). Earlier runs lay out the RTL before that
+repair. Flat timing on r31's final netlists holds the bridge's two reset paths that
+the repair depends on (see the table). The integration notes and the MBIST and scan pin
+lists are of r31's layout and its hand-off views.
 
-Commit 1c4572c changed the top's RTL after the earlier layout runs. A fall of
-`core_rst_n` could let the AHB-Lite slave answer OKAY to a transfer whose register
-write the reset had cleared, because the core's acknowledge and the core reset reached
-the slave through two synchronisers with no order between them. Each side of the
-bridge now clears the synchroniser of the handshake from the other side with its view
-of the other side's reset (the specification's Clocks and resets section). The
-`reset_sweep` run fails on the RTL before it and passes after, and flat timing holds
-the two reset paths that the repair depends on (see the table). The partition's RTL is
-unchanged.
-
-Run r31 builds the repaired design from a clean clone, with the flow up to b7dacd3
-(run r31's record). Its top ends SIGNOFF FAIL with 25 checks passed. The one failed
-check, `electrical`, fails only because its pending row no longer has a miss to
-cover, and the row has been removed. Open are:
+The `road_match` partition of r31 is signed off (SIGNOFF PASS, setup +0.178 ns, hold
++0.087 ns, clock-pin slew 117 ps, no routing, LVS, DRC, antenna or electrical miss),
+as were runs r16, r27, r29 and r30. The top of r31 ends SIGNOFF FAIL with 25 checks
+passed. Its one failed check, `electrical`, failed only on a pending row that no
+longer had a miss to cover, and the row has been removed. Open are:
 
 - setup by 0.168 ns on 10 endpoints at ss (TNS -0.983 ns), from `survivor_words`
   registers into the ghost filter, with hold met at every corner (worst +0.053 ns at
@@ -45,36 +37,36 @@ cover, and the row has been removed. Open are:
 - the antenna rule on 2 nets;
 - clock-pin slew at tt on one pin, 151.38 ps against 150 ps.
 
-Port skew passes (0.313 ns against 0.5 ns), where run r29e had missed it by 0.462 ns,
-since the second ECO stage now routes clock nets that global routing had sent round
-the partitions again in corridors. The project's own checks on r31's final netlists
-pass (scan trace and shift on all 47 chains, reset simulation, floorplan targets, IR
-shares, MBIST result) except flat timing, which misses setup by the top's own
-0.168 ns. Every miss is listed in `signoff/pending`.
+Port skew passes (0.313 ns against 0.5 ns), since the second ECO stage routes clock
+nets that global routing had sent round the partitions again in corridors. The
+project's own checks on r31's final netlists pass (scan trace and shift on all 47
+chains, reset simulation, floorplan targets, IR shares, MBIST result) except flat
+timing, which misses setup by the top's own 0.168 ns. Every miss is listed in
+`signoff/pending`.
 
 The third and fourth ECO stages (`eco3`, `eco4`) have targets of their own and do not
 feed the final stage.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| partition setup at 12.0 ns | 0 ns at ss | +0.197 ns after routing and ECO (`road_match`) | r16, 685e79d |
-| hold | 0 ns at ff | +0.085 ns (`road_match`) | r16, 685e79d |
-| top setup and hold | 0 ns | setup -0.168 ns on 10 endpoints at ss (TNS -0.983 ns), from `survivor_words` registers into the ghost filter, hold met at every corner, worst +0.053 ns at tt (r29e: setup -0.042 ns on 5 endpoints) | r31, b7dacd3 |
-| partition routing | no violation | none; LVS, DRC and antennas pass | r16, 685e79d |
+| partition setup at 12.0 ns | 0 ns at ss | +0.178 ns after routing and ECO (`road_match`) | r31, b96a767 |
+| hold | 0 ns at ff | +0.087 ns (`road_match`) | r31, b96a767 |
+| top setup and hold | 0 ns | setup -0.168 ns on 10 endpoints at ss (TNS -0.983 ns), from `survivor_words` registers into the ghost filter, hold met at every corner, worst +0.053 ns at tt | r31, b7dacd3 |
+| partition routing | no violation | none; LVS, DRC and antennas pass | r31, b96a767 |
 | top routing | no violation | none: 0 router violations, DRC and LVS clean | r31, b7dacd3 |
-| top slew and capacitance at ss | none over | none over at any corner (r29e: 4 slew pins, 1 load pin) | r31, b7dacd3 |
-| top antennas | no net over | 2 nets (r29e: 1) | r31, b7dacd3 |
-| clock-pin slew at tt | 150 ps | 118 ps (`road_match`); 151.38 ps at the top on 1 of 2,835 pins, `u_pattern_store.host_address[6]_reg` (r29e: 124.6 ps) | r16, 685e79d; r31, b7dacd3 |
-| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.187 ns (`road_match`); 0.313 ns at the top (r29e: 0.962 ns on 28 road output registers) | r16, 685e79d; r31, b7dacd3 |
-| synthesised cells, block | about 77,000 | 67,585 (4 x 13,172 + 14,897) | r16 and r31, 685e79d and b7dacd3 |
+| top slew and capacitance at ss | none over | none over at any corner | r31, b7dacd3 |
+| top antennas | no net over | 2 nets | r31, b7dacd3 |
+| clock-pin slew at tt | 150 ps | 117 ps (`road_match`); 151.38 ps at the top on 1 of 2,835 pins, `u_pattern_store.host_address[6]_reg` | r31, b96a767 and b7dacd3 |
+| port skew in func | 0.3 ns partition, 0.5 ns top (sign-off's) | 0.184 ns (`road_match`); 0.313 ns at the top | r31, b96a767 and b7dacd3 |
+| synthesised cells, block | about 77,000 | 67,585 (4 x 13,172 + 14,897) | r31, b96a767 and b7dacd3 |
 | `GHOST_CANDIDATES` | 8, 12 or 16, nearest to 77,000 cells | 8 (about 73,700 cells, against about 97,200 at 12), so each partition drains at most two roads an event, not three | r02, 16ac4f7 |
-| stall cycles within an event | 0 | 0 | signoff bench, 185bd5d |
-| idle cycles between events | at most 6 | 4 | signoff bench, 185bd5d |
-| end-of-event to first road | at most 14 cycles | 13 | signoff bench, 185bd5d |
-| MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | signoff bench, 185bd5d |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, c00d727 (top) and 685e79d (`road_match`, in r16) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | signoff mutants, c00d727 and 685e79d (r16) |
-| bench run time | 40 s for all runs | 78 s at the top (over) | signoff bench, c00d727 |
+| stall cycles within an event | 0 | 0 | sign-off bench of r31, b7dacd3 |
+| idle cycles between events | at most 6 | 4 | sign-off bench of r31, b7dacd3 |
+| end-of-event to first road | at most 14 cycles | 13 | sign-off bench of r31, b7dacd3 |
+| MBIST cycles, result per macro | at most 12,000, each macro | 10,257 | sign-off bench of r31, b7dacd3 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage of r31, b7dacd3 (top) and b96a767 (`road_match`) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; `road_match` 30 of 30 and 20 of 20 | sign-off mutants of r31, b7dacd3 and b96a767 |
+| bench run time | 40 s for all runs | 109 s at the top in r31's sign-off, beside its other checks (over) | r31, b7dacd3 |
 | scan chain length | at most 500 flops | 407 to 408 in the partitions, 456 to 458 and 97 at the top; all 47 chains traced and shifted on the final netlists | r31, b7dacd3 |
 | channels between partitions | at most 25 um | 22.46 um | r31, b7dacd3 |
 | static IR drop | 1.0% partition, 2.0% top | 0.015% partition, 0.388% top | r31, b7dacd3 |
