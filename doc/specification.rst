@@ -572,9 +572,17 @@ registers' mean lay 0.30 ns before the column's, and the earliest port register 
 placement (record r29f, with the kit's ``clkbuf_4`` and ``clkbuf_8``). On the route
 stage's extraction at ss, every port register lies within 0.5 ns of the mean (4.502
 to 5.304 ns, mean 4.897 ns). r29 at the same stage had 29 of 133 over. The side
-registers' mean of 4.894 ns matches the column's 4.898 ns. Run r30, started from a
-clean clone at 657280c, routes this flow in full; its figures are not in this
-document yet.
+registers' mean of 4.894 ns matches the column's 4.898 ns.
+
+Run r31 routes this flow in full. On its route stage's extraction at ss, 34
+``road_data`` registers were clocked more than 0.5 ns after the mean of every
+``core_clk`` register, up to 1.00 ns, because global routing had sent 14 clock nets
+of 450 to 930 um round the partitions and the centre column at 2.1 to 4.7 times their
+span (the side tree's branch across partition 3 at 2.75 times). The second ECO stage
+therefore routes again in corridors every clock net of 300 um or more whose routed
+wire runs over twice its span. Two nets of the gate tree that cross a bank keep their
+wires. At r31's sign-off the port skew was 0.313 ns at ss, and one clock pin,
+``u_pattern_store.host_address[6]_reg``, reached 151.38 ps at tt against 150 ps.
 
 Scan
 ----
@@ -591,7 +599,8 @@ behind bank 7's port-0 gate (Clocks and resets). The partition declares its
 ten chains as ports, and the top's ``scan_in`` and ``scan_out`` buses reach every
 partition's chains and the top's own. No chain may exceed 500 flops, and chains are
 planned at no more than 450 so that repair and closure can add flops. The top's
-``core_clk`` chains hold 456 flops each on the final netlist.
+``core_clk`` chains hold 456 flops each on run r31's final netlist, except chain 45
+with 458.
 
 .. list-table::
    :header-rows: 1
@@ -1029,20 +1038,21 @@ Results
      - cause of the gap
    * - partition
      - 0.14 mV, 0.008% (below 0.02 mV for an even load)
-     - 0.267 mV on VDD, 0.133 mV on VSS, 0.015% (run r16)
+     - 0.268 mV on VDD, 0.133 mV on VSS, 0.015% (run r31)
      - 1.0%
      - the tree's root buffer (below)
    * - top
      - 10.6 mV, 0.59%
-     - 6.82 mV (0.379%) on VDD, 6.80 mV (0.378%) on VSS (run r19)
+     - 6.98 mV (0.388%) on VDD and on VSS (run r31)
      - 2.0%
      - the analysis joins each macro's supply pins at one node (below)
    * - both levels
      - 0.60%
-     - 0.394% on VDD (run r19 with r16's partition)
+     - 0.403% on VDD (run r31)
      - 3%
      - as for the top
 
+The analyses below were made on run r19's final database, which measured 0.379% on VDD.
 Run r19 finds its worst drop on ``wire8969`` on VDD and on ``clkbuf_1_1_0_core_clk_column`` on
 VSS. Both lie in the channel between partitions 0 and 1, within 30 um of the die's centre line.
 An analysis of r19's final database with r19's own scripts, solved outside the sign-off tool,
