@@ -252,14 +252,14 @@ pins comes on top of them.
      - 0.60%
      - r07's currents
 
-Run r19 measures 0.379% at the top, below the hand estimate of 0.59%, because the
+The measured drop at the top lies below the hand estimate of 0.59% because the
 analysis joins all the supply pin shapes of each bank and partition at one node, so
 that a bank draws its current at its ring side next to the die edge. With those joins
-cut, an analysis of r19's final database gives 10.79 mV (0.60%) on ``VDD``, and with
-each bank's ring sides joined by 1 to 5 ohm, 7.9 to 9.2 mV. The chip should plan for
-up to 0.6% at the top, which still meets the share (Falzarego-AM specification,
-Power). Older runs' figures
-are in their run records. Run r31's sign-off gives 161.2 mW for the block in MBIST. The
+cut, an analysis of run r19's final database (0.379% as measured) gives 10.79 mV
+(0.60%) on ``VDD``, and with each bank's ring sides joined by 1 to 5 ohm, 7.9 to
+9.2 mV. The chip should plan for up to 0.6% at the top, which still meets the share
+(Falzarego-AM specification, Power). Run r31's sign-off gives 161.2 mW for the block
+in MBIST. The
 hand estimates use run r07's currents (150.3 mW in all, 83.5 mA a rail), in which the
 macros drew 10.64 mW each in their view against the 6 mW of the requirement.
 
