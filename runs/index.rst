@@ -499,7 +499,7 @@ after the partition's ECO in run r27 (both scaled down), and
 ``falzarego_am_route_r29.png`` after run r29's route stage and
 ``falzarego_am_final_r29e.png`` after its final stage in r29e (both scaled down). ``road_match_final_r30.png`` shows the partition
 after run r30's final stage, ``falzarego_am_place_r31.png`` the top after run r31's
-placement and ``falzarego_am_route_r31.png`` after its route stage and ``falzarego_am_final_r31.png`` after its final stage (all scaled down).
+placement and ``falzarego_am_route_r31.png`` after its route stage and ``falzarego_am_final_r31.png`` after its final stage, and ``road_match_final_r31.png`` the partition after r31's final stage (all scaled down).
 From r04 on, setup and hold are sign-off's, with extracted parasitics, where the run
 reached it, and otherwise the flow's own at the stage named. The DRC column counts the
 router's markers.

@@ -49,7 +49,9 @@ beside the top's stages::
 
 Setup +0.178 ns, hold +0.087 ns at ff, clock-pin slew 117 ps, port skew 0.184 ns and
 IR drop 0.015%, from sign-off's ``report.json``. Its figures replace r16's in
-``signoff.csv``.
+``signoff.csv``. The picture of the partition's final layout is
+``road_match_final_r31.png`` (final stage, made by the flow's image script, scaled
+down).
 
 Top
 ---

@@ -13,7 +13,7 @@ sky130 (sky130_fd_sc_hd) for 83.3 MHz, with full scan.
 The assembled block after detailed routing and its two ECO stages (run r31, 2,702.5 x
 1,928.5 um): the eight banks in two stacks at the west and east edges, the four
 `road_match` partitions beside them and the centre column between. The partition
-after its own routing is in `runs/road_match_route.png` (run r16).
+after its final stage is in `runs/road_match_final_r31.png` (run r31, scaled down).
 
 ## Status
 
@@ -27,7 +27,8 @@ lists are of r31's layout and its hand-off views.
 
 The `road_match` partition of r31 is signed off (SIGNOFF PASS, setup +0.178 ns, hold
 +0.087 ns, clock-pin slew 117 ps, no routing, LVS, DRC, antenna or electrical miss),
-as were runs r16, r27, r29 and r30. The top of r31 ends SIGNOFF FAIL with 25 checks
+as were runs r16 (685e79d), r27 (670b6eb to dd47a86), r29 (74d4d2b to c9edbc5) and
+r30 (657280c). The top of r31 ends SIGNOFF FAIL with 25 checks
 passed. Its one failed check, `electrical`, failed only on a pending row that no
 longer had a miss to cover, and the row has been removed. Open are:
 
