@@ -166,5 +166,5 @@ worst macro paths, as in the specification's table.
 This runs the testbench, mutants and coverage through `signoff`, places the
 partition, runs `signoff run --early` on both levels, and runs the project's
 floorplan and test structure checks. `.ci/run` calls it. From a clean clone with an
-empty HOME it took 20 min 33 s at commit 4ffb979 and passed. The commits after it
-change only documents.
+empty HOME it took 17 min 12 s at commit 8441dbf and passed. The commit after it
+changes only this line.
